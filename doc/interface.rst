@@ -4,9 +4,9 @@ Interface of the media-cache engine
 The engine ``mce`` connects to the buffer manager on its north edge and to the
 disk formatter on its south edge. Every transfer is a valid/ready handshake: a
 beat moves on the rising clock edge at which both valid and ready are high.
-You can hold ready low for any number of cycles on every stream that enters the
-block, and the block never drops a beat or changes a beat's data while valid is
-high and ready is low. The block registers every input at its port and drives
+You can hold ready low for any number of cycles on every stream that leaves the
+block, and the block never drops a beat or changes a beat's data while its valid
+is high and ready is low. The block registers every input at its port and drives
 every output from a register.
 
 Ports
@@ -64,7 +64,8 @@ Ports
      - out
      - 8
      - ``scan_clk``
-     - chain outputs; chain 7 holds the ``chan_clk`` registers
+     - chain outputs; chain 7 holds the ``chan_clk`` registers, and its two
+       ports are on the south edge
    * - ``bm_cmd_valid``, ``bm_cmd_ready``, ``bm_cmd_data[63:0]``
      - in, out, in
      - 64

@@ -1,0 +1,178 @@
+Design review of the media-cache engine
+=======================================
+
+The plan was reviewed against the requirements before design work began. Each
+row below gives a fault with the case that shows it, its severity, the change
+that the plan and the Interface of the media-cache engine now carry or the
+reason for none, and the test or run that covers it. Bench runs are named by
+their plusarg. A row marked planned names a test that does not exist yet.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The map macros power up with random content. The first commit reads a
+       stale entry with its valid bit set and evicts an extent that did not
+       exist, and a later pass merges a random cache address into a band. In
+       four-state simulation ``bm_cpl_valid`` goes unknown.
+     - serious
+     - After every core reset the four banks are swept in parallel with
+       invalid entries, and ``bm_cmd_ready`` stays low until the sweep ends.
+     - four-state simulation from X-filled macros with a commit in the first
+       accepted cycle (planned), ``+test=random_sram`` followed by a clean
+       (planned)
+   * - R2
+     - A pass that told old from new extents by their 10-bit sequence tags
+       took an extent 1,018 commits older than the snapshot for a new one, left
+       it uncounted and reported the band clean. Over 1,024 commits during one
+       scan the tags wrapped and a new commit could be retired. Commits every
+       second cycle could also starve the scan.
+     - serious
+     - The scan owns its bank from an empty pipeline until it has read all 512
+       slots, so everything it reads predates the snapshot and no tag is
+       compared. Retirement still needs the exact entry that the scan read.
+     - ``+test=tag_wrap``, ``+test=clean_under_load`` on the scanned bank and
+       on the others (planned), the message model with a 2-bit tag (planned)
+   * - R3
+     - The first entry layout needed 69 bits, and its slot hash let two groups
+       of one band share a slot with equal offsets, so a lookup of sector 2,050
+       could return the cache address of sector 5,122.
+     - serious
+     - The slot is ``band[10:2] ^ {group, 3'b000}`` and the tag
+       ``{band[15:11], group}``, a one-to-one mapping, and the entry is 64 bits.
+     - ``+test=map_groups`` against the reference model, with every group of a
+       band and bands that share slots, then a clean of a band with extents in
+       many groups (planned)
+   * - R4
+     - A commit with a 10-bit length took 66 bits and two beats. Its read then
+       started a cycle late and the commit became visible after 6 cycles.
+     - serious
+     - The length field is 8 bits (length less one, at most 256 sectors), so a
+       commit fits one 64-bit beat.
+     - ``+test=commit_bound`` (commit and lookup of one slot back to back),
+       ``+test=commit_edges`` (256 sectors, and a commit across a group that
+       completes with status 1) (planned)
+   * - R5
+     - A second ``CLEAN`` waiting in the in-order descriptor path held every
+       commit and lookup behind it for a whole pass, 0.67 s for a full band at
+       100 MHz and 1.12 s at 60 MHz.
+     - serious
+     - A one-entry pending register takes the second ``CLEAN`` off the path,
+       and a third completes at once with status 2.
+     - ``+test=clean_pending`` with ``CLEAN``, ``CLEAN``, ``COMMIT``,
+       ``LOOKUP`` back to back in a long pass (planned)
+   * - R6
+     - After a core reset alone the formatter kept sending the old band, and
+       its words became the first sector of the next band. After a channel
+       reset alone the merge waited for the rest of a sector forever, with the
+       image packet open and no completion.
+     - serious
+     - A reset of either domain aborts the pass. The core side closes the image
+       packet with ``tlast`` and an inverted CRC, retires nothing and posts an
+       aborted completion. The formatter side raises ``fmt_abort`` until its
+       flush is done.
+     - ``+test=resets``, each reset alone in mid-sector and then a clean of
+       another band, with a check for foreign words (planned)
+   * - R7
+     - In a shift, a 0 that reached the second stage of the core reset
+       synchronizer reset all core registers.
+     - serious
+     - While ``scan_mode`` is high, each reset synchronizer and flush request
+       is bypassed by its input port, which the tester holds inactive.
+     - scan shift simulation through all eight chains with a 0011 pattern
+       (planned)
+   * - R8
+     - A visibility figure taken from lookups read 1 whatever the real
+       latency, because a lookup right behind a commit waits in the bank. Over
+       all traffic, two commits two cycles apart made the second one visible
+       after 6 cycles.
+     - minor
+     - ``commit_visible_cycles`` counts from a commit's acceptance to the
+       transfer of its completion, for commits with no other request of their
+       bank in flight. Contended commits get a figure of their own.
+     - ``+test=commit_bound`` with isolated commits, pairs two cycles apart and
+       commits during a scan (planned)
+   * - R9
+     - A mean over 64 sectors came to about 1,025.5 channel cycles because the
+       first sector waits for the synchronizers and the first fetch, while the
+       steady interval is 1,024.
+     - minor
+     - ``sector_chan_cycles`` is the longest interval between consecutive
+       ``fmt_wr_last`` beats after the first sector of a pass, with stream
+       models that do not stall.
+     - ``+test=workload`` shows 1,024, ``+test=bubble`` with one stall in
+       every sector shows 1,025 (planned)
+   * - R10
+     - With both offsets at 1.2 ns, an early macro clock and a late read
+       register add to 2.4 ns, more than the fast-corner access time of about
+       2.3 ns, and hold fails on the read data.
+     - minor
+     - The schedule keeps the sum of the two at most 1.2 ns, as the section
+       Offset range of the Plan of the media-cache engine derives, and lists
+       fast-corner hold on each read path.
+     - sign-off hold at the fast corner, and the script that compares the skew
+       schedule with the routed database (planned)
+   * - R11
+     - The plan did not split the IR-drop limit with the chip, although the
+       drops of two levels add. Holding the block to 1.5% from its feed points
+       was proposed.
+     - not adopted
+     - The block is one level. Its 3% per rail counts from its own TopMetal1
+       pins to its cells, and the chip's drop down to those pins is the chip's
+       budget, as the Integration notes for the media-cache engine say. Feed points are where the chip's
+       TopMetal2 straps land, never whole straps.
+     - sign-off IR-drop check on both rails from those feed points (planned)
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Settlement
+     - Covered by
+   * - C1
+     - Extents were retired once the last rewrite word had left the block,
+       before the formatter had put it on the disk. A failed write then lost
+       the only copy.
+     - serious
+     - The formatter sends a status word on ``fmt_rd`` after the rewrite.
+       Nothing is retired without a status of 0, and nothing after an abort.
+     - ``+test=rewrite_fail`` with a failing status word and with an abort
+       before the status word (planned)
+   * - C2
+     - A ``COMMIT`` carries no age, so the firmware recommitting an evicted
+       extent could overwrite newer host data of the same sectors.
+     - serious
+     - A firmware rule in the interface. Before recommitting an evicted extent
+       it holds, or serving a host read from it, the firmware trims it by every
+       commit accepted after the one that evicted it. The testbench's firmware
+       model follows that rule.
+     - ``+test=recommit`` (planned)
+   * - C3
+     - After a reset, the next pass could take band words and fetch beats that
+       the aborted pass had requested.
+     - serious
+     - After every core reset and every abort the engine sends ``CANCEL`` on
+       ``bm_req``, and no pass starts until the firmware sends ``RESUME``. Data
+       that arrives while none is expected is dropped.
+     - ``+test=resets`` with stale words and beats after the reset (planned)
+   * - C4
+     - A ``CONFIG`` of ``BAND_SIZE`` behind a pending ``CLEAN`` changed the size
+       of the band that the pass then read and rewrote.
+     - serious
+     - Each ``CLEAN`` copies ``BAND_SIZE`` when it is accepted.
+     - ``+test=config_during_clean`` (planned)

@@ -1,0 +1,628 @@
+Plan of the media-cache engine
+==============================
+
+Design
+------
+
+The media-cache engine ``mce`` keeps the map of host writes that a drive-managed
+SMR disk controller has parked in its media-cache zone, and rewrites a dirty
+band in place when the firmware asks for it. It sits between the buffer manager
+on its north edge and the disk formatter on its south edge. The block is one
+flat level in IHP SG13G2, with about 31,000 standard cells and eight SRAM
+macros, and it runs at 120 MHz.
+
+The heart of the block is the update loop of the extent map. Every commit reads
+one 64-bit entry from a single-port bank, trims or replaces it, and writes it
+back into the same macro on the next cycle. The slow-corner access time of the
+macro takes most of that cycle, so the floorplan keeps each bank's pipeline
+beside its pins, and the clock tree moves slack from the write half of the loop
+to the read half with a scheduled offset. The rest of the block streams whole
+sectors between the two clock domains through two-port macros.
+
+What you see at the ports, the formats and the order rules are given in the
+Interface of the media-cache engine. This plan gives the structure, the
+floorplan, the clocking and the budgets that the layout must meet.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 10 48
+
+   * - Unit
+     - Modules
+     - Clock
+     - Contents
+   * - Command ingress
+     - ``mce_ingress``
+     - core
+     - descriptor port, decode, configuration registers, commit sequence
+       counter, dispatch to the banks and the sequencer, completion queue
+   * - Extent map
+     - ``mce_map_bank`` (4)
+     - core
+     - one read-modify-write pipeline per bank, beside its 512x64
+       single-port macro
+   * - Cleaning sequencer
+     - ``mce_sequencer``, ``mce_sort_window``
+     - core
+     - pass control, bank scan, sort window, band-read, cache-fetch and cancel
+       requests, retirement
+   * - Merge datapath
+     - ``mce_merge``, ``mce_crc32``
+     - core
+     - sector substitution, CRC-32 check and regeneration, image and rewrite
+       streams
+   * - Clock crossing
+     - ``mce_cdc_fifo`` (2), ``mce_fmt_port``
+     - both
+     - receive FIFO (formatter to core) and transmit FIFO (core to formatter),
+       each 1,024 words of 32 bits in two 512x32 two-port macros, and the
+       formatter port registers
+
+Cells that are not inferred sit behind wrappers. ``mce_sram_sp`` holds
+RM_IHPSG13_1P_512x64_c2_bm_bist and ``mce_sram_tp`` holds
+RM_IHPSG13_2P_512x32_c2_bm_bist, with port A writing and port B reading. The
+wrappers tie the BIST inputs inactive, tie ``A_DLY`` and ``B_DLY`` to 1 as the
+kit's datasheet requires, and hold the macro enables low while ``scan_mode`` is
+high. Writes are whole words, so the bit masks are tied high. The other
+wrappers are ``mce_clock_gate`` (sg13g2_slgcp_1 with its test enable on
+``scan_en``), ``mce_clock_mux``, ``mce_sync`` and ``mce_reset_sync``. Clock gates
+sit on each bank's pipeline registers and on the merge datapath.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 18 34
+
+   * - Clock
+     - Source and edge
+     - Period
+     - Uncertainty (setup, hold)
+     - Clocks
+   * - ``core_clk``
+     - SoC clock generator, north centre
+     - 8.333 ns (120 MHz)
+     - 0.25 ns, 0.05 ns
+     - everything except the formatter side of the crossings
+   * - ``chan_clk``
+     - formatter, south centre, 60 to 100 MHz by zone
+     - 10.0 ns (fastest zone)
+     - 0.30 ns, 0.05 ns
+     - formatter port registers and the formatter side of both FIFOs
+   * - ``scan_clk``
+     - tester, north centre
+     - 40.0 ns (25 MHz)
+     - 0.25 ns, 0.05 ns
+     - all registers, in ``shift`` only
+
+``chan_clk`` is asynchronous to ``core_clk``. Data crosses only through the four
+two-port macros, and control only as Gray-coded pointers through two-stage
+synchronizers. The two resets cross through synchronizers of their own as flush
+requests.
+
+Each of ``core_clk`` and ``chan_clk`` passes an ``mce_clock_mux`` at its root,
+next to its pin, which selects ``scan_clk`` while ``scan_mode`` is high. Both
+trees then carry the test clock, and no timed path or scan chain runs between
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock at both roots
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` and ``chan_clk``
+     - yes, at the slow and fast corners
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - yes, at the slow and fast corners
+
+Capture is not a timed mode. Both resets are active low, asserted
+asynchronously and released through a synchronizer in their own domain. While
+``scan_mode`` is high each reset synchronizer and flush request is bypassed by
+its input port, which the tester holds inactive, so that a shift cannot reset a
+register. What a reset of one domain does, and its minimum length, are given in
+the section Resets, abort and cancel of the Interface of the media-cache engine.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Starting utilization is defined as the synthesized standard-cell area plus the
+macro area, over the core area. The specification sets it at 53%. The outline
+is a rectangle of about 4:1, and it is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Source
+   * - 512x64 macro
+     - 784.48 x 191.34 um, 150,102 um2
+     - SIZE in the kit's LEF of RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - 512x32 two-port macro
+     - 685.49 x 219.77 um, 150,650 um2
+     - SIZE in the kit's LEF of RM_IHPSG13_2P_512x32_c2_bm_bist
+   * - Macro area, eight macros
+     - 1.203 mm2
+     - four of each
+   * - Standard-cell area
+     - 0.60 mm2
+     - estimate, 31,000 cells at about 19.4 um2 each, which the first
+       synthesis replaces
+   * - Core area at 53%
+     - 3.402 mm2
+     - (1.203 + 0.60) / 0.53
+   * - Core outline
+     - 3,688.80 x 922.32 um
+     - 7,685 sites of 0.48 um by 244 rows of 3.78 um (CoreSite), ratio 4.00
+   * - Free width, north row
+     - 550.88 um
+     - core width less four 512x64 macros
+   * - Free width, south row
+     - 946.84 um
+     - core width less four 512x32 macros
+   * - Height between the rows
+     - 511.21 um
+     - core height less both macro heights
+   * - Cell density in the area the macros leave
+     - 27%
+     - 0.60 / (3.402 - 1.203)
+
+When the first synthesis gives the real cell area, you recompute the outline
+from the same definition and keep the 4:1 ratio. The low cell density outside
+the macros is what the definition gives, and it leaves room for the 64-bit
+buses, the clock tree and the hold repair.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The signal pins of both macros lie on Metal2 along the bottom edge of their LEF.
+The four map banks stand in a row along the north edge in orientation R0, so
+their pins face south onto the bank pipelines. The four crossing macros stand
+along the south edge in orientation MX, mirrored so that their pins face north
+onto the merge datapath. The macros block Metal1 to Metal4, so no signal
+crosses a macro from north to south.
+
+::
+
+   north edge   bm_req         bm_cmd bm_cpl clocks scan        bm_fetch bm_img
+   +--------------------------------------------------------------------------+
+   | MAP0 784x191 | west |  MAP1  |   centre 290 um   |  MAP2  | east | MAP3   |
+   | pins south   | 127  |        |   ingress, cpl    |        | 134  |        |
+   |   bank 0 pipeline   bank 1 pipeline   bank 2 pipeline   bank 3 pipeline  |
+   |              sequencer, sort window, merge datapath, CRC                 |
+   |              core side of both FIFOs                                     |
+   | RX0 685x220 | RX1 |        gap 947 um          | TX0 | TX1 pins north    |
+   +--------------------------------------------------------------------------+
+   south edge              fmt_rd   chan_clk chan_rst_n   fmt_wr fmt_abort
+
+Counted from the port list in the Interface of the media-cache engine, the
+north edge carries 287 pins and the south edge 74. Only the channels between
+the banks reach the north edge, so the ``bm_`` pins are placed there, on Metal2
+and Metal4 (the vertical layers) at 1.92 um per pin, four tracks of 0.48 um. That
+sets the channel widths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Pins
+     - Width
+   * - west, MAP0 to MAP1
+     - ``bm_req`` (66)
+     - 127 um
+   * - centre, MAP1 to MAP2
+     - ``bm_cmd``, ``bm_cpl``, ``core_clk``, ``core_rst_n``, ``scan_clk``,
+       ``scan_mode``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]`` (151)
+     - 290 um
+   * - east, MAP2 to MAP3
+     - ``bm_fetch``, ``bm_img`` (70)
+     - 134 um
+
+The three widths add up to the free 551 um of the north row, so the outer banks
+stand at the west and east core edges. The buffer-manager ports are registered
+at the south mouth of their channel.
+
+The receive macros stand in the west half of the south row and the transmit
+macros in the east half. The two macros of a pair abut, and each pair stands at
+its core edge, which leaves the 947 um gap between the pairs. The formatter
+ports, ``chan_clk``, ``chan_rst_n``, ``scan_in[7]`` and ``scan_out[7]`` enter
+through that gap, and the formatter port registers are placed in it. All pins
+of a crossing macro face north, so the pointer logic of both sides sits along
+the north faces of the macros, the formatter side nearest the gap.
+
+Each macro has a 10 um placement halo, and every gap beside a macro is either
+closed or at least 14 um wide, because shorter pieces of row get no tap cells.
+You confirm this arrangement at the first placement with the congestion map and
+the loop paths, and change it where they show a better one.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails along the rows, Metal5 straps and TopMetal1 straps.
+The block's supply pins are its TopMetal1 straps, and the block draws nothing on
+TopMetal2, which belongs to the chip. The macros' supply pins lie on Metal4, so
+the Metal5 straps cross them over each macro. ``VDD!`` and ``VDDARRAY!`` join
+``VDD`` and ``VSS!`` joins ``VSS``. Signals route on Metal1 to Metal5. Static IR
+drop is at most 3% per rail, counted from the block's TopMetal1 pins with
+the feed points that the Integration notes for the media-cache engine state.
+
+Clock tree and skew schedule
+----------------------------
+
+``core_clk`` enters at the north centre, passes its mux, and runs south through
+the centre channel into the band between the macro rows, where it branches east
+and west along the full 3.7 mm. ``chan_clk`` enters at the south centre and
+serves the gap, the write clocks (``A_CLK``) of the receive macros and the read
+clocks (``B_CLK``) of the transmit macros. The insertion delay is at most 2.7
+ns, and every register outside the schedule, the port registers included, stays
+within 0.6 ns of every other.
+
+Skew moves slack between the two halves of a loop but does not add to it. The
+clock pins of the four map banks and the core-side read pins (``B_CLK``) of the
+two receive macros are taken off the balanced tree and driven from a point
+higher in it, so that they are early. This gives time to the read half, takes
+it from the write half, which has it to spare, and eases hold into the macro
+inputs. If the routed loop needs more, the read registers on a macro's data
+pins can be moved late with a leaf buffer. Only these clock pins and the
+registers directly on their data pins may carry an offset, each within 1.2 ns
+of the nominal latency.
+
+.. list-table:: Planned offsets
+   :header-rows: 1
+
+   * - Clock pins
+     - Offset
+     - Serves
+   * - ``A_CLK`` of MAP0 to MAP3
+     - 0.6 ns early
+     - read half of the update loop, hold on ``A_DIN`` and ``A_ADDR``
+   * - ``B_CLK`` of RX0 and RX1
+     - 0.6 ns early
+     - read half of the receive path into the merge datapath
+   * - read registers on ``A_DOUT`` and ``B_DOUT``
+     - none planned
+     - added only where the routed loop needs it
+
+The skew schedule is kept in the project as a table of each offset with its
+clock pin, the paths it serves, and setup and hold slack on both sides at both
+corners. A project script compares it with the routed database.
+
+Update loop timing
+------------------
+
+The commit pipeline runs from E0 to E5 as the section Commit visibility of the
+Interface of the media-cache engine gives it. The loop is E2 to E4. Its read
+half runs from the macro clock through the macro to the read register, and its
+write half from the read register through the trim and replace logic (sector
+compares, the adder for the trimmed media-cache address, the field muxes) to
+the macro inputs. The loop has no bypass.
+
+All registers are scan flops after scan insertion, so the flop figures are
+those of sg13g2_sdfrbpq_1. The derate is 5% on all delays, late paths up and
+early paths down. Macro figures are table points at 0.107 ns clock and data
+slew and 10 fF load. Flop constraints are interpolated at 0.107 ns data and
+clock slew, and clock-to-Q is the table point at 0.097 ns clock slew and 23.4
+fF. The macro figures come from the kit's Liberty at all three corners. The
+wire lengths rest on the pin positions of the LEF abstract and are estimates.
+
+Read half
+~~~~~~~~~
+
+.. list-table:: Slow corner, before any offset (ns)
+   :header-rows: 1
+   :widths: 36 12 12 40
+
+   * - Term
+     - Map bank
+     - Receive FIFO
+     - Source
+   * - Clock period
+     - 8.333
+     - 8.333
+     - ``core_clk``
+   * - Setup uncertainty
+     - -0.250
+     - -0.250
+     - specification
+   * - Read register setup
+     - -0.342
+     - -0.342
+     - sg13g2_sdfrbpq_1 ``D``, fall, sg13g2_stdcell_slow_1p08V_125C
+   * - Clock to ``A_DOUT`` / ``B_DOUT``
+     - -6.481
+     - -6.620
+     - cell_rise, RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C and
+       RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C
+   * - Derate on the access
+     - -0.324
+     - -0.331
+     - 5%
+   * - Wire to the register, up to 100 um
+     - -0.053
+     - -0.053
+     - estimate, 0.05 ns derated
+   * - Derate on the unshared clock branches
+     - -0.100
+     - -0.100
+     - estimate, 5% of about 1 ns on each side
+   * - Slack
+     - 0.783
+     - 0.637
+     -
+
+The access-time tables span 6.31 to 6.73 ns for the 512x64 macro and 6.45 to
+6.86 ns for the two-port macro, so a slow clock edge or a heavy load on
+``A_DOUT`` costs up to another 0.25 ns. What is left must also cover the skew
+between a macro clock pin and its read register, which may reach 0.6 ns on a
+balanced tree. The planned 0.6 ns early clock raises the slack to 1.38 ns on a
+bank and 1.24 ns on a receive macro.
+
+Write half
+~~~~~~~~~~
+
+.. list-table:: Slow corner, map bank, before any offset (ns)
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Term
+     - Value
+     - Source
+   * - Clock period
+     - 8.333
+     - ``core_clk``
+   * - Setup uncertainty
+     - -0.250
+     - specification
+   * - ``A_DIN`` setup
+     - +0.767
+     - setup_rising, fall, RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
+       (the macro's setup is negative)
+   * - Read register clock to Q
+     - -0.457
+     - sg13g2_sdfrbpq_1, 0.435 ns derated
+   * - Derate on the unshared clock branches
+     - -0.100
+     - estimate
+   * - Trim and replace logic and the bus to the pins
+     - -4.200
+     - estimate, about 14 gate levels at 0.28 ns (sg13g2_nand2_1 to
+       sg13g2_mux2_1 at 0.174 ns slew and 23.4 fF in the slow Liberty), 4.0 ns
+       derated, replaced by the first synthesis
+   * - Slack
+     - 4.093
+     -
+
+After the 0.6 ns early clock the write half keeps about 3.5 ns. The address and
+enables of the write come from pipeline registers through one mux, and their
+setup (0.45 ns on ``A_MEN``, -0.60 ns on ``A_ADDR``) leaves them far from
+critical.
+
+Hold
+~~~~
+
+An early macro clock makes hold easier at the macro inputs and harder on the
+read data, where the macro launches early into a register on time. The macro's
+hold requirement on its inputs is larger at the slow corner than at the fast
+one, so both are listed. Required time and arrival are at nominal clocks,
+and the slack includes the planned 0.6 ns early macro clock.
+
+.. list-table:: Hold (ns)
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Check
+     - Required
+     - Shortest arrival
+     - Slack with 0.6 ns early
+     - Source
+   * - ``A_DIN``, slow corner
+     - 1.140
+     - 0.43
+     - -0.11
+     - hold 0.990 (rise) from RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C,
+       0.05 uncertainty and 0.10 clock derate. Arrival is an estimate (clock
+       to Q 0.35 at 5 fF, early-derated, and one mux)
+   * - ``A_DIN``, fast corner
+     - 0.497
+     - 0.20
+     - +0.30
+     - hold 0.347 (rise) from RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C,
+       0.05 uncertainty and 0.10 clock derate. Arrival is an estimate
+   * - Read data, fast corner
+     - 0.052
+     - 2.20
+     - +1.55
+     - smallest clock-to-``A_DOUT`` entry 2.316, early-derated. Register hold
+       -0.098 from sg13g2_stdcell_fast_1p32V_m40C, 0.05 uncertainty and 0.10
+       clock derate
+
+Note that the macro's fast Liberty is at -55 °C and the cells' at -40 °C, and
+that the Liberty gives one clock-to-``A_DOUT`` arc, which timing uses as both
+the earliest and the latest change of the read data.
+
+Offset range
+~~~~~~~~~~~~
+
+The early macro clock and a late read register add up against hold on the read
+data at the fast corner. From the last row above, their sum may reach 2.15 ns on
+a map bank, and 2.18 ns on a receive macro (smallest clock-to-``B_DOUT`` entry
+2.353 ns), before hold fails. Each offset stays within the specification's 1.2
+ns, and the schedule keeps the sum of the early clock and any late register at
+most 1.2 ns, which leaves about 0.95 ns of hold margin on the read data. With the planned 0.6 ns and no late register, the read
+half gains 0.6 ns, the write half keeps 3.5 ns, and the slow-corner hold at the
+bank inputs needs only about 0.1 ns of repair.
+
+A late read register also receives its scan data from a neighbour on the
+nominal tree, so it needs as much delay on its scan path as its offset. Keep
+late registers together in their chain to avoid paying that at each of them.
+
+Hold and delay cells
+~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers and delay cells stay under 8% of the standard-cell area, which is
+48,000 um2 at the estimated 0.60 mm2, or about 2,900 sg13g2_dlygate4sd3_1.
+Port A of all four crossing macros is not scheduled. Its 176 data, address and
+enable pins need about one such cell each to meet the 0.99 ns slow-corner hold
+(0.69 ns per cell at the slow corner), which is 2,900 um2, or 0.5%. The rest of
+the share covers register-to-register paths and the port inputs.
+
+Port budgets
+------------
+
+Inputs are captured in a register at their port and outputs leave a
+register. Budgets count from the mean clock arrival at the block's registers,
+because the chip balances both clocks to this block. Ports are driven by
+sg13g2_buf_4, outputs load 20 fF, and minimum delays are 0 ns.
+
+.. list-table:: Slow corner (ns)
+   :header-rows: 1
+   :widths: 22 10 12 14 42
+
+   * - Ports
+     - Period
+     - Outside
+     - Left inside
+     - What the left time covers
+   * - ``bm_*`` in
+     - 8.333
+     - 3.8
+     - 3.94
+     - wire and buffers from the pin to the port register and the register's
+       clock offset from the mean arrival, after 0.25 uncertainty and 0.342
+       setup
+   * - ``bm_*`` out
+     - 8.333
+     - 3.8
+     - 3.83
+     - wire and buffers to the pin and the register's clock offset, after 0.25
+       uncertainty and 0.457 clock to Q
+   * - ``fmt_*`` in
+     - 10.0
+     - 4.0
+     - 5.36
+     - as ``bm_*`` in, after 0.30 uncertainty
+   * - ``fmt_*`` out
+     - 10.0
+     - 4.5
+     - 4.74
+     - as ``bm_*`` out, after 0.30 uncertainty
+   * - any input in ``shift``
+     - 40.0
+     - 10.0
+     - 29.41
+     - as ``bm_*`` in
+   * - any output in ``shift``
+     - 40.0
+     - 10.0
+     - 29.29
+     - as ``bm_*`` out
+
+In ``func`` the ``scan_*`` ports take 3.8 ns in and out, against ``chan_clk``
+for chain 7 and ``core_clk`` for the others. The path from a pin
+to its register at the channel mouth is about 200 um, so setup at the ports has
+several nanoseconds to spare. Hold sets where the port registers' clocks may
+sit. At the fast corner an input register whose clock is more than 0.05 ns
+later than the mean arrival, or an output register more than 0.14 ns earlier,
+needs a delay cell. These limits follow from the register's hold of -0.098 ns
+and clock to Q of 0.197 ns (0.187 ns early-derated), with 0.05 ns uncertainty
+and no derate on the clock path.
+
+Crossing FIFOs and throughput
+-----------------------------
+
+Each FIFO holds 1,024 words of 32 bits in two 512x32 macros, one 4 KiB
+sector. Throughput is one sector every 1,024 ``chan_clk`` cycles, back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Value
+     - From
+   * - Sector time at 100 MHz
+     - 10.24 us
+     - 1,024 ``chan_clk`` cycles
+   * - ``core_clk`` cycles in one sector time
+     - 1,228.8
+     - 10.24 us at 120 MHz
+   * - Buffer beats per sector
+     - 1,025
+     - 1,024 data beats and one CRC beat
+   * - Share of core cycles in use
+     - 83.4%
+     - 1,025 / 1,228.8
+   * - Spare core cycles per sector
+     - 203.8
+     - for stalls on the buffer streams
+   * - ``core_clk`` cycles per sector at 60 MHz
+     - 2,048
+     - slowest zone
+
+The core side moves one word per cycle. For a substituted sector it must drop
+each band word in the same cycle as it takes the matching fetched beat, because
+taking the two streams one after the other would cost 2,049 cycles, well over
+the 1,228.8 available. In steady state the core side is faster than the
+formatter, so both FIFOs run nearly empty.
+
+The depth of one sector covers the start of a pass. The band read always begins
+at the first window extent, so the first sector of every pass is a substituted
+one and waits for the buffer manager's first fetch. Meanwhile the band words of
+that sector fill the receive FIFO, which takes 1,024 ``chan_clk`` cycles (10.24
+us at 100 MHz, 17.07 us at 60 MHz). A first fetch that arrives within that time
+does not stall the band read. The first sector's interval also holds the pointer
+synchronizers of both directions, which is why the throughput figure counts
+only the intervals after the first sector of a pass.
+
+Scan
+----
+
+The block has full scan. The registers are replaced by scan flops after the
+floorplan, and the chains are stitched by location after the first global
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Registers
+     - ``scan_in`` and ``scan_out``
+   * - 0 to 6
+     - ``core_clk``
+     - the core registers, in seven chains of equal length
+     - north centre
+   * - 7
+     - ``chan_clk``
+     - the formatter-side registers
+     - south gap
+
+No chain crosses between the two trees, and no chain ends on the first stage of
+a synchronizer. The clock gates pass the clock while ``scan_en`` is high. The
+chain lengths follow from the first synthesis.
+
+Sizing
+------
+
+The sort window's depth (``SORT_DEPTH``) is the parameter that moves the size
+most. It is planned at 32 and accepted from 16 to 48. Cells are counted at the
+first synthesis, and ``SORT_DEPTH`` is then set within that range to come
+nearest 31,000 cells. If the design is still further off than the range can
+cover, the planned size is corrected rather than the design padded or cut.
