@@ -375,8 +375,21 @@ pipeline in five core cycles:
        of the slot at this edge or later returns the new extent
 
 The figure ``commit_visible_cycles`` is the number of ``core_clk`` edges from
-E0 to the edge that transfers the header, for commits with no other request of
-their bank in flight and with ``bm_cpl_ready`` high throughout. The bound is 5.
+E0 to the edge that transfers the header, for commits that are not contended.
+The bound is 5. A commit is contended when any of these holds while it is in
+flight:
+
+- another request of its bank is in flight, or a descriptor waits ahead of it
+  in the port register;
+- a pass owns its bank for the scan (from the ``CLEAN``'s acceptance to its
+  ``BAND_READ``) or retires in it (from the status word to the ``CLEAN``
+  completion);
+- ``bm_cpl_ready`` is low, or a beat of another completion is still to leave
+  ``bm_cpl``, since the beats of one completion are never split.
+
+The bank writes the commit's extent at E4 whether or not the completion port
+is free, so a lookup accepted after the commit returns the new extent in every
+case. Contended commits are reported as a figure of their own.
 
 A request waits in its bank's request register while another request to the
 same slot is between E1 and E4, and while the bank's SRAM is busy in the cycle
@@ -401,9 +414,10 @@ Requests that meet on one slot
    * - lookup, then commit of one slot
      - the lookup returns the entry from before the commit
    * - commit and scan of one bank
-     - a commit accepted before the scan starts is seen by the scan; one
-       accepted later waits until the scan has read all 512 slots and is not
-       part of the pass
+     - a commit accepted before the ``CLEAN`` is seen by the scan; one accepted
+       after the pass's ``BAND_READ`` has left ``bm_req`` is not part of the
+       pass; for one accepted in between the order is free, and either way
+       its extent is kept, in the map or rewritten on the disk
    * - commit and retirement of one slot
      - order free: either the commit evicts from the old extent and the
        retirement then leaves the slot alone, or the retirement clears the
@@ -541,7 +555,11 @@ answers ``CANCEL`` by ending any band read and cache fetch that the engine had
 requested. The firmware sends ``RESUME`` once no data of those requests can
 still arrive. Until then no pass starts, and a ``CLEAN`` waits in the pending
 register as during a pass. Data that arrives meanwhile is dropped, as above.
-A ``RESUME`` at any other time completes with status 0 and does nothing.
+A ``RESUME`` at any other time, including one that arrives before the
+``CANCEL`` has left ``bm_req``, completes with status 0 and does nothing. A
+channel reset during the scan aborts the pass as in mid-sector. A channel reset
+after the status word has arrived aborts nothing, since the rewrite is on the
+disk, and the retirement goes ahead.
 
 No port accepts a transfer while the logic behind it is in reset or flushing.
 During a core reset ``bm_cmd_ready`` and ``bm_fetch_tready`` are low and

@@ -1,0 +1,53 @@
+# Layout flow settings
+
+export DESIGN_NAME = mce
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+
+# Synthesized netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(abspath build/mce/synth/mce.v)
+export SDC_FILE ?= $(abspath constraints/mce_func.sdc)
+
+# SRAM views at both corners
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Floorplan
+# To freeze the outline, replace CORE_UTILIZATION and CORE_ASPECT_RATIO by the
+# DIE_AREA and CORE_AREA that the floorplan log prints.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(abspath flow/floorplan.tcl)
+export MAKE_TRACKS = $(abspath flow/tracks.tcl)
+export FASTROUTE_TCL = $(abspath flow/fastroute.tcl)
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan flops
+export POST_FLOORPLAN_TCL = $(abspath flow/scan_swap.tcl)
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(abspath flow/macros.tcl)
+export MACRO_PLACE_HALO = 10 20
+
+# Power grid
+export PDN_TCL = $(abspath flow/pdn.tcl)
+
+# Scan chains
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath flow/scan_stitch.tcl)
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(abspath flow/pins.tcl)
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+
+# Global placement by timing, which the odb scan scripts allow, unlike the
+# flow's own scan commands
+export GPL_TIMING_DRIVEN = 1

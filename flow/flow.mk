@@ -1,0 +1,94 @@
+# Layout flow
+
+FLOW_CONFIG = flow/config.mk
+FLOW_WORK = build/mce/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/base
+FLOW_NETLIST ?= build/mce/synth/mce.v
+FLOW_SDC ?= constraints/mce_func.sdc
+FLOW_VIEWER ?= openroad
+FLOW_IMAGE_CONVERT ?= convert
+
+# Run the flow's make on this design, with the place-and-route tool of tools/.
+# The -o options keep it from synthesizing again over the given netlist.
+FLOW_MAKE = $(if $(PNR_EXE),,$(error PNR_EXE is not set, tools/tools.mk names the place-and-route tool)) \
+	$(if $(FLOW_HOME),,$(error FLOW_HOME is not set)) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	OPENROAD_EXE=$(PNR_EXE) OR_ARGS="$(PNR_ARGS)" \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+.PHONY: floorplan place place-def place-check place-report place-image
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+place-def: $(FLOW_RESULTS)/3_place.def
+
+# Stamp the netlist, constraints and settings by content, so that the flow starts
+# again when one of them changes, and not when only a date does
+$(FLOW_RESULTS)/inputs.sha256: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs changed"; fi
+
+# Take the netlist and constraints from synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/inputs.sha256
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth
+
+# Floorplan stages, each redone when its own script changes
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl flow/tracks.tcl \
+		flow/fastroute.tcl flow/scan_swap.tcl
+	$(FLOW_MAKE) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+	$(FLOW_MAKE) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(FLOW_MAKE) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(FLOW_MAKE) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement stages
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl
+	$(FLOW_MAKE) do-3_2_place_iop
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(FLOW_MAKE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Write the placed design as DEF, which other tools than the router can read
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(FLOW_MAKE) run \
+		RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
+
+# Hold the placed design and the flow's settings to the floorplan and scan targets
+place-check: $(FLOW_RESULTS)/3_place.def
+	CHECK_DEF=$(abspath $<) $(FLOW_MAKE) run \
+		RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+
+# Report timing at the slow corner and the congestion of a trial global route
+place-report: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=place_report
+
+# Draw the placement, and keep a copy in eight colours for the documents
+place-image: $(FLOW_RESULTS)/3_place.def
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(FLOW_REPORTS))/place.png \
+		QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run \
+		OPENROAD_EXE=$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$(abspath flow/place_image.tcl) \
+		RUN_LOG_NAME_STEM=place_image
+	$(FLOW_IMAGE_CONVERT) $(FLOW_REPORTS)/place.png -colors 8 PNG8:runs/mce_place.png
+
+# Pass any other target, such as cts, route or finish, to the flow's make
+flow-%:
+	$(FLOW_MAKE) $*
+
+FORCE:

@@ -1,0 +1,10 @@
+# Routing tracks
+
+# Lay Metal1 to Metal5 on the cells' own pin grid, 0.48 um across and 0.42 um
+# up, since the platform's pitches miss it and slow the router down.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# Lay TopMetal1 for the supply straps
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
