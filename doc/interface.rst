@@ -441,7 +441,7 @@ A pass goes through these steps:
    meanwhile.
 2. Every valid entry of band ``b`` whose last sector is below the pass's band
    size enters the sort window, which keeps the extents in sector order. The
-   window holds 32 extents. Extents that do not fit, and extents that reach
+   window holds 26 extents (``SORT_DEPTH``). Extents that do not fit, and extents that reach
    past the band size, are counted as left in the map and are not touched.
    When the window is full, the extents with the highest first sectors are the
    ones left.

@@ -1,7 +1,7 @@
 // Media-cache engine
 
 module mce #(
-  parameter int SORT_DEPTH = 32
+  parameter int SORT_DEPTH = 26
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,7 +1,7 @@
 // Cleaning sequencer
 
 module mce_sequencer #(
-  parameter int SORT_DEPTH = 32
+  parameter int SORT_DEPTH = 26
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,7 +1,7 @@
 // Sort window
 
 module mce_sort_window #(
-  parameter int SORT_DEPTH = 32
+  parameter int SORT_DEPTH = 26
 ) (
   input  logic        clk,
   input  logic        rst_n,
