@@ -28,11 +28,25 @@
   "more_resets": [{"port": "chan_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mce_tb",
-    "files": ["tb/mce_tb.sv"],
+    "files": ["tb/mce_ref_model.sv", "tb/mce_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=chan60",
+      "+test=reset_core",
+      "+test=reset_chan",
+      "+test=reset_both",
+      "+test=pressure",
+      "+test=window",
+      "+test=order",
+      "+test=saturate",
+      "+test=bubble"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mce_ref_model.sv",
