@@ -87,6 +87,7 @@ module mce_tb;
   int cancel_count = 0;
   int abort_completions = 0;
   int reset_count = 0;
+  int junk_taken = 0;
   bit [21:0] next_address = 22'h000100;
   int unsigned random_state = 32'h1234_5678;
   longint mark_cycle[int];
@@ -130,8 +131,8 @@ module mce_tb;
              model.hit_count, model.eviction_count);
     $display("%0.1f ns %s: %0d passes, %0d busy, %0d aborted, %0d retirements in either order", $realtime, test_name,
              model.pass_count, model.busy_count, abort_completions, model.ambiguous_total);
-    $display("%0.1f ns %s: %0d sectors rewritten, %0d image sectors, %0d fetched, %0d resets, %0d cancels", $realtime,
-             test_name, sectors_written, image_sectors, fetch_sectors, reset_count, cancel_count);
+    $display("%0.1f ns %s: %0d sectors rewritten, %0d image sectors, %0d fetched, %0d resets, %0d cancels, %0d stray words taken",
+             $realtime, test_name, sectors_written, image_sectors, fetch_sectors, reset_count, cancel_count, junk_taken);
     if (visible_count > 0) $display("FIGURE commit_visible_cycles %0d", visible_max);
     else bench_fail("no isolated commit was measured");
     if (contended_count > 0) $display("FIGURE commit_contended_cycles %0d", contended_max);
@@ -628,6 +629,7 @@ module mce_tb;
       last_activity = $realtime;
       if (fetch_junk) begin
         fetch_junk = 0;
+        junk_taken++;
       end else if (!absent(fetch_pass)) begin
         if (fetch_beat < WORDS_PER_SECTOR) fetch_crc = crc_word(fetch_crc, bm_fetch_tdata);
         fetch_beat++;
@@ -875,6 +877,7 @@ module mce_tb;
         last_activity = $realtime;
         if (read_is_junk) begin
           read_is_junk = 0;
+          junk_taken++;
         end else if (read_is_status) begin
           model.status_word(format_pass, status_value);
           $display("%0.1f ns %s: status word %08h of pass %0d sent", $realtime, test_name, status_value,
