@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began. Each
 row below gives a fault with the case that shows it, its severity, the change
 that the plan and the Interface of the media-cache engine now carry or the
 reason for none, and the test or run that covers it. Bench runs are named by
-their plusarg. A row marked planned names a test that does not exist yet.
+their plusarg, and every run named here passes on the RTL of the commit that
+the README names. A row marked planned names a check that has not run yet.
 
 Review of the plan
 ------------------
@@ -27,9 +28,9 @@ Review of the plan
      - serious
      - After every core reset the four banks are swept in parallel with
        invalid entries, and ``bm_cmd_ready`` stays low until the sweep ends.
-     - four-state simulation from X-filled macros with a commit in the first
-       accepted cycle (planned), ``+test=random_sram`` followed by a clean
-       (planned)
+     - ``make check-four-state`` (X-filled macros, a commit in the first
+       accepted cycle), and ``+test=reset_core`` and ``+test=reset_both`` from
+       a random start state with an access in the first cycle after each reset
    * - R2
      - A pass that told old from new extents by their 10-bit sequence tags
        took an extent 1,018 commits older than the snapshot for a new one, left
@@ -40,8 +41,9 @@ Review of the plan
      - The scan owns its bank from an empty pipeline until it has read all 512
        slots, so everything it reads predates the snapshot and no tag is
        compared. Retirement still needs the exact entry that the scan read.
-     - ``+test=tag_wrap``, ``+test=clean_under_load`` on the scanned bank and
-       on the others (planned), the message model with a 2-bit tag (planned)
+     - ``+test=saturate`` (an extent aged by 1,018 commits, then a clean under
+       commits that saturate its own bank and the others), and the message
+       model of ``make model`` with a small sequence tag
    * - R3
      - The first entry layout needed 69 bits, and its slot hash let two groups
        of one band share a slot with equal offsets, so a lookup of sector 2,050
@@ -49,18 +51,19 @@ Review of the plan
      - serious
      - The slot is ``band[10:2] ^ {group, 3'b000}`` and the tag
        ``{band[15:11], group}``, a one-to-one mapping, and the entry is 64 bits.
-     - ``+test=map_groups`` against the reference model, with every group of a
-       band and bands that share slots, then a clean of a band with extents in
-       many groups (planned)
+     - ``+test=random`` (every group of one band and of bands that share its
+       slots, against the reference model), ``+test=window`` (a full window
+       of extents in 40 groups, whose pass is aborted after a few sectors; a
+       pass over many groups to its end is not run)
    * - R4
      - A commit with a 10-bit length took 66 bits and two beats. Its read then
        started a cycle late and the commit became visible after 6 cycles.
      - serious
      - The length field is 8 bits (length less one, at most 256 sectors), so a
        commit fits one 64-bit beat.
-     - ``+test=commit_bound`` (commit and lookup of one slot back to back),
-       ``+test=commit_edges`` (256 sectors, and a commit across a group that
-       completes with status 1) (planned)
+     - ``+test=order`` (commit and lookup of one slot back to back),
+       ``+test=random`` (commits of 256 sectors, and commits across a group that
+       complete with status 1)
    * - R5
      - A second ``CLEAN`` waiting in the in-order descriptor path held every
        commit and lookup behind it for a whole pass, 0.67 s for a full band at
@@ -68,8 +71,8 @@ Review of the plan
      - serious
      - A one-entry pending register takes the second ``CLEAN`` off the path,
        and a third completes at once with status 2.
-     - ``+test=clean_pending`` with ``CLEAN``, ``CLEAN``, ``COMMIT``,
-       ``LOOKUP`` back to back in a long pass (planned)
+     - ``+test=order`` (``CLEAN``, ``CLEAN``, ``COMMIT``, ``LOOKUP`` back to
+       back during a pass)
    * - R6
      - After a core reset alone the formatter kept sending the old band, and
        its words became the first sector of the next band. After a channel
@@ -80,16 +83,17 @@ Review of the plan
        packet with ``tlast`` and an inverted CRC, retires nothing and posts an
        aborted completion. The formatter side raises ``fmt_abort`` until its
        flush is done.
-     - ``+test=resets``, each reset alone in mid-sector and then a clean of
-       another band, with a check for foreign words (planned)
+     - ``+test=reset_core``, ``+test=reset_chan`` and ``+test=reset_both``
+       (each reset swept over 24 phases of a band read, then further passes,
+       with every rewrite word and image beat checked against the model)
    * - R7
      - In a shift, a 0 that reached the second stage of the core reset
        synchronizer reset all core registers.
      - serious
      - While ``scan_mode`` is high, each reset synchronizer and flush request
        is bypassed by its input port, which the tester holds inactive.
-     - scan shift simulation through all eight chains with a 0011 pattern
-       (planned)
+     - ``make check-scan``, a scan shift simulation through all eight chains
+       with a 0011 pattern
    * - R8
      - A visibility figure taken from lookups read 1 whatever the real
        latency, because a lookup right behind a commit waits in the bank. Over
@@ -97,10 +101,12 @@ Review of the plan
        after 6 cycles.
      - minor
      - ``commit_visible_cycles`` counts from a commit's acceptance to the
-       transfer of its completion, for commits with no other request of their
-       bank in flight. Contended commits get a figure of their own.
-     - ``+test=commit_bound`` with isolated commits, pairs two cycles apart and
-       commits during a scan (planned)
+       transfer of its completion, for commits that are not contended, as the
+       section Commit visibility of the Interface of the media-cache engine
+       defines it. Contended commits get a figure of their own.
+     - every run prints ``commit_visible_cycles`` (5) and
+       ``commit_contended_cycles``; ``+test=order`` prints
+       ``commit_pair_cycles`` (6) for pairs two cycles apart
    * - R9
      - A mean over 64 sectors came to about 1,025.5 channel cycles because the
        first sector waits for the synchronizers and the first fetch, while the
@@ -110,7 +116,7 @@ Review of the plan
        ``fmt_wr_last`` beats after the first sector of a pass, with stream
        models that do not stall.
      - ``+test=workload`` shows 1,024, ``+test=bubble`` with one stall in
-       every sector shows 1,025 (planned)
+       every sector shows 1,025
    * - R10
      - With both offsets at 1.2 ns, an early macro clock and a late read
        register add to 2.4 ns, more than the fast-corner access time of about
@@ -119,8 +125,8 @@ Review of the plan
      - The schedule keeps the sum of the two at most 1.2 ns, as the section
        Offset range of the Plan of the media-cache engine derives, and lists
        fast-corner hold on each read path.
-     - sign-off hold at the fast corner, and the script that compares the skew
-       schedule with the routed database (planned)
+     - sign-off hold at the fast corner, and ``make check-clocks``, which
+       compares the skew schedule with the routed database
    * - R11
      - The plan did not split the IR-drop limit with the chip, although the
        drops of two levels add. Holding the block to 1.5% from its feed points
@@ -151,8 +157,9 @@ Second reading of the plan
      - serious
      - The formatter sends a status word on ``fmt_rd`` after the rewrite.
        Nothing is retired without a status of 0, and nothing after an abort.
-     - ``+test=rewrite_fail`` with a failing status word and with an abort
-       before the status word (planned)
+     - ``+test=pressure`` (a failing status word), ``+test=reset_chan``
+       (a channel reset swept across the status word), ``+test=random`` with
+       seed 2 (random fetch faults)
    * - C2
      - A ``COMMIT`` carries no age, so the firmware recommitting an evicted
        extent could overwrite newer host data of the same sectors.
@@ -161,7 +168,8 @@ Second reading of the plan
        it holds, or serving a host read from it, the firmware trims it by every
        commit accepted after the one that evicted it. The testbench's firmware
        model follows that rule.
-     - ``+test=recommit`` (planned)
+     - the firmware model of the bench, which checks every host read against
+       the map and its own trimmed list of evicted extents in ``+test=random``
    * - C3
      - After a reset, the next pass could take band words and fetch beats that
        the aborted pass had requested.
@@ -169,10 +177,13 @@ Second reading of the plan
      - After every core reset and every abort the engine sends ``CANCEL`` on
        ``bm_req``, and no pass starts until the firmware sends ``RESUME``. Data
        that arrives while none is expected is dropped.
-     - ``+test=resets`` with stale words and beats after the reset (planned)
+     - ``+test=reset_core`` and ``+test=reset_chan`` (the buffer manager and
+       formatter models keep sending until the ``CANCEL``), and
+       ``+test=random`` (unrequested fetch beats and band words during a
+       scan)
    * - C4
      - A ``CONFIG`` of ``BAND_SIZE`` behind a pending ``CLEAN`` changed the size
        of the band that the pass then read and rewrote.
      - serious
      - Each ``CLEAN`` copies ``BAND_SIZE`` when it is accepted.
-     - ``+test=config_during_clean`` (planned)
+     - ``+test=order`` (``BAND_SIZE`` changed behind a pending ``CLEAN``)
