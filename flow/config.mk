@@ -51,3 +51,30 @@ export IO_PLACER_H = Metal3
 # Global placement by timing, which the odb scan scripts allow, unlike the
 # flow's own scan commands
 export GPL_TIMING_DRIVEN = 1
+
+# Read registers held under their macro pins through placement
+export PRE_GLOBAL_PLACE_TCL = $(abspath flow/read_registers.tcl)
+
+# Clock tree, with the read clocks of the macros on core_clk taken off it
+export PRE_CTS_TCL = $(abspath flow/clock_tree.tcl)
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Skew schedule, then repair on the built tree
+export POST_CTS_TCL = $(abspath flow/post_cts.tcl)
+export FUNC_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(abspath constraints/mce_shift.sdc)
+export SRAM_CLOCK_EARLY = 0.6
+export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export SRAM_CLOCK_REACH = 1000
+export SRAM_CLOCK_BUFFER_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route, judged on its own report before detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(abspath flow/clock_report.tcl)
+
+# Fill with plain fill cells, since the kit's decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final report, with the clock tree on the extracted parasitics
+export POST_FINAL_REPORT_TCL = $(abspath flow/clock_report.tcl)

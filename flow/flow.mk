@@ -1,5 +1,7 @@
 # Layout flow
 
+include tools/layout.mk
+
 FLOW_CONFIG = flow/config.mk
 FLOW_WORK = build/mce/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/base
@@ -17,9 +19,11 @@ FLOW_MAKE = $(if $(PNR_EXE),,$(error PNR_EXE is not set, tools/tools.mk names th
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
 	OPENROAD_EXE=$(PNR_EXE) OR_ARGS="$(PNR_ARGS)" \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	$(LAYOUT_FLOW_ARGS) \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-.PHONY: floorplan place place-def place-check place-report place-image
+.PHONY: floorplan place place-def place-check place-report place-image cts grt route final gds \
+	schedule-report layout-image
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -62,8 +66,42 @@ $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/s
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl
 	$(FLOW_MAKE) do-3_2_place_iop
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_place_iop.odb flow/read_registers.tcl
 	$(FLOW_MAKE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, skew schedule and repair on the tree
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_tree.tcl flow/skew_schedule.tcl \
+		flow/scan_clock.tcl flow/post_cts.tcl flow/clock_report.tcl
+	$(FLOW_MAKE) do-4_1_cts
+
+# Repair hold in shift, in a session of its own, as the flow's 4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/mce_shift.sdc
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+
+# Global route, with the flow's repair on its parasitics and antenna repair
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/clock_report.tcl
+	$(FLOW_MAKE) do-5_1_grt
+
+# Detailed route and fill cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, its DEF and report, and the GDS
+final: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/clock_report.tcl
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
 
 # Write the placed design as DEF, which other tools than the router can read
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
@@ -87,7 +125,19 @@ place-image: $(FLOW_RESULTS)/3_place.def
 		RUN_LOG_NAME_STEM=place_image
 	$(FLOW_IMAGE_CONVERT) $(FLOW_REPORTS)/place.png -colors 8 PNG8:runs/mce_place.png
 
-# Pass any other target, such as cts, route or finish, to the flow's make
+# Report the skew schedule on the final database, from its extracted parasitics
+schedule-report: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/schedule_report.tcl) RUN_LOG_NAME_STEM=schedule_report
+
+# Draw the routed layout, and keep a copy in eight colours for the documents
+layout-image: $(FLOW_RESULTS)/6_final.def
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(FLOW_REPORTS))/layout.png \
+		QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run \
+		OPENROAD_EXE=$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$(abspath flow/place_image.tcl) \
+		RUN_LOG_NAME_STEM=layout_image
+	$(FLOW_IMAGE_CONVERT) $(FLOW_REPORTS)/layout.png -colors 8 PNG8:runs/mce_layout.png
+
+# Pass any other target to the flow's make
 flow-%:
 	$(FLOW_MAKE) $*
 

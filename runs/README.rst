@@ -61,3 +61,70 @@ something is named in the second column.
      -
      - 37,541
      - 642,088
+   * - placement, read registers free
+     - read_registers.rst
+     - placement
+     - +0.63
+     - 0.00
+     - not timed
+     - 7, trial route
+     -
+     - 37,333
+     - 657,898
+   * - placement, read registers under their pins
+     - read_registers.rst
+     - placement
+     - +0.84
+     - 0.00
+     - not timed
+     - 8, trial route
+     -
+     - 37,103
+     - 656,579
+   * - first routed layout
+     - first_route.rst
+     - GDS, sign-off timing
+     - +1.002
+     - 0.00
+     - -0.263, shift
+     - 11
+     - 0
+     - 38,431
+     - 677,125
+   * - scan clock balance
+     - scan_clock_balance.rst
+     - GDS, sign-off timing
+     - +1.133
+     - 0.00
+     - -0.005, shift
+     - 12
+     - 0
+     - 38,439
+     - 677,203
+   * - hold repair in shift
+     - shift_hold.rst
+     - GDS, sign-off timing
+     - +0.638
+     - 0.00
+     - +0.023
+     - 6
+     - 0
+     - 38,469
+     - 677,455
+   * - hold repair in shift, taps and sizes searched
+     - shift_hold.rst
+     - GDS, sign-off timing
+     - +0.798
+     - 0.00
+     - +0.031
+     - 11
+     - 0
+     - 38,561
+     - 678,406
+
+Placement rows are timed by ideal clocks with placement parasitics at the slow
+corner, and their overflow comes from a trial global route. Routed rows give the
+sign-off command's worst setup and hold slack over both modes and the three
+corners (``--only slack,electrical,clocks``), the global route's count of gcell
+edges over the derated capacity, and the router's violations. Their cells and
+area are those of the final database, fill cells left out.

@@ -1,0 +1,243 @@
+Skew schedule of the media-cache engine
+=======================================
+
+The ``core_clk`` tree is balanced over every register of the block, the port
+registers included. Six SRAM clock pins are not: the clock pins (``A_CLK``) of
+the four map banks and the core-side read clocks (``B_CLK``) of the two receive
+macros are driven from a point higher in the tree, so that they arrive about
+0.6 ns before the registers. The early clock gives time to the read half of each
+loop, which holds the macro's access time, and takes it from the write half,
+which has time to spare. It also eases hold into the macro inputs. No register
+carries an offset. The read registers on ``A_DOUT`` and ``B_DOUT`` stay on the
+balanced tree, so the sum of early clock and late register that the section
+Offset range of the Plan of the media-cache engine bounds is the early clock
+alone.
+
+How the flow builds it
+----------------------
+
+``flow/clock_tree.tcl`` finds the read clock pins of the macros on ``core_clk``
+by query and takes them off their net before the tree is built, so that the tree
+builder balances the registers alone. After the tree, ``flow/skew_schedule.tcl``
+gives each pin a buffer of its own, 30 um from the macro's pin edge under the
+pin. The aim is ``SRAM_CLOCK_EARLY`` (0.6 ns) before the mean register arrival at
+the slow corner. The script times the pin with a ``sg13g2_buf_4`` on every
+ungated net of the tree that lies within 1,000 um, has fewer than eight loads and
+whose driver arrives between 0.7 and 0.05 ns before the aim. On the four nets
+that come nearest it then tries each size of buffer, and keeps the net and size
+on which the pin arrives nearest the aim. The taps are chosen twice, the second time with all six buffers loading
+the tree. After the first timing repair the sizes are chosen again, and the
+buffers and their nets are held by ``set_dont_touch``.
+
+You print the figures of the tables below with ``make schedule-report``, which
+reads the final database and, with ``SCHEDULE_SPEF_DIR`` set, the parasitics of
+a sign-off run. An offset is the pin's arrival less the mean arrival of the
+flops of its clock, both taken midway between early and late at one corner.
+
+Schedule
+--------
+
+The figures come from the last routed design of the run record Hold repair in
+shift, with the parasitics of its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 28 28
+
+   * - Clock pin
+     - Offset, slow (ns)
+     - Offset, fast (ns)
+     - Paths it serves
+     - Reason
+   * - ``u_bank0.u_sram.u_macro/A_CLK``
+     - -0.69
+     - -0.28
+     - ``A_DOUT`` to ``u_bank0.read_entry_q`` (read half); the update and slot
+       registers to ``A_DIN``, ``A_ADDR``, ``A_MEN``, ``A_WEN`` (write half)
+     - The read half starts with the macro's access time of 6.4 to 6.7 ns, the
+       write half has over a nanosecond to spare, and the macro's hold of up
+       to 1 ns at its inputs gets the offset as margin.
+   * - ``u_bank1.u_sram.u_macro/A_CLK``
+     - -0.60
+     - -0.28
+     - as bank 0, for ``u_bank1``
+     - as bank 0
+   * - ``u_bank2.u_sram.u_macro/A_CLK``
+     - -0.56
+     - -0.21
+     - as bank 0, for ``u_bank2``
+     - as bank 0
+   * - ``u_bank3.u_sram.u_macro/A_CLK``
+     - -0.54
+     - -0.20
+     - as bank 0, for ``u_bank3``
+     - as bank 0
+   * - ``u_rx_fifo.u_sram_low.u_macro/B_CLK``
+     - -0.64
+     - -0.27
+     - ``B_DOUT`` to ``u_rx_fifo.low_data_q``; the core side's read address and
+       enables to ``B_ADDR``, ``B_MEN``, ``B_REN``
+     - The read data holds an access time of about 6.9 ns in the 8.333 ns
+       cycle, and the read address has several nanoseconds to spare.
+   * - ``u_rx_fifo.u_sram_high.u_macro/B_CLK``
+     - -0.58
+     - -0.27
+     - as the low macro, for ``high_data_q``
+     - as the low macro
+
+Every offset lies within the specification's 1.2 ns of the nominal latency. The
+taps and sizes come in steps, so the offsets at the slow corner spread from 0.54
+to 0.69 ns around the aim of 0.6 ns. At the fast corner the tree is
+faster and every offset shrinks with it.
+
+Slack on both sides
+-------------------
+
+The read side is the paths that the macro launches through its data outputs.
+The write side is the paths that end at the macro's inputs of the same port,
+captured by that clock. Slacks are in ns, from the same run as the schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Read setup, slow
+     - Read setup, fast
+     - Read hold, slow
+     - Read hold, fast
+     - Write setup, slow
+     - Write setup, fast
+     - Write hold, slow
+     - Write hold, fast
+   * - bank 0 ``A_CLK``
+     - 1.43
+     - 5.65
+     - 5.53
+     - 1.98
+     - 2.58
+     - 6.05
+     - 0.31
+     - 0.11
+   * - bank 1 ``A_CLK``
+     - 1.43
+     - 5.70
+     - 5.49
+     - 1.92
+     - 1.48
+     - 5.68
+     - 0.31
+     - 0.13
+   * - bank 2 ``A_CLK``
+     - 1.41
+     - 5.61
+     - 5.56
+     - 2.02
+     - 1.32
+     - 5.66
+     - 0.84
+     - 0.23
+   * - bank 3 ``A_CLK``
+     - 1.33
+     - 5.60
+     - 5.61
+     - 2.02
+     - 1.65
+     - 5.76
+     - 0.72
+     - 0.23
+   * - receive low ``B_CLK``
+     - 1.37
+     - 5.65
+     - 5.61
+     - 2.00
+     - 4.72
+     - 6.79
+     - 0.49
+     - 0.16
+   * - receive high ``B_CLK``
+     - 1.40
+     - 5.67
+     - 5.61
+     - 1.99
+     - 4.37
+     - 6.70
+     - 0.25
+     - 0.10
+
+The read hold at the slow corner is the macro's access time, since its Liberty
+gives one arc from the clock to the read data for both the earliest and the
+latest change. At the fast corner the read data keeps at least 1.92 ns of hold,
+which is the margin that the early clock leaves of the access time of about
+2.3 ns.
+
+Clock pins outside the schedule
+-------------------------------
+
+The other six macro clock pins are sinks of the balanced trees. The tree builder
+puts them a little ahead of the registers. Their offsets count as skew among the
+pins outside the schedule, which stays within 0.6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Clock
+     - Offset, slow (ns)
+     - Offset, fast (ns)
+     - Write setup, slow
+     - Write hold, slow
+     - Write hold, fast
+   * - receive low ``A_CLK``
+     - ``chan_clk``
+     - -0.20
+     - -0.08
+     - 7.63
+     - 0.33
+     - 0.08
+   * - receive high ``A_CLK``
+     - ``chan_clk``
+     - -0.20
+     - -0.09
+     - 7.49
+     - 0.15
+     - 0.03
+   * - transmit low ``A_CLK``
+     - ``core_clk``
+     - -0.18
+     - -0.05
+     - 4.06
+     - 0.38
+     - 0.08
+   * - transmit high ``A_CLK``
+     - ``core_clk``
+     - -0.19
+     - -0.06
+     - 4.43
+     - 0.26
+     - 0.05
+   * - transmit low ``B_CLK``
+     - ``chan_clk``
+     - -0.06
+     - -0.03
+     - 7.50
+     - 0.23
+     - 0.05
+   * - transmit high ``B_CLK``
+     - ``chan_clk``
+     - -0.20
+     - -0.09
+     - 7.22
+     - 0.30
+     - 0.06
+
+The transmit macros' ``B_CLK`` launch the read data into the formatter side,
+with read setup of 2.46 and 2.62 ns at the slow corner and read hold of at
+least 2.20 ns at the fast corner.
+
+What is not covered
+-------------------
+
+The slacks come from ``flow/schedule_report.tcl`` in the place-and-route tool,
+on the sign-off run's extracted parasitics and the functional constraints. The
+shift mode's slacks at these pins are not listed. The fast corner uses the
+macros' fast Liberty at -55 C with the cells' at -40 C, as the plan notes.
