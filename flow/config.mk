@@ -19,10 +19,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(
 export CORNERS = slow fast
 
 # Floorplan
-# To freeze the outline, replace CORE_UTILIZATION and CORE_ASPECT_RATIO by the
-# DIE_AREA and CORE_AREA that the floorplan log prints.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.25
+# The outline is frozen at the RTL freeze. It came from 53% starting
+# utilization at a height of a quarter of the width: 527,326 um2 of synthesized
+# cells and 1,203,010 um2 of macros over a core of 3,613.92 x 903.42 um.
+export DIE_AREA = 0 0 3634.080 926.100
+export CORE_AREA = 10.080 11.340 3624.000 914.760
 export CORE_MARGIN = 10
 export PRE_FLOORPLAN_TCL = $(abspath flow/floorplan.tcl)
 export MAKE_TRACKS = $(abspath flow/tracks.tcl)
