@@ -348,6 +348,13 @@ by every commit accepted after the one that evicted it, because a ``COMMIT``
 carries no age and the engine takes every commit as the newest data of its
 sectors.
 
+The firmware must not write new host data to a media-cache address that it
+freed while a ``CLEAN`` is outstanding, until that ``CLEAN`` completes. A pass
+retires an extent when its slot still holds exactly the entry that the scan
+read, and after 1,024 commits the 10-bit sequence tag repeats, so a new commit
+of the same sectors at the same address would look unchanged and be retired
+with old data on the disk.
+
 Commit visibility
 ~~~~~~~~~~~~~~~~~
 
@@ -559,7 +566,16 @@ A ``RESUME`` at any other time, including one that arrives before the
 ``CANCEL`` has left ``bm_req``, completes with status 0 and does nothing. A
 channel reset during the scan aborts the pass as in mid-sector. A channel reset
 after the status word has arrived aborts nothing, since the rewrite is on the
-disk, and the retirement goes ahead.
+disk, and the retirement goes ahead. No pass starts while the formatter side
+is in reset or flushing. A ``CLEAN`` accepted then waits in the pending
+register until the flush has ended.
+
+A core reset empties the map and discards every descriptor whose completion
+has not left ``bm_cpl`` in full, with no completion for it. The firmware drops
+a completion of which only part was transferred. It keeps its own copy of each
+slot's extent from the ``COMMIT`` completions, and after the reset, once
+``RESUME`` has completed, it commits those extents again, followed by the
+commits that had no completion.
 
 No port accepts a transfer while the logic behind it is in reset or flushing.
 During a core reset ``bm_cmd_ready`` and ``bm_fetch_tready`` are low and
