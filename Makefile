@@ -7,6 +7,7 @@ SHELL = bash
 include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CORES = 4

@@ -79,13 +79,13 @@ budgets redone.
      - 4.0 ns
      - 4.5 ns
    * - test
-     - ``scan_mode``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[6:0]``
      - ``scan_clk``
      - north, centre channel
      - 10 ns
      - 10 ns
    * - test, chain 7
-     - ``scan_in[7]``, ``scan_out[7]``
+     - ``scan_out[7]``
      - ``scan_clk``
      - south gap
      - 10 ns
@@ -192,7 +192,7 @@ BIST inputs are tied inactive.
      - ``scan_in[6:0]``, ``scan_out[6:0]``, north edge
    * - 7
      - ``chan_clk`` registers
-     - ``scan_in[7]``, ``scan_out[7]``, south edge
+     - ``scan_in[7]`` on the north edge, ``scan_out[7]`` on the south edge
 
 Power
 -----
@@ -212,37 +212,111 @@ one is wider than 5 um and they run side by side for more than 50 um.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+``make views`` builds these files into ``build/mce/views/`` from the final
+database of the layout flow, and reads each of them back. When a layout stage
+is out of date, make runs the flow first. To make the views from the routed
+database at hand without running the flow again, give make the flow's final DEF
+and GDS as old files:
+
+.. code-block:: text
+
+   make views -o build/mce/flow/results/ihp-sg13g2/mce/base/6_final.def \
+              -o build/mce/flow/results/ihp-sg13g2/mce/base/6_final.gds
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``mce.gds``
      - the routed layout with the standard cells and the SRAM macros merged in
-   * - LEF
+   * - ``mce.lef``
      - the abstract: outline, signal pins on the north and south edges, supply
-       pins on TopMetal1, and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - the block's timing model at the slow corner (1.08 V, 125 °C) and the
-       fast corner (1.32 V, -40 °C for the cells, -55 °C for the macros)
-   * - netlist
-     - the routed Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - the extracted parasitics of the routed block
-   * - SDC
-     - the constraints of ``func`` and ``shift``
-   * - skew schedule
-     - each scheduled offset with its clock pin, the paths it serves, and setup
-       and hold slack on both sides at both corners
+       pins on TopMetal1, and obstructions over the whole outline on Metal1 to
+       TopMetal1
+   * - ``mce_slow_1p08V_125C.lib``, ``mce_typ_1p20V_25C.lib``,
+       ``mce_fast_1p32V_m40C.lib``
+     - the block's timing model in ``func`` at each corner, the fast one with
+       the cells at -40 °C and the macros at -55 °C
+   * - ``mce.v``
+     - the routed Verilog netlist, with the scan chains stitched and the
+       antenna diodes, without fill cells
+   * - ``mce_slow_1p08V_125C.spef``, ``mce_typ_1p20V_25C.spef``,
+       ``mce_fast_1p32V_m40C.spef``
+     - the extracted parasitics of the routed block at each corner
+   * - ``mce_func.sdc``, ``mce_shift.sdc``
+     - the constraints of ``func`` and ``shift``, which source the sign-off
+       command's ``sdc.tcl`` for the mean clock arrival
+   * - ``mce_skew_schedule.rst``, ``mce_skew_schedule.csv``
+     - the Skew schedule of the media-cache engine, and the offsets and
+       tolerances that the flow builds it from
+   * - ``mce_feed_points.toml``
+     - the points where the chip's TopMetal2 straps land on the block's supply
+       pins
+
+Each timing model is written in a session of its own, with only that corner's
+libraries and parasitics loaded, since a model written with several corners
+loaded gets the slow corner's clock to output. The session reads the
+functional constraints without their ``set_driving_cell`` line, because the
+model would otherwise count the clock port's driver into every arc. The models
+leave out the block's clock uncertainty, and their setup and hold carry the
+block's 5% derate while their clock to output does not, so the top applies its
+own uncertainty and derate as for any cell. The last point was seen by writing
+the slow model once more without the derate lines, outside ``make views``.
+
+The typical parasitics are the router's extraction with the kit's nominal
+rules. The slow and fast files are the same extraction with every capacitance
+times 1.12 and 0.88, which are the max and min RC that sign-off times with. On
+these parasitics the netlist read-back of ``make views`` finds a worst setup
+slack of +0.614 ns at the slow corner and a worst hold slack of +0.014 ns at
+the fast corner in ``func``. Sign-off found +0.798 and +0.031 ns on its own
+extraction of the same layout (the run record Hold repair in shift), so the
+views are the more pessimistic at these paths.
+
+The read-back puts the three models and the abstract under a small top and
+times a few ports from the edge at the block's clock pins, with inputs at zero
+slew and outputs loaded by 20 fF. The table gives its figures at the slow and
+fast corners. Setup and hold are those the model asks at the pin, and clock to
+output is the arrival at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Slow (ns)
+     - Fast (ns)
+   * - ``bm_cmd_valid``
+     - setup, hold
+     - -0.009, 1.405
+     - 0.029, 0.531
+   * - ``bm_cmd_data[0]``
+     - setup, hold
+     - -0.870, 1.361
+     - -0.327, 0.526
+   * - ``fmt_rd_data[0]``
+     - setup, hold
+     - -0.388, 0.756
+     - -0.168, 0.322
+   * - ``bm_cmd_ready``
+     - clock to output, late and early
+     - 3.616, 3.042
+     - 1.361, 1.155
+   * - ``bm_cpl_data[0]``
+     - clock to output, late and early
+     - 3.334, 3.162
+     - 1.247, 1.177
+   * - ``fmt_wr_data[0]``
+     - clock to output, late and early
+     - 1.881, 1.822
+     - 0.771, 0.741
 
 Figures that follow the layout
 ------------------------------
 
-These figures are not known before the first layout. Each line names the run
-that makes it.
+Each line names the run that made it. The layout is the routed database of the
+run record Hold repair in shift, from which ``make views`` made the views.
 
 .. list-table::
    :header-rows: 1
@@ -251,15 +325,81 @@ that makes it.
    * - Figure
      - Value
    * - Die outline and core origin
-     - **To be filled** from the first floorplan run. The planned core is
-       3,688.80 x 922.32 um.
+     - The die runs from (0, 0) to (3634.08, 926.10) um, and the core from
+       (10.08, 11.34) to (3624.00, 914.76) um, which is 3,613.92 x 903.42 um.
+       The floorplan log of the routed layout gives both, and the abstract of
+       ``make views`` has the same outline.
    * - Pin positions
-     - **To be filled** from the LEF of the first floorplan run.
+     - The LEF of ``make views`` gives every pin's rectangle. The table Pin
+       positions below sums them up by interface.
    * - Mean insertion delay of ``core_clk`` and of ``chan_clk``
-     - **To be filled** from the first clock-tree run.
+     - In ``func``, ``core_clk`` reaches its registers at a mean of 1.853 ns
+       at the slow corner, 1.148 ns at typical and 0.740 ns at fast, and
+       ``chan_clk`` at 1.268, 0.793 and 0.522 ns. The timing model sessions of
+       ``make views`` print them, from the clock port to the rising-edge
+       registers, midway between early and late arrival and without the
+       macros and clock gates. The port budgets count from these means.
    * - Feed point coordinates on both rails
-     - **To be filled** from the first power-grid run.
+     - The chip's TopMetal2 straps at y = 93, 273, 453, 633 and 813 um cross
+       the block's 3 um TopMetal1 straps at 240 points on each rail. The
+       ``VDD`` straps lie at x = 61.48 + 75.6 k um and the ``VSS`` straps at
+       x = 23.68 + 75.6 k um, for k = 0 to 47. ``make views`` writes the list
+       to ``mce_feed_points.toml`` from the final DEF, and it is the same as
+       the list that sign-off reads.
    * - Scan chain lengths
-     - **To be filled** from the first scan insertion run.
+     - Chains 0 to 5 hold 811 flops each, chain 6 holds 810 and chain 7 holds
+       457, which is 6,133 in all. The netlist read-back of ``make views``
+       traces them in ``mce.v`` from each ``scan_in`` to its ``scan_out``.
    * - Make target and folder of the hand-off views
-     - **To be filled** when the target is in the Makefile.
+     - ``make views`` writes the views to ``build/mce/views/`` and its logs
+       to ``build/mce/views/logs/``. A whole run on the routed database took
+       2 minutes 43 s at four threads.
+
+Pin positions
+-------------
+
+Every signal pin is 0.20 x 0.72 um on Metal2 or Metal4 and touches the die
+edge. The north pins are centred at y = 925.74 um and the south pins at
+y = 0.36 um. The x ranges are those of the pin centres in the LEF of
+``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - x (um)
+   * - ``bm_req_*``
+     - north
+     - 911.52 to 942.24
+   * - ``bm_cmd_*``
+     - north
+     - 1,747.68 to 1,778.40
+   * - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``scan_mode``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[6:0]``
+     - north
+     - 1,797.60 to 1,836.00
+   * - ``bm_cpl_*``
+     - north
+     - 1,838.88 to 1,869.60
+   * - ``bm_fetch_*``
+     - north
+     - 2,691.36 to 2,707.68
+   * - ``bm_img_*``
+     - north
+     - 2,707.68 to 2,724.00
+   * - ``fmt_rd_*``
+     - south
+     - 883.68 to 954.72
+   * - ``chan_clk``, ``fmt_abort``
+     - south
+     - 1,681.44
+   * - ``chan_rst_n``, ``scan_out[7]``
+     - south
+     - 1,943.52 and 1,949.28
+   * - ``fmt_wr_*``
+     - south
+     - 2,755.68 to 2,887.20
+
+Note that ``scan_in[7]`` lies on the north edge beside the other scan inputs,
+so chain 7 starts at the north centre and ends in the south gap.

@@ -64,8 +64,8 @@ Ports
      - out
      - 8
      - ``scan_clk``
-     - chain outputs; chain 7 holds the ``chan_clk`` registers, and its two
-       ports are on the south edge
+     - chain outputs; chain 7 holds the ``chan_clk`` registers, and its
+       output is on the south edge
    * - ``bm_cmd_valid``, ``bm_cmd_ready``, ``bm_cmd_data[63:0]``
      - in, out, in
      - 64

@@ -213,7 +213,7 @@ crosses a macro from north to south.
    south edge              fmt_rd   chan_clk chan_rst_n   fmt_wr fmt_abort
 
 Counted from the port list in the Interface of the media-cache engine, the
-north edge carries 287 pins and the south edge 74. Only the channels between
+north edge carries 288 pins and the south edge 73. Only the channels between
 the banks reach the north edge, so the ``bm_`` pins are placed there, on Metal2
 and Metal4 (the vertical layers) at 1.92 um per pin, four tracks of 0.48 um. That
 sets the channel widths:
@@ -242,7 +242,7 @@ at the south mouth of their channel.
 The receive macros stand in the west half of the south row and the transmit
 macros in the east half. The two macros of a pair abut, and each pair stands at
 its core edge, which leaves the 947 um gap between the pairs. The formatter
-ports, ``chan_clk``, ``chan_rst_n``, ``scan_in[7]`` and ``scan_out[7]`` enter
+ports, ``chan_clk``, ``chan_rst_n`` and ``scan_out[7]`` enter
 through that gap, and the formatter port registers are placed in it. All pins
 of a crossing macro face north, so the pointer logic of both sides sits along
 the north faces of the macros, the formatter side nearest the gap.

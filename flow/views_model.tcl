@@ -1,0 +1,28 @@
+# Timing model of one corner
+
+set views $::env(VIEWS_DIR)
+set corner $::env(VIEWS_CORNER)
+lassign [split $corner _] process voltage
+
+# Read the cells and macros of this corner alone. The macros' fast view is
+# at -55 C, so they are found by process and voltage.
+read_liberty $::env(VIEWS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach macro $::env(VIEWS_MACROS) {
+  read_liberty [glob $::env(VIEWS_KIT)/sg13g2_sram/lib/${macro}_${process}_${voltage}_*.lib]
+}
+
+# Time the routed block on this corner's parasitics
+read_db $::env(VIEWS_DATABASE)
+read_spef $views/mce_$corner.spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+# Report the mean clock arrival that the port budgets count from
+foreach clock {core_clk chan_clk} {
+  puts [format "views: %s: mean arrival of %s at its registers %.3f ns" $corner $clock [mean_clock_arrival $clock]]
+}
+
+# Write the model
+write_timing_model -library_name mce_$corner $views/mce_$corner.lib
+puts "views: wrote $views/mce_$corner.lib"
