@@ -108,6 +108,9 @@ Ports
      - high while the formatter side is in reset or flushing
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are held low.
+While ``scan_mode`` is high both resets must be held high. Each reset is
+applied and released with ``scan_mode`` low, since the reset synchronizers,
+the flush requests and the map's clear sweep act only then.
 
 Sectors, bands and the map
 --------------------------

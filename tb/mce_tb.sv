@@ -1079,13 +1079,11 @@ module mce_tb;
     end
   endtask
 
-  // Assert resets for their minimum length
-  task automatic pulse_reset(bit core, bit chan, real length_ns = 150.0);
+  // Assert resets and drop the state they end
+  task automatic start_reset(bit core, bit chan);
     reset_count++;
-    $display("%0.1f ns %s: reset core %b channel %b for %0.1f ns", $realtime, test_name, core, chan, length_ns);
     if (core) begin
       core_rst_n = 0;
-      monitors_on = 1;
       core_reset_epoch++;
       model.reset_core();
       completion_beats.delete();
@@ -1125,10 +1123,16 @@ module mce_tb;
     end
     if (chan) begin
       chan_rst_n = 0;
-      monitors_on = 1;
       chan_reset_epoch++;
       if (!core) model.channel_reset();
     end
+  endtask
+
+  // Assert resets for their minimum length
+  task automatic pulse_reset(bit core, bit chan, real length_ns = 150.0);
+    $display("%0.1f ns %s: reset core %b channel %b for %0.1f ns", $realtime, test_name, core, chan, length_ns);
+    start_reset(core, chan);
+    monitors_on = 1;
     #(length_ns);
     if (core && !fmt_abort) bench_fail("fmt_abort low at the end of a core reset");
     if (core) core_rst_n = 1;
@@ -1438,6 +1442,113 @@ module mce_tb;
       wait_quiet();
       $display("%0.1f ns %s: channel reset %0d cycles after the status word done", $realtime, test_name, iteration);
     end
+  endtask
+
+  // Hold every input of the engine idle
+  task automatic idle_inputs();
+    bm_cmd_valid = 0;
+    bm_cpl_ready = 0;
+    bm_req_ready = 0;
+    bm_fetch_tvalid = 0;
+    bm_fetch_tlast = 0;
+    bm_img_tready = 0;
+    fmt_rd_valid = 0;
+    fmt_wr_ready = 0;
+  endtask
+
+  // Check the ports between scan clocks, in reset and after it
+  task automatic check_scan_ports(bit in_reset, int clocks);
+    string where;
+    if (in_reset) where = $sformatf("scan mode, in reset, scan clock %0d", clocks);
+    else where = $sformatf("scan mode, after reset, scan clock %0d", clocks);
+    if (in_reset && (bm_cmd_ready || bm_fetch_tready || bm_cpl_valid || bm_req_valid || bm_img_tvalid))
+      bench_fail($sformatf("%s: cmd_ready %b fetch_tready %b cpl_valid %b req_valid %b img_tvalid %b", where,
+                           bm_cmd_ready, bm_fetch_tready, bm_cpl_valid, bm_req_valid, bm_img_tvalid));
+    if (in_reset && (fmt_rd_ready || fmt_wr_valid || !fmt_abort))
+      bench_fail($sformatf("%s: rd_ready %b wr_valid %b abort %b", where, fmt_rd_ready, fmt_wr_valid, fmt_abort));
+    if (!in_reset && (bm_cmd_ready || bm_cpl_valid || bm_img_tvalid || fmt_wr_valid))
+      bench_fail($sformatf("%s, before the sweep ends: cmd_ready %b cpl_valid %b img_tvalid %b wr_valid %b", where,
+                           bm_cmd_ready, bm_cpl_valid, bm_img_tvalid, fmt_wr_valid));
+    if (!in_reset && bm_req_valid && bm_req_data != {REQUEST_CANCEL, 62'd0})
+      bench_fail($sformatf("%s: request %016h is not a CANCEL", where, bm_req_data));
+  endtask
+
+  // Reset both domains in scan mode while the merge holds a word, then resume in functional mode
+  //
+  // The resets end in scan mode, so no reset synchronizer or flush acts once scan_mode falls, and a register
+  // that the reset missed keeps its value into the next pass. The macros are idle in scan mode, so the sweep
+  // leaves the first slots of each bank as they were, and the descriptors up to the next functional reset
+  // keep off slots 0 to 3.
+  task automatic run_scan_reset();
+    bit [15:0] band;
+    bit [15:0] later;
+    localparam int SCAN_CLOCKS_AFTER_RESET = 4;
+    band = 16'h2E5D;
+    later = 16'h451C;
+    configure(REGISTER_BAND_SIZE, 17'd1027);
+    commit(band, 16'd1021, 2);
+    commit(band, 16'd1025, 1);
+    wait_quiet();
+    clean(band);
+    wait_reading(band, 1024 + 300);
+
+    // Stall the image port until the merge holds a word
+    image_stall_percent = 100;
+    completion_stall_percent = 100;
+    request_stall_percent = 100;
+    wait_core(24);
+    $display("%0.1f ns %s: image stalled in sector %0d, entering scan mode", $realtime, test_name, read_sector);
+
+    // Enter scan mode with the scan clock low, then reset both domains
+    @(negedge core_clk);
+    monitors_on = 0;
+    #(2.0 * DRIVE_DELAY);
+    idle_inputs();
+    scan_mode = 1;
+    #(DRIVE_DELAY);
+    start_reset(1, 1);
+    formatter_drop(0);
+    for (int clocks = 1; clocks <= 5; clocks++) begin
+      #20.0 scan_clk = 1;
+      #20.0 scan_clk = 0;
+      if (clocks >= 2) check_scan_ports(1, clocks);
+    end
+
+    // Release in scan mode and run a few scan clocks
+    #10.0;
+    core_rst_n = 1;
+    chan_rst_n = 1;
+    for (int clocks = 1; clocks <= SCAN_CLOCKS_AFTER_RESET; clocks++) begin
+      #10.0 scan_clk = 1;
+      #20.0 scan_clk = 0;
+      #10.0 check_scan_ports(0, clocks);
+    end
+
+    // Leave scan mode while both functional clocks are low
+    do @(negedge core_clk or negedge chan_clk); while (core_clk || chan_clk);
+    scan_mode = 0;
+    core_was_reset = 0;
+    core_release_cycle = core_cycle - SCAN_CLOCKS_AFTER_RESET;
+    image_stall_percent = 0;
+    completion_stall_percent = 0;
+    request_stall_percent = 0;
+    monitors_on = 1;
+    $display("%0.1f ns %s: reset in scan mode done, back in functional mode", $realtime, test_name);
+    wait_resumed();
+
+    // Run a pass with no reset in between, then reset to sweep every slot
+    configure(REGISTER_BAND_SIZE, 17'd1028);
+    commit(later, 16'd1020, 3);
+    commit(later, 16'd1026, 1);
+    wait_quiet();
+    clean(later);
+    wait_quiet();
+    lookup(later, 16'd1021);
+    lookup(later, 16'd1026);
+    wait_quiet();
+    pulse_reset(1, 1);
+    wait_resumed();
+    $display("%0.1f ns %s: pass after the reset in scan mode done", $realtime, test_name);
   endtask
 
   // Exercise back-pressure, CRC faults and a failed rewrite
@@ -1815,6 +1926,7 @@ module mce_tb;
         start_up(1);
         run_reset_sweep(1, 1, 24, 1.7);
         run_reset_in_retirement(1, 8);
+        run_scan_reset();
       end
       "pressure": begin
         start_up(0);
