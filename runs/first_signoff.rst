@@ -57,3 +57,15 @@ macros, which the decks take as the kit's black boxes. Three mutants survive
 line 481), within the bars. The IR drop is low because the TopMetal1 straps
 stand 75.6 um apart over Metal1 rails and the chip's straps are taken every
 180 um, which puts a feed point within about 120 um of every cell.
+
+Second run, with the record
+---------------------------
+
+The same configuration ran again as ``signoff run signoff/mce.toml -j 8 --record
+--out build/signoff/full2``, which wrote the main figures to
+``runs/signoff.csv`` (the sign-off command generates that file). Every figure
+equalled the first run's, and the verdict was:
+
+.. code-block:: text
+
+   SIGNOFF PASS mce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
