@@ -99,7 +99,7 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --early $(EARLY_INPUT) --out build/signoff/early
 
-ci: bench early place equivalence
+ci: ci-steps
 
 ifeq ($(wildcard model/model.mk),)
 .PHONY: model
@@ -109,3 +109,6 @@ model:
 endif
 
 FORCE:
+
+# Project checks and the CI steps
+include scripts/checks.mk

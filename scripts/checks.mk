@@ -1,0 +1,126 @@
+# Project checks
+
+include tools/checks.mk
+
+CHECK_DIR = build/checks
+CHECK_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+CHECK_LIBERTY_slow = $(SLOW_LIBERTY)
+CHECK_LIBERTY_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+CHECK_SDC_func = constraints/mce_func.sdc
+CHECK_SDC_shift = constraints/mce_shift.sdc
+
+.PHONY: check-scan check-four-state check-clocks check-hold-share equivalence-placed signoff ci-steps
+
+# Scan shift through every chain of a layout netlist
+SCAN_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+SCAN_DIR = $(CHECK_DIR)/scan
+
+check-scan: $(SCAN_DATABASE)
+	rm -rf $(SCAN_DIR)
+	NETLIST_DATABASE=$(SCAN_DATABASE) NETLIST_FILE=$(SCAN_DIR)/mce.v $(call check_layout,scripts/write_netlist.tcl)
+	SIMULATOR='$(call check_simulator,scan_shift_tb)' CELL_MODELS='$(CHECK_CELL_MODELS)' \
+		tclsh scripts/scan_shift.tcl $(SCAN_DIR)/mce.v $(SCAN_CHAINS) $(SCAN_DIR)
+
+# Four-state reset run of the RTL and of the synthesized netlist, from unknown
+# registers and SRAMs
+FOUR_STATE_DIR = $(CHECK_DIR)/four_state
+FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/mce.v
+FOUR_STATE_PATCH ?=
+FOUR_STATE_RTL = $(if $(FOUR_STATE_PATCH),$(addprefix $(FOUR_STATE_DIR)/patched/,$(RTL)),$(RTL))
+
+check-four-state: $(FOUR_STATE_NETLIST)
+	rm -rf $(FOUR_STATE_DIR)
+	$(if $(FOUR_STATE_PATCH),mkdir -p $(FOUR_STATE_DIR)/patched && cp --parents $(RTL) $(FOUR_STATE_DIR)/patched \
+		&& patch -d $(FOUR_STATE_DIR)/patched -p1 < $(FOUR_STATE_PATCH))
+	SIMULATOR='$(call check_simulator,four_state_tb)' CELL_MODELS='$(CHECK_CELL_MODELS)' \
+		tclsh scripts/four_state.tcl $(FOUR_STATE_DIR)/rtl $(FOUR_STATE_RTL)
+	SIMULATOR='$(call check_simulator,four_state_tb)' CELL_MODELS='$(CHECK_CELL_MODELS)' \
+		tclsh scripts/four_state.tcl $(FOUR_STATE_DIR)/netlist $(FOUR_STATE_NETLIST)
+
+# Clock figures and the skew schedule at each corner and mode
+CLOCK_DATABASE ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+SKEW_SCHEDULE ?= flow/skew_schedule.csv
+CLOCK_DIR = $(CHECK_DIR)/clocks
+CLOCK_MODES = func shift
+CLOCK_CORNERS = slow fast
+
+define clock_arrivals
+	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) \
+		CLOCK_SDC=$(CHECK_SDC_$(1)) CLOCK_LIBERTY='$(CHECK_LIBERTY_$(2))' \
+		CLOCK_RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl CLOCK_ARRIVALS=$(CLOCK_DIR)/$(1)_$(2).tsv \
+		$(call check_layout,scripts/clock_arrivals.tcl)
+
+endef
+
+check-clocks: $(CLOCK_DATABASE) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(call clock_arrivals,$(mode),$(corner))))
+	tclsh scripts/check_clocks.tcl $(SKEW_SCHEDULE) $(CLOCK_DIR) $(foreach mode,$(CLOCK_MODES),$(mode)=$(CHECK_SDC_$(mode)))
+
+# Hold buffers and delay cells as a share of the standard-cell area
+HOLD_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+
+check-hold-share: $(HOLD_DATABASE)
+	HOLD_DATABASE=$(HOLD_DATABASE) $(call check_layout,scripts/check_hold_share.tcl)
+
+# Equivalence of the placed scan netlist and the RTL. The check runs in the real
+# folder behind the build link, with its inputs one folder below it.
+PLACED_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+PLACED_DIR = $(CHECK_DIR)/equivalence_placed
+
+equivalence-placed: $(PLACED_DATABASE)
+	@echo "equivalence: $(PLACED_DATABASE) with scan_en at 0 and scan_out taken off, against the RTL"
+	rm -rf $(PLACED_DIR)
+	mkdir -p $(PLACED_DIR)/inputs
+	NETLIST_DATABASE=$(PLACED_DATABASE) NETLIST_FILE=$(PLACED_DIR)/inputs/mce.v NETLIST_REMOVE_PORTS='scan_out*' \
+		$(call check_layout,scripts/write_netlist.tcl)
+	$(call placed_reference,$(PLACED_DIR)) $(RTL) > $(PLACED_DIR)/reference.log 2>&1 \
+		|| { tail -40 $(PLACED_DIR)/reference.log; exit 1; }
+	$(PLACED_EQUIVALENCE_JOB) > $(PLACED_DIR)/job.yaml
+	cd "$$(realpath $(PLACED_DIR))" && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	$(EQUIVALENCE_SUMMARY) $(PLACED_DIR)/run.log
+
+# Deliberately bad copies of a database, for the checks' own failure runs
+FAULT_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+
+$(CHECK_DIR)/faults/%.odb: tests/faults/%.tcl FORCE
+	CHANGE_DATABASE=$(FAULT_DATABASE) CHANGE_SCRIPT=$< CHANGE_OUTPUT=$@ SCAN_CHAINS=$(SCAN_CHAINS) \
+		$(call check_layout,scripts/change_database.tcl)
+
+# Full sign-off: the level to GDS through the flow's targets, the sign-off
+# command, and every check of the project's own
+FINAL_RESULTS = $(FLOW_RESULTS)
+STEP = $(MAKE) --no-print-directory
+
+signoff:
+	tclsh scripts/run_steps.tcl signoff \
+		"layout=$(STEP) synth place cts grt route final gds" \
+		"signoff=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --out build/signoff/mce" \
+		"floorplan=$(STEP) place-check" \
+		"equivalence-placed=$(STEP) equivalence-placed" \
+		"scan=$(STEP) check-scan SCAN_DATABASE=$(FINAL_RESULTS)/6_final.odb" \
+		"four-state=$(STEP) check-four-state" \
+		"clocks=$(STEP) check-clocks CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef" \
+		"hold-share=$(STEP) check-hold-share HOLD_DATABASE=$(FINAL_RESULTS)/6_final.odb"
+
+# Continuous integration, to be run by the Makefile's ci target
+ci-steps:
+	tclsh scripts/run_steps.tcl ci \
+		"bench=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
+		"equivalence=$(STEP) equivalence" \
+		"place=$(STEP) place" \
+		"floorplan=$(STEP) place-check" \
+		"equivalence-placed=$(STEP) equivalence-placed" \
+		"early=$(STEP) early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def" \
+		"scan=$(STEP) check-scan" \
+		"four-state=$(STEP) check-four-state"
