@@ -93,6 +93,24 @@ module mce_tb;
   longint mark_cycle[int];
   longint mark_done[int];
 
+  // Results and timing of the model cases
+  bit [63:0] clean_result[bit [15:0]];
+  longint clean_done_cycle[bit [15:0]];
+  bit [63:0] lookup_header[bit [31:0]];
+  bit [63:0] lookup_extent[bit [31:0]];
+  longint band_read_cycle = 0;
+  longint status_cycle = 0;
+  int stall_run = 0;
+  int stall_max = 0;
+  int retirement_commits = 0;
+  bit completion_hold_mid = 0;
+  bit first_beat_due = 0;
+  bit formatter_streams_until_cancel = 0;
+  bit fetch_holds_at_cancel = 0;
+  bit resume_at_cancel = 0;
+  bit band_read_abort_check = 0;
+  bit release_channel_on_clean = 0;
+
   // Random numbers
   function automatic int unsigned random_word();
     random_state = random_state ^ (random_state << 13);
@@ -186,6 +204,7 @@ module mce_tb;
     bit isolated;
     int mark;
     int identity;
+    bit retiring;
   } track_t;
 
   typedef struct {
@@ -326,6 +345,11 @@ module mce_tb;
     length = int'(descriptor[29:22]) + 1;
     crossing = int'(first[9:0]) + length - 1 > 1023;
     if (mark >= 0) mark_cycle[mark] = core_cycle;
+    if (opcode == OPCODE_CLEAN && release_channel_on_clean) begin
+      $display("%0.1f ns %s: channel reset released with the CLEAN of band 0x%04h", $realtime, test_name, band);
+      chan_rst_n = 1;
+      release_channel_on_clean = 0;
+    end
     if (opcode == OPCODE_LOOKUP || (opcode == OPCODE_COMMIT && !crossing)) begin
       track_t item;
       item.accept_cycle = core_cycle;
@@ -333,6 +357,7 @@ module mce_tb;
       item.isolated = model.bank_queue[band[1:0]].size() == 0 && !bank_held(band[1:0]);
       item.mark = mark;
       item.identity = track_count;
+      item.retiring = !absent(model.running) && model.running.bank == band[1:0] && model.running.status_sent;
       if (outstanding_tracks.exists(waiting_identity)) item.isolated = 0;
       if (!item.isolated) waiting_identity = track_count;
       outstanding_tracks[track_count] = 1;
@@ -474,6 +499,9 @@ module mce_tb;
     end
     if (!(bm_cpl_valid && bm_cpl_ready && core_rst_n)) return;
     last_activity = $realtime;
+    if (first_beat_due && bm_cpl_data[63])
+      bench_fail($sformatf("first completion beat after a core reset is extent beat %016h", bm_cpl_data));
+    first_beat_due = 0;
     if (completion_beats.size() == 0) begin
       bit [63:0] header;
       header = bm_cpl_data;
@@ -485,6 +513,12 @@ module mce_tb;
         outstanding_tracks.delete(item.identity);
         cycles = int'(core_cycle - item.accept_cycle);
         if (item.mark >= 0) mark_done[item.mark] = core_cycle;
+        if (item.is_commit && item.retiring) begin
+          retirement_commits++;
+          if (item.isolated)
+            bench_fail($sformatf("commit of band 0x%04h sector 0x%04h met a retirement but counts as isolated",
+                                 header[53:38], header[37:22]));
+        end
         if (item.is_commit && item.isolated) begin
           visible_count++;
           if (cycles > visible_max) visible_max = cycles;
@@ -503,6 +537,15 @@ module mce_tb;
     completion_beats.push_back(bm_cpl_data);
     if (completion_beats[0][63] || completion_beats.size() == int'(completion_beats[0][59:58]) + 1) begin
       if (firmware_on) firmware_completion(completion_beats);
+      if (!completion_beats[0][63] && completion_beats[0][62:60] == KIND_LOOKUP) begin
+        lookup_header[completion_beats[0][53:22]] = completion_beats[0];
+        lookup_extent[completion_beats[0][53:22]] = completion_beats.size() > 1 ? completion_beats[1] : 64'd0;
+      end
+      if (!completion_beats[0][63] && completion_beats[0][62:60] == KIND_CLEAN &&
+          completion_beats[0][57:54] != CLEAN_BUSY) begin
+        clean_result[completion_beats[0][53:38]] = completion_beats[0];
+        clean_done_cycle[completion_beats[0][53:38]] = core_cycle;
+      end
       if (!completion_beats[0][63] && completion_beats[0][62:60] == KIND_CLEAN) begin
         if (completion_beats[0][57:54] == CLEAN_ABORTED) abort_completions++;
         $display("%0.1f ns %s: CLEAN completion band 0x%04h status %0d window %0d retired %0d left %0d", $realtime,
@@ -518,9 +561,16 @@ module mce_tb;
   task automatic cancel_streams();
     fetch_jobs.delete();
     fetch_pass = null;
-    fetch_junk = 0;
     fetch_junk_left = 0;
-    bm_fetch_tvalid <= #(DRIVE_DELAY) 0;
+
+    // Keep a beat on offer as a stray one until the engine takes it
+    if (fetch_holds_at_cancel && bm_fetch_tvalid) begin
+      fetch_junk = 1;
+      $display("%0.1f ns %s: fetch beat %08h held across the CANCEL", $realtime, test_name, bm_fetch_tdata);
+    end else begin
+      fetch_junk = 0;
+      bm_fetch_tvalid <= #(DRIVE_DELAY) 0;
+    end
     formatter_cancel_request++;
     resume_wanted = 1;
   endtask
@@ -534,6 +584,9 @@ module mce_tb;
       REQUEST_BAND_READ: begin
         $display("%0.1f ns %s: BAND_READ band 0x%04h from 0x%04h, %0d sectors", $realtime, test_name,
                  request[61:46], request[45:30], request[16:0]);
+        band_read_cycle = core_cycle;
+        if (band_read_abort_check && fmt_abort)
+          bench_fail($sformatf("BAND_READ of band 0x%04h while fmt_abort is high", request[61:46]));
         if (!absent(pass)) begin
           if (!absent(image_pass)) begin
             if (!(image_pass.aborted && image_beat == 0))
@@ -557,6 +610,14 @@ module mce_tb;
         $display("%0.1f ns %s: CANCEL", $realtime, test_name);
         cancel_count++;
         cancel_streams();
+        if (resume_at_cancel) begin
+          command_t item;
+          item.data = config_descriptor(REGISTER_RESUME, 17'(random_word()));
+          item.gap = 0;
+          item.mark = -1;
+          command_queue.push_back(item);
+          resume_wanted = 0;
+        end
         if (!absent(image_pass) && image_pass.aborted && image_beat == 0) image_pass = null;
       end
       default: ;
@@ -763,12 +824,16 @@ module mce_tb;
 
       // Take descriptors first, so that one accepted at the edge of a BAND_READ counts as before it
       core_checks();
+      if (bm_cmd_valid && !bm_cmd_ready && core_rst_n) stall_run++;
+      else stall_run = 0;
+      if (stall_run > stall_max) stall_max = stall_run;
       core_commands();
       core_completions();
       core_requests();
       core_image();
       core_fetch();
-      bm_cpl_ready <= #(DRIVE_DELAY) !chance(completion_stall_percent);
+      bm_cpl_ready <= #(DRIVE_DELAY) !chance(completion_stall_percent) &&
+                      !(completion_hold_mid && completion_beats.size() > 0);
     end
   end
 
@@ -880,6 +945,7 @@ module mce_tb;
           junk_taken++;
         end else if (read_is_status) begin
           model.status_word(format_pass, status_value);
+          status_cycle = core_cycle;
           $display("%0.1f ns %s: status word %08h of pass %0d sent", $realtime, test_name, status_value,
                    format_pass.number);
           format_pass = null;
@@ -895,14 +961,14 @@ module mce_tb;
       end
 
       // End transfers on reset, abort and cancel
-      if (!chan_rst_n || (fmt_abort && !formatter_keeps_abort)) formatter_drop(1);
+      if ((!chan_rst_n || (fmt_abort && !formatter_keeps_abort)) && !formatter_streams_until_cancel) formatter_drop(1);
       if (formatter_cancel_ack != formatter_cancel_request) begin
         formatter_drop(0);
         formatter_cancel_ack = formatter_cancel_request;
       end
 
       // Offer a word from the reset on, so that one is there in the first cycle after it
-      if (!chan_rst_n) begin
+      if (!chan_rst_n && !(formatter_streams_until_cancel && !absent(format_pass))) begin
         read_presenting = 1;
         read_is_junk = 1;
         read_is_status = 0;
@@ -1085,6 +1151,7 @@ module mce_tb;
     if (core) begin
       core_rst_n = 0;
       core_reset_epoch++;
+      first_beat_due = 1;
       model.reset_core();
       completion_beats.delete();
       for (int bank = 0; bank < 4; bank++) begin
@@ -1839,6 +1906,398 @@ module mce_tb;
     wait_quiet();
   endtask
 
+  // Find the latest pass of a band
+  function automatic pass_record last_pass_of(bit [15:0] band);
+    pass_record found;
+    found = null;
+    foreach (model.passes[index]) begin
+      if (model.passes[index].band == band) found = model.passes[index];
+    end
+    return found;
+  endfunction
+
+  // Check the completion of a band's pass
+  task automatic expect_clean(bit [15:0] band, int status, int retired);
+    bit [63:0] header;
+    if (!clean_result.exists(band)) begin
+      bench_fail($sformatf("no CLEAN completion of band 0x%04h", band));
+      return;
+    end
+    header = clean_result[band];
+    if (int'(header[57:54]) != status || int'(header[15:10]) != retired)
+      bench_fail($sformatf("CLEAN of band 0x%04h completed with status %0d and %0d retired, expected %0d and %0d",
+                           band, header[57:54], header[15:10], status, retired));
+  endtask
+
+  // Check the result of a lookup
+  task automatic expect_lookup(bit [15:0] band, bit [15:0] sector, int status, bit [21:0] address = 0);
+    bit [63:0] header;
+    bit [63:0] extent;
+    if (!lookup_header.exists({band, sector})) begin
+      bench_fail($sformatf("no LOOKUP completion of band 0x%04h sector 0x%04h", band, sector));
+      return;
+    end
+    header = lookup_header[{band, sector}];
+    extent = lookup_extent[{band, sector}];
+    if (int'(header[57:54]) != status)
+      bench_fail($sformatf("LOOKUP of band 0x%04h sector 0x%04h has status %0d, expected %0d", band, sector,
+                           header[57:54], status));
+    else if (status == 1 && extent[21:0] + 22'(sector - extent[45:30]) != address)
+      bench_fail($sformatf("LOOKUP of band 0x%04h sector 0x%04h hits address 0x%06h, expected 0x%06h", band, sector,
+                           extent[21:0] + 22'(sector - extent[45:30]), address));
+  endtask
+
+  // Commit a freed address again while the CLEAN of its band is outstanding
+  //
+  // This breaks the firmware's rule on purpose. The 1,024th commit after the scanned one carries its sequence
+  // tag again, so at the same address the pass retires the new extent with the older data on the disk.
+  task automatic run_address_reuse(bit same_address);
+    bit [15:0] band;
+    bit [15:0] others[$];
+    bit [21:0] scanned_address;
+    bit [21:0] moved_address;
+    bit [21:0] last_address;
+    bit [9:0] scanned_sequence;
+    pass_record pass;
+    band = same_address ? 16'h7A31 : 16'h7B35;
+    others = '{16'h1000, 16'h2002, 16'h3003, 16'h4004, 16'h500A, 16'h600B};
+    scanned_address = take_address(2);
+    moved_address = take_address(2);
+    last_address = same_address ? scanned_address : take_address(2);
+    configure(REGISTER_BAND_SIZE, 17'd1024);
+    send(commit_descriptor(band, 16'd1016, 2, scanned_address));
+    wait_quiet();
+    scanned_sequence = model.sequence_counter - 10'd1;
+
+    // Clean the band and wait until its cache fetch is answered
+    clean(band, 0);
+    wait_sent();
+    pass = model.running;
+    while (!absent(pass) && !(pass.fetches.size() > 0 && fetch_jobs.size() == 0 && absent(fetch_pass))) wait_core(1);
+    $display("%0.1f ns %s: cache fetch of address 0x%06h answered", $realtime, test_name, scanned_address);
+
+    // Move the extent and age its sequence tag by 1,022 commits to other slots
+    send(commit_descriptor(band, 16'd1016, 2, moved_address), 0);
+    for (int index = 0; index < 1022; index++) begin
+      while (command_queue.size() > 8) wait_core(1);
+      commit(others[random_below(others.size())], 16'(random_below(64) * 1024 + random_below(900)),
+             1 + random_below(100), 0);
+    end
+    wait_sent();
+    if (model.sequence_counter != scanned_sequence)
+      bench_fail($sformatf("next sequence tag is %0d, not the scanned %0d", model.sequence_counter, scanned_sequence));
+
+    // Commit the range a third time and let the pass retire
+    send(commit_descriptor(band, 16'd1016, 2, last_address), 0);
+    wait_sent();
+    while (model.bank_queue[band[1:0]].size() > 0) wait_core(1);
+    if (absent(pass) || pass.status_sent) bench_fail("status word arrived before the third commit completed");
+    $display("%0.1f ns %s: range committed again at 0x%06h with sequence tag %0d", $realtime, test_name, last_address,
+             scanned_sequence);
+    wait_quiet();
+    expect_clean(band, CLEAN_DONE, same_address ? 1 : 0);
+    lookup(band, 16'd1016);
+    lookup(band, 16'd1017);
+    wait_quiet();
+    expect_lookup(band, 16'd1016, same_address ? 0 : 1, last_address);
+    expect_lookup(band, 16'd1017, same_address ? 0 : 1, last_address + 22'd1);
+    $display("%0.1f ns %s: address reuse at the %0s address done", $realtime, test_name,
+             same_address ? string'("scanned") : string'("other"));
+  endtask
+
+  // Reset the core with a descriptor in the port register, a completion held on bm_cpl and a CLEAN pending
+  task automatic run_reset_held_completion(bit extent_held);
+    bit [15:0] running_band;
+    bit [15:0] pending_band;
+    bit [15:0] evict_band;
+    string held;
+    int fill;
+    int cancels;
+    held = extent_held ? "extent beat" : "header";
+    fill = extent_held ? 5 : 4;
+    running_band = extent_held ? 16'h0D10 : 16'h0D20;
+    evict_band = running_band + 16'd1;
+    pending_band = running_band + 16'd2;
+    configure(REGISTER_BAND_SIZE, 17'd1025);
+    commit(running_band, 16'd1022, 2);
+    commit(pending_band, 16'd1024, 1);
+    commit(evict_band, 16'd100, 8);
+    wait_quiet();
+    clean(running_band, 0);
+    clean(pending_band, 0);
+    wait_reading(running_band, 600);
+    if (absent(model.pending)) bench_fail("second CLEAN is not pending before the core reset");
+
+    // Hold the completion port, then fill bank 1 up to the port register
+    //
+    // A held extent beat leaves the completion's last beat in the port's spare register, so the bank has freed
+    // that completion and takes one commit more.
+    if (extent_held) completion_hold_mid = 1;
+    else completion_stall_percent = 100;
+    commit(evict_band, 16'd104, 2, 0);
+    for (int group = 1; group <= fill; group++) commit(evict_band, 16'(group * 1024 + 7), 3, 0);
+    wait_sent();
+    wait_core(24);
+    if (bm_cmd_ready) bench_fail("port register is free before the core reset");
+    if (!bm_cpl_valid || bm_cpl_data[63] != extent_held)
+      bench_fail($sformatf("bm_cpl holds %016h valid %b before the core reset, expected the evicting commit's %s",
+                           bm_cpl_data, bm_cpl_valid, held));
+    $display("%0.1f ns %s: %s of an evicting commit held, port register full, pass running, CLEAN pending",
+             $realtime, test_name, held);
+
+    // Reset, then look up every slot that the lost descriptors wrote
+    cancels = cancel_count;
+    completion_stall_percent = 0;
+    completion_hold_mid = 0;
+    pulse_reset(1, 0);
+    wait_resumed();
+    configure(REGISTER_BAND_SIZE, 17'd1025);
+    lookup(evict_band, 16'd100);
+    lookup(evict_band, 16'd104);
+    for (int group = 1; group <= fill; group++) lookup(evict_band, 16'(group * 1024 + 8));
+    lookup(running_band, 16'd1022);
+    lookup(pending_band, 16'd1024);
+    wait_quiet();
+    expect_lookup(evict_band, 16'd100, 0);
+    expect_lookup(evict_band, 16'd104, 0);
+    for (int group = 1; group <= fill; group++) expect_lookup(evict_band, 16'(group * 1024 + 8), 0);
+    expect_lookup(running_band, 16'd1022, 0);
+    expect_lookup(pending_band, 16'd1024, 0);
+    if (cancel_count != cancels + 1)
+      bench_fail($sformatf("%0d CANCEL requests after the core reset, expected 1", cancel_count - cancels));
+    if (clean_result.exists(pending_band)) bench_fail("the pending CLEAN completed across the core reset");
+    $display("%0.1f ns %s: core reset with a held %s done", $realtime, test_name, held);
+  endtask
+
+  // Hold the channel in reset for 2,000 core cycles while a commit and a CLEAN arrive
+  task automatic run_long_channel_reset(bit clean_at_release);
+    bit [15:0] band;
+    string when;
+    int cancels;
+    when = clean_at_release ? "at the release" : "during it";
+    band = clean_at_release ? 16'h0E4B : 16'h0E47;
+    configure(REGISTER_BAND_SIZE, 17'd2);
+    wait_quiet();
+    cancels = cancel_count;
+    band_read_abort_check = 1;
+    $display("%0.1f ns %s: channel reset for 2000 core cycles, CLEAN %s", $realtime, test_name,
+             when);
+    start_reset(0, 1);
+    commit(band, 16'd1, 1);
+    if (!clean_at_release) clean(band);
+    wait_core(1990);
+    if (chan_rst_n) bench_fail("channel reset ended early");
+
+    // Release the reset in the cycle that takes the CLEAN
+    if (clean_at_release) begin
+      release_channel_on_clean = 1;
+      clean(band, 0);
+      wait_sent();
+    end else begin
+      chan_rst_n = 1;
+    end
+    wait_quiet();
+    band_read_abort_check = 0;
+    if (cancel_count != cancels) bench_fail("CANCEL after a channel reset that aborted nothing");
+    expect_clean(band, CLEAN_DONE, 1);
+    lookup(band, 16'd1);
+    wait_quiet();
+    expect_lookup(band, 16'd1, 0);
+  endtask
+
+  // Stream the aborted band until the CANCEL and resume at once, with a pass pending
+  task automatic run_stream_until_cancel(bit hold_fetch);
+    bit [15:0] band;
+    bit [15:0] next;
+    band = hold_fetch ? 16'h0F14 : 16'h0F24;
+    next = band + 16'd1;
+    configure(REGISTER_BAND_SIZE, 17'd3);
+    commit(band, 16'd0, 2);
+    commit(next, 16'd1, 1);
+    wait_quiet();
+    clean(band, 0);
+    clean(next, 0);
+    wait_reading(band, hold_fetch ? 500 : 2400);
+    if (absent(model.pending)) bench_fail("second CLEAN is not pending before the channel reset");
+    if (hold_fetch && absent(fetch_pass)) bench_fail("no fetch streams at the channel reset");
+    formatter_streams_until_cancel = 1;
+    fetch_holds_at_cancel = hold_fetch;
+    resume_at_cancel = 1;
+    pulse_reset(0, 1);
+    wait_resumed();
+    formatter_streams_until_cancel = 0;
+    fetch_holds_at_cancel = 0;
+    resume_at_cancel = 0;
+    wait_quiet();
+    expect_clean(band, CLEAN_ABORTED, 0);
+    expect_clean(next, CLEAN_DONE, 1);
+    lookup(band, 16'd1);
+    lookup(next, 16'd1);
+    wait_quiet();
+    $display("%0.1f ns %s: band streamed until the CANCEL, %0s, next pass clean", $realtime, test_name,
+             hold_fetch ? string'("fetch beat held") : string'("no fetch open"));
+  endtask
+
+  // Commit into a pending pass's bank around the cycle in which that pass becomes ready to scan
+  //
+  // Two CONFIG completions fill the completion port while bm_cpl_ready is low, so the running pass keeps its
+  // completion and the pending pass starts a fixed number of cycles after bm_cpl_ready rises. The commit lands
+  // just below the pending band's extent, so its BAND_READ shows which map state the scan read.
+  task automatic run_commit_at_scan_start();
+    int in_pass;
+    int in_map;
+    in_pass = 0;
+    in_map = 0;
+    for (int lead = -2; lead < 8; lead++) begin
+      bit [15:0] first_band;
+      bit [15:0] band;
+      bit [21:0] address;
+      pass_record pass;
+      first_band = 16'h1100 + 16'((lead + 2) * 8);
+      band = first_band + 16'd5;
+      configure(REGISTER_BAND_SIZE, 17'd1025);
+      commit(first_band, 16'd1024, 1);
+      commit(band, 16'd1024, 1);
+      wait_quiet();
+      clean(first_band, 0);
+      clean(band, 0);
+      wait_sent();
+      pass = model.running;
+      completion_stall_percent = 100;
+      configure(REGISTER_BAND_SIZE, 17'd1025, 0);
+      configure(REGISTER_BAND_SIZE, 17'd1025, 0);
+      while (!absent(pass) && !pass.status_sent) wait_core(1);
+      wait_core(80);
+
+      // Release the completion port and commit around the start of the pending pass
+      address = take_address(1);
+      if (lead < 0) begin
+        send(commit_descriptor(band, 16'd1023, 1, address), 0);
+        wait_core(-lead);
+        completion_stall_percent = 0;
+      end else begin
+        completion_stall_percent = 0;
+        send(commit_descriptor(band, 16'd1023, 1, address), lead);
+      end
+      wait_quiet();
+      lookup(band, 16'd1023);
+      wait_quiet();
+
+      // Find the commit's extent in the map or in the pass
+      pass = last_pass_of(band);
+      if (lookup_header[{band, 16'd1023}][57:54] == 1) begin
+        expect_lookup(band, 16'd1023, 1, address);
+        in_map++;
+      end else if (!absent(pass) && pass.resolved && pass.extent_of(16'd1023) >= 0 &&
+                   pass.window.entries[pass.extent_of(16'd1023)].address == address) begin
+        in_pass++;
+      end else begin
+        bench_fail($sformatf("commit %0d cycles after the completion port opened is neither in the map nor in the pass",
+                             lead));
+      end
+    end
+    $display("%0.1f ns %s: commits at the start of a pending pass: %0d in the map, %0d in the pass", $realtime,
+             test_name, in_map, in_pass);
+  endtask
+
+  // Clean a band while commits to its bank arrive in every cycle
+  //
+  // The BAND_READ follows the CLEAN by at most 530 cycles: up to 8 to empty the port register, the request
+  // register and E2 to E4, 512 slot reads, 3 through the scan pipeline and window, and 3 through SCAN_END,
+  // BAND_READ and the request register. After it a request that follows a write-back holds the request register
+  // for 3 cycles, since its read cannot share the SRAM with that write, and a waiting retirement takes every
+  // second load. A descriptor then enters at least every 6 cycles, and bm_cmd_ready is low for at most 5.
+  task automatic run_scan_under_commits();
+    bit [15:0] band;
+    bit [15:0] neighbours[$];
+    longint start;
+    int scan_cycles;
+    int scan_stall;
+    band = 16'h2A72;
+    neighbours = '{16'h1006, 16'h200A, 16'h300E, 16'h5016};
+    configure(REGISTER_BAND_SIZE, 17'd1025);
+    commit(band, 16'd1023, 1);
+    commit(band, 16'd1024, 1);
+    wait_quiet();
+    band_read_cycle = 0;
+    scan_cycles = 0;
+    scan_stall = 0;
+    stall_max = 0;
+    start = core_cycle;
+    clean(band, 0, 20);
+
+    // Keep a commit on offer in every cycle until the pass completes
+    while ((band_read_cycle == 0 || !clean_result.exists(band)) && core_cycle - start < 4000) begin
+      while (command_queue.size() < 3)
+        commit(neighbours[random_below(neighbours.size())], 16'(random_below(64) * 1024), 1 + random_below(256), 0);
+      wait_core(1);
+      if (band_read_cycle != 0 && scan_cycles == 0) begin
+        scan_cycles = int'(band_read_cycle - mark_cycle[20]);
+        scan_stall = stall_max;
+        stall_max = 0;
+      end
+    end
+    if (band_read_cycle == 0 || !clean_result.exists(band))
+      bench_fail("pass under commits to its bank did not complete within 4000 cycles");
+    wait_quiet();
+    $display("%0.1f ns %s: BAND_READ %0d cycles after the CLEAN, bm_cmd_ready low for %0d cycles in the scan and at most %0d after it",
+             $realtime, test_name, scan_cycles, scan_stall, stall_max);
+    if (scan_cycles > 530) bench_fail($sformatf("BAND_READ %0d cycles after the CLEAN, bound 530", scan_cycles));
+    if (stall_max > 5) bench_fail($sformatf("bm_cmd_ready low for %0d cycles after the scan, bound 5", stall_max));
+    expect_clean(band, CLEAN_DONE, 2);
+  endtask
+
+  // Commit and look up other slots of a bank from the status word of its pass on
+  //
+  // The completion follows the status word by at most 56 core cycles: 8 to cross the status word and take it in
+  // the merge, 3 to enter retirement, 12 for each of the two extents (up to 6 behind the descriptor that holds
+  // the request register and its write-back, 4 for E2 to E4 and the report, 2 to hand over the next), 5 to
+  // drain the last one, and 16 for the completion port. There the pass waits for the completion that holds the
+  // port and one turn of the bank, two beats each, while a fresh two-beat header of the bank may go first in
+  // every third cycle.
+  task automatic run_retirement_under_traffic();
+    bit [15:0] band;
+    bit [15:0] neighbours[$];
+    pass_record pass;
+    int commits;
+    int latency;
+    band = 16'h3B47;
+    neighbours = '{16'h1003, 16'h2007, 16'h300B, 16'h400F};
+    configure(REGISTER_BAND_SIZE, 17'd1025);
+    commit(band, 16'd1023, 1);
+    commit(band, 16'd1024, 1);
+    foreach (neighbours[index]) commit(neighbours[index], 16'd5 * 1024, 256);
+    wait_quiet();
+    clean(band, 0);
+    wait_sent();
+    pass = model.running;
+    while (!absent(pass) && !pass.status_sent) wait_core(1);
+
+    // Send back-to-back commits and lookups until the pass completes
+    commits = retirement_commits;
+    while (!clean_result.exists(band) && core_cycle - status_cycle < 400) begin
+      while (command_queue.size() < 3) begin
+        bit [15:0] neighbour;
+        neighbour = neighbours[random_below(neighbours.size())];
+        if (chance(50)) commit(neighbour, 16'd5 * 1024, 1 + random_below(256), 0);
+        else lookup(neighbour, 16'd5 * 1024 + 16'(random_below(8)), 0);
+      end
+      wait_core(1);
+    end
+    wait_quiet();
+    if (!clean_result.exists(band)) begin
+      bench_fail("no CLEAN completion within 400 cycles of the status word under commits to its bank");
+      return;
+    end
+    latency = int'(clean_done_cycle[band] - status_cycle);
+    $display("%0.1f ns %s: CLEAN completion %0d cycles after the status word, %0d commits met the retirement",
+             $realtime, test_name, latency, retirement_commits - commits);
+    if (latency > 56) bench_fail($sformatf("CLEAN completion %0d cycles after the status word, bound 56", latency));
+    if (retirement_commits - commits < 4)
+      bench_fail($sformatf("only %0d commits met the retirement", retirement_commits - commits));
+    expect_clean(band, CLEAN_DONE, 2);
+  endtask
+
   // Run a short pass and each reset at 60 MHz
   task automatic run_slow_channel();
     run_workload(1);
@@ -1915,12 +2374,18 @@ module mce_tb;
         image_stall_percent = 0;
         fetch_gap_percent = 0;
         run_reset_in_retirement(0, 12);
+        run_reset_held_completion(0);
+        run_reset_held_completion(1);
       end
       "reset_chan": begin
         fetch_until_cancel = 1;
         start_up(1);
         run_reset_sweep(0, 1, 24, 1.7);
         run_reset_after_status(8);
+        run_long_channel_reset(0);
+        run_long_channel_reset(1);
+        run_stream_until_cancel(0);
+        run_stream_until_cancel(1);
       end
       "reset_both": begin
         start_up(1);
@@ -1939,10 +2404,15 @@ module mce_tb;
       "order": begin
         start_up(0);
         run_order();
+        run_commit_at_scan_start();
+        run_scan_under_commits();
+        run_retirement_under_traffic();
       end
       "saturate": begin
         start_up(0);
         run_saturate();
+        run_address_reuse(1);
+        run_address_reuse(0);
       end
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
