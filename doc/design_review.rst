@@ -187,3 +187,71 @@ Second reading of the plan
      - serious
      - Each ``CLEAN`` copies ``BAND_SIZE`` when it is accepted.
      - ``+test=order`` (``BAND_SIZE`` changed behind a pending ``CLEAN``)
+
+Protocol models
+---------------
+
+The two models of ``make model`` found these cases. Each settlement stands in
+the Interface of the media-cache engine or was already in the RTL, and each
+case is a bench test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Settlement
+     - Covered by
+   * - M1
+     - A media-cache address freed during a pass is reused, and after 1,024
+       commits a new commit of the same sectors at that address carries the
+       scanned sequence tag, so retirement clears newer data.
+     - serious
+     - A firmware rule: an address freed while a ``CLEAN`` is outstanding is
+       not written again until that ``CLEAN`` completes.
+     - ``+test=saturate`` (the hazard shown at the ports, and the variant at
+       another address)
+   * - M2
+     - A core reset drops commits whose completion was not yet sent, and the
+       map that only the engine held.
+     - serious
+     - The interface states what a core reset discards, and the firmware
+       rebuilds the map from its own copy after ``RESUME``.
+     - ``+test=reset_core`` (a reset with a header or an extent beat held and
+       a ``CLEAN`` pending)
+   * - M3
+     - A pass that starts during a channel reset sends its ``BAND_READ`` to a
+       formatter that has ended its reads, and hangs.
+     - serious
+     - No pass starts while the formatter side is in reset or flushing. The
+       RTL already held the pass.
+     - ``+test=reset_chan`` (a reset of 2,000 core cycles with a ``CLEAN``
+       sent during it and in its release cycle)
+   * - M4
+     - A word of an aborted band read enters the next pass.
+     - serious
+     - The firmware sends ``RESUME`` only when no data of the cancelled
+       requests can arrive, and the engine drops data while none is expected.
+       The model's stricter fix, a ``BAND_READ`` only after the receive FIFO
+       has drained, is not in the RTL; the 512-cycle scan drains it in
+       practice.
+     - ``+test=reset_chan`` (a formatter that streams until the ``CANCEL``)
+   * - M5
+     - A commit accepted as a pending pass becomes ready to scan is missed by
+       the scan, or commits every cycle keep the scan from starting.
+     - minor
+     - The order is free for a commit between the ``CLEAN`` and its
+       ``BAND_READ``, and either way its extent is kept. The bank stops taking
+       requests while a scan waits, so the scan always starts.
+     - ``+test=order`` (the commit swept over the scan's start, and a clean
+       under commits every cycle)
+   * - M6
+     - Descriptors every cycle keep a retirement out of the bank, and the pass
+       never completes.
+     - minor
+     - A waiting retirement takes every second load of the request register.
+       The RTL already did so.
+     - ``+test=order`` (retirement under back-to-back traffic, completion
+       within 56 cycles of the status word)
