@@ -69,3 +69,13 @@ equalled the first run's, and the verdict was:
 .. code-block:: text
 
    SIGNOFF PASS mce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Function checks on the final bench
+----------------------------------
+
+The bench then gained a test for each case that the protocol models found
+(commit ``653f226``). The function group ran again on it as ``signoff run
+signoff/mce.toml -j 8 --only function --out build/signoff/final_function``:
+design, bench, coverage, gatesim and mutants passed, with the same figures and
+the same three survivors. The layout checks do not read the bench, and the
+workload run that gives the power is unchanged.

@@ -46,7 +46,7 @@ the outline that 53% starting utilization gave for the synthesized cells
 from a report, a review or a failing test.
 
 Closed: every sign-off check passed (SIGNOFF PASS, with `runs/signoff.csv`
-recorded), and the project's scan shift, four-state, clock, hold-share and
+recorded, and the function checks again on the final bench), and the project's scan shift, four-state, clock, hold-share and
 floorplan checks pass on the same database. `make ci` passes in about eight
 minutes on four cores.
 
