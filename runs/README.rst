@@ -141,6 +141,16 @@ something is named in the second column.
      - 0
      - 38,561
      - 678,406
+   * - make signoff, clean checkout
+     - first_signoff.rst
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.798
+     - 0.00
+     - +0.031
+     - 11
+     - 0
+     - 38,561
+     - 678,406
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

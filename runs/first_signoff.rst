@@ -79,3 +79,16 @@ signoff/mce.toml -j 8 --only function --out build/signoff/final_function``:
 design, bench, coverage, gatesim and mutants passed, with the same figures and
 the same three survivors. The layout checks do not read the bench, and the
 workload run that gives the power is unchanged.
+
+From a clean checkout
+---------------------
+
+``make signoff SIGNOFF_CORES=8`` in a fresh clone of commit ``a5b6f7a`` synthesized the
+RTL, ran the flow to GDS, ran the sign-off command and then every project check.
+It took 21 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS mce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: 1248 s; failed: none
+   8 passed, 0 failed

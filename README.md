@@ -47,14 +47,13 @@ from a report, a review or a failing test.
 
 Closed: every sign-off check passed (SIGNOFF PASS, with `runs/signoff.csv`
 recorded, and the function checks again on the final bench), and the project's scan shift, four-state, clock, hold-share and
-floorplan checks pass on the same database. `make ci` passes in about eight
-minutes on four cores.
+floorplan checks pass on the same database. `make signoff` from a clean
+checkout of commit `a5b6f7a` rebuilt the block to GDS and gave SIGNOFF PASS (30
+checks, the record included) and all eight of its steps, in 21 minutes.
+`make ci` passes in about nine minutes on four cores.
 
 Open, and not run:
 
-- `make signoff` has not run end to end as one command. Its parts (the flow to
-  GDS from committed files, the sign-off command and every project check) were
-  run one by one on the same database.
 - Three mutants survive, within the bars. One needs more than 16 window
   extents merged in one pass, a band read across more than 16 groups, which
   does not fit the bench's time budget. One changes behaviour only when a reset
