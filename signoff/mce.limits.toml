@@ -64,3 +64,12 @@ max = 1024
 [[goal]]
 figure = "bench_max_commit_visible_cycles"    # FIGURE commit_visible_cycles, worst over all runs
 max = 5
+
+[[goal]]
+figure = "bench_sector_chan_cycles_60mhz"     # FIGURE sector_chan_cycles_60mhz, slowest zone
+max = 1024
+
+[[goal]]
+figure = "die_area_um2"                       # outline fixed at RTL freeze: 3,634.08 x 926.10 um
+min = 3365000
+max = 3366000
