@@ -151,10 +151,23 @@ something is named in the second column.
      - 0
      - 38,561
      - 678,406
+   * - placement by the data flow, not kept
+     - placement_by_data_flow.rst
+     - global route
+     - +1.28
+     - 0.00
+     - +0.10
+     - 3
+     -
+     - 39,146
+     - 683,691
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
 sign-off command's worst setup and hold slack over both modes and the three
 corners (``--only slack,electrical,clocks``), the global route's count of gcell
 edges over the derated capacity, and the router's violations. Their cells and
-area are those of the final database, fill cells left out.
+area are those of the final database, fill cells left out. A row that ends at
+global route gives the flow's own setup slack in ``func`` at the slow corner and
+its worst hold slack over both corners, after the repair at global routing, with
+the cells and area of that database.
