@@ -17,7 +17,8 @@ Ports
 Inputs are captured in a register at their port and outputs leave a
 register. The budgets are the share of the cycle that the chip's side may use.
 They count from the mean clock arrival at the block's registers, so the chip
-must balance each clock to that mean arrival (see the table at the end). Ports
+must balance each clock to that mean arrival (see the table at the end). The
+hand-off constraints name a register that stands for that mean. Ports
 are timed as driven by sg13g2_buf_4 and loaded by 20 fF, and the minimum delays
 are 0 ns. An input must therefore not change before the clock edge at the mean
 arrival, and a driver weaker than sg13g2_buf_4 or a load above 20 fF needs the
@@ -232,9 +233,9 @@ and GDS as old files:
    * - ``mce.gds``
      - the routed layout with the standard cells and the SRAM macros merged in
    * - ``mce.lef``
-     - the abstract: outline, signal pins on the north and south edges, supply
-       pins on TopMetal1, and obstructions over the whole outline on Metal1 to
-       TopMetal1
+     - the abstract: outline, signal pins on the north and south edges with
+       their antenna areas, supply pins on TopMetal1, and obstructions over the
+       whole outline on Metal1 to TopMetal1
    * - ``mce_slow_1p08V_125C.lib``, ``mce_typ_1p20V_25C.lib``,
        ``mce_fast_1p32V_m40C.lib``
      - the block's timing model in ``func`` at each corner, the fast one with
@@ -246,14 +247,164 @@ and GDS as old files:
        ``mce_fast_1p32V_m40C.spef``
      - the extracted parasitics of the routed block at each corner
    * - ``mce_func.sdc``, ``mce_shift.sdc``
-     - the constraints of ``func`` and ``shift``, which source the sign-off
-       command's ``sdc.tcl`` for the mean clock arrival
+     - the constraints of ``func`` and ``shift`` for the routed block, in plain
+       SDC, with every port budget counted from a named reference register.
+       Their first lines name the script and the database that wrote them.
    * - ``mce_skew_schedule.rst``, ``mce_skew_schedule.csv``
      - the Skew schedule of the media-cache engine, and the offsets and
        tolerances that the flow builds it from
    * - ``mce_feed_points.toml``
      - the points where the chip's TopMetal2 straps land on the block's supply
        pins
+
+Loading the views
+~~~~~~~~~~~~~~~~~
+
+At the chip you place the block from ``mce.lef``, read after the kit's
+technology and cell LEF, and time it from the Liberty of the block at the
+corner of the session, beside the kit's cells of that corner:
+
+.. code-block:: tcl
+
+   set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+   read_lef mce.lef
+   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty mce_slow_1p08V_125C.lib
+
+To time the block alone as it was signed off, you need nothing of the project
+but the views. Read the kit's Liberty of one corner for the cells and both SRAM
+macros, then the netlist, its parasitics and the constraints of one mode. The
+macros' fast Liberty is at -55 °C, so the fast corner reads
+``..._fast_1p32V_m55C.lib`` for them.
+
+.. code-block:: tcl
+
+   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_verilog mce.v
+   link_design mce
+   read_spef mce_slow_1p08V_125C.spef
+   read_sdc mce_func.sdc
+   report_checks -path_delay min_max
+
+Load one corner in each session, as sign-off does.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own constraints count every port budget from the mean clock
+arrival at its registers, through a helper of the sign-off command that the
+chip does not have. The hand-off constraints are the same text with that
+helper replaced by a reference register. Every input and output delay names the
+clock pin of the register whose arrival lies nearest the mean at all three
+corners (``-reference_pin``), so the budgets follow the clock tree at whichever
+corner you time. The comment above the budgets gives each clock's mean arrival
+at each corner and the register that stands for it. The written reason of every
+exception is kept, and the file ends by propagating the clocks.
+``flow/views_sdc.tcl`` writes both files from the final database, so a new
+layout gets new reference registers.
+
+Sign-off picks the register nearest the mean at each corner on its own. A file
+that names one register for every corner therefore gives port slacks that can
+differ from the block's own by the difference of the two registers' early or
+late arrival. ``make views`` times the netlist and its parasitics with both
+sets of constraints at every corner in both modes and fails where a port slack
+differs by more than 15 ps. On the signed-off layout the largest
+difference was 11.4 ps, on the hold slack of ``bm_cmd_data`` inputs at the slow
+corner (the run record Hand-off views).
+
+The constraints use OpenSTA's port filter (``-filter "direction == input"``).
+A timer that names the directions ``in`` and ``out`` needs those lines
+changed.
+
+Antennas at the block's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of ``mce.lef`` carries the antenna areas of the block's side
+of its net. Inputs give the gate area that the pin's net reaches inside the
+block (``ANTENNAGATEAREA``), outputs the diffusion area of their driver
+(``ANTENNADIFFAREA``), and the inputs that have an antenna diode at their port
+also its diffusion area. Each pin also gives the metal, side and cut areas of
+the block's wire on each layer (``ANTENNAPARTIALMETALAREA`` and the like), and
+each input the largest cumulative ratio that the block's wire reaches
+(``ANTENNAMAXAREACAR``). The layout tool writes these figures into the abstract.
+``make views`` sums the gate and diffusion areas again from the routed database
+and the kit's cell LEF, adds any figure that is missing and stops where one
+differs by more than 0.0001 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Figure
+   * - inputs
+     - 151
+     - gate area 0.109 to 1.724 um2, one to six gates
+   * - inputs with a diode at the port
+     - 44
+     - diffusion area 2.015 um2
+   * - outputs
+     - 210
+     - diffusion area 0.707 to 0.709 um2, no gate inside the block
+
+You must still close the antenna rule on the chip's side of each pin:
+
+- Run the chip's antenna check (``check_antennas``) with this LEF, so that
+  the chip's wire into each pin is judged against the gate and diffusion area
+  behind it. The block's inner nets passed the block's own antenna check, and
+  its figures cover only what lies inside its outline.
+- Add the block's own share by hand, or put a diode beside the pin. OpenROAD's
+  check reads the gate and diffusion areas of the pins, but not their partial
+  metal areas or ``ANTENNAMAXAREACAR``, so its ratio covers the chip's wire
+  alone. On the 107 inputs without a diode inside the block, the block's wire
+  already reaches a cumulative ratio of up to 197.9 (``bm_cmd_data[63]``)
+  against the kit's limit of 200. Take the pin's ``ANTENNAMAXAREACAR`` from
+  200 to find what the chip's wire may add, and put a diode where the check's
+  ratio is larger.
+- Note that the layout tool tags each gate and diffusion area with the highest
+  layer that the pin's net uses inside the block (mostly Metal5), not with the
+  pin's own layer. OpenROAD's check applies them to the chip's wires on the
+  pin's layer all the same.
+- The kit's antenna rule deck, run on the merged GDS, credits a driver that
+  only a higher metal joins, so it can pass a fault across a block's edge. It
+  does not replace the checks above.
+
+``make views-antenna-trial`` places the block in an empty top, draws a straight
+wire north from a few pins on their own layer, and runs ``check_antennas`` with
+the hand-off LEF. The table gives what it read (the run record Hand-off views).
+With every antenna area taken out of the LEF, the same wires gave no
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Chip wire
+     - Cumulative ratio read
+     - Limit read
+   * - ``bm_cmd_data[10]``, no diode
+     - 100 um on Metal4
+     - 110.11
+     - 200
+   * - ``bm_cmd_data[0]``, diode
+     - 100 um on Metal2
+     - 110.11
+     - 40,308
+   * - ``bm_cmd_data[20]``, no diode
+     - 400 um on Metal2
+     - 442.15, violated
+     - 200
+   * - ``bm_cmd_data[63]``, no diode
+     - 30 um on Metal4
+     - 32.63, although the block's wire alone reaches 197.9
+     - 200
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a session of its own, with only that corner's
 libraries and parasitics loaded, since a model written with several corners
@@ -274,7 +425,22 @@ the fast corner in ``func``. Sign-off found +0.798 and +0.031 ns on its own
 extraction of the same layout (the run record Hold repair in shift), so the
 views are the more pessimistic at these paths.
 
-The read-back puts the three models and the abstract under a small top and
+Read-back
+~~~~~~~~~
+
+``make views`` reads every view back before it passes. A short KLayout script
+(``scripts/gds_pins.py``) compares ``mce.gds`` with ``mce.lef``: the outline
+on the kit's boundary layer against the abstract's size, and every pin
+rectangle of the abstract against a pin shape on the same layer, with the pin's
+label on it, and no pin shape beyond them. The abstract is read into OpenROAD
+with the kit's LEF, and its antenna areas are read back from the database. The
+netlist and its parasitics are timed in OpenROAD with the block's own
+constraints, which use the sign-off helper, and in a plain OpenSTA session with
+only the kit's Liberty, the netlist, the parasitics and the hand-off
+constraints, in which any warning fails. Both write the slack through every
+port that is not a clock source, and the two are compared.
+
+The read-back also puts the three models and the abstract under a small top and
 times a few ports from the edge at the block's clock pins, with inputs at zero
 slew and outputs loaded by 20 fF. The table gives its figures at the slow and
 fast corners. Setup and hold are those the model asks at the pin, and clock to
@@ -332,13 +498,18 @@ run record Hold repair in shift, from which ``make views`` made the views.
    * - Pin positions
      - The LEF of ``make views`` gives every pin's rectangle. The table Pin
        positions below sums them up by interface.
-   * - Mean insertion delay of ``core_clk`` and of ``chan_clk``
-     - In ``func``, ``core_clk`` reaches its registers at a mean of 1.853 ns
-       at the slow corner, 1.148 ns at typical and 0.740 ns at fast, and
-       ``chan_clk`` at 1.268, 0.793 and 0.522 ns. The timing model sessions of
-       ``make views`` print them, from the clock port to the rising-edge
-       registers, midway between early and late arrival and without the
-       macros and clock gates. The port budgets count from these means.
+   * - Mean insertion delay of ``core_clk``, ``chan_clk`` and ``scan_clk``
+     - In ``func``, with the port drivers of the constraints, ``core_clk``
+       reaches its registers at a mean of 1.913 ns at the slow corner,
+       1.182 ns at typical and 0.760 ns at fast, and ``chan_clk`` at 1.317,
+       0.821 and 0.538 ns. In ``shift``, ``scan_clk`` reaches them at 1.969,
+       1.215 and 0.781 ns. Each mean is taken midway between early and late
+       arrival, from the clock port to the rising-edge registers, without the
+       macros and clock gates. The constraint sessions of ``make views``
+       print them and write them into the hand-off constraints, and the port
+       budgets count from them. The timing model sessions, which leave out the
+       clock port's driver, print 1.853, 1.148 and 0.740 ns for ``core_clk``
+       and 1.268, 0.793 and 0.522 ns for ``chan_clk``.
    * - Feed point coordinates on both rails
      - The chip's TopMetal2 straps at y = 93, 273, 453, 633 and 813 um cross
        the block's 3 um TopMetal1 straps at 240 points on each rail. The
@@ -353,7 +524,9 @@ run record Hold repair in shift, from which ``make views`` made the views.
    * - Make target and folder of the hand-off views
      - ``make views`` writes the views to ``build/mce/views/`` and its logs
        to ``build/mce/views/logs/``. A whole run on the routed database took
-       2 minutes 43 s at four threads.
+       8 minutes 52 s at three threads (the run record Hand-off views).
+       ``make views-faults`` runs each read-back check once on a bad copy of
+       its view, and every one must fail.
 
 Pin positions
 -------------

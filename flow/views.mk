@@ -13,7 +13,9 @@ VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_READER ?= openroad
+VIEWS_TIMER ?= sta
 VIEWS_PYTHON ?= $(PYTHON_EXE)
+VIEWS_MODES = func shift
 
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mce_$(corner).spef)
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mce_$(corner).lib)
@@ -28,12 +30,8 @@ VIEWS_ENVIRONMENT = VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIT=$(KIT_REF) VIEWS_MACROS="$(
 
 views: $(VIEWS_LOGS)/read_back.passed
 
-# Copy the layout, the constraints and the skew schedule
+# Copy the layout and the skew schedule
 $(VIEWS_DIR)/mce.gds: $(VIEWS_FINAL).gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/mce_%.sdc: constraints/mce_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -52,12 +50,36 @@ $(VIEWS_DIR)/mce_feed_points.toml: $(VIEWS_FINAL).def scripts/feed_points.py
 
 # Extract the parasitics of every corner and write the abstract and the netlist. The
 # final DEF stands for the final database, which the same flow step writes.
-$(VIEWS_SPEF) $(VIEWS_DIR)/mce.lef $(VIEWS_DIR)/mce.v &: $(VIEWS_FINAL).def flow/views_extract.tcl
+$(VIEWS_SPEF) $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_DIR)/mce.v &: $(VIEWS_FINAL).def flow/views_extract.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: parasitics, abstract and netlist of $(VIEWS_FINAL).odb"
-	$(VIEWS_ENVIRONMENT) $(VIEWS_SESSION) flow/views_extract.tcl > $(VIEWS_LOGS)/extract.log 2>&1 \
-		|| { tail -20 $(VIEWS_LOGS)/extract.log; exit 1; }
+	$(VIEWS_ENVIRONMENT) VIEWS_ABSTRACT=$(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_SESSION) flow/views_extract.tcl \
+		> $(VIEWS_LOGS)/extract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/extract.log; exit 1; }
 	grep '^views:' $(VIEWS_LOGS)/extract.log
+
+# List the cell pins on every pin's net, and check or add the sums of their gate and diffusion
+# areas in the abstract
+VIEWS_CELL_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(VIEWS_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+$(VIEWS_LOGS)/antenna.tsv: $(VIEWS_FINAL).def flow/views_antenna.tcl
+	@mkdir -p $(@D)
+	$(VIEWS_ENVIRONMENT) VIEWS_ANTENNA=$@ $(VIEWS_SESSION) flow/views_antenna.tcl > $(VIEWS_LOGS)/antenna.log 2>&1 \
+		|| { grep '^views:' $(VIEWS_LOGS)/antenna.log; tail -5 $(VIEWS_LOGS)/antenna.log; rm -f $@; exit 1; }
+	grep '^views:' $(VIEWS_LOGS)/antenna.log
+
+$(VIEWS_DIR)/mce.lef: $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_LOGS)/antenna.tsv scripts/lef_antenna.py
+	python3 scripts/lef_antenna.py $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_LOGS)/antenna.tsv $@ $(VIEWS_CELL_LEF)
+
+# Write each mode's constraints with the budgets counted from a reference register in place
+# of the sign-off helper, which the chip does not have
+$(VIEWS_DIR)/mce_%.sdc: constraints/mce_%.sdc flow/views_sdc.tcl $(VIEWS_SPEF)
+	@mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENVIRONMENT) VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_HANDOFF_SDC=$@ \
+		VIEWS_DATABASE_HASH=$$(sha256sum $(VIEWS_FINAL).odb | cut -c1-12) \
+		$(VIEWS_SESSION) flow/views_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 \
+		|| { grep '^views:' $(VIEWS_LOGS)/sdc_$*.log; tail -5 $(VIEWS_LOGS)/sdc_$*.log; rm -f $@; exit 1; }
+	grep '^views:' $(VIEWS_LOGS)/sdc_$*.log
 
 # Take the port drivers out of the functional constraints, since the timing model would
 # count the clock port's driver into every arc
@@ -92,19 +114,92 @@ if len(layout.top_cells()) != 1 or top.name != "mce" or empty:
 endef
 export VIEWS_GDS_CHECK
 
-# Read every view back, the netlist and parasitics with each mode once
-$(VIEWS_LOGS)/read_back.passed: $(VIEWS) flow/views_check.tcl flow/views_netlist.tcl
+# Compare the port slacks of the block's own constraints, with the sign-off helper, and of the
+# hand-off constraints read as the chip reads them. One reference register stands for the mean
+# arrival at every corner, where sign-off picks one at each corner, so the slacks may differ
+# by the spread of early and late arrivals between those registers.
+VIEWS_SLACK_TOLERANCE = 0.015
+VIEWS_RUNS = $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(VIEWS_CORNERS)))
+
+$(VIEWS_LOGS)/ports_%.passed: $(VIEWS) flow/views_netlist.tcl flow/views_standalone.tcl scripts/compare_ports.py
+	rm -f $@
+	run=$*; mode=$${run%%_*}; corner=$${run#*_}; \
+	$(VIEWS_ENVIRONMENT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=constraints/mce_$$mode.sdc \
+		VIEWS_PORTS=$(VIEWS_LOGS)/ports_block_$*.tsv $(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) \
+		flow/views_netlist.tcl > $(VIEWS_LOGS)/read_netlist_$*.log 2>&1 \
+		|| { grep '^views:' $(VIEWS_LOGS)/read_netlist_$*.log; tail -5 $(VIEWS_LOGS)/read_netlist_$*.log; exit 1; }; \
+	grep '^views:' $(VIEWS_LOGS)/read_netlist_$*.log; \
+	$(VIEWS_ENVIRONMENT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_HANDOFF_SDC=$(VIEWS_DIR)/mce_$$mode.sdc \
+		VIEWS_PORTS=$(VIEWS_LOGS)/ports_handoff_$*.tsv $(VIEWS_TIMER) -no_init -exit -threads $(VIEWS_THREADS) \
+		flow/views_standalone.tcl > $(VIEWS_LOGS)/read_handoff_$*.log 2>&1 \
+		|| { grep '^views:' $(VIEWS_LOGS)/read_handoff_$*.log; tail -5 $(VIEWS_LOGS)/read_handoff_$*.log; exit 1; }; \
+	grep '^views:' $(VIEWS_LOGS)/read_handoff_$*.log; \
+	python3 scripts/compare_ports.py $(VIEWS_LOGS)/ports_block_$*.tsv $(VIEWS_LOGS)/ports_handoff_$*.tsv \
+		$(VIEWS_SLACK_TOLERANCE) "$$mode $$corner"
+	touch $@
+
+# Read every view back: the layout against the abstract, the abstract with the models, and the
+# netlist and parasitics with both sets of constraints in each mode at every corner
+$(VIEWS_LOGS)/read_back.passed: $(VIEWS) flow/views_check.tcl scripts/gds_pins.py \
+		$(foreach run,$(VIEWS_RUNS),$(VIEWS_LOGS)/ports_$(run).passed)
 	rm -f $@
 	$(VIEWS_PYTHON) -c "$$VIEWS_GDS_CHECK" $(VIEWS_DIR)/mce.gds $(VIEWS_MACROS)
+	$(VIEWS_PYTHON) scripts/gds_pins.py $(VIEWS_DIR)/mce.gds $(VIEWS_DIR)/mce.lef
 	$(VIEWS_ENVIRONMENT) VIEWS_WORK=$(VIEWS_LOGS) $(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) \
 		flow/views_check.tcl > $(VIEWS_LOGS)/read_models.log 2>&1 || { grep '^views:' $(VIEWS_LOGS)/read_models.log; \
 		tail -5 $(VIEWS_LOGS)/read_models.log; exit 1; }
 	grep '^views:' $(VIEWS_LOGS)/read_models.log
-	for run in slow_1p08V_125C,func typ_1p20V_25C,shift fast_1p32V_m40C,func; do \
-		$(VIEWS_ENVIRONMENT) VIEWS_CORNER=$${run%,*} VIEWS_MODE=$${run#*,} $(VIEWS_READER) -exit -no_init \
-			-threads $(VIEWS_THREADS) flow/views_netlist.tcl > $(VIEWS_LOGS)/read_netlist_$${run/,/_}.log 2>&1 \
-			|| { grep '^views:' $(VIEWS_LOGS)/read_netlist_$${run/,/_}.log; \
-			tail -5 $(VIEWS_LOGS)/read_netlist_$${run/,/_}.log; exit 1; }; \
-		grep '^views:' $(VIEWS_LOGS)/read_netlist_$${run/,/_}.log; \
-	done
 	touch $@
+
+# See every read-back check fail on a bad copy of its view, made by tests/faults/handoff_views.py
+VIEWS_FAULTS = build/mce/views_faults
+VIEWS_FAULT_RUN = func_slow_1p08V_125C
+
+define views_fault
+	@echo "views-faults: $(1)"
+	python3 tests/faults/handoff_views.py $(1) $(2) $(VIEWS_FAULTS)/$(1).$(3)
+	! { $(4); } > $(VIEWS_FAULTS)/$(1).log 2>&1
+	grep 'FAIL' $(VIEWS_FAULTS)/$(1).log | head -4
+
+endef
+
+define views_fault_handoff
+	$(VIEWS_ENVIRONMENT) VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=func VIEWS_HANDOFF_SDC=$(VIEWS_FAULTS)/$(1).sdc \
+		VIEWS_PORTS=$(VIEWS_FAULTS)/$(1).tsv $(VIEWS_TIMER) -no_init -exit -threads $(VIEWS_THREADS) \
+		flow/views_standalone.tcl && python3 scripts/compare_ports.py $(VIEWS_LOGS)/ports_block_$(VIEWS_FAULT_RUN).tsv \
+		$(VIEWS_FAULTS)/$(1).tsv $(VIEWS_SLACK_TOLERANCE) "$(1)"
+endef
+
+.PHONY: views-faults
+
+views-faults: $(VIEWS_LOGS)/read_back.passed tests/faults/handoff_views.py
+	rm -rf $(VIEWS_FAULTS)
+	mkdir -p $(VIEWS_FAULTS)
+	$(call views_fault,pin_moved,$(VIEWS_DIR)/mce.lef,lef,$(VIEWS_PYTHON) scripts/gds_pins.py $(VIEWS_DIR)/mce.gds $(VIEWS_FAULTS)/pin_moved.lef)
+	$(call views_fault,antenna_changed,$(VIEWS_LOGS)/mce_abstract.lef,lef,python3 scripts/lef_antenna.py \
+		$(VIEWS_FAULTS)/antenna_changed.lef $(VIEWS_LOGS)/antenna.tsv $(VIEWS_FAULTS)/antenna_changed.out.lef \
+		$(VIEWS_CELL_LEF))
+	$(call views_fault,antenna_stripped,$(VIEWS_DIR)/mce.lef,lef,$(VIEWS_ENVIRONMENT) VIEWS_WORK=$(VIEWS_FAULTS) \
+		VIEWS_LEF=$(VIEWS_FAULTS)/antenna_stripped.lef $(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) flow/views_check.tcl)
+	$(call views_fault,sdc_stale_register,$(VIEWS_DIR)/mce_func.sdc,sdc,$(call views_fault_handoff,sdc_stale_register))
+	$(call views_fault,sdc_budget_changed,$(VIEWS_DIR)/mce_func.sdc,sdc,$(call views_fault_handoff,sdc_budget_changed))
+	$(call views_fault,sdc_helper_inline,constraints/mce_func.sdc,sdc,$(VIEWS_ENVIRONMENT) VIEWS_MODE=func \
+		VIEWS_SDC=$(VIEWS_FAULTS)/sdc_helper_inline.sdc VIEWS_HANDOFF_SDC=$(VIEWS_FAULTS)/sdc_helper_inline.out.sdc \
+		VIEWS_DATABASE_HASH=unknown $(VIEWS_SESSION) flow/views_sdc.tcl)
+	@echo "views-faults: every check failed on its bad input"
+
+# Check a few wires of a stand-in top into the block's pins with the chip's antenna check. It
+# shows which of the abstract's antenna figures the check reads.
+VIEWS_TRIAL = build/mce/views_trial
+VIEWS_TRIAL_WIRES = bm_cmd_data[10] 100 bm_cmd_data[0] 100 bm_cmd_data[20] 400 bm_cmd_data[63] 30
+
+.PHONY: views-antenna-trial
+
+views-antenna-trial: $(VIEWS_DIR)/mce.lef flow/views_antenna_trial.tcl
+	rm -rf $(VIEWS_TRIAL)
+	mkdir -p $(VIEWS_TRIAL)
+	$(VIEWS_ENVIRONMENT) VIEWS_TRIAL_WIRES='$(VIEWS_TRIAL_WIRES)' VIEWS_TRIAL_REPORT=$(VIEWS_TRIAL)/antenna.txt \
+		$(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) flow/views_antenna_trial.tcl > $(VIEWS_TRIAL)/trial.log 2>&1 \
+		|| { tail -5 $(VIEWS_TRIAL)/trial.log; exit 1; }
+	grep -E '^views:|ANT-000' $(VIEWS_TRIAL)/trial.log
+	grep -E '^Net:|Layer:|Cumulative area ratio|Required ratio.*Cumulative area\)' $(VIEWS_TRIAL)/antenna.txt

@@ -15,14 +15,62 @@ foreach corner $corners {
 # Read the abstract
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $views/mce.lef
+set abstract [expr { [info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$views/mce.lef" }]
+read_lef $abstract
 set master [[ord::get_db] findMaster mce]
 if { $master eq "NULL" } {
-  puts "views: FAIL $views/mce.lef holds no macro mce"
+  puts "views: FAIL $abstract holds no macro mce"
   exit 1
 }
 puts [format "views: abstract mce, %.2f x %.2f um, %d pins" [ord::dbu_to_microns [$master getWidth]] \
   [ord::dbu_to_microns [$master getHeight]] [llength [$master getMTerms]]]
+
+# Confirm the antenna areas of every signal pin as the reader took them. The database gives
+# them to no Tcl command here, so write the libraries back and read the block's copy.
+set readback $::env(VIEWS_WORK)/readback.lef
+file delete {*}[glob -nocomplain [file rootname $readback]*.lef]
+write_lef $readback
+set copy ""
+foreach name [glob -nocomplain [file rootname $readback]*.lef] {
+  set file [open $name]
+  set text [read $file]
+  close $file
+  if { [regexp {\nMACRO mce\n} $text] } {
+    set copy $text
+  }
+}
+if { $copy eq "" } {
+  puts "views: FAIL the reader wrote back no macro mce"
+  exit 1
+}
+set with_gate 0
+set with_diffusion 0
+foreach term [$master getMTerms] {
+  if { [$term getSigType] in {POWER GROUND} } continue
+  set name [$term getName]
+  set start [string first "PIN $name\n" $copy]
+  set end [string first "END $name\n" $copy $start]
+  set pin [string range $copy $start $end]
+  set gate [regexp -inline {ANTENNAGATEAREA ([0-9.eE+-]+)} $pin]
+  set diffusion [regexp -inline {ANTENNADIFFAREA ([0-9.eE+-]+)} $pin]
+  set areas($name) [list [expr { [llength $gate] ? [lindex $gate 1] : 0 }] [expr { [llength $diffusion] ? [lindex $diffusion 1] : 0 }]]
+  if { [llength $gate] } {
+    incr with_gate
+  }
+  if { [llength $diffusion] } {
+    incr with_diffusion
+  }
+  if { $start < 0 || ([$term getIoType] eq "INPUT" && ![llength $gate]) || ([$term getIoType] eq "OUTPUT" && ![llength $diffusion]) } {
+    puts "views: FAIL pin $name of mce.lef has no antenna area for its direction"
+    incr failures
+  }
+}
+foreach name {bm_cmd_valid {bm_cmd_data[0]} bm_cmd_ready fmt_wr_data[0]} {
+  lassign $areas($name) gate diffusion
+  puts [format "views: mce.lef pin %-16s %-6s gate area %.4f um2, diffusion area %.4f um2" $name \
+    [[$master findMTerm $name] getIoType] $gate $diffusion]
+}
+puts "views: mce.lef gives a gate area on $with_gate pins and a diffusion area on $with_diffusion pins"
 
 # Match the abstract's signal and clock pins to each model's pins
 set signal_pins {}

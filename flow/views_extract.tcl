@@ -42,8 +42,8 @@ scale_capacitance $views/mce_typ_1p20V_25C.spef $views/mce_slow_1p08V_125C.spef 
 scale_capacitance $views/mce_typ_1p20V_25C.spef $views/mce_fast_1p32V_m40C.spef 0.88
 
 # Write the abstract, with each routing layer blocked over the whole outline
-write_abstract_lef -bloat_occupied_layers $views/mce.lef
-puts "views: wrote $views/mce.lef"
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
+puts "views: wrote $::env(VIEWS_ABSTRACT)"
 
 # Write the netlist without fill cells. The antenna diodes stay, since the parasitics name their pins.
 set fillers {}

@@ -1,4 +1,4 @@
-# Read-back of the netlist, parasitics and constraints
+# Read-back of the netlist and parasitics, with the block's own constraints
 
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
@@ -41,9 +41,9 @@ if { $loaded || $partial } {
 puts "views: $corner: every loaded driver of mce.v is annotated by mce_$corner.spef,\
   [expr { $unannotated - $loaded }] unloaded outputs are not"
 
-# Time the mode as handed over
+# Time the mode with the block's own constraints
 set ::clock_tree_built 1
-read_sdc $views/mce_$mode.sdc
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 with_output_to_variable setup_check { check_setup -unconstrained_endpoints }
 set unconstrained 0
@@ -51,6 +51,28 @@ regexp {There are (\d+) unconstrained endpoints} $setup_check -> unconstrained
 puts [format "views: %s, %s: worst setup slack %.3f ns, worst hold slack %.3f ns, %d unconstrained endpoints" \
   $corner $mode [sta::worst_slack -max] [sta::worst_slack -min] $unconstrained]
 report_checks -path_delay min_max -group_path_count 1
+
+# Write the mean clock arrivals and the slack through every port that is not a clock source
+set table [open $::env(VIEWS_PORTS) w]
+set clock_ports {}
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+  set mean [mean_clock_arrival $name]
+  set reference [get_full_name [lindex [at_mean_arrival $name] 3]]
+  puts $table "arrival\t$name\t$mean\t$reference"
+  puts [format "views: %s, %s: mean arrival of %s at its registers %.3f ns, nearest %s" $corner $mode $name $mean $reference]
+}
+puts $table "worst\tdesign\t[sta::worst_slack -max]\t[sta::worst_slack -min]"
+set count 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if { $name in $clock_ports } continue
+  puts $table "port\t$name\t[get_property $port slack_max]\t[get_property $port slack_min]"
+  incr count
+}
+close $table
+puts "views: $corner, $mode: $count port slacks written to $::env(VIEWS_PORTS)"
 
 # Trace each scan chain from its input port through buffers and inverters
 proc chain_loads { net } {

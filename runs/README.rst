@@ -161,6 +161,16 @@ something is named in the second column.
      -
      - 39,146
      - 683,691
+   * - hand-off views, read back
+     - handoff_views.rst
+     - hand-off views of the signed-off layout
+     - +0.614
+     -
+     - +0.014
+     -
+     -
+     - 38,561
+     - 678,406
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
@@ -170,4 +180,7 @@ edges over the derated capacity, and the router's violations. Their cells and
 area are those of the final database, fill cells left out. A row that ends at
 global route gives the flow's own setup slack in ``func`` at the slow corner and
 its worst hold slack over both corners, after the repair at global routing, with
-the cells and area of that database.
+the cells and area of that database. The hand-off row
+gives the worst slack of the read-back of ``make views`` in ``func``, setup at
+the slow corner and hold at the fast one, on the views' own extraction rather
+than sign-off's.

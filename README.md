@@ -86,7 +86,9 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make synth`, `make place`, `make gds` | synthesis, the flow through placement, the flow to GDS |
 | `make check-scan`, `make check-four-state`, `make check-clocks`, `make check-hold-share` | the project's own checks of the targets that the sign-off command does not measure |
 | `make signoff` | rebuilds the block to GDS from a clean checkout and runs the sign-off command and every project check |
-| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and the skew schedule |
+| `make views` | the hand-off views: GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF, stand-alone SDC and the skew schedule, each read back as the chip loads it |
+| `make views-faults` | the read-back checks of the views, each run once on a bad copy of its view, which must fail |
+| `make views-antenna-trial` | the chip's antenna check on a few stand-in wires into the block's pins, with the hand-off LEF |
 | `make model` | the two protocol models, outside CI |
 
 Make `build/` a link to a folder outside the checkout before the first build.
