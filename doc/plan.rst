@@ -544,6 +544,76 @@ needs a delay cell. These limits follow from the register's hold of -0.098 ns
 and clock to Q of 0.197 ns (0.187 ns early-derated), with 0.05 ns uncertainty
 and no derate on the clock path.
 
+Timing ECO margins
+------------------
+
+The flow repairs hold once, after the clock tree, on placement parasitics and
+with a margin of 0.1 ns. Whatever the route then does to the narrow hold paths
+into the macros is left as it falls, so a timing ECO stage follows detailed
+routing. It extracts the routed database with the platform's extraction rules,
+scales the capacitance by 1.12 for the slow corner and 0.88 for the fast one as
+the views do, and repairs setup and hold in both modes against two margins.
+Sign-off and the views read the same route with other extractions and timers, so
+the margins must cover the amount by which those read worse than the stage.
+
+.. list-table:: Worst slack of the signed-off route, three readings (ns)
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - ECO stage, before its repair
+     - Sign-off
+     - Views read-back
+   * - ``func``, slow, setup
+     - +0.799
+     - +0.798
+     - +0.614
+   * - ``func``, slow, hold
+     - +0.146
+     - +0.148
+     - +0.132
+   * - ``func``, fast, setup
+     - +3.189
+     - +3.169
+     - +3.121
+   * - ``func``, fast, hold
+     - +0.021
+     - +0.031
+     - +0.014
+   * - ``shift``, slow, setup
+     - +2.126
+     - +2.180
+     - not timed
+   * - ``shift``, slow, hold
+     - +0.179
+     - +0.247
+     - not timed
+   * - ``shift``, fast, setup
+     - +6.876
+     - +6.865
+     - not timed
+   * - ``shift``, fast, hold
+     - +0.053
+     - +0.050
+     - not timed
+
+The stage column is the first timing of the ECO run in the record Timing ECO,
+on the start database of that run. The sign-off column is the second run of
+the record First full sign-off (``build/signoff/full2``). The views column is
+the read-back of ``make views`` on the same database, which times
+``func`` at the slow and fast corners and ``shift`` only at the typical one.
+The table compares worst slacks, not endpoint by endpoint.
+
+Hold is read lower than the stage reads it by at most 0.014 ns (the views,
+``func`` at the slow corner), and setup by at most 0.185 ns (the views, ``func``
+at the slow corner). The setup margin is therefore 0.2 ns. The hold margin is
+0.05 ns, which is the 0.014 ns of the readings and 0.036 ns for the ECO's own
+wires, since the repair times its new cells before they are routed. On the route
+after the ECO the views read hold 0.016 ns below the stage (record Timing ECO),
+which the margin still covers. Both margins are set beside the stage in
+``flow/flow.mk`` (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``). The stage fails
+when a slack of its own final timing is under zero, not when it is under a
+margin.
+
 Crossing FIFOs and throughput
 -----------------------------
 

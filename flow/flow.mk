@@ -89,8 +89,23 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/clock_report.tcl
 # Detailed route and fill cells
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
+
+# Repair timing on the extracted route, and hand the result on as the flow's 5_route.odb,
+# from which the final stages, the GDS and the views are made. The margins are set here and
+# not in the flow's settings, whose content stamp would restart the flow at synthesis.
+ECO_SETUP_MARGIN = 0.2
+ECO_HOLD_MARGIN = 0.05
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/spef_scale.tcl \
+		tools/layout.mk constraints/mce_func.sdc constraints/mce_shift.sdc
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(FLOW_MAKE) do-5_route.sdc
 
 # Final database, its DEF and report, and the GDS
 final: $(FLOW_RESULTS)/6_final.def

@@ -50,7 +50,7 @@ $(VIEWS_DIR)/mce_feed_points.toml: $(VIEWS_FINAL).def scripts/feed_points.py
 
 # Extract the parasitics of every corner and write the abstract and the netlist. The
 # final DEF stands for the final database, which the same flow step writes.
-$(VIEWS_SPEF) $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_DIR)/mce.v &: $(VIEWS_FINAL).def flow/views_extract.tcl
+$(VIEWS_SPEF) $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_DIR)/mce.v &: $(VIEWS_FINAL).def flow/views_extract.tcl flow/spef_scale.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: parasitics, abstract and netlist of $(VIEWS_FINAL).odb"
 	$(VIEWS_ENVIRONMENT) VIEWS_ABSTRACT=$(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_SESSION) flow/views_extract.tcl \

@@ -171,6 +171,16 @@ something is named in the second column.
      -
      - 38,561
      - 678,406
+   * - timing ECO on the signed-off route
+     - timing_eco.rst
+     - GDS, sign-off timing, frozen, routing, antennas, DRC and LVS
+     - +0.798
+     - 0.00
+     - +0.049
+     - 11
+     - 0
+     - 38,564
+     - 678,435
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
