@@ -102,10 +102,14 @@ $(CHECK_DIR)/faults/%.odb: tests/faults/%.tcl FORCE
 FINAL_RESULTS = $(FLOW_RESULTS)
 STEP = $(MAKE) --no-print-directory
 
+# The timing ECO's own configuration, with the checks that give its goals their figures
+ECO_CHECKS = frozen,slack,bench,placement,goals
+
 signoff:
 	tclsh scripts/run_steps.tcl signoff \
 		"layout=$(STEP) synth place cts grt route final gds" \
 		"signoff=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --out build/signoff/mce" \
+		"eco=signoff run signoff/mce_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out build/signoff/mce_eco" \
 		"floorplan=$(STEP) place-check" \
 		"equivalence-placed=$(STEP) equivalence-placed" \
 		"scan=$(STEP) check-scan SCAN_DATABASE=$(FINAL_RESULTS)/6_final.odb" \
