@@ -112,3 +112,6 @@ FORCE:
 
 # Project checks and the CI steps
 include scripts/checks.mk
+
+# Long bench runs
+include scripts/bench.mk

@@ -53,8 +53,8 @@ Review of the plan
        ``{band[15:11], group}``, a one-to-one mapping, and the entry is 64 bits.
      - ``+test=random`` (every group of one band and of bands that share its
        slots, against the reference model), ``+test=window`` (a full window
-       of extents in 40 groups, whose pass is aborted after a few sectors; a
-       pass over many groups to its end is not run)
+       of extents in 40 groups, whose pass is aborted after a few sectors),
+       and ``make bench-band`` outside CI (a pass over 32 groups to its end)
    * - R4
      - A commit with a 10-bit length took 66 bits and two beats. Its read then
        started a cycle late and the commit became visible after 6 cycles.
@@ -255,3 +255,33 @@ case is a bench test.
        The RTL already did so.
      - ``+test=order`` (retirement under back-to-back traffic, completion
        within 56 cycles of the status word)
+
+Mutant check
+------------
+
+The sign-off mutant check found this gap in the bench after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - A mutant that holds bit 4 of the merge's window index at 0 in its
+       increment survives the sign-off mutant check. It changes the output
+       only once more than 16 window extents are merged in one pass, and no
+       run of the sign-off set reads a band across more than 16 groups within
+       its time budget.
+     - minor
+     - No RTL change. A whole-band run of the bench cleans a 65,536-sector
+       band with extents in 32 groups, a full window of 26 and host traffic,
+       and fails at the 17th window extent with the mutant applied. It takes
+       about 33 minutes, so it runs outside the sign-off set and CI, and the
+       mutant stays a survivor of the sign-off mutant check.
+     - ``make bench-band`` (``+test=band``), on the RTL and with
+       ``tests/faults/merge_window_index_bit4.patch``, as the record
+       Whole-band run of the bench shows

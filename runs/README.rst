@@ -181,6 +181,26 @@ something is named in the second column.
      - 0
      - 38,564
      - 678,435
+   * - whole-band bench run, RTL
+     - band_run.rst
+     - simulation of 65,536 sectors, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - whole-band bench run, window index mutant
+     - band_run.rst
+     - simulation, FAIL at sector 33,086
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
@@ -194,3 +214,6 @@ the cells and area of that database. The hand-off row
 gives the worst slack of the read-back of ``make views`` in ``func``, setup at
 the slow corner and hold at the fast one, on the views' own extraction rather
 than sign-off's.
+
+The whole-band rows are bench runs in the simulator, so their timing, layout
+and cell columns are empty.

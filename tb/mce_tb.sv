@@ -2306,8 +2306,165 @@ module mce_tb;
     run_reset_sweep(1, 1, 2, 7.3);
   endtask
 
+  // Whole-band run
+
+  bit band_watch = 0;
+  pass_record band_pass = null;
+  int band_ends = 0;
+  longint band_first_end = 0;
+  longint band_last_end = 0;
+  int band_interval_max = -1;
+  int band_merged = 0;
+  int band_highest_extent = -1;
+
+  // Time every sector end of the band's rewrite and count the window extents that it completes
+  always @(posedge chan_clk) begin
+    if (band_watch && monitors_on && chan_rst_n && fmt_wr_valid && fmt_wr_ready && fmt_wr_last) begin
+      if (band_ends > 0) begin
+        int interval;
+        interval = int'(chan_cycle - band_last_end);
+        if (interval > band_interval_max) band_interval_max = interval;
+      end else begin
+        band_first_end = chan_cycle;
+      end
+      band_last_end = chan_cycle;
+      if (!absent(band_pass) && band_pass.resolved) begin
+        int position;
+        bit [15:0] sector;
+        sector = band_pass.read_first + 16'(band_ends);
+        position = band_pass.extent_of(sector);
+        if (position >= 0 && sector == band_pass.window.last_sector(position)) begin
+          band_merged++;
+          if (position > band_highest_extent) band_highest_extent = position;
+        end
+      end
+      band_ends++;
+      if (band_ends % 4096 == 0)
+        $display("%0.1f ns %s: %0d sectors rewritten, %0d window extents merged, worst interval %0d", $realtime,
+                 test_name, band_ends, band_merged, band_interval_max);
+    end
+  end
+
+  // Clean a whole band with an extent in every second group, under host commits and lookups
+  //
+  // The window keeps the 26 lowest of the 32 extents, so the merge moves through more than 16 window extents in
+  // one pass. Commits into the band after its BAND_READ are not part of the pass, and those that overlap a
+  // window extent keep that extent from retiring.
+  task automatic run_band();
+    bit [15:0] band;
+    bit [15:0] neighbour;
+    bit [63:0] header;
+    int firsts[64];
+    int lengths[64];
+    int groups;
+    int next_event;
+    int commits_before;
+    int lookups_before;
+    int pass_commits;
+    int pass_lookups;
+    band = 16'h6B58;
+    neighbour = band ^ 16'h0004;
+    if (run_limit_us < 700000.0)
+      bench_fail($sformatf("a whole band takes about 672,000 us, and +limit_us is %0.0f", run_limit_us));
+    configure(REGISTER_BAND_SIZE, 17'd65536);
+    groups = 0;
+    for (int group = 0; group < 64; group += 2) begin
+      firsts[group] = group * 1024 + (group == 0 ? 0 : random_below(768));
+      lengths[group] = 1 + random_below(256);
+      commit(band, 16'(firsts[group]), lengths[group]);
+      groups++;
+    end
+    wait_quiet();
+    $display("%0.1f ns %s: %0d extents committed in band 0x%04h", $realtime, test_name, groups, band);
+
+    // Start the pass with traffic on every bank. The neighbour band differs in band bit 2, so it shares the bank
+    // but none of the band's slots.
+    traffic_bands = '{neighbour, 16'h1235, 16'h2346, 16'h3457, 16'h4101, 16'h5203};
+    traffic_spacing = 200;
+    band_watch = 1;
+    start_traffic();
+    clean(band, 0);
+    wait_sent();
+    band_pass = last_pass_of(band);
+    while (!absent(band_pass) && !band_pass.band_read_seen && !band_pass.completed) wait_core(8);
+    if (absent(band_pass) || !band_pass.band_read_seen) begin
+      bench_fail($sformatf("no BAND_READ for band 0x%04h", band));
+      end_run();
+    end
+    if (band_pass.read_first != 0 || band_pass.read_count != 65536)
+      bench_fail($sformatf("BAND_READ of band 0x%04h from 0x%04h for %0d sectors, expected the whole band", band,
+                           band_pass.read_first, band_pass.read_count));
+    commits_before = model.commit_count;
+    lookups_before = model.lookup_count;
+
+    // Commit into the band and look it up every 2,048 sectors of the rewrite
+    next_event = 1;
+    while (!clean_result.exists(band)) begin
+      wait_core(128);
+      if (next_event < 32 && band_ends >= next_event * 2048) begin
+        int group;
+        case (next_event % 4)
+          0: begin
+            group = (2 * next_event + 1) % 64;
+            commit(band, 16'(group * 1024 + random_below(1000)), 1 + random_below(24));
+          end
+          1: begin
+            group = 2 * ((next_event * 3) % 26);
+            lookup(band, 16'(firsts[group] + random_below(lengths[group])));
+          end
+          2: begin
+            group = 52 + 2 * (next_event % 6);
+            lookup(band, 16'(firsts[group] + random_below(lengths[group])));
+          end
+          default: begin
+            group = 2 * ((next_event * 5) % 26);
+            commit(band, 16'(firsts[group]), 1);
+          end
+        endcase
+        next_event++;
+      end
+    end
+    pass_commits = model.commit_count - commits_before;
+    pass_lookups = model.lookup_count - lookups_before;
+    traffic_on = 0;
+    wait_quiet();
+
+    // Check the pass as a whole
+    header = clean_result[band];
+    if (int'(header[57:54]) != CLEAN_DONE)
+      bench_fail($sformatf("CLEAN of band 0x%04h completed with status %0d", band, header[57:54]));
+    if (int'(header[21:16]) != SORT_DEPTH)
+      bench_fail($sformatf("window of %0d extents, expected a full window of %0d", header[21:16], SORT_DEPTH));
+    if (band_ends != 65536) bench_fail($sformatf("%0d sectors rewritten, expected 65536", band_ends));
+    if (band_merged != int'(header[21:16]))
+      bench_fail($sformatf("%0d window extents merged, %0d in the window", band_merged, header[21:16]));
+    if (band_interval_max > 1024) bench_fail($sformatf("sector interval %0d exceeds 1024", band_interval_max));
+    band_watch = 0;
+
+    // Look up every group of the band
+    for (int group = 0; group < 64; group++) begin
+      if (group % 2 == 0) lookup(band, 16'(firsts[group]));
+      else lookup(band, 16'(group * 1024 + 512));
+    end
+    wait_quiet();
+    $display("%0.1f ns %s: %0d commits and %0d lookups accepted during the pass", $realtime, test_name, pass_commits,
+             pass_lookups);
+    $display("FIGURE band_sectors %0d", band_ends);
+    if (band_ends > 1)
+      $display("FIGURE band_sector_chan_cycles_mean %0.3f", real'(band_last_end - band_first_end) / real'(band_ends - 1));
+    $display("FIGURE band_sector_chan_cycles_worst %0d", band_interval_max);
+    $display("FIGURE band_groups %0d", groups);
+    $display("FIGURE band_window_extents %0d", header[21:16]);
+    $display("FIGURE band_extents_merged %0d", band_merged);
+    $display("FIGURE band_last_window_index %0d", band_highest_extent);
+    $display("FIGURE band_extents_retired %0d", header[15:10]);
+    $display("FIGURE band_extents_left %0d", header[9:3]);
+    $display("FIGURE band_passes %0d", model.pass_count);
+  endtask
+
   initial begin
     real period;
+    real limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", error_limit));
@@ -2322,6 +2479,7 @@ module mce_tb;
       "window": run_limit_us = 1500.0;
       default: run_limit_us = 3000.0;
     endcase
+    if ($value$plusargs("limit_us=%f", limit)) run_limit_us = limit;
     $display("%0.1f ns %s: seed %0d, core_clk %0.3f ns, chan_clk %0.3f ns", $realtime, test_name, seed, core_period,
              chan_period);
     clocks_running = 1;
@@ -2413,6 +2571,10 @@ module mce_tb;
         run_saturate();
         run_address_reuse(1);
         run_address_reuse(0);
+      end
+      "band": begin
+        start_up(0);
+        run_band();
       end
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,0 +1,44 @@
+# Long bench runs, outside the sign-off runs and CI
+
+include tools/bench.mk
+
+BENCH_DIR = build/bench
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_MACRO_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+BENCH_CELL_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: bench-band
+
+# Write two-state cell models from the Liberty, for the clock muxes of the RTL and every cell of a netlist.
+# The Liberty gives no function for the clock gate, so tests/clock_gate_model.v stands in for it.
+$(BENCH_DIR)/cells.v: $(BENCH_CELL_LIBERTY)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(@D)/cells.log 2>&1 \
+		|| { tail -20 $(@D)/cells.log; exit 1; }
+
+# Clean a whole 65,536-sector band, on the RTL, on a patched copy of it (BAND_PATCH) or on a netlist
+# (BAND_NETLIST), in its own folder (BAND_RUN)
+BAND_RUN ?= rtl
+BAND_PATCH ?=
+BAND_NETLIST ?=
+BAND_SEED ?= 1
+BAND_LIMIT_US ?= 760000
+BAND_WALL_LIMIT ?= 3h
+BAND_DIR = $(BENCH_DIR)/band_$(BAND_RUN)
+BAND_DESIGN = $(if $(BAND_NETLIST),$(BAND_NETLIST),$(if $(BAND_PATCH),$(addprefix $(BAND_DIR)/patched/,$(RTL)),$(RTL)))
+BAND_SOURCES = $(BENCH_DIR)/cells.v tests/clock_gate_model.v $(BENCH_MACRO_MODELS) $(BAND_DESIGN) $(BENCH_FILES)
+BAND_PLUSARGS = +test=band +seed=$(BAND_SEED) +limit_us=$(BAND_LIMIT_US) +period_ns=8.333 \
+	$(if $(BAND_NETLIST),$(BENCH_NETLIST_PLUSARGS))
+
+bench-band: $(BENCH_DIR)/cells.v
+	rm -rf $(BAND_DIR)
+	mkdir -p $(BAND_DIR)
+	$(if $(BAND_PATCH),mkdir -p $(BAND_DIR)/patched && cp --parents $(RTL) $(BAND_DIR)/patched && patch -d $(BAND_DIR)/patched -p1 < $(BAND_PATCH))
+	@echo "bench-band: building $(BAND_DIR)/obj from $(if $(BAND_NETLIST),$(BAND_NETLIST),the RTL$(if $(BAND_PATCH), with $(BAND_PATCH)))"
+	$(call bench_build,$(BAND_DIR)/obj) $(if $(BAND_NETLIST),$(BENCH_NETLIST_OPTIONS)) $(BAND_SOURCES) \
+		> $(BAND_DIR)/build.log 2>&1 || { tail -20 $(BAND_DIR)/build.log; exit 1; }
+	tclsh scripts/bench_band.tcl $(BAND_DIR)/band.log \
+		timeout $(BAND_WALL_LIMIT) stdbuf -oL $(BAND_DIR)/obj/$(BENCH_PROGRAM) $(BAND_PLUSARGS)

@@ -56,7 +56,9 @@ Open, and not run:
 
 - Three mutants survive, within the bars. One needs more than 16 window
   extents merged in one pass, a band read across more than 16 groups, which
-  does not fit the bench's time budget. One changes behaviour only when a reset
+  does not fit the bench's time budget. `make bench-band` cleans a whole band
+  outside the sign-off runs and fails on that mutant, as the record Whole-band
+  run of the bench in `runs/` shows. One changes behaviour only when a reset
   is asserted with `scan_mode` high, which the interface forbids. One changes a
   register that no port can observe.
 - The kit's extra DRC rules and its density rules were not run, as at a
@@ -90,6 +92,7 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make views-faults` | the read-back checks of the views, each run once on a bad copy of its view, which must fail |
 | `make views-antenna-trial` | the chip's antenna check on a few stand-in wires into the block's pins, with the hand-off LEF |
 | `make model` | the two protocol models, outside CI |
+| `make bench-band` | the bench's whole-band run, outside CI: a 65,536-sector band cleaned under host traffic, in about 33 minutes |
 
 Make `build/` a link to a folder outside the checkout before the first build.
 
