@@ -256,10 +256,12 @@ case is a bench test.
      - ``+test=order`` (retirement under back-to-back traffic, completion
        within 56 cycles of the status word)
 
-Mutant check
-------------
+Checks after sign-off
+---------------------
 
-The sign-off mutant check found this gap in the bench after the RTL freeze.
+These rows come from the surviving mutants of the sign-off mutant check, from
+the two model decisions that the RTL meets by timing, and from bad inputs run
+against the newest bench checks.
 
 .. list-table::
    :header-rows: 1
@@ -283,5 +285,68 @@ The sign-off mutant check found this gap in the bench after the RTL freeze.
        about 33 minutes, so it runs outside the sign-off set and CI, and the
        mutant stays a survivor of the sign-off mutant check.
      - ``make bench-band`` (``+test=band``), on the RTL and with
-       ``tests/faults/merge_window_index_bit4.patch``, as the record
+       ``tests/cases/merge_window_index_bit4.patch``, as the record
        Whole-band run of the bench shows
+   * - S1
+     - The mutant that removes the reset of ``u_sequencer.retire_received_q``
+       survives every bench run.
+     - none
+     - No input tells it apart. The counter is read only to leave ``RETIRE``,
+       which is reached from a reset only through ``start``, and ``start``
+       loads it with zero in both designs. No bank answers a retirement
+       before that, since banks and sequencer share one reset.
+     - reasoning only; ``+test=reset_core`` and ``+test=reset_both`` reset the
+       core during retirement and then run passes
+   * - S2
+     - The mutant that holds ``~scan_mode`` at 1 in ``u_resets.core_flush``
+       survives every bench run.
+     - none
+     - It differs only while ``scan_mode`` is high and the flush synchronizer
+       holds 1. That needs a reset asserted in scan mode, or scan mode entered
+       before a reset's flush has ended, and the interface forbids both. In
+       the RTL no shift can load the synchronizer.
+     - reasoning only
+   * - S3
+     - A scan that started with a request still waiting in its bank's request
+       register, and issued it after the scan, passed five bench runs: no run
+       had a commit accepted before a ``CLEAN`` still in its bank when the
+       scan was asked for.
+     - minor
+     - A case in ``+test=order`` holds ``bm_cpl_ready`` low until a commit
+       waits in the request register and its ``CLEAN`` is pending, and expects
+       the pass to retire it.
+     - ``+test=order``, and the fault ``scan_passes_request`` of the sign-off
+       configuration
+   * - S4
+     - The decisions of M4 and M5 hold by the timing of the RTL: a
+       ``BAND_READ`` does not wait for an empty receive FIFO, and a scan does
+       not wait for the port register.
+     - minor
+     - Two assertions in the RTL, read by simulation only, check that the
+       receive path is empty at each ``BAND_READ`` and that every descriptor
+       of the bank accepted before the ``CLEAN`` has passed E4 when the scan
+       reads slot 0. The netlist is byte-equal with and without them.
+     - every bench run, and the faults ``merge_keeps_words`` and
+       ``scan_passes_request``
+   * - S5
+     - A word presented on ``fmt_rd`` in the last few cycles of a scan is
+       still in the receive path when the pass starts, and the merge takes it
+       as band data, although the section Data outside a pass of the Interface
+       of the media-cache engine says that it is dropped. Found by reasoning,
+       then seen: a stray word offered 510 core cycles after the ``CLEAN``
+       was still in the receive FIFO at the ``BAND_READ``.
+     - major
+     - None in this release, so the RTL does not meet that section for a
+       word offered in about the last ten cycles of a scan. The formatter
+       sends words only for a band read, so only a faulty or late formatter
+       reaches this case.
+     - ``make bench-stray`` (``+test=stray``), which fails on the RTL and
+       stays as a listed miss outside the sign-off runs
+   * - S6
+     - The scan-mode case of ``+test=reset_both`` asserts and releases both
+       resets with ``scan_mode`` high, which the interface now forbids, so it
+       tests a sequence that the firmware and tester never apply.
+     - minor
+     - None in this change. The case still passes, and it is the only bench
+       case in scan mode.
+     - open

@@ -151,13 +151,13 @@ $(VIEWS_LOGS)/read_back.passed: $(VIEWS) flow/views_check.tcl scripts/gds_pins.p
 	grep '^views:' $(VIEWS_LOGS)/read_models.log
 	touch $@
 
-# See every read-back check fail on a bad copy of its view, made by tests/faults/handoff_views.py
+# See every read-back check fail on a bad copy of its view, made by tests/cases/handoff_views.py
 VIEWS_FAULTS = build/mce/views_faults
 VIEWS_FAULT_RUN = func_slow_1p08V_125C
 
 define views_fault
 	@echo "views-faults: $(1)"
-	python3 tests/faults/handoff_views.py $(1) $(2) $(VIEWS_FAULTS)/$(1).$(3)
+	python3 tests/cases/handoff_views.py $(1) $(2) $(VIEWS_FAULTS)/$(1).$(3)
 	! { $(4); } > $(VIEWS_FAULTS)/$(1).log 2>&1
 	grep 'FAIL' $(VIEWS_FAULTS)/$(1).log | head -4
 
@@ -172,7 +172,7 @@ endef
 
 .PHONY: views-faults
 
-views-faults: $(VIEWS_LOGS)/read_back.passed tests/faults/handoff_views.py
+views-faults: $(VIEWS_LOGS)/read_back.passed tests/cases/handoff_views.py
 	rm -rf $(VIEWS_FAULTS)
 	mkdir -p $(VIEWS_FAULTS)
 	$(call views_fault,pin_moved,$(VIEWS_DIR)/mce.lef,lef,$(VIEWS_PYTHON) scripts/gds_pins.py $(VIEWS_DIR)/mce.gds $(VIEWS_FAULTS)/pin_moved.lef)

@@ -415,4 +415,108 @@ module mce #(
     .tx_data      (chan_tx_data)
   );
 
+`ifndef SYNTHESIS
+  // Check the receive path at each band read
+  //
+  // The sequencer hands a BAND_READ to the request port without waiting for
+  // the receive FIFO to drain, and relies on the scan of 512 slots to drain
+  // what an aborted pass left. A word still between fmt_rd and the merge
+  // here would be merged as band data. Synthesis skips this block.
+  always @(posedge core_clock) begin
+    if (core_rst_n_sync & pass_start) begin
+      assert (~chan_rx_valid & ~core_rx_valid & (u_rx_fifo.write_gray_q == u_rx_fifo.read_gray_q)
+              & (u_rx_fifo.credit_q == 3'd0))
+        else $error("mce: BAND_READ of band %h sector %h sent while the receive FIFO holds a word",
+                    bm_req_data[61:46], bm_req_data[45:30]);
+    end
+  end
+
+  // Check that each scan sees the descriptors accepted before its CLEAN
+  //
+  // A bank starts its scan once its request register and pipeline are empty,
+  // without waiting for the port register. A descriptor left in the port
+  // register then must have been accepted after the pass's CLEAN, where the
+  // order is free. Every descriptor of the bank accepted before the CLEAN
+  // must have passed E4 before the scan reads slot 0.
+  logic [31:0] check_accepted [4];
+  logic [31:0] check_written [4];
+  logic [33:0] check_clean_marks [2];
+  logic [1:0]  check_clean_count;
+  logic [33:0] check_pending_mark;
+  logic [33:0] check_running_mark;
+  logic [1:0]  check_command_bank;
+  logic        check_command_to_bank;
+  logic [3:0]  check_scan_starting;
+  logic [3:0]  check_writing;
+  logic [33:0] check_clean_mark_next;
+
+  assign check_command_bank    = bm_cmd_data[47:46];
+  assign check_command_to_bank = (bm_cmd_data[63:62] == 2'd1)
+                               | ((bm_cmd_data[63:62] == 2'd0) & ~(({1'b0, bm_cmd_data[39:30]} + {3'd0, bm_cmd_data[29:22]}) > 11'd1023));
+  assign check_clean_mark_next = {check_command_bank, check_accepted[check_command_bank]};
+
+  assign check_scan_starting = {
+    u_bank3.scan_run_q & (u_bank3.counter_q == 9'd0),
+    u_bank2.scan_run_q & (u_bank2.counter_q == 9'd0),
+    u_bank1.scan_run_q & (u_bank1.counter_q == 9'd0),
+    u_bank0.scan_run_q & (u_bank0.counter_q == 9'd0)
+  };
+  assign check_writing = {
+    u_bank3.update_valid_q & ~u_bank3.update_retire_q,
+    u_bank2.update_valid_q & ~u_bank2.update_retire_q,
+    u_bank1.update_valid_q & ~u_bank1.update_retire_q,
+    u_bank0.update_valid_q & ~u_bank0.update_retire_q
+  };
+
+  // Count descriptors and marks, and follow each CLEAN to its pass
+  always @(posedge core_clock or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      check_accepted     <= '{default: '0};
+      check_written      <= '{default: '0};
+      check_clean_marks  <= '{default: '0};
+      check_clean_count  <= '0;
+      check_pending_mark <= '0;
+      check_running_mark <= '0;
+    end else begin
+      for (int index = 0; index < 4; index++) begin
+        if (bm_cmd_valid & bm_cmd_ready & check_command_to_bank & (check_command_bank == 2'(index))) begin
+          check_accepted[index] <= check_accepted[index] + 32'd1;
+        end
+        if (check_writing[index]) begin
+          check_written[index] <= check_written[index] + 32'd1;
+        end
+      end
+      if (u_ingress.is_clean & u_ingress.command_take) begin
+        if (u_ingress.clean_go) begin
+          check_pending_mark <= check_clean_marks[0];
+        end
+        check_clean_marks[0] <= check_clean_marks[1];
+        if (bm_cmd_valid & bm_cmd_ready & (bm_cmd_data[63:62] == 2'd2)) begin
+          check_clean_marks[check_clean_count - 2'd1] <= check_clean_mark_next;
+        end else begin
+          check_clean_count <= check_clean_count - 2'd1;
+        end
+      end else if (bm_cmd_valid & bm_cmd_ready & (bm_cmd_data[63:62] == 2'd2)) begin
+        check_clean_marks[check_clean_count[0]] <= check_clean_mark_next;
+        check_clean_count <= check_clean_count + 2'd1;
+      end
+      if (u_sequencer.start) begin
+        check_running_mark <= check_pending_mark;
+      end
+    end
+  end
+
+  always @(posedge core_clock) begin
+    if (core_rst_n_sync & (check_scan_starting != 4'd0)) begin
+      assert (check_scan_starting == (4'b0001 << check_running_mark[33:32]))
+        else $error("mce: scan starts in banks %b, but the pass's CLEAN is of bank %0d",
+                    check_scan_starting, check_running_mark[33:32]);
+      assert ($signed(check_written[check_running_mark[33:32]] - check_running_mark[31:0]) >= 0)
+        else $error("mce: scan of bank %0d starts with %0d of its descriptors accepted before the CLEAN not written back",
+                    check_running_mark[33:32],
+                    $signed(check_running_mark[31:0] - check_written[check_running_mark[33:32]]));
+    end
+  end
+`endif
+
 endmodule

@@ -201,6 +201,19 @@ something is named in the second column.
      -
      -
      -
+   * - synthesis, assertions added to the frozen RTL
+     - function_gaps.rst
+     - synthesis
+     - -0.665
+     - -10.250
+     - not timed
+     -
+     -
+     - 31,009
+     - 527,074
+
+The row with the assertions reads the frozen RTL with two assertions that
+synthesis skips, and its netlist is byte-equal to that of the frozen RTL.
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

@@ -76,7 +76,7 @@ at the same beat both times.
      - PASS
    * - ``band_window_index_bit4``
      - ``make bench-band BAND_RUN=window_index_bit4
-       BAND_PATCH=tests/faults/merge_window_index_bit4.patch``
+       BAND_PATCH=tests/cases/merge_window_index_bit4.patch``
      - 1
      - 338.811 ms
      - 1,148 s
@@ -155,7 +155,7 @@ a commit overlapped during the pass, and the model accepted it.
 The mutant
 ----------
 
-``tests/faults/merge_window_index_bit4.patch`` applies the mutant to a copy of
+``tests/cases/merge_window_index_bit4.patch`` applies the mutant to a copy of
 the RTL in the run's folder. The first 16 window extents merged as on the RTL.
 The 17th extent (group 32) starts at sector ``0x813E``, and there the merge
 took the band's words in place of the fetched copy. The bench stopped after

@@ -180,7 +180,7 @@ Failure runs
 ------------
 
 ``make views-faults`` writes each bad copy with
-``tests/faults/handoff_views.py`` and runs the check on it. Every check failed:
+``tests/cases/handoff_views.py`` and runs the check on it. Every check failed:
 
 .. list-table::
    :header-rows: 1

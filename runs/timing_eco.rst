@@ -246,7 +246,7 @@ ECO settings on the command line:
 - A hold margin of -0.05 ns (``ECO_HOLD_MARGIN=-0.05``) stopped the stage at
   once, with make's exit code 2:
   ``eco: FAIL the hold margin must be a time of at least 0 ns, not '-0.05'``.
-- ``tests/faults/eco_blocked_route.tcl``, applied to a copy of
+- ``tests/cases/eco_blocked_route.tcl``, applied to a copy of
   ``5_3_fillcell.odb`` and run with ``FLOW_WORK=build/checks/eco_blocked``,
   blocks Metal2 to Metal5 round the first macro input under the margin. The
   stage placed the same three cells, and then stopped, exit code 2:
@@ -256,7 +256,7 @@ ECO settings on the command line:
   ``sed 's/-period 8.333/-period 6.8/'`` in ``build/checks/eco_slow_clock``,
   given as ``FUNC_SDC_FILE``) left setup under zero after the repair, exit code 2:
   ``eco: func  slow   setup  -0.734   -0.186  FAIL``.
-- ``tests/faults/eco_unrouted_net.tcl`` takes the wires and guides off one net
+- ``tests/cases/eco_unrouted_net.tcl`` takes the wires and guides off one net
   (``u_merge.abort_done_q``). The stage stopped at its first extraction, which
   refuses an open net, with exit code 2, before any repair. The stage's own
   check for unrouted nets after routing was therefore not seen to fire.

@@ -10,7 +10,7 @@ BENCH_MACRO_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behaviora
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 BENCH_CELL_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: bench-band
+.PHONY: bench-band bench-stray
 
 # Write two-state cell models from the Liberty, for the clock muxes of the RTL and every cell of a netlist.
 # The Liberty gives no function for the clock gate, so tests/clock_gate_model.v stands in for it.
@@ -42,3 +42,20 @@ bench-band: $(BENCH_DIR)/cells.v
 		> $(BAND_DIR)/build.log 2>&1 || { tail -20 $(BAND_DIR)/build.log; exit 1; }
 	tclsh scripts/bench_band.tcl $(BAND_DIR)/band.log \
 		timeout $(BAND_WALL_LIMIT) stdbuf -oL $(BAND_DIR)/obj/$(BENCH_PROGRAM) $(BAND_PLUSARGS)
+
+# Offer stray words on fmt_rd near the end of a scan. The case fails on the RTL, which takes such
+# a word as band data, and is kept as a listed miss outside the sign-off runs.
+STRAY_DIR = $(BENCH_DIR)/stray
+STRAY_SOURCES = $(BENCH_DIR)/cells.v tests/clock_gate_model.v $(BENCH_MACRO_MODELS) $(RTL) $(BENCH_FILES)
+
+bench-stray: $(BENCH_DIR)/cells.v
+	rm -rf $(STRAY_DIR)
+	mkdir -p $(STRAY_DIR)
+	@echo "bench-stray: building $(STRAY_DIR)/obj from the RTL"
+	$(call bench_build,$(STRAY_DIR)/obj) $(STRAY_SOURCES) > $(STRAY_DIR)/build.log 2>&1 \
+		|| { tail -20 $(STRAY_DIR)/build.log; exit 1; }
+	@echo "bench-stray: running +test=stray, log $(STRAY_DIR)/stray.log"
+	$(STRAY_DIR)/obj/$(BENCH_PROGRAM) +test=stray +seed=1 > $(STRAY_DIR)/stray.log 2>&1; \
+		status=$$?; grep -E 'stray word|Error|BENCH' $(STRAY_DIR)/stray.log | tail -12; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(STRAY_DIR)/stray.log; then \
+			echo "bench-stray: FAIL, exit $$status"; exit 1; fi

@@ -93,7 +93,7 @@ equivalence-placed: $(PLACED_DATABASE)
 # Deliberately bad copies of a database, for the checks' own failure runs
 FAULT_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
 
-$(CHECK_DIR)/faults/%.odb: tests/faults/%.tcl FORCE
+$(CHECK_DIR)/faults/%.odb: tests/cases/%.tcl FORCE
 	CHANGE_DATABASE=$(FAULT_DATABASE) CHANGE_SCRIPT=$< CHANGE_OUTPUT=$@ SCAN_CHAINS=$(SCAN_CHAINS) \
 		$(call check_layout,scripts/change_database.tcl)
 
@@ -107,7 +107,7 @@ ECO_CHECKS = frozen,slack,bench,placement,goals
 
 signoff:
 	tclsh scripts/run_steps.tcl signoff \
-		"layout=$(STEP) synth place cts grt route final gds" \
+		"layout=$(STEP) synth place cts grt route final gds build/mce/views/mce_feed_points.toml" \
 		"signoff=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --out build/signoff/mce" \
 		"eco=signoff run signoff/mce_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out build/signoff/mce_eco" \
 		"floorplan=$(STEP) place-check" \

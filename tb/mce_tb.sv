@@ -2462,6 +2462,63 @@ module mce_tb;
     $display("FIGURE band_passes %0d", model.pass_count);
   endtask
 
+  // Offer one stray word on fmt_rd at a sweep of cycles after the CLEAN
+  //
+  // The interface drops every word that arrives while no band read is expected, the scan phase included. A word
+  // offered in the last cycles of the scan is still in the receive path when the pass starts, and this case
+  // fails on it, so it runs outside the sign-off set as a listed miss.
+  task automatic run_late_stray_word();
+    for (int offset = 500; offset <= 530; offset += 2) begin
+      bit [15:0] band;
+      band = 16'h4400 + 16'(offset * 4);
+      configure(REGISTER_BAND_SIZE, 17'd1025);
+      commit(band, 16'd1023, 1);
+      wait_quiet();
+      clean(band, 0, 31);
+      wait_sent();
+      while (core_cycle < mark_cycle[31] + longint'(offset)) @(posedge core_clk);
+      junk_words_wanted = 1;
+      wait_quiet();
+      $display("%0.1f ns %s: stray word %0d cycles after the CLEAN done", $realtime, test_name, offset);
+    end
+  endtask
+
+  // Clean a band behind a commit that waits in its bank's request register
+  //
+  // Four one-beat completions fill the completion port and the bank's queue while bm_cpl_ready is low, so the
+  // commit behind them waits in the request register, and the CLEAN that follows it passes into the pending
+  // register at once. The commit was accepted before the CLEAN, so the scan must wait for it, and the pass
+  // must rewrite and retire it. The fillers are committed twice, so that the held ones evict nothing.
+  task automatic run_clean_behind_waiting_commit();
+    bit [15:0] band;
+    bit [15:0] fillers[$];
+    band = 16'h3C52;
+    fillers = '{16'h6D22, 16'h6D26, 16'h6D2A, 16'h6D2E};
+    configure(REGISTER_BAND_SIZE, 17'd1025);
+    foreach (fillers[index]) commit(fillers[index], 16'd50 * 1024, 1);
+    wait_quiet();
+
+    // Hold the completion port, fill it, then commit and clean
+    completion_stall_percent = 100;
+    foreach (fillers[index]) commit(fillers[index], 16'd50 * 1024, 1, 0);
+    commit(band, 16'd1023, 1, 0);
+    clean(band, 0);
+    wait_sent();
+    wait_core(64);
+    if (!bm_cmd_ready) bench_fail("the CLEAN did not pass the commit that waits in its bank");
+    if (clean_result.exists(band)) bench_fail("the pass completed while the completion port was held");
+    $display("%0.1f ns %s: CLEAN pending behind a commit that waits in bank %0d", $realtime, test_name, band[1:0]);
+
+    // Open the port and check that the pass took the commit
+    completion_stall_percent = 0;
+    wait_quiet();
+    expect_clean(band, CLEAN_DONE, 1);
+    lookup(band, 16'd1023);
+    wait_quiet();
+    expect_lookup(band, 16'd1023, 0);
+    $display("%0.1f ns %s: clean behind a waiting commit done", $realtime, test_name);
+  endtask
+
   initial begin
     real period;
     real limit;
@@ -2565,6 +2622,7 @@ module mce_tb;
         run_commit_at_scan_start();
         run_scan_under_commits();
         run_retirement_under_traffic();
+        run_clean_behind_waiting_commit();
       end
       "saturate": begin
         start_up(0);
@@ -2575,6 +2633,10 @@ module mce_tb;
       "band": begin
         start_up(0);
         run_band();
+      end
+      "stray": begin
+        start_up(0);
+        run_late_stray_word();
       end
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase

@@ -58,9 +58,21 @@ Open, and not run:
   extents merged in one pass, a band read across more than 16 groups, which
   does not fit the bench's time budget. `make bench-band` cleans a whole band
   outside the sign-off runs and fails on that mutant, as the record Whole-band
-  run of the bench in `runs/` shows. One changes behaviour only when a reset
-  is asserted with `scan_mode` high, which the interface forbids. One changes a
-  register that no port can observe.
+  run of the bench in `runs/` shows. One (`~scan_mode` held at 1 in the
+  core flush) differs only while `scan_mode` is high and the flush
+  synchronizer holds 1, which needs a reset asserted in scan mode or scan mode
+  entered before a reset's flush has ended, both of which the interface
+  forbids. One (`retire_received_q` without its reset) changes a register that
+  is read only in retirement, which a pass reaches only after `start` has
+  cleared it. The reasons are in the run record Function gaps after sign-off,
+  and neither is proved formally.
+- A word that the formatter presents on `fmt_rd` in the last few cycles of a
+  scan is merged as band data, where the interface says that it is dropped.
+  `make bench-stray` offers such words and fails on the RTL, and stays as a
+  listed miss outside the sign-off runs (Design review of the media-cache
+  engine, row S5). Only a faulty or late formatter sends a word then.
+- The seven bench faults of `signoff/mce.toml` take about 12 minutes, so they
+  run at a release only (`--release`).
 - The kit's extra DRC rules and its density rules were not run, as at a
   release of a design of over 10,000 cells. The SRAM macros are checked at
   their pins only.
