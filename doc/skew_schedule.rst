@@ -37,8 +37,10 @@ flops of its clock, both taken midway between early and late at one corner.
 Schedule
 --------
 
-The figures come from the last routed design of the run record Hold repair in
-shift, with the parasitics of its sign-off run.
+The figures come from the final routed design of the run record Timing ECO,
+with the parasitics of the full sign-off run that the run record Release 1.0
+names. The ECO's hold cells changed only the write hold of two pins outside the
+schedule.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +201,8 @@ pins outside the schedule, which stays within 0.6 ns.
      - -0.20
      - -0.09
      - 7.49
-     - 0.15
-     - 0.03
+     - 0.22
+     - 0.07
    * - transmit low ``A_CLK``
      - ``core_clk``
      - -0.18
@@ -220,8 +222,8 @@ pins outside the schedule, which stays within 0.6 ns.
      - -0.06
      - -0.03
      - 7.50
-     - 0.23
-     - 0.05
+     - 0.31
+     - 0.09
    * - transmit high ``B_CLK``
      - ``chan_clk``
      - -0.20
