@@ -481,8 +481,11 @@ output is the arrival at the port.
 Figures that follow the layout
 ------------------------------
 
-Each line names the run that made it. The layout is the routed database of the
-run record Hold repair in shift, from which ``make views`` made the views.
+Each line names the run that made it. The layout is the routed database of
+release 1.0, after the timing ECO (the run records Timing ECO and Release 1.0),
+from which ``make views`` made the views. The ECO added three hold cells and
+moved no pin, so the outline, pins, mean arrivals and chains are those that the
+same views gave before it.
 
 .. list-table::
    :header-rows: 1
