@@ -6,7 +6,8 @@ row below gives a fault with the case that shows it, its severity, the change
 that the plan and the Interface of the media-cache engine now carry or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusarg, and every run named here passes on the RTL of the commit that
-the README names. A row marked planned names a check that has not run yet.
+the README names, except ``make bench-stray``, which is a listed miss (row S5).
+A row marked planned names a check that has not run yet.
 
 Review of the plan
 ------------------
@@ -350,3 +351,61 @@ against the newest bench checks.
      - None in this change. The case still passes, and it is the only bench
        case in scan mode.
      - open
+
+Layout and hand-off after sign-off
+----------------------------------
+
+These rows come from the signed-off layout and its hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Hold was repaired only after the clock tree, on placement parasitics,
+       so what routing left was chance: +0.031 ns at the fast corner in
+       ``func`` at sign-off, +0.014 ns in the views.
+     - minor
+     - A timing ECO stage after detailed routing repairs setup and hold on
+       the extracted route against margins that the Plan of the media-cache
+       engine derives (section Timing ECO margins). Sign-off hold is now
+       +0.049 ns.
+     - ``flow/eco.tcl`` in ``make route``, ``signoff/mce_eco.toml``, the run
+       record Timing ECO
+   * - L2
+     - The standard cells sit in the middle three fifths of the width, and
+       global routing overflowed at the mouth of the centre channel.
+     - minor
+     - None: unit regions under each bank cut the overflow from 11 edges to 3
+       but lengthened the wire by 17% and gained no slack, so the placement
+       stays. The overflow routes without a violation.
+     - the run record Placement by the data flow
+   * - L3
+     - The hand-off constraints sourced the sign-off command's helper for the
+       mean clock arrival, which the chip does not have.
+     - major
+     - ``make views`` writes plain SDC with a reference register for each
+       clock's mean arrival, from the routed database, and compares its port
+       slacks with the block's own at every corner in both modes.
+     - ``make views``, ``make views-faults``, the run record Hand-off views
+   * - L4
+     - The abstract's antenna areas were not checked, and the chip's antenna
+       check does not read the block's own share of a pin's ratio.
+     - minor
+     - ``make views`` sums the gate and diffusion areas of every pin again and
+       holds the abstract to them, and the Integration notes of the
+       media-cache engine say what the chip must add at each pin.
+     - ``make views``, ``make views-antenna-trial``
+   * - L5
+     - The kit's extra DRC rules had never run on the layout.
+     - minor
+     - Run under a configuration of their own, twice. The main deck and four
+       of six parts of the extra rules found no marker, and the front-end and
+       latch-up parts did not end within the 180-minute time-out. The
+       configuration now gives them three times as long.
+     - open, the run record Release 1.0

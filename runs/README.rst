@@ -211,9 +211,16 @@ something is named in the second column.
      -
      - 31,009
      - 527,074
-
-The row with the assertions reads the frozen RTL with two assertions that
-synthesis skips, and its netlist is byte-equal to that of the frozen RTL.
+   * - release 1.0, full and release sign-off, clean clone
+     - release_1_0.rst
+     - GDS and sign-off, SIGNOFF PASS at release
+     - +0.798
+     - 0.00
+     - +0.049
+     - 11
+     - 0
+     - 38,564
+     - 678,435
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
@@ -230,3 +237,6 @@ than sign-off's.
 
 The whole-band rows are bench runs in the simulator, so their timing, layout
 and cell columns are empty.
+
+The row with the assertions reads the frozen RTL with two assertions that
+synthesis skips, and its netlist is byte-equal to that of the frozen RTL.

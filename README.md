@@ -10,79 +10,115 @@ sector every 1,024 channel cycles. It is one flat block in IHP SG13G2 at
 120 MHz, with about 31,000 standard cells, eight SRAM macros, and an SRAM update
 loop closed with scheduled clock skew.
 
+This is release 1.0 of the block, tag `v1.0`, built and judged from commit
+`84d4612`. Its figures come from the builds of that commit that the run record
+Release 1.0 (`runs/release_1_0.rst`) names: a full sign-off run with SIGNOFF
+PASS, the release run of the sign-off command, and `make signoff` and `make
+views` in a clean clone. The later commits up to the tag add only records and
+documents, and a longer time-out in the configuration of the kit's extra DRC
+rules. The release note for the chip's top-level owner is
+[doc/release.rst](doc/release.rst).
+
 ![Routed layout: map banks along the north edge, crossing macros along the south edge](runs/mce_layout.png)
 
 ## Targets and results
 
-The figures come from the sign-off run recorded in `runs/first_signoff.rst`,
-which gave SIGNOFF PASS on the layout of commit `ffc2f5c`, and from the
-project's own checks on the same database, unless the row names another run.
-
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | setup slack, func, slow corner (1.08 V, 125 C) | at least 0 | +0.798 ns | sign-off |
-| hold slack, func, fast corner | at least 0 | +0.031 ns | sign-off |
+| hold slack, func, fast corner | at least 0 | +0.049 ns | sign-off |
 | setup and hold slack, shift | at least 0 | +2.180 and +0.050 ns | sign-off |
 | insertion delay | at most 2.7 ns | 2.06 ns func, 2.13 ns shift | `make check-clocks` on the routed database |
 | skew outside the schedule, port registers included | at most 0.6 ns | 0.33 ns func, 0.46 ns shift | `make check-clocks` on the routed database |
 | scheduled offsets on the six SRAM read clocks | within 1.2 ns of nominal | -0.54 to -0.69 ns slow, -0.20 to -0.28 ns fast | `doc/skew_schedule.rst`, checked by `make check-clocks` |
-| hold buffers and delay cells | under 8% of cell area | 0.42% | `make check-hold-share` on the routed database |
+| hold buffers and delay cells | under 8% of cell area | 0.43%, 327 cells | `make check-hold-share` on the routed database |
 | starting utilization | 53% | 53.00% | floorplan of the frozen outline |
+| die area, the outline frozen at the RTL freeze | 3,365,000 to 3,366,000 um2 | 3,365,521 um2 | sign-off |
 | static IR drop per rail, from the chip's feed points | at most 3% | 0.053% VDD, 0.055% VSS | sign-off |
-| sector interval at 100 MHz | at most 1,024 cycles | 1,024 | bench `+test=workload` |
+| sector interval at 100 MHz and at 60 MHz | at most 1,024 cycles | 1,024 and 1,024 | bench `+test=workload`, `+test=chan60` |
+| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | `make bench-band` |
 | commit visibility | at most 5 cycles | 5 | bench, every run |
 | standard cells (an estimate) | about 31,000 | 31,009 synthesized | `runs/sort_depth.rst` |
 | DRC, LVS, antennas, router violations | none | none | sign-off |
+| power of the workload, typical corner | | 47.4 mW | sign-off |
 
 The block is one flat level, so the sign-off timing above is already flat
-timing across the whole design.
+timing across the whole design. The size check of the sign-off command is the
+specification's ceiling of 62,000 cells, twice the planned 31,000, because
+synthesis settings alone move the count by half. The plan of about 31,000
+cells holds: synthesis gave 31,009, and sign-off counts 28,551 without buffers
+and ties.
 
 ## Status
 
 The RTL is frozen at commit `4eb4547`, and the outline at commit `ffc2f5c`:
 the die is 3,634.08 x 926.10 um and the core 3,613.92 x 903.42 um, which is
 the outline that 53% starting utilization gave for the synthesized cells
-(527,326 um2) and the macros (1,203,010 um2). A later RTL change needs a reason
-from a report, a review or a failing test.
+(527,326 um2) and the macros (1,203,010 um2). Since the freeze the RTL has
+gained two assertions that only simulation reads, and its netlist is
+byte-equal (`runs/function_gaps.rst`).
 
-Closed: every sign-off check passed (SIGNOFF PASS, with `runs/signoff.csv`
-recorded, and the function checks again on the final bench), and the project's scan shift, four-state, clock, hold-share and
-floorplan checks pass on the same database. `make signoff` from a clean
-checkout of commit `a5b6f7a` rebuilt the block to GDS and gave SIGNOFF PASS (30
-checks, the record included) and all eight of its steps, in 21 minutes.
-`make ci` passes in about nine minutes on four cores.
+Closed:
+
+- Sign-off: the release run of the sign-off command gave SIGNOFF PASS
+  (32 checks, the seven bench faults and the record included), and `make
+  signoff` in a clean clone of commit `84d4612` rebuilt the block to GDS in
+  4 minutes and gave SIGNOFF PASS (31 checks) and all nine of its steps, in
+  59 minutes (`runs/release_1_0.rst`).
+- The timing ECO after detailed routing adds three hold cells before the
+  crossing macros' inputs, and its own configuration holds it to the route
+  before it, with logic, pins, outline, clock tree and placement unchanged
+  (`runs/timing_eco.rst`).
+- The hand-off views stand alone: plain SDC with a reference register for
+  each clock's mean arrival, an abstract whose antenna areas are checked
+  against the routed database, and a read-back of the package as the chip
+  loads it (`runs/handoff_views.rst`).
+- The project's scan shift, four-state, clock, hold-share and floorplan
+  checks pass on the final database. `make ci` passes in a clean clone with
+  an empty `HOME`: 8 steps in 17 minutes, beside the release run.
+- A whole 65,536-sector band was cleaned on the RTL under host traffic, and
+  the run fails on the surviving window-index mutant (`runs/band_run.rst`).
 
 Open, and not run:
 
-- Three mutants survive, within the bars. One needs more than 16 window
-  extents merged in one pass, a band read across more than 16 groups, which
-  does not fit the bench's time budget. `make bench-band` cleans a whole band
-  outside the sign-off runs and fails on that mutant, as the record Whole-band
-  run of the bench in `runs/` shows. One (`~scan_mode` held at 1 in the
-  core flush) differs only while `scan_mode` is high and the flush
-  synchronizer holds 1, which needs a reset asserted in scan mode or scan mode
-  entered before a reset's flush has ended, both of which the interface
-  forbids. One (`retire_received_q` without its reset) changes a register that
-  is read only in retirement, which a pass reaches only after `start` has
-  cleared it. The reasons are in the run record Function gaps after sign-off,
-  and neither is proved formally.
 - A word that the formatter presents on `fmt_rd` in the last few cycles of a
   scan is merged as band data, where the interface says that it is dropped.
   `make bench-stray` offers such words and fails on the RTL, and stays as a
   listed miss outside the sign-off runs (Design review of the media-cache
   engine, row S5). Only a faulty or late formatter sends a word then.
-- The seven bench faults of `signoff/mce.toml` take about 12 minutes, so they
-  run at a release only (`--release`).
-- The kit's extra DRC rules and its density rules were not run, as at a
-  release of a design of over 10,000 cells. The SRAM macros are checked at
-  their pins only.
+- Three mutants survive, within the bars. One needs more than 16 window
+  extents merged in one pass, a band read across more than 16 groups, which
+  does not fit the bench's time budget. `make bench-band` cleans a whole band
+  outside the sign-off runs and fails on that mutant. One (`~scan_mode` held
+  at 1 in the core flush) differs only while `scan_mode` is high and the
+  flush synchronizer holds 1, which needs a reset asserted in scan mode or
+  scan mode entered before a reset's flush has ended, both of which the
+  interface forbids. One (`retire_received_q` without its reset) changes a
+  register that is read only in retirement, which a pass reaches only after
+  `start` has cleared it. The reasons are in the run record Function gaps
+  after sign-off, and neither is proved formally.
+- Some lines of the bench's model cases M2, M4 and M6 were not seen to fail
+  alone, since another check caught each bad copy first. The seven bench
+  faults of `signoff/mce.toml` take about 12 minutes, so they run at a
+  release only (`--release`).
+- The whole-band run was not run on the netlists, which would take 9 to 28
+  hours. Its streams never stall, so back-pressure over a whole band is not
+  tested.
+- The kit's extra DRC rules ran twice under their own configuration,
+  and the two parts with the front-end and latch-up rules did not end within
+  the sign-off command's 180-minute time-out, so they have no verdict. The
+  other four parts and the main deck found no marker (`runs/release_1_0.rst`). The kit's density rules were not run, and the block has
+  no metal fill of its own. The SRAM macros are checked at their pins only.
+- The scan-mode case of `+test=reset_both` asserts both resets with
+  `scan_mode` high, which the interface forbids.
 - A completion's extent beats are never split, so a commit whose completion
   meets another completion's beats at the port waits behind them. The bank
   writes the extent at E4 in every case, and such commits count as contended.
-- The size check of the sign-off command is the specification's ceiling of
-  62,000 cells, twice the planned 31,000, because synthesis settings alone
-  move the count by half. The plan of about 31,000 cells holds: synthesis gave
-  31,009 (`runs/sort_depth.rst`).
+- The hand-off constraints name one reference register for every corner, so
+  their port slacks differ from the block's own by up to 11.4 ps.
+- Placing each bank's pipeline under its macro cut the global-route overflow
+  from 11 edges to 3 but lengthened the wire by 17%, and was not kept
+  (`runs/placement_by_data_flow.rst`).
 - The protocol models were written after the RTL, and each leaves out parts
   that `model/README.rst` lists.
 
@@ -105,6 +141,7 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make views-antenna-trial` | the chip's antenna check on a few stand-in wires into the block's pins, with the hand-off LEF |
 | `make model` | the two protocol models, outside CI |
 | `make bench-band` | the bench's whole-band run, outside CI: a 65,536-sector band cleaned under host traffic, in about 33 minutes |
+| `make bench-stray` | a stray word on `fmt_rd` near the end of a scan, which fails on the RTL and is kept as a listed miss |
 
 Make `build/` a link to a folder outside the checkout before the first build.
 
@@ -115,4 +152,5 @@ Make `build/` a link to a folder outside the checkout before the first build.
 - [doc/design_review.rst](doc/design_review.rst): the review table and the test of each finding
 - [doc/skew_schedule.rst](doc/skew_schedule.rst): the skew schedule
 - [doc/integration.rst](doc/integration.rst): notes for the chip's top-level owner
+- [doc/release.rst](doc/release.rst): the release note of release 1.0
 - [runs/README.rst](runs/README.rst): the table of runs and a record of each run that decided something
