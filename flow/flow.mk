@@ -92,8 +92,8 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 
-# Repair timing on the extracted route, and hand the result on as the flow's 5_route.odb,
-# from which the final stages, the GDS and the views are made. The margins are set here and
+# Repair timing on the extracted route. The result goes on through the diode stage to the
+# flow's 5_route.odb, from which the final stages, the GDS and the views are made. The margins are set here and
 # not in the flow's settings, whose content stamp would restart the flow at synthesis.
 ECO_SETUP_MARGIN = 0.2
 ECO_HOLD_MARGIN = 0.05
@@ -103,7 +103,29 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+# Put an antenna diode at every signal input that has none, on the database of the timing
+# ECO, which is release 1.0's routed database. The stage repairs hold against the timing
+# ECO's margin and the allowance that the plan adds for sign-off's reading.
+DIODE_CELL = sg13g2_antennanp
+DIODE_ROW_REACH = 40
+DIODE_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
+DIODE_HOLD_MARGIN = 0.07
+DIODE_ANTENNA_ROUNDS = 3
+
+DIODE_SETTINGS = DIODE_CELL=$(DIODE_CELL) DIODE_ROW_REACH=$(DIODE_ROW_REACH) DIODE_SETUP_MARGIN=$(DIODE_SETUP_MARGIN) \
+	DIODE_HOLD_MARGIN=$(DIODE_HOLD_MARGIN) DIODE_ANTENNA_ROUNDS=$(DIODE_ANTENNA_ROUNDS)
+
+# Stamp the stage's settings by content, so that a changed margin redoes the stage
+$(FLOW_RESULTS)/5_5_diodes.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(DIODE_SETTINGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: diode stage settings changed"; fi
+
+$(FLOW_RESULTS)/5_5_diodes.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_diodes.settings flow/input_diodes.tcl \
+		flow/spef_scale.tcl tools/layout.mk constraints/mce_func.sdc constraints/mce_shift.sdc
+	$(DIODE_SETTINGS) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/input_diodes.tcl) RUN_LOG_NAME_STEM=5_5_diodes
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_diodes.odb
 	cp $< $@
 	$(FLOW_MAKE) do-5_route.sdc
 

@@ -102,7 +102,8 @@ $(CHECK_DIR)/faults/%.odb: tests/cases/%.tcl FORCE
 FINAL_RESULTS = $(FLOW_RESULTS)
 STEP = $(MAKE) --no-print-directory
 
-# The timing ECO's own configuration, with the checks that give its goals their figures
+# The timing ECO's own configuration, with the checks that give its goals their figures. The
+# diode stage's configuration runs whole, since its database is the one handed off.
 ECO_CHECKS = frozen,slack,bench,placement,goals
 
 signoff:
@@ -110,8 +111,10 @@ signoff:
 		"layout=$(STEP) synth place cts grt route final gds build/mce/views/mce_feed_points.toml" \
 		"signoff=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --out build/signoff/mce" \
 		"eco=signoff run signoff/mce_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out build/signoff/mce_eco" \
+		"diodes=signoff run signoff/mce_diodes.toml -j $(SIGNOFF_CORES) --out build/signoff/mce_diodes" \
 		"floorplan=$(STEP) place-check" \
-		"equivalence-placed=$(STEP) equivalence-placed" \
+		"equivalence-placed=$(STEP) equivalence-placed PLACED_DATABASE=$(FINAL_RESULTS)/6_final.odb" \
+		"schedule=$(STEP) schedule-report" \
 		"scan=$(STEP) check-scan SCAN_DATABASE=$(FINAL_RESULTS)/6_final.odb" \
 		"four-state=$(STEP) check-four-state" \
 		"clocks=$(STEP) check-clocks CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef" \
