@@ -138,9 +138,17 @@ $(VIEWS_LOGS)/ports_%.passed: $(VIEWS) flow/views_netlist.tcl flow/views_standal
 		$(VIEWS_SLACK_TOLERANCE) "$$mode $$corner"
 	touch $@
 
+# Work out the longest chip wire of minimum width that each input takes, from the limit that its
+# diode gives less the block's own ratio
+VIEWS_TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+VIEWS_WIRE_LAYERS = Metal2 Metal3 Metal4 Metal5
+
+$(VIEWS_LOGS)/chip_wires.tsv: $(VIEWS_DIR)/mce.lef scripts/chip_wires.py
+	python3 scripts/chip_wires.py $< $(VIEWS_TECH_LEF) $@ $(VIEWS_WIRE_LAYERS)
+
 # Read every view back: the layout against the abstract, the abstract with the models, and the
 # netlist and parasitics with both sets of constraints in each mode at every corner
-$(VIEWS_LOGS)/read_back.passed: $(VIEWS) flow/views_check.tcl scripts/gds_pins.py \
+$(VIEWS_LOGS)/read_back.passed: $(VIEWS) $(VIEWS_LOGS)/chip_wires.tsv flow/views_check.tcl scripts/gds_pins.py \
 		$(foreach run,$(VIEWS_RUNS),$(VIEWS_LOGS)/ports_$(run).passed)
 	rm -f $@
 	$(VIEWS_PYTHON) -c "$$VIEWS_GDS_CHECK" $(VIEWS_DIR)/mce.gds $(VIEWS_MACROS)
@@ -181,6 +189,8 @@ views-faults: $(VIEWS_LOGS)/read_back.passed tests/cases/handoff_views.py
 		$(VIEWS_CELL_LEF))
 	$(call views_fault,antenna_stripped,$(VIEWS_DIR)/mce.lef,lef,$(VIEWS_ENVIRONMENT) VIEWS_WORK=$(VIEWS_FAULTS) \
 		VIEWS_LEF=$(VIEWS_FAULTS)/antenna_stripped.lef $(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) flow/views_check.tcl)
+	$(call views_fault,diode_missing,$(VIEWS_DIR)/mce.lef,lef,$(VIEWS_ENVIRONMENT) VIEWS_WORK=$(VIEWS_FAULTS) \
+		VIEWS_LEF=$(VIEWS_FAULTS)/diode_missing.lef $(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) flow/views_check.tcl)
 	$(call views_fault,sdc_stale_register,$(VIEWS_DIR)/mce_func.sdc,sdc,$(call views_fault_handoff,sdc_stale_register))
 	$(call views_fault,sdc_budget_changed,$(VIEWS_DIR)/mce_func.sdc,sdc,$(call views_fault_handoff,sdc_budget_changed))
 	$(call views_fault,sdc_helper_inline,constraints/mce_func.sdc,sdc,$(VIEWS_ENVIRONMENT) VIEWS_MODE=func \
@@ -188,18 +198,21 @@ views-faults: $(VIEWS_LOGS)/read_back.passed tests/cases/handoff_views.py
 		VIEWS_DATABASE_HASH=unknown $(VIEWS_SESSION) flow/views_sdc.tcl)
 	@echo "views-faults: every check failed on its bad input"
 
-# Check a few wires of a stand-in top into the block's pins with the chip's antenna check. It
-# shows which of the abstract's antenna figures the check reads.
+# Check a wire of a stand-in top into each of a few inputs with the chip's antenna check, on
+# the hand-off abstract or another one. It shows which of the abstract's antenna figures the
+# check reads, and fails where a wire violates the rule.
 VIEWS_TRIAL = build/mce/views_trial
-VIEWS_TRIAL_WIRES = bm_cmd_data[10] 100 bm_cmd_data[0] 100 bm_cmd_data[20] 400 bm_cmd_data[63] 30
+VIEWS_TRIAL_LEF = $(VIEWS_DIR)/mce.lef
+VIEWS_TRIAL_PINS = bm_cmd_data[10] bm_cmd_data[20] bm_cmd_data[63] fmt_rd_data[0] scan_in[0] core_clk
+VIEWS_TRIAL_LENGTH = 1000
 
 .PHONY: views-antenna-trial
 
-views-antenna-trial: $(VIEWS_DIR)/mce.lef flow/views_antenna_trial.tcl
+views-antenna-trial: $(VIEWS_TRIAL_LEF) flow/views_antenna_trial.tcl
 	rm -rf $(VIEWS_TRIAL)
 	mkdir -p $(VIEWS_TRIAL)
-	$(VIEWS_ENVIRONMENT) VIEWS_TRIAL_WIRES='$(VIEWS_TRIAL_WIRES)' VIEWS_TRIAL_REPORT=$(VIEWS_TRIAL)/antenna.txt \
+	$(VIEWS_ENVIRONMENT) VIEWS_TRIAL_LEF=$(VIEWS_TRIAL_LEF) VIEWS_TRIAL_PINS='$(VIEWS_TRIAL_PINS)' \
+		VIEWS_TRIAL_LENGTH=$(VIEWS_TRIAL_LENGTH) VIEWS_TRIAL_REPORT=$(VIEWS_TRIAL)/antenna.txt \
 		$(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) flow/views_antenna_trial.tcl > $(VIEWS_TRIAL)/trial.log 2>&1 \
-		|| { tail -5 $(VIEWS_TRIAL)/trial.log; exit 1; }
-	grep -E '^views:|ANT-000' $(VIEWS_TRIAL)/trial.log
-	grep -E '^Net:|Layer:|Cumulative area ratio|Required ratio.*Cumulative area\)' $(VIEWS_TRIAL)/antenna.txt
+		|| { grep '^views:' $(VIEWS_TRIAL)/trial.log; tail -5 $(VIEWS_TRIAL)/trial.log; exit 1; }
+	grep '^views:' $(VIEWS_TRIAL)/trial.log

@@ -45,6 +45,7 @@ if { $copy eq "" } {
 }
 set with_gate 0
 set with_diffusion 0
+set without_diode {}
 foreach term [$master getMTerms] {
   if { [$term getSigType] in {POWER GROUND} } continue
   set name [$term getName]
@@ -59,6 +60,8 @@ foreach term [$master getMTerms] {
   }
   if { [llength $diffusion] } {
     incr with_diffusion
+  } elseif { [$term getIoType] eq "INPUT" } {
+    lappend without_diode $name
   }
   if { $start < 0 || ([$term getIoType] eq "INPUT" && ![llength $gate]) || ([$term getIoType] eq "OUTPUT" && ![llength $diffusion]) } {
     puts "views: FAIL pin $name of mce.lef has no antenna area for its direction"
@@ -71,6 +74,13 @@ foreach name {bm_cmd_valid {bm_cmd_data[0]} bm_cmd_ready fmt_wr_data[0]} {
     [[$master findMTerm $name] getIoType] $gate $diffusion]
 }
 puts "views: mce.lef gives a gate area on $with_gate pins and a diffusion area on $with_diffusion pins"
+
+# Require a diode's diffusion area on every input, clocks included. The chip's antenna check
+# reads no partial metal area, so without a diode it misses the block's share of the ratio.
+if { [llength $without_diode] } {
+  puts "views: FAIL [llength $without_diode] inputs of mce.lef have no diffusion area: [join [lrange $without_diode 0 5] {, }]"
+  incr failures
+}
 
 # Match the abstract's signal and clock pins to each model's pins
 set signal_pins {}

@@ -4,6 +4,7 @@
 #   pin_moved            mce.lef with pin bm_cmd_valid one track (0.48 um) east
 #   antenna_changed      the abstract with the gate area of bm_cmd_valid halved
 #   antenna_stripped     mce.lef without any antenna area
+#   diode_missing        mce.lef without the diffusion area of input bm_cmd_data[0]
 #   sdc_stale_register   mce_func.sdc counting core_clk budgets from a register that the netlist lacks
 #   sdc_budget_changed   mce_func.sdc with 3.6 ns in place of the first 3.8 ns input budget
 #   sdc_helper_inline    the block's functional constraints with one budget that calls the
@@ -43,6 +44,8 @@ elif kind == "antenna_stripped":
     text, count = re.subn(r"^\s*ANTENNA\w+ .*;\n", "", text, flags=re.M)
     if not count:
         sys.exit(f"handoff_views: no antenna area in {source}")
+elif kind == "diode_missing":
+    change_pin("bm_cmd_data[0]", r"^ *ANTENNADIFFAREA [^\n]*\n", "")
 elif kind == "sdc_stale_register":
     text, count = re.subn(r"(-clock core_clk -reference_pin \[get_pins \{)([^}/]+)/", r"\1\2_removed/", text)
     if not count:
