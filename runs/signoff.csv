@@ -18,3 +18,22 @@ mce,setup_slack_ns,0.798457
 mce,synth_cells,31009
 mce,timed_endpoints,37736
 mce,wire_length_um,3.1395e+06
+mce-diodes,bench_bubble_sector_chan_cycles,1025
+mce-diodes,bench_commit_contended_cycles,500
+mce-diodes,bench_commit_pair_cycles,6
+mce-diodes,bench_commit_visible_cycles,5
+mce-diodes,bench_sector_chan_cycles,1024
+mce-diodes,bench_sector_chan_cycles_60mhz,1024
+mce-diodes,cell_area_um2,679395
+mce-diodes,core_area_um2,3.26489e+06
+mce-diodes,die_area_um2,3.36552e+06
+mce-diodes,excepted_endpoints,12382
+mce-diodes,exceptions,12
+mce-diodes,hold_slack_ns,0.061027
+mce-diodes,max_delays_ns,15
+mce-diodes,period_ns,8.333
+mce-diodes,power_mw,47.4316
+mce-diodes,setup_slack_ns,0.798356
+mce-diodes,synth_cells,31009
+mce-diodes,timed_endpoints,37740
+mce-diodes,wire_length_um,3.14006e+06
