@@ -37,10 +37,11 @@ flops of its clock, both taken midway between early and late at one corner.
 Schedule
 --------
 
-The figures come from the final routed design of the run record Timing ECO,
-with the parasitics of the full sign-off run that the run record Release 1.0
-names. The ECO's hold cells changed only the write hold of two pins outside the
-schedule.
+The figures come from the final routed design of release 1.1, with the
+parasitics of its release run (the run record Antenna diodes at the inputs).
+The diode stage left the tree as it was. Its diodes on the clock inputs moved no
+offset by more than 0.01 ns from release 1.0's figures, and its hold cells
+raised the write hold of some pins outside the schedule, by up to 0.07 ns.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,8 @@ schedule.
        write half has over a nanosecond to spare, and the macro's hold of up
        to 1 ns at its inputs gets the offset as margin.
    * - ``u_bank1.u_sram.u_macro/A_CLK``
-     - -0.60
-     - -0.28
+     - -0.59
+     - -0.27
      - as bank 0, for ``u_bank1``
      - as bank 0
    * - ``u_bank2.u_sram.u_macro/A_CLK``
@@ -75,7 +76,7 @@ schedule.
      - as bank 0, for ``u_bank3``
      - as bank 0
    * - ``u_rx_fifo.u_sram_low.u_macro/B_CLK``
-     - -0.64
+     - -0.63
      - -0.27
      - ``B_DOUT`` to ``u_rx_fifo.low_data_q``; the core side's read address and
        enables to ``B_ADDR``, ``B_MEN``, ``B_REN``
@@ -119,7 +120,7 @@ captured by that clock. Slacks are in ns, from the same run as the schedule.
      - 2.58
      - 6.05
      - 0.31
-     - 0.11
+     - 0.10
    * - bank 1 ``A_CLK``
      - 1.43
      - 5.70
@@ -134,7 +135,7 @@ captured by that clock. Slacks are in ns, from the same run as the schedule.
      - 5.61
      - 5.56
      - 2.02
-     - 1.32
+     - 1.31
      - 5.66
      - 0.84
      - 0.23
@@ -202,10 +203,10 @@ pins outside the schedule, which stays within 0.6 ns.
      - -0.09
      - 7.49
      - 0.22
-     - 0.07
+     - 0.08
    * - transmit low ``A_CLK``
      - ``core_clk``
-     - -0.18
+     - -0.17
      - -0.05
      - 4.06
      - 0.38
@@ -216,10 +217,10 @@ pins outside the schedule, which stays within 0.6 ns.
      - -0.06
      - 4.43
      - 0.26
-     - 0.05
+     - 0.06
    * - transmit low ``B_CLK``
      - ``chan_clk``
-     - -0.06
+     - -0.05
      - -0.03
      - 7.50
      - 0.31
@@ -229,8 +230,8 @@ pins outside the schedule, which stays within 0.6 ns.
      - -0.20
      - -0.09
      - 7.22
-     - 0.30
-     - 0.06
+     - 0.37
+     - 0.10
 
 The transmit macros' ``B_CLK`` launch the read data into the formatter side,
 with read setup of 2.46 and 2.62 ns at the slow corner and read hold of at
