@@ -399,7 +399,8 @@ These rows come from the signed-off layout and its hand-off views.
      - minor
      - ``make views`` sums the gate and diffusion areas of every pin again and
        holds the abstract to them, and the Integration notes of the
-       media-cache engine say what the chip must add at each pin.
+       media-cache engine said what the chip must add at each pin. Row L6
+       takes the place of that request in release 1.1.
      - ``make views``, ``make views-antenna-trial``
    * - L5
      - The kit's extra DRC rules had never run on the layout.
@@ -409,3 +410,15 @@ These rows come from the signed-off layout and its hand-off views.
        latch-up parts did not end within the 180-minute time-out. The
        configuration now gives them three times as long.
      - open, the run record Release 1.0
+   * - L6
+     - 107 of the 151 signal inputs had no diode, so the chip's antenna check,
+       which reads no partial metal area, held them to a ratio of 200 for the
+       chip's wire alone while the block's wire already took up to 197.9 of
+       it. A 1,000 um chip wire failed that check on every such input.
+     - major
+     - Release 1.1 puts a diode at each of them in the row nearest the pin, by
+       a stage on release 1.0's routed database with its own sign-off
+       configuration, and the read-back of the views fails on an input
+       without a diffusion area.
+     - ``signoff/mce_diodes.toml``, ``make views``, ``make views-antenna-trial``,
+       the run record Antenna diodes at the inputs

@@ -312,9 +312,10 @@ that names one register for every corner therefore gives port slacks that can
 differ from the block's own by the difference of the two registers' early or
 late arrival. ``make views`` times the netlist and its parasitics with both
 sets of constraints at every corner in both modes and fails where a port slack
-differs by more than 15 ps. On the signed-off layout the largest
-difference was 11.4 ps, on the hold slack of ``bm_cmd_data`` inputs at the slow
-corner (the run record Hand-off views).
+differs by more than 15 ps. On the layout of release 1.1 the largest
+difference was 11.8 ps, in ``func`` at the slow corner (the run record Antenna
+diodes at the inputs). On release 1.0 it was 11.4 ps, on the hold slack of
+``bm_cmd_data`` inputs at the slow corner (the run record Hand-off views).
 
 The constraints use OpenSTA's port filter (``-filter "direction == input"``).
 A timer that names the directions ``in`` and ``out`` needs those lines
@@ -323,17 +324,23 @@ changed.
 Antennas at the block's edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every signal pin of ``mce.lef`` carries the antenna areas of the block's side
-of its net. Inputs give the gate area that the pin's net reaches inside the
-block (``ANTENNAGATEAREA``), outputs the diffusion area of their driver
-(``ANTENNADIFFAREA``), and the inputs that have an antenna diode at their port
-also its diffusion area. Each pin also gives the metal, side and cut areas of
-the block's wire on each layer (``ANTENNAPARTIALMETALAREA`` and the like), and
-each input the largest cumulative ratio that the block's wire reaches
-(``ANTENNAMAXAREACAR``). The layout tool writes these figures into the abstract.
-``make views`` sums the gate and diffusion areas again from the routed database
-and the kit's cell LEF, adds any figure that is missing and stops where one
-differs by more than 0.0001 um2.
+Every signal input of the block has an antenna diode (``sg13g2_antennanp``)
+on its net. On 107 inputs, the clock inputs ``core_clk``, ``chan_clk`` and
+``scan_clk`` among them, the diode stands in the row nearest the pin, 13 to
+19 um from it. The other 44 inputs keep the diode that the block's own antenna
+repair placed beside the input's gate, which protects that gate from the chip's
+wire as well. Every signal pin of
+``mce.lef`` carries the antenna areas of the block's side of its net. Inputs
+give the gate area that the pin's net reaches inside the block
+(``ANTENNAGATEAREA``) and the diffusion area of the diode
+(``ANTENNADIFFAREA``), and outputs give the diffusion area of their driver.
+Each pin also gives the metal, side and cut areas of the block's wire on each
+layer (``ANTENNAPARTIALMETALAREA`` and the like), and each input the largest
+cumulative ratio that the block's wire reaches (``ANTENNAMAXAREACAR``). The
+layout tool writes these figures into the abstract. ``make views`` sums the
+gate and diffusion areas again from the routed database and the kit's cell
+LEF, adds any figure that is missing and stops where one differs by more than
+0.0001 um2. Its read-back fails where an input has no diffusion area.
 
 .. list-table::
    :header-rows: 1
@@ -343,13 +350,45 @@ differs by more than 0.0001 um2.
      - Figure
    * - inputs
      - 151
-     - gate area 0.109 to 1.724 um2, one to six gates
-   * - inputs with a diode at the port
-     - 44
-     - diffusion area 2.015 um2
+     - gate area 0.109 to 1.724 um2, one to six gates, and the diode's
+       diffusion area of 2.015 um2
    * - outputs
      - 210
      - diffusion area 0.707 to 0.709 um2, no gate inside the block
+
+With the diode, the kit's cumulative rule on Metal1 to TopMetal2
+(``ANTENNACUMDIFFAREARATIO`` in the technology LEF) allows a ratio of 40,308
+at every input, where a gate without diffusion is held to 200. The rule's table
+runs from 3,200 at 0.16 um2 to 2,000,000 at 100 um2, which gives 40,308 at the
+diode's 2.0154 um2. The block's own wire already takes the pin's
+``ANTENNAMAXAREACAR`` of that ratio, so the metal area that the chip's wire may
+add to a pin is
+
+.. code-block:: text
+
+   (40,308 - ANTENNAMAXAREACAR) x ANTENNAGATEAREA
+
+The ratio is cumulative, so the chip's wire on all its layers counts against
+this area. ``make views`` works the area out for every
+input from ``mce.lef`` and the kit's technology LEF (``scripts/chip_wires.py``),
+writes it with the longest wire of minimum width on each layer to
+``build/mce/views/logs/chip_wires.tsv``, and prints the shortest of these
+lengths on each layer. Metal2 to Metal5 have the same minimum width and the
+same rule, so the length is the same on each. A wider wire must be shorter in
+proportion to its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Minimum width
+     - Longest chip wire that every input takes
+     - Input that sets it
+   * - Metal2, Metal3, Metal4, Metal5
+     - 0.20 um
+     - 21,724 um
+     - ``bm_fetch_tdata[4]``, with a gate area of 0.1092 um2 and an
+       ``ANTENNAMAXAREACAR`` of 520.0
 
 You must still close the antenna rule on the chip's side of each pin:
 
@@ -357,14 +396,12 @@ You must still close the antenna rule on the chip's side of each pin:
   the chip's wire into each pin is judged against the gate and diffusion area
   behind it. The block's inner nets passed the block's own antenna check, and
   its figures cover only what lies inside its outline.
-- Add the block's own share by hand, or put a diode beside the pin. OpenROAD's
-  check reads the gate and diffusion areas of the pins, but not their partial
-  metal areas or ``ANTENNAMAXAREACAR``, so its ratio covers the chip's wire
-  alone. On the 107 inputs without a diode inside the block, the block's wire
-  already reaches a cumulative ratio of up to 197.9 (``bm_cmd_data[63]``)
-  against the kit's limit of 200. Take the pin's ``ANTENNAMAXAREACAR`` from
-  200 to find what the chip's wire may add, and put a diode where the check's
-  ratio is larger.
+- Keep each wire into a pin within the length above, or within the area that
+  ``chip_wires.tsv`` gives for that pin. OpenROAD's check reads the gate and
+  diffusion areas of the pins, but not their partial metal areas or
+  ``ANTENNAMAXAREACAR``, so its ratio covers the chip's wire alone and it
+  passes a wire up to the full 40,308. The block's share is at most 1,023.4
+  (``scan_in[4]``).
 - Note that the layout tool tags each gate and diffusion area with the highest
   layer that the pin's net uses inside the block (mostly Metal5), not with the
   pin's own layer. OpenROAD's check applies them to the chip's wires on the
@@ -373,35 +410,50 @@ You must still close the antenna rule on the chip's side of each pin:
   only a higher metal joins, so it can pass a fault across a block's edge. It
   does not replace the checks above.
 
-``make views-antenna-trial`` places the block in an empty top, draws a straight
-wire north from a few pins on their own layer, and runs ``check_antennas`` with
-the hand-off LEF. The table gives what it read (the run record Hand-off views).
-With every antenna area taken out of the LEF, the same wires gave no
-violation.
+``make views-antenna-trial`` places the block in an empty top, draws a
+straight wire of 1,000 um on the pin's own layer from each of a few inputs away
+from the block (north from a north pin, south from a south pin), and runs
+``check_antennas`` with the hand-off LEF, or with the abstract that
+``VIEWS_TRIAL_LEF`` names. It prints the ratio and the limit that the check
+read for every wire, and fails where a wire violates the rule or where the
+report gives no figure for a wire. The ratio read is the wire's area beyond the
+block's edge, width times length, over the pin's gate area, which is what
+``scripts/chip_wires.py`` assumes (0.20 x 1,000 / 0.1807 = 1,106.8 for a data
+input). The table gives what it read on the release 1.0 abstract, in which
+none of these inputs had a diode, and on the release 1.1 abstract (the run
+record Antenna diodes at the inputs).
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Chip wire
-     - Cumulative ratio read
-     - Limit read
-   * - ``bm_cmd_data[10]``, no diode
-     - 100 um on Metal4
-     - 110.11
-     - 200
-   * - ``bm_cmd_data[0]``, diode
-     - 100 um on Metal2
-     - 110.11
-     - 40,308
-   * - ``bm_cmd_data[20]``, no diode
-     - 400 um on Metal2
-     - 442.15, violated
-     - 200
-   * - ``bm_cmd_data[63]``, no diode
-     - 30 um on Metal4
-     - 32.63, although the block's wire alone reaches 197.9
-     - 200
+     - Ratio and limit read, release 1.0
+     - Ratio and limit read, release 1.1
+   * - ``bm_cmd_data[10]``
+     - 1,000 um north on Metal4
+     - 1,106.81 against 200, violated
+     - 1,106.81 against 40,308
+   * - ``bm_cmd_data[20]``
+     - 1,000 um north on Metal2
+     - 1,106.81 against 200, violated
+     - 1,106.81 against 40,308
+   * - ``bm_cmd_data[63]``
+     - 1,000 um north on Metal4
+     - 1,106.81 against 200, violated
+     - 1,106.81 against 40,308
+   * - ``fmt_rd_data[0]``
+     - 1,000 um south on Metal4
+     - 1,106.81 against 200, violated
+     - 1,106.81 against 40,308
+   * - ``scan_in[0]``
+     - 1,000 um north on Metal2
+     - 1,106.81 against 200, violated
+     - 1,106.81 against 40,308
+   * - ``core_clk``
+     - 1,000 um north on Metal2
+     - 275.71 against 200, violated
+     - 275.71 against 40,308
 
 Timing models
 ~~~~~~~~~~~~~
@@ -420,10 +472,11 @@ The typical parasitics are the router's extraction with the kit's nominal
 rules. The slow and fast files are the same extraction with every capacitance
 times 1.12 and 0.88, which are the max and min RC that sign-off times with. On
 these parasitics the netlist read-back of ``make views`` finds a worst setup
-slack of +0.614 ns at the slow corner and a worst hold slack of +0.014 ns at
-the fast corner in ``func``. Sign-off found +0.798 and +0.031 ns on its own
-extraction of the same layout (the run record Hold repair in shift), so the
-views are the more pessimistic at these paths.
+slack of +0.614 ns at the slow corner and a worst hold slack of +0.058 ns at
+the fast corner in ``func``, on the layout of release 1.1. Sign-off found
++0.798 and +0.063 ns on its own extraction of the same layout (the run record
+Antenna diodes at the inputs), so the views are the more pessimistic at these
+paths.
 
 Read-back
 ~~~~~~~~~
@@ -455,37 +508,42 @@ output is the arrival at the port.
      - Fast (ns)
    * - ``bm_cmd_valid``
      - setup, hold
-     - -0.009, 1.405
-     - 0.029, 0.531
+     - -0.008, 1.404
+     - 0.029, 0.530
    * - ``bm_cmd_data[0]``
      - setup, hold
-     - -0.870, 1.361
-     - -0.327, 0.526
+     - -0.869, 1.360
+     - -0.326, 0.525
    * - ``fmt_rd_data[0]``
      - setup, hold
-     - -0.388, 0.756
-     - -0.168, 0.322
+     - -0.389, 0.757
+     - -0.169, 0.322
    * - ``bm_cmd_ready``
      - clock to output, late and early
-     - 3.616, 3.042
-     - 1.361, 1.155
+     - 3.621, 3.046
+     - 1.362, 1.157
    * - ``bm_cpl_data[0]``
      - clock to output, late and early
-     - 3.334, 3.162
+     - 3.335, 3.163
      - 1.247, 1.177
    * - ``fmt_wr_data[0]``
      - clock to output, late and early
-     - 1.881, 1.822
-     - 0.771, 0.741
+     - 1.976, 1.915
+     - 0.811, 0.779
+
+The diode stage put a hold buffer before ``fmt_wr_data[0]`` and some other
+``fmt_wr_data`` outputs, so their clock to output is about 0.09 ns later at the
+slow corner than in release 1.0. The other figures moved by a few picoseconds.
 
 Figures that follow the layout
 ------------------------------
 
 Each line names the run that made it. The layout is the routed database of
-release 1.0, after the timing ECO (the run records Timing ECO and Release 1.0),
-from which ``make views`` made the views. The ECO added three hold cells and
-moved no pin, so the outline, pins, mean arrivals and chains are those that the
-same views gave before it.
+release 1.1, after the timing ECO and the diode stage (the run record Antenna
+diodes at the inputs), from which ``make views`` made the views. The diode
+stage added 107 diodes and 19 hold cells and moved no cell or pin, so the
+outline, pins and chains are those of release 1.0, and the mean arrivals moved
+by at most 4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -503,10 +561,10 @@ same views gave before it.
        positions below sums them up by interface.
    * - Mean insertion delay of ``core_clk``, ``chan_clk`` and ``scan_clk``
      - In ``func``, with the port drivers of the constraints, ``core_clk``
-       reaches its registers at a mean of 1.913 ns at the slow corner,
-       1.182 ns at typical and 0.760 ns at fast, and ``chan_clk`` at 1.317,
-       0.821 and 0.538 ns. In ``shift``, ``scan_clk`` reaches them at 1.969,
-       1.215 and 0.781 ns. Each mean is taken midway between early and late
+       reaches its registers at a mean of 1.916 ns at the slow corner,
+       1.184 ns at typical and 0.761 ns at fast, and ``chan_clk`` at 1.321,
+       0.823 and 0.539 ns. In ``shift``, ``scan_clk`` reaches them at 1.972,
+       1.217 and 0.782 ns. Each mean is taken midway between early and late
        arrival, from the clock port to the rising-edge registers, without the
        macros and clock gates. The constraint sessions of ``make views``
        print them and write them into the hand-off constraints, and the port
@@ -526,8 +584,9 @@ same views gave before it.
        traces them in ``mce.v`` from each ``scan_in`` to its ``scan_out``.
    * - Make target and folder of the hand-off views
      - ``make views`` writes the views to ``build/mce/views/`` and its logs
-       to ``build/mce/views/logs/``. A whole run on the routed database took
-       8 minutes 52 s at three threads (the run record Hand-off views).
+       to ``build/mce/views/logs/``. A whole run on the routed database of
+       release 1.1 took 8 minutes 34 s at four threads (the run record Antenna
+       diodes at the inputs).
        ``make views-faults`` runs each read-back check once on a bad copy of
        its view, and every one must fail.
 

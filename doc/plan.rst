@@ -614,6 +614,54 @@ which the margin still covers. Both margins are set beside the stage in
 when a slack of its own final timing is under zero, not when it is under a
 margin.
 
+Diode stage margins
+-------------------
+
+The diode stage follows the timing ECO and puts an antenna diode at every
+signal input whose net has none (the Integration notes of the media-cache
+engine, section Antennas at the block's edge). Its own sign-off configuration
+holds it to a worst hold slack of at least 0.05 ns at the fast corner as
+sign-off reads it, the timing ECO's margin. The timing ECO's route fell short
+of that reading, since sign-off found +0.049 ns where the ECO stage had
+repaired to +0.051 ns.
+
+Compared endpoint by endpoint, at the nine paths into macros in sign-off's
+hold report for that corner, sign-off reads hold lower than the stage by up to
+0.019 ns. The largest differences are on
+the data inputs of ``u_tx_fifo.u_sram_high``, whose launch clock passes the
+merge unit's clock gate.
+
+.. list-table:: Hold slack at the fast corner in ``func``, same route (ns)
+   :header-rows: 1
+
+   * - Endpoint
+     - Diode stage
+     - Sign-off
+   * - ``u_tx_fifo.u_sram_high`` ``A_DIN[9]``
+     - +0.063
+     - +0.049
+   * - ``u_tx_fifo.u_sram_high`` ``A_DIN[3]``
+     - +0.080
+     - +0.063
+   * - ``u_tx_fifo.u_sram_high`` ``A_DIN[7]``
+     - +0.086
+     - +0.067
+   * - ``u_rx_fifo.u_sram_low`` ``A_ADDR[0]``
+     - +0.077
+     - +0.078
+
+The table comes from a first run of the stage at a hold margin of 0.06 ns,
+timed by the stage's own extraction and by ``signoff run signoff/mce.toml
+--only slack`` on the same final database. The stage therefore repairs hold
+against 0.07 ns, the goal's 0.05 ns and 0.02 ns for the difference in reading.
+Its setup margin is the timing ECO's 0.2 ns. Both are set beside the stage in
+``flow/flow.mk`` (``DIODE_HOLD_MARGIN``, ``DIODE_SETUP_MARGIN``).
+
+Each diode is placed on the free sites nearest its pin, by the sum of the
+horizontal and vertical distances between the pin's centre and the diode's,
+searched in the rows whose middle lies within 40 um of the pin
+(``DIODE_ROW_REACH``). That is about ten rows, more than the pin clusters need.
+
 Crossing FIFOs and throughput
 -----------------------------
 
