@@ -1,5 +1,173 @@
+Releases of the media-cache engine
+==================================
+
+The media-cache engine ``mce`` is handed to the controller's top-level owner as
+one hardened block in IHP SG13G2 at 120 MHz: 3,634.08 x 926.10 um, eight SRAM
+macros and about 31,000 standard cells, with its supply on TopMetal1 and its
+signal pins on the north and south edges. Release 1.1 is the current release.
+Release 1.0 stays described below by its own commit.
+
+Release 1.1 of the media-cache engine
+-------------------------------------
+
+Release 1.1 puts an antenna diode on the net of each signal input that had
+none. Release 1.0's abstract gave 107 of the 151 signal inputs, the clock
+inputs among them, no diffusion area, so the chip's antenna check held the
+chip's wire into them to a ratio of 200 and did not see that the block's own
+wire already took up to 197.9 of it. Each of those inputs now has the kit's
+diode ``sg13g2_antennanp`` in the row nearest its pin, 13.1 to 19.3 um from it,
+and the chip's check allows a ratio of 40,308 at every input.
+
+The change is an ECO on release 1.0's routed database. The RTL, the
+constraints and the layout scripts up to that database are those of release
+1.0, and a clean build makes it again with the same checksum. A stage of its
+own (``flow/input_diodes.tcl``) then adds the diodes and 19 hold buffers,
+routes the 145 changed nets again, and moves, sizes and removes no cell. Its
+sign-off configuration (``signoff/mce_diodes.toml``) holds it to the database
+that it starts from, with logic, pins, pin order, outline, clock tree and
+placement unchanged. The release is commit ``93ecd0e``, and every
+hand-off file is made from it by ``make views`` after ``make gds``.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - inputs with a diode on their net
+     - 44 of 151, each beside the input's gate
+     - 151 of 151, the 107 new ones in the row nearest the pin
+   * - diffusion area of the inputs in ``mce.lef``
+     - on 44 inputs
+     - on every input, 2.0154 um2
+   * - limit of the chip's antenna check at an input
+     - 200 on 107 inputs
+     - 40,308 on every input
+   * - longest chip wire of minimum width that every input takes
+     - 1.9 um (``bm_cmd_data[63]``)
+     - 21,724 um (``bm_fetch_tdata[4]``)
+   * - cells of the final database, fill left out
+     - 38,608
+     - 38,734 (107 diodes and 19 hold buffers more)
+   * - hold slack at the fast corner, ``func`` and ``shift``
+     - +0.049 and +0.050 ns
+     - +0.063 and +0.061 ns
+   * - clock to output of ``fmt_wr_data[0]`` at the slow corner, late
+     - 1.881 ns
+     - 1.976 ns, behind a hold buffer
+   * - mean arrival of ``core_clk``, ``chan_clk`` and ``scan_clk`` at the slow
+       corner
+     - 1.913, 1.317 and 1.969 ns
+     - 1.916, 1.321 and 1.972 ns
+
+Every other figure of release 1.0 holds within its last digit or two: setup
+slack, die area, IR drop, power, coverage, mutants and the bench's throughput.
+The read-back of ``make views`` now also fails where an input of ``mce.lef``
+has no diffusion area, and ``make views-antenna-trial`` draws a 1,000 um wire
+into six inputs and fails where the chip's check finds a violation.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+Each criterion of the requirements holds on one clean build: a clone of commit
+``93ecd0e`` into an empty folder, built by ``make signoff`` and
+``make views`` (run record Antenna diodes at the inputs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - Criterion
+     - Figure
+     - Run
+   * - The skew schedule matches the routed database, and every offset is
+       within its limit
+     - the six scheduled clock pins, each found in the routed database, at
+       -0.57 to -0.69 ns at the slow corner and -0.22 to -0.29 ns at the fast
+       one in both modes, within 0.2 ns of their aims (-0.60 and -0.26 ns) and
+       within the limit of 1.2 ns. Insertion delay is at most 2.13 ns, and the
+       skew of the other clock pins at most 0.46 ns.
+     - ``make check-clocks`` in ``make signoff``, 74 checks
+   * - Hold-buffer share, measured on the routed design, under 8%
+     - 346 hold buffers and delay cells, 0.45% of the standard-cell area
+     - ``make check-hold-share`` in ``make signoff``
+   * - The 5-cycle commit bound and the sector throughput, measured by the
+       testbench
+     - a commit is visible to lookups 5 cycles after it is accepted, and a
+       4 KiB sector leaves every 1,024 channel cycles at 100 MHz and at
+       60 MHz. The whole-band run of release 1.0 stands, since the RTL is the
+       same.
+     - the sign-off bench in every configuration
+   * - Sign-off passes
+     - SIGNOFF PASS in the release run (33 checks), and in the clean clone in
+       the block's configuration (31 checks) and the diode stage's (32
+       checks), with every project check of ``make signoff`` passing
+     - ``make signoff``, and ``signoff run signoff/mce_diodes.toml --release``
+   * - Hand-off of GDS, abstract, timing model, constraints and skew schedule
+     - every view read back: the GDS against the abstract, the abstract with
+       the models and with a diffusion area on every input, and the netlist
+       and parasitics with the block's own and the hand-off constraints in
+       both modes at every corner, port slacks within 11.8 ps of each other
+       against a tolerance of 15 ps
+     - ``make views``
+   * - Every signal input has an antenna diode, and the abstract says so
+     - 151 of 151 inputs with a diffusion area of 2.0154 um2 in ``mce.lef``,
+       and six 1,000 um chip wires pass the chip's antenna check
+     - ``make views``, ``make views-antenna-trial``
+
+Sign-off
+~~~~~~~~
+
+The release run of the diode stage's configuration (``signoff run
+signoff/mce_diodes.toml --release``) gave SIGNOFF PASS, with 33 checks passed,
+the seven bench faults and the record among them, and the levels check not
+applicable. That configuration includes the block's own and adds the frozen
+table and the stage's goals. In ``func`` setup slack is +0.798 ns at the slow
+corner and hold slack +0.063 ns at the fast one, and in ``shift`` +2.178 and
++0.061 ns. DRC, LVS, antennas and routing are clean, the static IR drop is
+0.055% from the feed points, and the workload draws 47.4 mW at the typical
+corner. The bench covers 99.0% of the lines and 97.8% of the branches, and
+catches 93.3% and 95.0% of the mutants. As in release 1.0, the command left
+the kit's extra DRC rules out, and it does not check density. ``make signoff`` in the clean clone gave SIGNOFF PASS in the block's
+configuration and in the diode stage's, and passed the timing ECO's own
+configuration, whose frozen check now compares the final database with the
+route before the timing ECO, diodes and all.
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+The open items of release 1.0 below stand as they were, with their figures,
+and this release closes none of them. The stray word on ``fmt_rd`` is a change
+of function and is left to a later release. Release 1.1 adds these:
+
+- The diode stage's antenna repair did not run, since the router's check found
+  no violation after the stage, so that part of the stage has not been
+  exercised.
+- The stage's reading of hold was compared with sign-off's at nine ends only
+  (section Diode stage margins of the Plan of the media-cache engine).
+- The kit's extra DRC rules were run again on the layout of release 1.1 with
+  three times the sign-off command's time-out. That run had not ended when
+  this release was recorded, after more than two hours in the part with the
+  front-end rules, so those parts still have no verdict.
+
+What the chip must provide
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's list below holds, with two changes. The mean arrivals from which
+the hand-off constraints count their budgets are those of the table above and
+of the constraints themselves. For antennas, run your check with ``mce.lef``:
+every input carries a diode's diffusion area, and a chip wire of minimum width
+up to 21,724 um long into any input keeps the cumulative rule with the block's
+own share counted. The Integration notes of the media-cache engine (section
+Antennas at the block's edge) give the rule and the area for each pin. You no
+longer need to add the block's share by hand or place diodes at the pins.
+
 Release 1.0 of the media-cache engine
-=====================================
+-------------------------------------
 
 Release 1.0 hands the media-cache engine ``mce`` to the controller's top-level
 owner as one hardened block in IHP SG13G2 at 120 MHz: 3,634.08 x 926.10 um,
@@ -12,7 +180,7 @@ the tag ``v1.0`` add only records and documents, and a longer time-out in the
 configuration of the kit's extra DRC rules.
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes the files to ``build/mce/views/`` and reads each one back
 as the chip loads it. The Integration notes of the media-cache engine say how
@@ -47,7 +215,7 @@ to load them and what each figure in them means.
        straps, which sign-off used as the sources of its IR-drop analysis
 
 Exit criteria
--------------
+~~~~~~~~~~~~~
 
 Each criterion of the requirements holds on one clean build: a clone of commit
 ``84d4612`` into an empty folder, built by ``make signoff`` and ``make views``
@@ -90,7 +258,7 @@ Each criterion of the requirements holds on one clean build: a clone of commit
      - ``make views``
 
 Sign-off
---------
+~~~~~~~~
 
 The release run of the sign-off command (``signoff run signoff/mce.toml
 --release``) gave SIGNOFF PASS, with 32 checks passed and the frozen and levels
@@ -107,7 +275,7 @@ frozen check finds logic, pins, outline, clock tree and placement unchanged
 since the route before the ECO.
 
 Open and not run
-----------------
+~~~~~~~~~~~~~~~~
 
 Each item below stands in the README too, with the record that gives it.
 
@@ -165,7 +333,7 @@ Each item below stands in the README too, with the record that gives it.
        port slacks differ from the block's own by up to 11.4 ps.
 
 What the chip must provide
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Clock balance
    You must balance ``core_clk``, ``chan_clk`` and ``scan_clk`` at the block's

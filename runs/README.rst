@@ -221,6 +221,26 @@ something is named in the second column.
      - 0
      - 38,564
      - 678,435
+   * - diode stage at the first hold margin, 0.06 ns
+     - input_diodes.rst
+     - GDS, sign-off timing, frozen
+     - +0.798
+     - 0.00
+     - +0.049
+     - 11
+     - 0
+     - 38,577
+     - 678,529
+   * - release 1.1, diode stage at 0.07 ns, full and release sign-off, clean clone
+     - input_diodes.rst
+     - GDS and sign-off, SIGNOFF PASS at release
+     - +0.798
+     - 0.00
+     - +0.061
+     - 11
+     - 0
+     - 38,583
+     - 678,573
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

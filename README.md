@@ -10,14 +10,19 @@ sector every 1,024 channel cycles. It is one flat block in IHP SG13G2 at
 120 MHz, with about 31,000 standard cells, eight SRAM macros, and an SRAM update
 loop closed with scheduled clock skew.
 
-This is release 1.0 of the block, tag `v1.0`, built and judged from commit
-`84d4612`. Its figures come from the builds of that commit that the run record
-Release 1.0 (`runs/release_1_0.rst`) names: a full sign-off run with SIGNOFF
-PASS, the release run of the sign-off command, and `make signoff` and `make
-views` in a clean clone. The later commits up to the tag add only records and
-documents, and a longer time-out in the configuration of the kit's extra DRC
-rules. The release note for the chip's top-level owner is
-[doc/release.rst](doc/release.rst).
+This is release 1.1 of the block, built and judged from commit `93ecd0e`.
+Release 1.1 puts an antenna diode at each of the 107 signal inputs whose net
+had none, by a scripted stage on release 1.0's routed database
+(`flow/input_diodes.tcl`), so that the chip's antenna check holds every input
+to the limit that a diode allows. The RTL, the constraints and the layout
+scripts up to release 1.0's routed database are unchanged, so `make` builds
+that database on the way, and the flow's make include only gains the stage
+after it. The hand-off views gain checks of the diodes. The figures below come from the runs that the run record
+Antenna diodes at the inputs (`runs/input_diodes.rst`) names: a whole run and
+the release run of the stage's sign-off configuration, and `make signoff` and
+`make views` in a clean clone. Release 1.0 (tag `v1.0`) was built and judged
+from commit `84d4612` (`runs/release_1_0.rst`). The release note for the
+chip's top-level owner is [doc/release.rst](doc/release.rst).
 
 ![Routed layout: map banks along the north edge, crossing macros along the south edge](runs/mce_layout.png)
 
@@ -26,20 +31,22 @@ rules. The release note for the chip's top-level owner is
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | setup slack, func, slow corner (1.08 V, 125 C) | at least 0 | +0.798 ns | sign-off |
-| hold slack, func, fast corner | at least 0 | +0.049 ns | sign-off |
-| setup and hold slack, shift | at least 0 | +2.180 and +0.050 ns | sign-off |
-| insertion delay | at most 2.7 ns | 2.06 ns func, 2.13 ns shift | `make check-clocks` on the routed database |
-| skew outside the schedule, port registers included | at most 0.6 ns | 0.33 ns func, 0.46 ns shift | `make check-clocks` on the routed database |
+| hold slack, func, fast corner | at least 0 | +0.063 ns | sign-off |
+| setup and hold slack, shift | at least 0 | +2.178 and +0.061 ns | sign-off |
+| insertion delay | at most 2.7 ns | 2.065 ns func, 2.130 ns shift | `make check-clocks` on the routed database |
+| skew outside the schedule, port registers included | at most 0.6 ns | 0.328 ns func, 0.459 ns shift | `make check-clocks` on the routed database |
 | scheduled offsets on the six SRAM read clocks | within 1.2 ns of nominal | -0.54 to -0.69 ns slow, -0.20 to -0.28 ns fast | `doc/skew_schedule.rst`, checked by `make check-clocks` |
-| hold buffers and delay cells | under 8% of cell area | 0.43%, 327 cells | `make check-hold-share` on the routed database |
+| hold buffers and delay cells | under 8% of cell area | 0.45%, 346 cells | `make check-hold-share` on the routed database |
 | starting utilization | 53% | 53.00% | floorplan of the frozen outline |
 | die area, the outline frozen at the RTL freeze | 3,365,000 to 3,366,000 um2 | 3,365,521 um2 | sign-off |
 | static IR drop per rail, from the chip's feed points | at most 3% | 0.053% VDD, 0.055% VSS | sign-off |
 | sector interval at 100 MHz and at 60 MHz | at most 1,024 cycles | 1,024 and 1,024 | bench `+test=workload`, `+test=chan60` |
-| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | `make bench-band` |
+| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | `make bench-band`, on the RTL, which release 1.1 does not change |
 | commit visibility | at most 5 cycles | 5 | bench, every run |
 | standard cells (an estimate) | about 31,000 | 31,009 synthesized | `runs/sort_depth.rst` |
 | DRC, LVS, antennas, router violations | none | none | sign-off |
+| antenna diode on every signal input's net | every input | 151 of 151, each with a diffusion area in `mce.lef` | the diode stage, `make views` |
+| chip wire of minimum width that every input takes | | 21,724 um | `make views` (`scripts/chip_wires.py`) |
 | power of the workload, typical corner | | 47.4 mW | sign-off |
 
 The block is one flat level, so the sign-off timing above is already flat
@@ -60,22 +67,36 @@ byte-equal (`runs/function_gaps.rst`).
 
 Closed:
 
-- Sign-off: the release run of the sign-off command gave SIGNOFF PASS
+- Release 1.1: the diode stage puts a diode at each of the 107 signal inputs
+  that had none, and its own configuration (`signoff/mce_diodes.toml`) gave
+  SIGNOFF PASS in a whole run (31 checks) and in the release run (33 checks,
+  the seven bench faults and the record included),
+  with logic, pins, pin order, outline, clock tree and placement unchanged
+  since release 1.0's routed database. `make signoff` in a clean clone of
+  commit `93ecd0e` rebuilt the block to GDS in 3 minutes 7 s, with release
+  1.0's routed database on the way (the same checksum), gave SIGNOFF PASS in
+  the block's configuration (31 checks) and in the diode stage's (32 checks),
+  and passed all 11 of its steps, in 79 minutes (`runs/input_diodes.rst`).
+- The hand-off abstract gives a diffusion area on every signal input, and the
+  read-back of `make views` fails where one has none. It failed on release
+  1.0's abstract. A 1,000 um chip wire into each of six inputs that had no
+  diode passes the chip's antenna check with the new abstract, and failed with
+  the old one.
+- Release 1.0: the release run of the sign-off command gave SIGNOFF PASS
   (32 checks, the seven bench faults and the record included), and `make
-  signoff` in a clean clone of commit `84d4612` rebuilt the block to GDS in
-  4 minutes and gave SIGNOFF PASS (31 checks) and all nine of its steps, in
-  59 minutes (`runs/release_1_0.rst`).
+  signoff` in a clean clone of commit `84d4612` gave SIGNOFF PASS (31 checks)
+  and all nine of its steps (`runs/release_1_0.rst`).
 - The timing ECO after detailed routing adds three hold cells before the
   crossing macros' inputs, and its own configuration holds it to the route
   before it, with logic, pins, outline, clock tree and placement unchanged
-  (`runs/timing_eco.rst`).
+  (`runs/timing_eco.rst`). It passes on the final database of release 1.1 too.
 - The hand-off views stand alone: plain SDC with a reference register for
   each clock's mean arrival, an abstract whose antenna areas are checked
   against the routed database, and a read-back of the package as the chip
   loads it (`runs/handoff_views.rst`).
-- The project's scan shift, four-state, clock, hold-share and floorplan
-  checks pass on the final database. `make ci` passes in a clean clone with
-  an empty `HOME`: 8 steps in 17 minutes, beside the release run.
+- The project's scan shift, four-state, clock, hold-share, placed-equivalence
+  and floorplan checks pass on the final database of release 1.1. `make ci`
+  passes in a clean clone with an empty `HOME`: 8 steps in 10 minutes 27 s.
 - A whole 65,536-sector band was cleaned on the RTL under host traffic, and
   the run fails on the surviving window-index mutant (`runs/band_run.rst`).
 
@@ -107,20 +128,32 @@ Open, and not run:
 - The kit's extra DRC rules ran twice under their own configuration,
   and the two parts with the front-end and latch-up rules did not end within
   the sign-off command's 180-minute time-out, so they have no verdict. The
-  other four parts and the main deck found no marker (`runs/release_1_0.rst`). The kit's density rules were not run, and the block has
-  no metal fill of its own. The SRAM macros are checked at their pins only.
+  other four parts and the main deck found no marker (`runs/release_1_0.rst`).
+  A third run, on the layout of release 1.1 with three times the time-out,
+  had not ended when this release was recorded. The kit's density rules were
+  not run, and the block has no metal fill of its own. The SRAM macros are
+  checked at their pins only.
 - The scan-mode case of `+test=reset_both` asserts both resets with
   `scan_mode` high, which the interface forbids.
 - A completion's extent beats are never split, so a commit whose completion
   meets another completion's beats at the port waits behind them. The bank
   writes the extent at E4 in every case, and such commits count as contended.
 - The hand-off constraints name one reference register for every corner, so
-  their port slacks differ from the block's own by up to 11.4 ps.
+  their port slacks differ from the block's own by up to 11.8 ps (11.4 ps in
+  release 1.0).
 - Placing each bank's pipeline under its macro cut the global-route overflow
   from 11 edges to 3 but lengthened the wire by 17%, and was not kept
   (`runs/placement_by_data_flow.rst`).
 - The protocol models were written after the RTL, and each leaves out parts
   that `model/README.rst` lists.
+- The diode stage's antenna repair has never run, since the router left no
+  antenna violation after the stage, so that part of the stage is not
+  exercised. The stage's hold reading was compared with sign-off's at nine
+  ends only (Plan of the media-cache engine, section Diode stage margins).
+- The timing ECO's margins are set in `flow/flow.mk`, which is not among the
+  ECO stage's inputs, so a changed margin alone does not redo that stage. The
+  diode stage stamps its settings by content. The ECO's rule is part of
+  release 1.0's scripts and was left as it is.
 
 ## Building
 
@@ -138,7 +171,7 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make signoff` | rebuilds the block to GDS from a clean checkout and runs the sign-off command and every project check |
 | `make views` | the hand-off views: GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF, stand-alone SDC and the skew schedule, each read back as the chip loads it |
 | `make views-faults` | the read-back checks of the views, each run once on a bad copy of its view, which must fail |
-| `make views-antenna-trial` | the chip's antenna check on a few stand-in wires into the block's pins, with the hand-off LEF |
+| `make views-antenna-trial` | the chip's antenna check on a stand-in wire of 1,000 um into each of a few inputs, with the hand-off LEF or the one that `VIEWS_TRIAL_LEF` names, failing on a violation |
 | `make model` | the two protocol models, outside CI |
 | `make bench-band` | the bench's whole-band run, outside CI: a 65,536-sector band cleaned under host traffic, in about 33 minutes |
 | `make bench-stray` | a stray word on `fmt_rd` near the end of a scan, which fails on the RTL and is kept as a listed miss |
@@ -152,5 +185,5 @@ Make `build/` a link to a folder outside the checkout before the first build.
 - [doc/design_review.rst](doc/design_review.rst): the review table and the test of each finding
 - [doc/skew_schedule.rst](doc/skew_schedule.rst): the skew schedule
 - [doc/integration.rst](doc/integration.rst): notes for the chip's top-level owner
-- [doc/release.rst](doc/release.rst): the release note of release 1.0
+- [doc/release.rst](doc/release.rst): the release notes of releases 1.1 and 1.0
 - [runs/README.rst](runs/README.rst): the table of runs and a record of each run that decided something
