@@ -25,7 +25,7 @@ own (``flow/input_diodes.tcl``) then adds the diodes and 19 hold buffers,
 routes the 145 changed nets again, and moves, sizes and removes no cell. Its
 sign-off configuration (``signoff/mce_diodes.toml``) holds it to the database
 that it starts from, with logic, pins, pin order, outline, clock tree and
-placement unchanged. The release is commit ``93ecd0e``, and every
+placement unchanged. The release is commit ``bd70dc9``, and every
 hand-off file is made from it by ``make views`` after ``make gds``.
 
 What changed
@@ -74,7 +74,8 @@ Exit criteria
 ~~~~~~~~~~~~~
 
 Each criterion of the requirements holds on one clean build: a clone of commit
-``93ecd0e`` into an empty folder, built by ``make signoff`` and
+``93ecd0e`` into an empty folder, built by ``make signoff``, then brought to
+``bd70dc9``, which changes only the skew schedule's page, and built by
 ``make views`` (run record Antenna diodes at the inputs).
 
 .. list-table::

@@ -249,7 +249,10 @@ The clean build wrote ``5_4_eco.odb`` with the checksum of release 1.0's
 (``54b46c2ef4a7``), so the flow still builds release 1.0's routed database, and
 a final DEF with the checksum of the main build's (``cd0cfeb3a7d8``). A first
 clean clone, of commit ``8217010``, was stopped after its block configuration
-failed the record check, described above.
+failed the record check, described above. The second clone was then brought to
+commit ``bd70dc9``, the release commit, which changes only the skew schedule's
+page, a hand-off view that no sign-off check reads, and ``make views`` ran in
+it.
 
 Project checks
 --------------

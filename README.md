@@ -10,7 +10,7 @@ sector every 1,024 channel cycles. It is one flat block in IHP SG13G2 at
 120 MHz, with about 31,000 standard cells, eight SRAM macros, and an SRAM update
 loop closed with scheduled clock skew.
 
-This is release 1.1 of the block, built and judged from commit `93ecd0e`.
+This is release 1.1 of the block, built and judged from commit `bd70dc9`.
 Release 1.1 puts an antenna diode at each of the 107 signal inputs whose net
 had none, by a scripted stage on release 1.0's routed database
 (`flow/input_diodes.tcl`), so that the chip's antenna check holds every input
@@ -19,8 +19,9 @@ scripts up to release 1.0's routed database are unchanged, so `make` builds
 that database on the way, and the flow's make include only gains the stage
 after it. The hand-off views gain checks of the diodes. The figures below come from the runs that the run record
 Antenna diodes at the inputs (`runs/input_diodes.rst`) names: a whole run and
-the release run of the stage's sign-off configuration, and `make signoff` and
-`make views` in a clean clone. Release 1.0 (tag `v1.0`) was built and judged
+the release run of the stage's sign-off configuration, `make signoff` in a
+clean clone of commit `93ecd0e`, and `make views` in the same clone brought to
+`bd70dc9`, which changes only the skew schedule's page. Release 1.0 (tag `v1.0`) was built and judged
 from commit `84d4612` (`runs/release_1_0.rst`). The release note for the
 chip's top-level owner is [doc/release.rst](doc/release.rst).
 
