@@ -151,9 +151,11 @@ of function and is left to a later release. Release 1.1 adds these:
 - The stage's reading of hold was compared with sign-off's at nine ends only
   (section Diode stage margins of the Plan of the media-cache engine).
 - The kit's extra DRC rules were run again on the layout of release 1.1 with
-  three times the sign-off command's time-out. That run had not ended when
-  this release was recorded, after more than two hours in the part with the
-  front-end rules, so those parts still have no verdict.
+  three times the sign-off command's time-out (``signoff run
+  signoff/mce_extra_rules.toml --only drc``). The main deck's parts ended,
+  and their report files hold no marker. The part with the extra rules, the kit's full deck run flat
+  on one core, had run for 4 hours 29 minutes of its 9 when this release was
+  recorded, so the extra rules still have no verdict.
 
 What the chip must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

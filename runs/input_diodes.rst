@@ -318,4 +318,10 @@ Not run or not seen
   violation, an input left without a diode and a slack under zero were not
   seen, since no run gave them a bad input.
 - The stage and sign-off were compared at nine hold ends, not at every end.
+- The kit's extra DRC rules ran again on this layout, under
+  ``signoff/mce_extra_rules.toml`` with three times the time-out. The main
+  deck's parts ended in about 30 minutes with no marker in their report
+  files, and the part with the extra rules
+  had run for 4 hours 29 minutes when this record was written, with no
+  verdict.
 - The kit's density rules were not run, as in release 1.0.

@@ -131,7 +131,8 @@ Open, and not run:
   the sign-off command's 180-minute time-out, so they have no verdict. The
   other four parts and the main deck found no marker (`runs/release_1_0.rst`).
   A third run, on the layout of release 1.1 with three times the time-out,
-  had not ended when this release was recorded. The kit's density rules were
+  had spent 4 hours 29 minutes in the extra rules' part without an end when
+  this release was recorded. The kit's density rules were
   not run, and the block has no metal fill of its own. The SRAM macros are
   checked at their pins only.
 - The scan-mode case of `+test=reset_both` asserts both resets with
