@@ -522,9 +522,48 @@ retired, and the pass completes with status 3.
 Data outside a pass
 ~~~~~~~~~~~~~~~~~~~
 
-Words on ``fmt_rd`` and beats on ``bm_fetch`` that arrive while no band read or
-fetch is expected are accepted and dropped. This covers the scan phase of a
+The band read of a pass is expected from the ``core_clk`` edge at which its
+``BAND_READ`` transfers on ``bm_req``, and it ends with the pass's status word.
+The cached sectors of a window extent are expected from the ``core_clk`` edge
+at which that extent's ``CACHE_FETCH`` transfers on ``bm_req`` until its last
+CRC beat. Words on ``fmt_rd`` and beats on ``bm_fetch`` that arrive while
+nothing is expected are accepted and dropped. This covers the scan phase of a
 pass, the time between passes and the wait after a cancel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Stream
+     - Dropped
+     - Taken
+   * - ``fmt_rd``
+     - every word transferred at a ``chan_clk`` edge before the
+       ``core_clk`` edge at which the ``BAND_READ`` transfers, and every word
+       after the status word until the next ``BAND_READ``
+     - every word transferred at a ``chan_clk`` edge more than 50 ns after
+       that ``core_clk`` edge, as band data and then as the status word
+   * - ``bm_fetch``
+     - every beat transferred at a ``core_clk`` edge before the edge at which
+       the ``CACHE_FETCH`` of the extent that the beat would belong to
+       transfers, and every beat after the last CRC beat of the pass's last
+       window extent
+     - every beat transferred at or after that edge, as the extent's sectors
+       in request order
+
+The formatter must transfer no word on ``fmt_rd`` from the ``BAND_READ``'s
+transfer until 50 ns after it. The block drops or merges a word sent in that
+time. Counted from the ``BAND_READ``'s ``core_clk`` edge, the first ``chan_clk``
+edge after it being the first, the first band word can be transferred at the
+6th edge or later at 100 MHz and at the 4th edge or later at 60 MHz. In any
+zone it is the first edge more than 50 ns after the ``BAND_READ``. The buffer
+manager relays the ``BAND_READ`` to the formatter, so a formatter that answers
+a request never comes near this bound. A word that was on offer before the
+``BAND_READ`` but transfers in that time counts as sent in it.
+
+The boundary on ``bm_fetch`` needs no gap, since ``bm_fetch`` and ``bm_req``
+are both in the ``core_clk`` domain. A beat that the buffer manager sends in
+the same cycle as the ``CACHE_FETCH`` transfers belongs to that fetch.
 
 Resets, abort and cancel
 ------------------------

@@ -709,6 +709,83 @@ does not stall the band read. The first sector's interval also holds the pointer
 synchronizers of both directions, which is why the throughput figure counts
 only the intervals after the first sector of a pass.
 
+Drop window
+-----------
+
+The receive path from ``fmt_rd`` to the merge holds a word for several cycles
+of both clocks, so a word that the formatter sends just before a ``BAND_READ``
+is still on its way when the pass starts. The merge decides on the core side
+which words of the receive FIFO are dropped, from the FIFO's own synchronized
+write pointer. It adds no signal between the clock domains, so data still
+crosses only through the two-port macros and control only as Gray pointers.
+
+Between passes the merge pops every word that the receive FIFO presents and
+drops it. At ``pass_start`` it enters a drop state, in which it keeps popping
+and dropping, and waits for the ``BAND_READ`` to transfer on ``bm_req``. At the
+8th ``core_clk`` edge after that transfer it loads a drop count with the number
+of words that the read side has seen and not yet popped: the synchronized write
+pointer, in binary, less the read pointer, plus the words between the macro
+read and the pop. It pops and drops that many more, then probes the window and
+starts the first sector. The count cuts the FIFO's sequence of addresses at one
+address. Every word below it is dropped, and every word from it on is band
+data, whichever cycle the merge pops it in. The times at the port follow from
+the latency of the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step after the word's transfer at ``chan_clk`` edge e0
+     - Latest, 60 MHz
+     - Earliest, 100 MHz
+   * - The read skid's output register holds the word
+     - e0
+     - e0
+   * - The FIFO writes it and steps its Gray write pointer, at the next
+       ``chan_clk`` edge
+     - e0 + 16.7 ns
+     - e0 + 10.0 ns
+   * - The first synchronizer stage takes the new pointer (one more
+       ``core_clk`` cycle if it goes metastable and settles to the old value)
+     - up to 16.7 ns later
+     - at the next ``core_clk`` edge
+   * - The second stage holds it
+     - 8.3 ns later, e0 + 41.7 ns
+     - 8.3 ns later
+
+The drop count reads the second stage as it stands after the 7th edge, 58.3 ns
+after the ``BAND_READ``. A word transferred up to 16.7 ns after the
+``BAND_READ`` at 60 MHz, or 23.3 ns at 100 MHz, is therefore counted and
+dropped, and every word sent before the ``BAND_READ`` is counted with at least
+16.7 ns to spare. A word reaches the second stage no sooner than one
+``chan_clk`` and one ``core_clk`` cycle after its transfer, so it is not
+counted when its pointer step comes more than 50 ns after the ``BAND_READ``,
+which holds for a transfer more than 40 ns after it at 100 MHz and 33.3 ns at
+60 MHz. The port rule of 50 ns (Interface of the media-cache engine, section
+Data outside a pass) leaves 10 ns at 100 MHz and 16.7 ns at 60 MHz. These
+margins exceed the difference between the two trees' insertion delays and the
+ports' input delays many times over.
+
+In the drop state and between passes the merge pops one word per ``core_clk``
+cycle, faster than ``chan_clk`` in any zone, so a formatter that streams words
+through the whole scan never fills the FIFO and never sees ``fmt_rd_ready`` low
+for long. The drop state ends 8 cycles after the ``BAND_READ`` plus one cycle
+for each word still in the FIFO. Band words that arrive meanwhile wait in the
+FIFO, as they already do while the first sector waits for its fetch, so the
+sector interval after the first sector and the 1,024-cycle figure at 60 and
+100 MHz do not change. The map banks and the commit path are not touched, so
+the 5-cycle commit bound does not change either. A flush in the drop state
+aborts the pass, as a flush in a sector does.
+
+The fetch skid and ``bm_req`` are both in the ``core_clk`` domain, so the
+boundary on ``bm_fetch`` is exact to the cycle. The merge counts the pass's
+``CACHE_FETCH`` transfers. It takes a beat for window extent ``e`` only once
+the count exceeds ``e``, and it pops and drops every beat that the skid
+presents while the extent that it waits for has no transfer yet. It pops every
+cycle while it drops, so the skid never parks a beat, and a beat that
+transfers in the same cycle as the ``CACHE_FETCH`` reaches the skid's output
+register after the count has stepped.
+
 Scan
 ----
 
