@@ -352,6 +352,88 @@ against the newest bench checks.
        case in scan mode.
      - open
 
+Review of the drop window
+-------------------------
+
+Release 1.2 fixes row S5 with a drop window in the merge (Plan of the
+media-cache engine, section Drop window). Before the RTL change, the fix was
+reviewed against the requirements and the interface alone. The review worked
+single stray words at every ``chan_clk`` edge from 20 cycles before the
+``BAND_READ`` to 50 ns after it at 60, 75, 80 and 100 MHz, the earliest legal
+first band word, a continuous stray stream, strays between passes and after a
+``CANCEL``, a ``BAND_READ`` held in ``bm_req``, each reset and both in each
+interval of the window, the commit bound, the sector interval, the first
+sector's FIFO depth and stray ``bm_fetch`` beats, and recomputed the plan's
+figures. These rows are the faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The formatter cannot see the ``BAND_READ``'s edge, so a word that it
+       sends on its own can land in the 50 ns after it. At 60 MHz a word at
+       the 3rd edge, 37.5 ns after, is taken as the first band word, the band
+       moves by one word and its last word is taken as the status word.
+     - major
+     - The interface states that the rule binds every word, that the
+       formatter sends words only for a band read, and the exact outcome of a
+       word that breaks the rule. A check of the status word against the
+       transmit FIFO's state, which would report such a pass as failed, was
+       not added, and the case stays a weakness of the port rule.
+     - planned: ``+test=stray`` merges every word sent before the
+       ``BAND_READ`` and the earliest legal first word
+   * - D2
+     - Read as written, the plan's drop count also counts the word that the
+       drop state pops at the 8th edge, so a legal stray word then costs the
+       first band word, and the pass waits for good.
+     - major
+     - The plan subtracts the word popped at the loading edge, and the RTL
+       loads the count that way.
+     - planned: ``+test=stray``, whose sweep of stray words puts a pop at the
+       loading edge
+   * - D3
+     - The plan did not say when the drop state and the fetch count are
+       cleared. A ``CACHE_FETCH`` that leaves ``bm_req`` after an abort could
+       leave the fetch count at 1, and the next pass would take a stray beat
+       as its first fetched beat.
+     - minor
+     - Both are cleared at every ``pass_start``, which no request of an
+       aborted pass can follow, since its ``CANCEL`` comes first. The drop
+       state is entered only at ``pass_start``, so a pass with an empty
+       window never enters it.
+     - planned: ``+test=stray``, an abort with a ``CACHE_FETCH`` held in
+       ``bm_req``
+   * - D4
+     - The plan did not give the edge at which the fetch count steps, so the
+       rule that a beat sent with its ``CACHE_FETCH`` belongs to it rested on
+       latencies it did not state.
+     - minor
+     - The plan states that the count and ``bm_req``'s output register take
+       ``bm_req_ready`` at the same edge.
+     - planned: ``+test=stray``, a first beat in the cycle of its
+       ``CACHE_FETCH``
+   * - D5
+     - "A channel reset after the status word has arrived" had no time at the
+       port. A reset one ``chan_clk`` cycle after the status word aborts the
+       pass.
+     - minor
+     - The interface now gives 100 ns after the status word's transfer, with
+       either outcome allowed before it. The merge takes the status word by
+       83 ns after its transfer at 60 MHz.
+     - planned: ``+test=reset_chan``
+   * - D6
+     - Nothing required a reset after ``scan_mode`` returns low, so a shift
+       could leave the drop state loaded with no pass running.
+     - minor
+     - The interface requires both resets after ``scan_mode`` returns low.
+     - planned: ``+test=reset_both``
+
 Layout and hand-off after sign-off
 ----------------------------------
 

@@ -110,7 +110,10 @@ Ports
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are held low.
 While ``scan_mode`` is high both resets must be held high. Each reset is
 applied and released with ``scan_mode`` low, since the reset synchronizers,
-the flush requests and the map's clear sweep act only then.
+the flush requests and the map's clear sweep act only then. After ``scan_mode``
+returns low, both resets must be applied for their minimum length before any
+functional transfer, since a shift leaves every register at the value that was
+shifted in.
 
 Sectors, bands and the map
 --------------------------
@@ -551,15 +554,27 @@ pass, the time between passes and the wait after a cancel.
      - every beat transferred at or after that edge, as the extent's sectors
        in request order
 
-The formatter must transfer no word on ``fmt_rd`` from the ``BAND_READ``'s
-transfer until 50 ns after it. The block drops or merges a word sent in that
-time. Counted from the ``BAND_READ``'s ``core_clk`` edge, the first ``chan_clk``
-edge after it being the first, the first band word can be transferred at the
-6th edge or later at 100 MHz and at the 4th edge or later at 60 MHz. In any
-zone it is the first edge more than 50 ns after the ``BAND_READ``. The buffer
-manager relays the ``BAND_READ`` to the formatter, so a formatter that answers
-a request never comes near this bound. A word that was on offer before the
-``BAND_READ`` but transfers in that time counts as sent in it.
+No word may be transferred on ``fmt_rd`` from the ``BAND_READ``'s transfer
+until 50 ns after it. The rule binds every word, asked for or not, since the
+block cannot tell the two kinds apart. Counted from the ``BAND_READ``'s
+``core_clk`` edge, the first ``chan_clk`` edge after it being the first, the
+first band word can be transferred at the 6th edge or later at 100 MHz and at
+the 4th edge or later at 60 MHz. In any zone it is the first edge more than
+50 ns after the ``BAND_READ``. A word that was on offer before the
+``BAND_READ`` but transfers in that time counts as sent in it. The buffer
+manager and the formatter must start the answer to a ``BAND_READ`` no sooner
+than 50 ns after its transfer. A relay through the buffer manager and a disk
+read take far longer.
+
+The formatter cannot see the ``BAND_READ``'s edge, so only a formatter that
+sends words on ``fmt_rd`` without a band read can break the rule, and the
+formatter must send words only in answer to a band read. A word that breaks
+the rule is either dropped or taken as the first word of the band read. In
+the second case every later word moves by one, the last band word is taken as
+the status word, and the non-cached sectors of the band are rewritten and
+imaged one word late, each with a good CRC. The pass then completes with
+status 0 and retires its extents if that band word is 0, and with status 4
+otherwise.
 
 The boundary on ``bm_fetch`` needs no gap, since ``bm_fetch`` and ``bm_req``
 are both in the ``core_clk`` domain. A beat that the buffer manager sends in
@@ -607,8 +622,10 @@ register as during a pass. Data that arrives meanwhile is dropped, as above.
 A ``RESUME`` at any other time, including one that arrives before the
 ``CANCEL`` has left ``bm_req``, completes with status 0 and does nothing. A
 channel reset during the scan aborts the pass as in mid-sector. A channel reset
-after the status word has arrived aborts nothing, since the rewrite is on the
-disk, and the retirement goes ahead. No pass starts while the formatter side
+asserted more than 100 ns after the status word's transfer on ``fmt_rd``
+aborts nothing, since the rewrite is on the disk, and the retirement goes
+ahead. One asserted before that transfer aborts the pass, and one asserted in
+the 100 ns between may do either. No pass starts while the formatter side
 is in reset or flushing. A ``CLEAN`` accepted then waits in the pending
 register until the flush has ended.
 

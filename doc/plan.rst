@@ -725,8 +725,9 @@ and dropping, and waits for the ``BAND_READ`` to transfer on ``bm_req``. At the
 8th ``core_clk`` edge after that transfer it loads a drop count with the number
 of words that the read side has seen and not yet popped: the synchronized write
 pointer, in binary, less the read pointer, plus the words between the macro
-read and the pop. It pops and drops that many more, then probes the window and
-starts the first sector. The count cuts the FIFO's sequence of addresses at one
+read and the pop, less the word that it pops at that same edge, if any. It
+pops and drops that many more, then probes the window and starts the first
+sector. The count cuts the FIFO's sequence of addresses at one
 address. Every word below it is dropped, and every word from it on is band
 data, whichever cycle the merge pops it in. The times at the port follow from
 the latency of the path.
@@ -764,7 +765,7 @@ which holds for a transfer more than 40 ns after it at 100 MHz and 33.3 ns at
 60 MHz. The port rule of 50 ns (Interface of the media-cache engine, section
 Data outside a pass) leaves 10 ns at 100 MHz and 16.7 ns at 60 MHz. These
 margins exceed the difference between the two trees' insertion delays and the
-ports' input delays many times over.
+ports' input delays about three times.
 
 In the drop state and between passes the merge pops one word per ``core_clk``
 cycle, faster than ``chan_clk`` in any zone, so a formatter that streams words
@@ -774,17 +775,25 @@ for each word still in the FIFO. Band words that arrive meanwhile wait in the
 FIFO, as they already do while the first sector waits for its fetch, so the
 sector interval after the first sector and the 1,024-cycle figure at 60 and
 100 MHz do not change. The map banks and the commit path are not touched, so
-the 5-cycle commit bound does not change either. A flush in the drop state
-aborts the pass, as a flush in a sector does.
+the 5-cycle commit bound does not change either. The merge enters the drop
+state only at ``pass_start``, which comes with the ``BAND_READ``, so a pass
+with an empty window never enters it. A flush in the drop state aborts the
+pass, as a flush in a sector does. The drop count and the fetch count below
+are cleared at every ``pass_start``, and the drop state's registers whenever
+the merge is in another state.
 
 The fetch skid and ``bm_req`` are both in the ``core_clk`` domain, so the
-boundary on ``bm_fetch`` is exact to the cycle. The merge counts the pass's
-``CACHE_FETCH`` transfers. It takes a beat for window extent ``e`` only once
-the count exceeds ``e``, and it pops and drops every beat that the skid
-presents while the extent that it waits for has no transfer yet. It pops every
-cycle while it drops, so the skid never parks a beat, and a beat that
-transfers in the same cycle as the ``CACHE_FETCH`` reaches the skid's output
-register after the count has stepped.
+boundary on ``bm_fetch`` is exact to the cycle. The merge counts the
+``CACHE_FETCH`` transfers of the running pass, from ``pass_start`` on. It
+takes a beat for window extent ``e`` only once the count exceeds ``e``, and it
+pops and drops every beat that the skid presents while the extent that it
+waits for has no transfer yet. The count steps at the edge at which the
+``CACHE_FETCH`` transfers, since ``bm_req``'s output register and the count
+take ``bm_req_ready`` at the same edge. A beat that transfers at that edge
+enters the skid's output register then, and the merge judges it against the
+stepped count. It pops every cycle while it drops, so the skid never parks a
+beat. A ``CACHE_FETCH`` of an aborted pass leaves ``bm_req`` ahead of the
+``CANCEL``, and so before the next ``pass_start``, which clears the count.
 
 Scan
 ----
