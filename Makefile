@@ -6,11 +6,18 @@ SHELL = bash
 
 include tools/tools.mk
 -include model/model.mk
+
+# The design description, which the functional ECO's runs replace with that of its patched copy
+DESIGN_JSON = design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SIGNOFF_CORES = 4
+
+# Functional ECO of release 1.2 on the patched copy of the sources, ahead of the layout flow,
+# whose ECO stage takes the patched netlist
+include scripts/function_eco.mk
+
 -include flow/flow.mk
 -include flow/views.mk
-
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CORES = 4
 
 .PHONY: all synth sizing equivalence bench early ci FORCE
 

@@ -214,15 +214,23 @@ Hand-off views
 --------------
 
 ``make views`` builds these files into ``build/mce/views/`` from the final
-database of the layout flow, and reads each of them back. When a layout stage
-is out of date, make runs the flow first. To make the views from the routed
-database at hand without running the flow again, give make the flow's final DEF
-and GDS as old files:
+database of the functional ECO's variant of the layout flow (``function_eco``),
+which is release 1.2, and reads each of them back. When a layout stage is out
+of date, make runs the flow first. To make the views from the routed database
+at hand without running the flow again, give make the flow's final DEF and GDS
+as old files:
 
 .. code-block:: text
 
-   make views -o build/mce/flow/results/ihp-sg13g2/mce/base/6_final.def \
-              -o build/mce/flow/results/ihp-sg13g2/mce/base/6_final.gds
+   make views -o build/mce/flow/results/ihp-sg13g2/mce/function_eco/6_final.def \
+              -o build/mce/flow/results/ihp-sg13g2/mce/function_eco/6_final.gds
+
+Release 1.1's views come from the base variant. Write them to a folder of
+their own, so that make does not take one release's files for the other's:
+
+.. code-block:: text
+
+   make views VIEWS_VARIANT=base VIEWS_DIR=build/mce/views_1_1
 
 .. list-table::
    :header-rows: 1

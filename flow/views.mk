@@ -6,9 +6,12 @@ ifndef FLOW_RESULTS
 $(error flow/views.mk reads the layout of flow/flow.mk, which must be included first)
 endif
 
+# Views of release 1.2, from the functional ECO's variant of the flow. Release 1.1's come from
+# the base variant, into a folder of their own: make views VIEWS_VARIANT=base VIEWS_DIR=build/mce/views_1_1
+VIEWS_VARIANT = function_eco
 VIEWS_DIR = build/mce/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
-VIEWS_FINAL = $(FLOW_RESULTS)/6_final
+VIEWS_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(VIEWS_VARIANT)/6_final
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

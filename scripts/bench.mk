@@ -3,7 +3,7 @@
 include tools/bench.mk
 
 BENCH_DIR = build/bench
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 BENCH_MACRO_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -37,21 +37,22 @@ bench-band: $(BENCH_DIR)/cells.v
 	rm -rf $(BAND_DIR)
 	mkdir -p $(BAND_DIR)
 	$(if $(BAND_PATCH),mkdir -p $(BAND_DIR)/patched && cp --parents $(RTL) $(BAND_DIR)/patched && patch -d $(BAND_DIR)/patched -p1 < $(BAND_PATCH))
-	@echo "bench-band: building $(BAND_DIR)/obj from $(if $(BAND_NETLIST),$(BAND_NETLIST),the RTL$(if $(BAND_PATCH), with $(BAND_PATCH)))"
+	@echo "bench-band: building $(BAND_DIR)/obj from $(if $(BAND_NETLIST),$(BAND_NETLIST),the RTL of $(DESIGN_JSON)$(if $(BAND_PATCH), with $(BAND_PATCH)))"
 	$(call bench_build,$(BAND_DIR)/obj) $(if $(BAND_NETLIST),$(BENCH_NETLIST_OPTIONS)) $(BAND_SOURCES) \
 		> $(BAND_DIR)/build.log 2>&1 || { tail -20 $(BAND_DIR)/build.log; exit 1; }
 	tclsh scripts/bench_band.tcl $(BAND_DIR)/band.log \
 		timeout $(BAND_WALL_LIMIT) stdbuf -oL $(BAND_DIR)/obj/$(BENCH_PROGRAM) $(BAND_PLUSARGS)
 
-# Offer stray words on fmt_rd near the end of a scan. The case fails on the RTL, which takes such
-# a word as band data, and is kept as a listed miss outside the sign-off runs.
+# Offer stray words on fmt_rd near the end of a scan. The case fails on the frozen RTL, which takes
+# such a word as band data, and is kept as a listed miss outside the sign-off runs. The functional
+# ECO's patched copy runs it too.
 STRAY_DIR = $(BENCH_DIR)/stray
 STRAY_SOURCES = $(BENCH_DIR)/cells.v tests/clock_gate_model.v $(BENCH_MACRO_MODELS) $(RTL) $(BENCH_FILES)
 
 bench-stray: $(BENCH_DIR)/cells.v
 	rm -rf $(STRAY_DIR)
 	mkdir -p $(STRAY_DIR)
-	@echo "bench-stray: building $(STRAY_DIR)/obj from the RTL"
+	@echo "bench-stray: building $(STRAY_DIR)/obj from the RTL and bench of $(DESIGN_JSON)"
 	$(call bench_build,$(STRAY_DIR)/obj) $(STRAY_SOURCES) > $(STRAY_DIR)/build.log 2>&1 \
 		|| { tail -20 $(STRAY_DIR)/build.log; exit 1; }
 	@echo "bench-stray: running +test=stray, log $(STRAY_DIR)/stray.log"

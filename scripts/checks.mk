@@ -103,12 +103,17 @@ FINAL_RESULTS = $(FLOW_RESULTS)
 STEP = $(MAKE) --no-print-directory
 
 # The timing ECO's own configuration, with the checks that give its goals their figures. The
-# diode stage's configuration runs whole, since its database is the one handed off.
+# diode stage's configuration runs whole, since its database was release 1.1's hand-off.
 ECO_CHECKS = frozen,slack,bench,placement,goals
+
+# Release 1.2 is the functional ECO on release 1.1's final database. Its configuration runs
+# whole, and the project's checks run on its final database and on the patched RTL. Release
+# 1.1's feed points are written first, for its configurations, and the ECO's after its layout.
+FUNCTION_ECO_FINAL = $(FUNCTION_ECO_RESULTS)/6_final
 
 signoff:
 	tclsh scripts/run_steps.tcl signoff \
-		"layout=$(STEP) synth place cts grt route final gds build/mce/views/mce_feed_points.toml" \
+		"layout=$(STEP) synth place cts grt route final gds build/mce/views/mce_feed_points.toml VIEWS_VARIANT=base" \
 		"signoff=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --out build/signoff/mce" \
 		"eco=signoff run signoff/mce_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out build/signoff/mce_eco" \
 		"diodes=signoff run signoff/mce_diodes.toml -j $(SIGNOFF_CORES) --out build/signoff/mce_diodes" \
@@ -118,12 +123,25 @@ signoff:
 		"scan=$(STEP) check-scan SCAN_DATABASE=$(FINAL_RESULTS)/6_final.odb" \
 		"four-state=$(STEP) check-four-state" \
 		"clocks=$(STEP) check-clocks CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef" \
-		"hold-share=$(STEP) check-hold-share HOLD_DATABASE=$(FINAL_RESULTS)/6_final.odb"
+		"hold-share=$(STEP) check-hold-share HOLD_DATABASE=$(FINAL_RESULTS)/6_final.odb" \
+		"function-eco-layout=$(STEP) function-eco build/mce/views/mce_feed_points.toml" \
+		"function-eco-signoff=$(STEP) function-eco-synth && signoff run $(FUNCTION_ECO_CONFIG) -j $(SIGNOFF_CORES) \
+			--out build/signoff/mce_function_eco" \
+		"function-eco-equivalence-placed=$(FUNCTION_ECO_STEP) equivalence-placed PLACED_DATABASE=$(FUNCTION_ECO_FINAL).odb" \
+		"function-eco-schedule=$(STEP) function-eco-schedule-report" \
+		"function-eco-scan=$(FUNCTION_ECO_STEP) check-scan SCAN_DATABASE=$(FUNCTION_ECO_FINAL).odb \
+			SCAN_CHAINS=$(FUNCTION_ECO_REPORTS)/scan_chains.txt" \
+		"function-eco-four-state=$(STEP) function-eco-four-state" \
+		"function-eco-clocks=$(FUNCTION_ECO_STEP) check-clocks CLOCK_DATABASE=$(FUNCTION_ECO_FINAL).odb \
+			CLOCK_SPEF=$(FUNCTION_ECO_FINAL).spef" \
+		"function-eco-hold-share=$(FUNCTION_ECO_STEP) check-hold-share HOLD_DATABASE=$(FUNCTION_ECO_FINAL).odb"
 
 # Continuous integration, to be run by the Makefile's ci target
 ci-steps:
 	tclsh scripts/run_steps.tcl ci \
 		"bench=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
+		"function-eco-bench=$(STEP) function-eco-sources && signoff run $(FUNCTION_ECO_CONFIG) -j $(SIGNOFF_CORES) \
+			--only lock,design,bench --out build/signoff/ci_function_eco" \
 		"equivalence=$(STEP) equivalence" \
 		"place=$(STEP) place" \
 		"floorplan=$(STEP) place-check" \

@@ -1,10 +1,5 @@
-# Block of mce, as both sign-off configurations read it
-design = "design.json"
-
-[files]
-synth = "build/mce/synth/mce.v"
-def = "build/mce/flow/results/ihp-sg13g2/mce/base/6_final.def"
-gds = "build/mce/flow/results/ihp-sg13g2/mce/base/6_final.gds"
+# Block of mce, as every sign-off configuration reads it. The netlist and layout that a
+# configuration judges are in a file of their own, since an included setting can't be replaced.
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-include = ["signoff/mce.limits.toml", "signoff/mce_power.toml", "signoff/mce_block.toml"]
+include = ["signoff/mce.limits.toml", "signoff/mce_power.toml", "signoff/mce_block.toml", "signoff/mce_base.toml"]
 name = "mce-eco"
 
 [decks]

@@ -1,4 +1,4 @@
-include = ["signoff/mce.limits.toml", "signoff/mce_power.toml", "signoff/mce_block.toml"]
+include = ["signoff/mce.limits.toml", "signoff/mce_power.toml", "signoff/mce_block.toml", "signoff/mce_base.toml"]
 
 # The front-end and latch-up parts of the extra rules each run on one core and did not end
 # within the command's time-out of 180 minutes, so give every tool three times as long
