@@ -140,6 +140,75 @@ gds: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-gds
 
+# Functional ECO on release 1.1's final database. The stage adds the patch's logic to
+# base/6_final.odb and writes 6_1_fill.odb of a flow variant of its own, from which the
+# flow's final stages make the variant's 6_final files and GDS, so base/ keeps the start
+# database. The patch must name the hash of the start DEF, which the final stage of base
+# writes with the start database.
+FUNCTION_ECO_VARIANT = function_eco
+FUNCTION_ECO_PATCH ?= build/mce/eco/patch.json
+FUNCTION_ECO_START = $(FLOW_RESULTS)/6_final.odb
+FUNCTION_ECO_START_DEF = $(FLOW_RESULTS)/6_final.def
+FUNCTION_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(FUNCTION_ECO_VARIANT)
+FUNCTION_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(FUNCTION_ECO_VARIANT)
+
+# Margins of the diode stage. The reach bounds how far a new cell may stand from its
+# anchor and a new register from its clock leaf, in um, and the fanout limit is the
+# library's default_max_fanout. The stage and the variant's final stages run on four
+# threads, so that a run repeats exactly.
+FUNCTION_ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
+FUNCTION_ECO_HOLD_MARGIN = $(DIODE_HOLD_MARGIN)
+FUNCTION_ECO_REACH = 60
+FUNCTION_ECO_MAX_FANOUT = 8
+FUNCTION_ECO_DIODE_CELL = $(DIODE_CELL)
+FUNCTION_ECO_ANTENNA_ROUNDS = 3
+FUNCTION_ECO_REPAIR_ROUNDS = 2
+FUNCTION_ECO_CORES = 4
+
+FUNCTION_ECO_SETTINGS = FUNCTION_ECO_SETUP_MARGIN=$(FUNCTION_ECO_SETUP_MARGIN) \
+	FUNCTION_ECO_HOLD_MARGIN=$(FUNCTION_ECO_HOLD_MARGIN) FUNCTION_ECO_REACH=$(FUNCTION_ECO_REACH) \
+	FUNCTION_ECO_MAX_FANOUT=$(FUNCTION_ECO_MAX_FANOUT) FUNCTION_ECO_DIODE_CELL=$(FUNCTION_ECO_DIODE_CELL) \
+	FUNCTION_ECO_ANTENNA_ROUNDS=$(FUNCTION_ECO_ANTENNA_ROUNDS) FUNCTION_ECO_REPAIR_ROUNDS=$(FUNCTION_ECO_REPAIR_ROUNDS)
+FUNCTION_ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(FUNCTION_ECO_VARIANT) NUM_CORES=$(FUNCTION_ECO_CORES)
+
+.PHONY: function-eco function-eco-final function-eco-image
+
+function-eco: $(FUNCTION_ECO_RESULTS)/6_final.gds
+
+function-eco-final: $(FUNCTION_ECO_RESULTS)/6_final.def
+
+# Stamp the stage's settings by content, so that a changed margin redoes the stage
+$(FUNCTION_ECO_RESULTS)/6_1_function_eco.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(FUNCTION_ECO_SETTINGS) FUNCTION_ECO_CORES=$(FUNCTION_ECO_CORES)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: functional ECO settings changed"; fi
+
+$(FUNCTION_ECO_RESULTS)/6_1_fill.odb: $(FUNCTION_ECO_START_DEF) $(FUNCTION_ECO_START) $(FLOW_REPORTS)/scan_chains.txt \
+		$(FUNCTION_ECO_PATCH) $(FUNCTION_ECO_RESULTS)/6_1_function_eco.settings flow/function_eco.tcl flow/spef_scale.tcl \
+		tools/layout.mk constraints/mce_func.sdc constraints/mce_shift.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(FUNCTION_ECO_RESULTS)/6_1_fill.sdc
+	$(FUNCTION_ECO_SETTINGS) FUNCTION_ECO_START=$(abspath $(FUNCTION_ECO_START)) \
+		FUNCTION_ECO_START_SHA256=$$(sha256sum $(FUNCTION_ECO_START_DEF) | cut -c1-12) \
+		FUNCTION_ECO_START_CHAINS=$(abspath $(FLOW_REPORTS))/scan_chains.txt \
+		FUNCTION_ECO_PATCH=$(abspath $(FUNCTION_ECO_PATCH)) \
+		$(FUNCTION_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/function_eco.tcl) RUN_LOG_NAME_STEM=6_1_function_eco
+
+# Final database, its DEF, netlist, parasitics and report, and the GDS of the variant
+$(FUNCTION_ECO_RESULTS)/6_final.def: $(FUNCTION_ECO_RESULTS)/6_1_fill.odb flow/clock_report.tcl
+	cp $(FUNCTION_ECO_RESULTS)/6_1_fill.sdc $(FUNCTION_ECO_RESULTS)/6_final.sdc
+	$(FUNCTION_ECO_MAKE) do-6_report
+
+$(FUNCTION_ECO_RESULTS)/6_final.gds: $(FUNCTION_ECO_RESULTS)/6_final.def
+	$(FUNCTION_ECO_MAKE) do-gds
+
+# Draw the variant's routed layout, and keep a copy in eight colours for the documents
+function-eco-image: $(FUNCTION_ECO_RESULTS)/6_final.def
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(FUNCTION_ECO_REPORTS))/layout.png \
+		QT_QPA_PLATFORM=offscreen $(FUNCTION_ECO_MAKE) run \
+		OPENROAD_EXE=$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$(abspath flow/place_image.tcl) \
+		RUN_LOG_NAME_STEM=layout_image
+	$(FLOW_IMAGE_CONVERT) $(FUNCTION_ECO_REPORTS)/layout.png -colors 8 PNG8:runs/mce_function_eco_layout.png
+
 # Write the placed design as DEF, which other tools than the router can read
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(FLOW_MAKE) run \

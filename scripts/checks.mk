@@ -16,7 +16,7 @@ CHECK_LIBERTY_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40
 CHECK_SDC_func = constraints/mce_func.sdc
 CHECK_SDC_shift = constraints/mce_shift.sdc
 
-.PHONY: check-scan check-four-state check-clocks check-hold-share equivalence-placed signoff ci-steps
+.PHONY: check-scan check-four-state check-clocks check-hold-share equivalence-placed function-eco-faults signoff ci-steps
 
 # Scan shift through every chain of a layout netlist
 SCAN_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
@@ -96,6 +96,42 @@ FAULT_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
 $(CHECK_DIR)/faults/%.odb: tests/cases/%.tcl FORCE
 	CHANGE_DATABASE=$(FAULT_DATABASE) CHANGE_SCRIPT=$< CHANGE_OUTPUT=$@ SCAN_CHAINS=$(SCAN_CHAINS) \
 		$(call check_layout,scripts/change_database.tcl)
+
+# Failure runs of the functional ECO stage. Each bad input runs the stage in a flow variant
+# of its own and must stop it on its own check, and the trial patch that the bad patches
+# grow from must pass. The patches come from tests/cases/function_eco_patches.py, the
+# changed start databases from the rule above, moved out of its folder so that the
+# stage's rule does not make them again. The -o keeps these runs from remaking release
+# 1.1's final database.
+FUNCTION_ECO_FAULT_DIR = $(CHECK_DIR)/function_eco_faults
+FUNCTION_ECO_FAULT_STARTS = function_eco_loose_spare function_eco_decap function_eco_blocked_route \
+	eco_unrouted_net
+
+define function_eco_fault
+"$(1)=$(if $(4),! )$(STEP) -o $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/results/ihp-sg13g2/mce/fault_$(2)/6_1_fill.odb \
+	FUNCTION_ECO_VARIANT=fault_$(2) FUNCTION_ECO_PATCH=$(FUNCTION_ECO_FAULT_DIR)/$(3).json \
+	$(if $(5),FUNCTION_ECO_START=$(FUNCTION_ECO_FAULT_DIR)/$(5).odb) > $(FUNCTION_ECO_FAULT_DIR)/$(2).log 2>&1 \
+	&& grep -m1 -E '$(if $(4),function_eco: FAIL .*($(4)),function_eco: PASS)' $(FUNCTION_ECO_FAULT_DIR)/$(2).log"
+endef
+
+function-eco-faults: $(FLOW_RESULTS)/6_final.def
+	rm -rf $(FUNCTION_ECO_FAULT_DIR) $(FLOW_WORK)/results/ihp-sg13g2/mce/fault_*/6_1_fill.odb
+	mkdir -p $(FUNCTION_ECO_FAULT_DIR)
+	python3 tests/cases/function_eco_patches.py $(FUNCTION_ECO_FAULT_DIR)
+	$(foreach case,$(FUNCTION_ECO_FAULT_STARTS),$(STEP) $(CHECK_DIR)/faults/$(case).odb \
+		FAULT_DATABASE=$(FLOW_RESULTS)/6_final.odb && mv $(CHECK_DIR)/faults/$(case).odb $(FUNCTION_ECO_FAULT_DIR) &&) true
+	tclsh scripts/run_steps.tcl function_eco_faults \
+		$(call function_eco_fault,trial,trial,trial) \
+		$(call function_eco_fault,wrong-start,wrong_start,wrong_start,was made for the start DEF) \
+		$(call function_eco_fault,no-room,no_room,no_room,no free place) \
+		$(call function_eco_fault,full-net,full_net,full_net,over the limit of) \
+		$(call function_eco_fault,long-net,long_net,long_net,pins over their capacitance limit) \
+		$(call function_eco_fault,broken-chain,broken_chain,broken_chain,chain [0-9]+ is broken) \
+		$(call function_eco_fault,slow-path,slow_path,slow_path,setup slack -) \
+		$(call function_eco_fault,loose-spare,loose_spare,trial,start cell .* moved,function_eco_loose_spare) \
+		$(call function_eco_fault,decap,decap,trial,start cell .* was removed,function_eco_decap) \
+		$(call function_eco_fault,blocked-route,blocked_route,trial,design rule violations,function_eco_blocked_route) \
+		$(call function_eco_fault,unrouted-net,unrouted_net,trial,unrouted or open nets,eco_unrouted_net)
 
 # Full sign-off: the level to GDS through the flow's targets, the sign-off
 # command, and every check of the project's own

@@ -3,6 +3,8 @@
 # stage must stop at its first extraction, which refuses an open net:
 #   make build/checks/faults/eco_unrouted_net.odb FAULT_DATABASE=<the flow's 5_3_fillcell.odb>
 # then run flow/eco.tcl on a work folder that holds the copy as its 5_3_fillcell.odb.
+# The failure runs of the functional ECO stage apply it to release 1.1's final database,
+# where the stage must stop on the start database's unrouted net.
 
 # Open the first routed signal net of the merge datapath
 foreach net [$block getNets] {
