@@ -758,12 +758,65 @@ proc nearest_under { names point loads } {
   return $best
 }
 
-# Connect the deferred pins to the nearest copy with room
+# Split a full net by a new buffer beside a pin that needs it
+#
+# Every copy of the net is at the fanout limit, so the buffer takes the copy's load that
+# stands nearest the pin along with the new loads, and the copy keeps its count.
+set fanout_buffers 0
+proc split_net { names inst } {
+  set point [middle $inst]
+  set nearest {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    set gap [near_net $net $point]
+    if { $nearest eq "" || $gap < [lindex $nearest 0] } {
+      set nearest [list $gap $net]
+    }
+  }
+  set full [lindex $nearest 1]
+  set moved ""
+  foreach iterm [$full getITerms] {
+    if { [$iterm isOutputSignal] || ![dict exists $::start_cells [[$iterm getInst] getName]] } {
+      continue
+    }
+    if { $moved eq "" || [distance [middle $iterm] $point] < [distance [middle $moved] $point] } {
+      set moved $iterm
+    }
+  }
+  if { $moved eq "" } {
+    return {}
+  }
+  set number [incr ::fanout_buffers]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::env(FUNCTION_ECO_FANOUT_BUFFER)] "eco_fanout_buffer_$number"]
+  set net [odb::dbNet_create $::block "eco_fanout_net_$number"]
+  [$buffer findITerm A] connect $full
+  [$buffer findITerm X] connect $net
+  lappend ::inserted_cells $buffer
+  dict set ::anchors [$buffer getName] $point
+  if { [place_cell $buffer {*}$point] eq "" } {
+    return {}
+  }
+  set was [$full getName]
+  $moved disconnect
+  $moved connect $net
+  puts "function_eco: split [$full getName] by [$buffer getName] ($::env(FUNCTION_ECO_FANOUT_BUFFER)), which also takes\
+    [[$moved getInst] getName]/[[$moved getMTerm] getName] from it"
+  return [list [near_net $net $point] $net]
+}
+
+# Connect the deferred pins to the nearest copy with room, or to a buffer on a full one
 foreach item $deferred {
   lassign $item inst pin name
-  set best [nearest_under [lmap copy [dict get $equivalent $name] { [find_net $copy] getName }] [middle $inst] $max_fanout]
+  set copies [lmap copy [dict get $equivalent $name] { [find_net $copy] getName }]
+  set best [nearest_under $copies [middle $inst] $max_fanout]
   if { $best eq "" } {
-    puts "function_eco: FAIL [$inst getName]/$pin: every copy of $name has $max_fanout loads"
+    set best [split_net $copies $inst]
+    if { $best ne "" } {
+      dict lappend equivalent $name [[lindex $best 1] getName]
+    }
+  }
+  if { $best eq "" } {
+    puts "function_eco: FAIL [$inst getName]/$pin: every copy of $name has $max_fanout loads, and none can be split"
     lappend failures "no copy of $name with room"
     continue
   }
@@ -775,6 +828,7 @@ stop_on_failures
 
 # Clock the new registers and enable their scan
 set new_flops {}
+set clock_buffers 0
 foreach entry $new_cells {
   lassign $entry name master register cell
   if { !$register } {
@@ -799,40 +853,56 @@ foreach entry $new_cells {
   set leaf [nearest_under $members $point $max_fanout]
 
   # Add a leaf buffer where every leaf within reach is full. It copies the nearest
-  # leaf's buffer on the net above it, so that it has that leaf's latency.
+  # leaf's buffer on the net above it, so that it has that leaf's latency. Where that net
+  # is full too, the buffers above are copied as well, up to the first net with room, so
+  # that the new leaf keeps the depth of the tree.
   if { $leaf eq "" || [lindex $leaf 0] > $reach } {
     set full [lindex [nearest_under $members $point 1000000] 1]
-    set copied [[driver_of $full] getInst]
-    if { ![string match sg13g2_buf_* [[$copied getMaster] getName]] } {
+    set chain {}
+    set net $full
+    set above ""
+    for { set depth 0 } { $depth < 8 } { incr depth } {
+      set copied [[driver_of $net] getInst]
+      if { ![string match sg13g2_buf_* [[$copied getMaster] getName]] } {
+        break
+      }
+      lappend chain [list $copied $net]
+      set above [[$copied findITerm A] getNet]
+      if { [load_count $above] < $max_fanout } {
+        break
+      }
+      set net $above
+    }
+    if { $chain eq "" || [load_count $above] >= $max_fanout } {
       puts "function_eco: FAIL no leaf net of the clock group of [$like getName] within reach has room for $name,\
-        and the nearest, [$full getName], is driven by [$copied getName], not by a buffer to copy"
+        and no net above the nearest, [$full getName], has room for a copy of its buffers"
       lappend failures "no clock leaf for $name"
       continue
     }
-    set above [[$copied findITerm A] getNet]
-    if { [load_count $above] >= $max_fanout } {
-      puts "function_eco: FAIL no leaf net of the clock group of [$like getName] within reach has room for $name,\
-        and [$above getName] above the nearest has none for another leaf buffer"
-      lappend failures "no clock leaf for $name"
-      continue
+    set drive $above
+    foreach link [lreverse $chain] {
+      lassign $link copied copied_net
+      set number [incr clock_buffers]
+      set buffer [odb::dbInst_create $block [$copied getMaster] "eco_clock_buffer_$number"]
+      set net [odb::dbNet_create $block "eco_clock_net_$number"]
+      $net setSigType CLOCK
+      if { [$copied_net getNonDefaultRule] ne "NULL" } {
+        $net setNonDefaultRule [$copied_net getNonDefaultRule]
+      }
+      [$buffer findITerm A] connect $drive
+      [$buffer findITerm X] connect $net
+      lappend inserted_cells $buffer
+      dict set anchors [$buffer getName] $point
+      if { [place_cell $buffer {*}$point] eq "" } {
+        break
+      }
+      puts "function_eco: added the clock buffer [$buffer getName] ([[$copied getMaster] getName]) on [$drive getName],\
+        a copy of [$copied getName] on [$copied_net getName]"
+      set drive $net
     }
-    set buffer [odb::dbInst_create $block [$copied getMaster] "eco_clock_buffer_[llength $new_flops]"]
-    set net [odb::dbNet_create $block "eco_clock_net_[llength $new_flops]"]
-    $net setSigType CLOCK
-    if { [$full getNonDefaultRule] ne "NULL" } {
-      $net setNonDefaultRule [$full getNonDefaultRule]
-    }
-    [$buffer findITerm A] connect $above
-    [$buffer findITerm X] connect $net
-    lappend inserted_cells $buffer
-    dict set anchors [$buffer getName] $point
-    if { [place_cell $buffer {*}$point] eq "" } {
-      continue
-    }
-    set leaf [list [near_net $net $point] $net]
-    dict set leaf_groups [$net getName] $group
-    puts "function_eco: added the leaf buffer [$buffer getName] ([[$copied getMaster] getName]) on [$above getName],\
-      beside [$copied getName] of the full leaf [$full getName]"
+    stop_on_failures
+    set leaf [list [near_net $drive $point] $drive]
+    dict set leaf_groups [$drive getName] $group
   }
   [$inst findITerm CLK] connect [lindex $leaf 1]
   puts "function_eco: clocked $name from [[lindex $leaf 1] getName] ([lrange $group 0 1]), [um [lindex $leaf 0]] um away,\
@@ -981,6 +1051,61 @@ proc check_fanout { stage } {
     }
   }
 }
+
+# Buffer the nets that the patch takes over the fanout limit
+#
+# A buffer on the net takes the patch's loads first and then the start loads nearest
+# them, up to the limit, so that the start loads of the net keep their own driver.
+proc buffer_over_limit {} {
+  foreach net [changed_nets] {
+    while { [load_count $net] > $::max_fanout } {
+      set movable {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "CLK" } {
+          continue
+        }
+        set start [dict exists $::start_cells [[$iterm getInst] getName]]
+        lappend movable [list $start $iterm]
+      }
+      set new_loads [lmap item $movable { if { [lindex $item 0] } continue; lindex $item 1 }]
+      if { $new_loads eq "" } {
+        break
+      }
+      set x 0
+      set y 0
+      foreach iterm $new_loads {
+        lassign [middle $iterm] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set point [list [expr { $x / [llength $new_loads] }] [expr { $y / [llength $new_loads] }]]
+      set ordered [lsort -integer -index 0 [lmap item $movable {
+        list [expr { [lindex $item 0] * 100000000 + [distance [middle [lindex $item 1]] $point] }] [lindex $item 1]
+      }]]
+      set number [incr ::fanout_buffers]
+      set buffer [odb::dbInst_create $::block [$::db findMaster $::env(FUNCTION_ECO_FANOUT_BUFFER)] "eco_fanout_buffer_$number"]
+      set output [odb::dbNet_create $::block "eco_fanout_net_$number"]
+      lappend ::inserted_cells $buffer
+      dict set ::anchors [$buffer getName] $point
+      if { [place_cell $buffer {*}$point] eq "" } {
+        return
+      }
+      set moved 0
+      foreach item [lrange $ordered 0 [expr { $::max_fanout - 1 }]] {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $output
+        incr moved
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      puts "function_eco: buffered [$net getName] by [$buffer getName] ($::env(FUNCTION_ECO_FANOUT_BUFFER)), which takes\
+        $moved of its loads, [llength $new_loads] of them the patch's; [$net getName] now has [load_count $net]"
+    }
+  }
+}
+buffer_over_limit
+stop_on_failures
 check_fanout connected
 stop_on_failures
 step_done "clock, scan enable and stitch"
