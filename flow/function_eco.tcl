@@ -829,6 +829,7 @@ stop_on_failures
 # Clock the new registers and enable their scan
 set new_flops {}
 set clock_buffers 0
+set scan_delays 0
 foreach entry $new_cells {
   lassign $entry name master register cell
   if { !$register } {
@@ -880,7 +881,8 @@ foreach entry $new_cells {
       continue
     }
     set drive $above
-    foreach link [lreverse $chain] {
+    set links [lreverse $chain]
+    foreach link $links {
       lassign $link copied copied_net
       set number [incr clock_buffers]
       set buffer [odb::dbInst_create $block [$copied getMaster] "eco_clock_buffer_$number"]
@@ -892,8 +894,15 @@ foreach entry $new_cells {
       [$buffer findITerm A] connect $drive
       [$buffer findITerm X] connect $net
       lappend inserted_cells $buffer
-      dict set anchors [$buffer getName] $point
-      if { [place_cell $buffer {*}$point] eq "" } {
+
+      # Place a copy above the leaf beside the buffer it copies, and the leaf itself
+      # beside the new register, as the tree builder placed the originals
+      set spot $point
+      if { $link ne [lindex $links end] } {
+        set spot [middle $copied]
+      }
+      dict set anchors [$buffer getName] $spot
+      if { [place_cell $buffer {*}$spot] eq "" } {
         break
       }
       puts "function_eco: added the clock buffer [$buffer getName] ([[$copied getMaster] getName]) on [$drive getName],\
@@ -1011,9 +1020,23 @@ foreach inst [concat $others $first_stages] {
   }
   lassign $best cost index position before after
   set link [[$after findITerm SCD] getNet]
-  [$inst findITerm SCD] connect $link
   [$after findITerm SCD] disconnect
   [$after findITerm SCD] connect [[$inst findITerm Q] getNet]
+
+  # Take the scan input through a delay cell. A new register hangs on a clock branch
+  # that parts from its chain neighbour's high in the tree, and sign-off, which derates
+  # both branches, reads less hold on that link than the stage does.
+  set number [incr scan_delays]
+  set delay [odb::dbInst_create $block [$db findMaster $::env(FUNCTION_ECO_SCAN_DELAY_CELL)] "eco_scan_delay_$number"]
+  set delayed [odb::dbNet_create $block "eco_scan_delay_net_$number"]
+  [$delay findITerm A] connect $link
+  [$delay findITerm X] connect $delayed
+  [$inst findITerm SCD] connect $delayed
+  lappend inserted_cells $delay
+  dict set anchors [$delay getName] [middle $inst]
+  if { [place_cell $delay {*}[middle $inst]] eq "" } {
+    continue
+  }
   dict set chains $index [linsert [dict get $chains $index] [expr { $position + 1 }] [$inst getName]]
   puts "function_eco: stitched [$inst getName] into chain $index ($domain) between [$before getName]\
     and [$after getName], [um $cost] um more scan wire"
@@ -1104,6 +1127,48 @@ proc buffer_over_limit {} {
     }
   }
 }
+
+# Move the patch's loads off input ports onto the port's buffer
+#
+# Every input port of the start database drives only its port buffer, as the flow left
+# it, and sign-off fails a port that meets logic directly.
+proc move_port_loads {} {
+  foreach bterm [$::block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set buffered ""
+    set moving {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![dict exists $::start_cells [$inst getName]] } {
+        lappend moving $iterm
+      } elseif { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        set buffered [[$inst findITerm X] getNet]
+      }
+    }
+    if { $moving eq "" } {
+      continue
+    }
+    if { $buffered eq "" } {
+      puts "function_eco: FAIL the patch loads port [$bterm getName], which has no port buffer to take the loads"
+      lappend ::failures "port [$bterm getName]"
+      continue
+    }
+    foreach iterm $moving {
+      $iterm disconnect
+      $iterm connect $buffered
+      puts "function_eco: moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from port [$bterm getName]\
+        to its buffer's net [$buffered getName]"
+    }
+  }
+}
+move_port_loads
+stop_on_failures
 buffer_over_limit
 stop_on_failures
 check_fanout connected

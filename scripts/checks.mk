@@ -161,6 +161,7 @@ signoff:
 		"clocks=$(STEP) check-clocks CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef" \
 		"hold-share=$(STEP) check-hold-share HOLD_DATABASE=$(FINAL_RESULTS)/6_final.odb" \
 		"function-eco-layout=$(STEP) function-eco build/mce/views/mce_feed_points.toml" \
+		"function-eco-patch-equivalence=$(STEP) function-eco-patch-equivalence" \
 		"function-eco-signoff=$(STEP) function-eco-synth && signoff run $(FUNCTION_ECO_CONFIG) -j $(SIGNOFF_CORES) \
 			--out build/signoff/mce_function_eco" \
 		"function-eco-equivalence-placed=$(FUNCTION_ECO_STEP) equivalence-placed PLACED_DATABASE=$(FUNCTION_ECO_FINAL).odb" \
