@@ -16,16 +16,22 @@ extra_rules = false
 # The ECO adds cells and rewires inputs of existing cells on release 1.1's final database
 [frozen]
 start = "build/mce/flow/results/ihp-sg13g2/mce/base/6_final.def"
+# logic: changes by design, and the equivalence checks cover it
 # pins, pin_order, outline: frozen at the RTL freeze, and the chip's floorplan holds them
-# placement: the stage locks every start cell while it legalizes the new ones. A start cell
-# that the stage has to move goes under except, as the check prints its name, with the reason
-# under reason. There is none.
-keep = ["pins", "pin_order", "outline", "placement"]
+# placement: the stage locks every start cell while it places the new ones
+# clock_tree: the skew schedule was signed off on this tree. The 22 new registers hang on it,
+# and 4 new buffers copy the two levels of the merge's gated tree above them, since every
+# leaf and the net above it near them had the library's 8 loads.
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_clock_buffer_*", "u_merge.band_read_sent_q*", "u_merge.drop_count_q*", "u_merge.drop_counted_q*",
+          "u_merge.drop_wait_q*", "u_merge.fetch_sent_q*"]
+reason = "the registers that the RTL patch adds, clocked from the merge's gated tree, and the clock buffers that carry them"
 
-# New cells, fill and tap cells aside. The goal records the count until the stage's first
-# clean run gives its bound.
+# The stage adds 1,233 cells: 848 of the patch, 22 scan delay cells, 22 fan-out buffers and
+# 4 clock buffers, and 337 from its timing repair. Fill and tap cells are not counted.
 [[goal]]
 figure = "cells_added"
+max = 1233
 
 # The ECO removes nothing: logic that the rewiring leaves without loads stays in place
 [[goal]]
@@ -44,11 +50,12 @@ min = 0.05
 
 # The bench faults of release 1.1 on the patched copy. Each patch is planted in rtl/, and the
 # build applies the ECO's patches over it in the copy of the sources.
+# rtl.patch changes the lines around this fault's, so it is planted as an ECO patch of its own
 [[fault]]
-patch = "tests/cases/merge_keeps_words.patch"
+patch = "tests/cases/function_eco_merge_keeps_words.patch"
 build = "make function-eco-sources"
 release = true
-fails = "bench:run/test=reset_chan"
+fails = "bench:run/test=random,seed=2,then=stray"
 
 [[fault]]
 patch = "tests/cases/scan_passes_request.patch"
