@@ -175,7 +175,7 @@ FUNCTION_ECO_SETTINGS = FUNCTION_ECO_SETUP_MARGIN=$(FUNCTION_ECO_SETUP_MARGIN) \
 	FUNCTION_ECO_ANTENNA_ROUNDS=$(FUNCTION_ECO_ANTENNA_ROUNDS) FUNCTION_ECO_REPAIR_ROUNDS=$(FUNCTION_ECO_REPAIR_ROUNDS)
 FUNCTION_ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(FUNCTION_ECO_VARIANT) NUM_CORES=$(FUNCTION_ECO_CORES)
 
-.PHONY: function-eco function-eco-final function-eco-image
+.PHONY: function-eco function-eco-final function-eco-image function-eco-schedule-report
 
 function-eco: $(FUNCTION_ECO_RESULTS)/6_final.gds
 
@@ -204,6 +204,10 @@ $(FUNCTION_ECO_RESULTS)/6_final.def: $(FUNCTION_ECO_RESULTS)/6_1_fill.odb flow/c
 
 $(FUNCTION_ECO_RESULTS)/6_final.gds: $(FUNCTION_ECO_RESULTS)/6_final.def
 	$(FUNCTION_ECO_MAKE) do-gds
+
+# Report the skew schedule on the variant's final database
+function-eco-schedule-report: $(FUNCTION_ECO_RESULTS)/6_final.def
+	$(FUNCTION_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/schedule_report.tcl) RUN_LOG_NAME_STEM=schedule_report
 
 # Draw the variant's routed layout, and keep a copy in eight colours for the documents
 function-eco-image: $(FUNCTION_ECO_RESULTS)/6_final.def
