@@ -6,8 +6,9 @@ row below gives a fault with the case that shows it, its severity, the change
 that the plan and the Interface of the media-cache engine now carry or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusarg, and every run named here passes on the RTL of the commit that
-the README names, except ``make bench-stray``, which is a listed miss (row S5).
-A row marked planned names a check that has not run yet.
+the README names. Release 1.2's runs are those of its patched RTL and bench
+(``eco/``), and ``make bench-stray`` on release 1.1's RTL fails, as row S5
+says. A row marked planned names a check that has not run yet.
 
 Review of the plan
 ------------------
@@ -326,7 +327,10 @@ against the newest bench checks.
      - Two assertions in the RTL, read by simulation only, check that the
        receive path is empty at each ``BAND_READ`` and that every descriptor
        of the bank accepted before the ``CLEAN`` has passed E4 when the scan
-       reads slot 0. The netlist is byte-equal with and without them.
+       reads slot 0. The netlist is byte-equal with and without them. In
+       release 1.2 the drop window makes M4 hold by construction, and the
+       first assertion checks instead that every word that the port took
+       before the ``BAND_READ`` is popped before the band data starts.
      - every bench run, and the faults ``merge_keeps_words`` and
        ``scan_passes_request``
    * - S5
@@ -337,20 +341,26 @@ against the newest bench checks.
        then seen: a stray word offered 510 core cycles after the ``CLEAN``
        was still in the receive FIFO at the ``BAND_READ``.
      - major
-     - None in this release, so the RTL does not meet that section for a
-       word offered in about the last ten cycles of a scan. The formatter
-       sends words only for a band read, so only a faulty or late formatter
-       reaches this case.
-     - ``make bench-stray`` (``+test=stray``), which fails on the RTL and
-       stays as a listed miss outside the sign-off runs
+     - Release 1.2 drops every word that the receive FIFO has seen 8 cycles
+       after the ``BAND_READ``'s transfer (Plan of the media-cache engine,
+       section Drop window), by an RTL patch and a functional ECO, and the
+       interface gives the exact boundary and a 50 ns rule on the port. A
+       stray ``bm_fetch`` beat before its ``CACHE_FETCH`` was taken the same
+       way, and is dropped too.
+     - ``+test=stray`` of release 1.2's bench, in the sign-off run
+       ``test=random,seed=2,then=stray``, passes on the patched RTL and fails
+       on release 1.1's RTL (``make bench-stray`` and
+       ``make function-eco-stray``, run record Functional ECO of release 1.2)
    * - S6
      - The scan-mode case of ``+test=reset_both`` asserts and releases both
        resets with ``scan_mode`` high, which the interface now forbids, so it
        tests a sequence that the firmware and tester never apply.
      - minor
-     - None in this change. The case still passes, and it is the only bench
-       case in scan mode.
-     - open
+     - Release 1.2's bench applies and releases both resets with
+       ``scan_mode`` low, raises ``scan_mode`` only with both resets held
+       high, and resets both domains again after it, as the interface now
+       requires (row D6).
+     - ``+test=reset_both`` of release 1.2's bench
 
 Review of the drop window
 -------------------------
@@ -386,8 +396,9 @@ figures. These rows are the faults that it showed.
        word that breaks the rule. A check of the status word against the
        transmit FIFO's state, which would report such a pass as failed, was
        not added, and the case stays a weakness of the port rule.
-     - planned: ``+test=stray`` merges every word sent before the
-       ``BAND_READ`` and the earliest legal first word
+     - ``+test=stray`` sends no word in the 50 ns and fails the bench if any
+       run does, and merges the earliest legal first word in every pass. The
+       outcome of a word that breaks the rule is not simulated.
    * - D2
      - Read as written, the plan's drop count also counts the word that the
        drop state pops at the 8th edge, so a legal stray word then costs the
@@ -395,8 +406,9 @@ figures. These rows are the faults that it showed.
      - major
      - The plan subtracts the word popped at the loading edge, and the RTL
        loads the count that way.
-     - planned: ``+test=stray``, whose sweep of stray words puts a pop at the
-       loading edge
+     - ``+test=stray``, whose single stray words stand 1 to 20 ``chan_clk``
+       edges before the ``BAND_READ`` at both zones. Whether one of them is
+       popped at the loading edge itself was not measured.
    * - D3
      - The plan did not say when the drop state and the fetch count are
        cleared. A ``CACHE_FETCH`` that leaves ``bm_req`` after an abort could
@@ -407,8 +419,8 @@ figures. These rows are the faults that it showed.
        aborted pass can follow, since its ``CANCEL`` comes first. The drop
        state is entered only at ``pass_start``, so a pass with an empty
        window never enters it.
-     - planned: ``+test=stray``, an abort with a ``CACHE_FETCH`` held in
-       ``bm_req``
+     - ``+test=stray``, an abort with a ``CACHE_FETCH`` held in ``bm_req``
+       and stray beats in the next pass's scan
    * - D4
      - The plan did not give the edge at which the fetch count steps, so the
        rule that a beat sent with its ``CACHE_FETCH`` belongs to it rested on
@@ -416,8 +428,8 @@ figures. These rows are the faults that it showed.
      - minor
      - The plan states that the count and ``bm_req``'s output register take
        ``bm_req_ready`` at the same edge.
-     - planned: ``+test=stray``, a first beat in the cycle of its
-       ``CACHE_FETCH``
+     - ``+test=stray``, the first beat of each of two extents sent in the
+       cycle of its ``CACHE_FETCH``
    * - D5
      - "A channel reset after the status word has arrived" had no time at the
        port. A reset one ``chan_clk`` cycle after the status word aborts the
@@ -426,13 +438,15 @@ figures. These rows are the faults that it showed.
      - The interface now gives 100 ns after the status word's transfer, with
        either outcome allowed before it. The merge takes the status word by
        83 ns after its transfer at 60 MHz.
-     - planned: ``+test=reset_chan``
+     - ``+test=reset_chan``, a channel reset swept across the status word
+       and judged by the 100 ns rule
    * - D6
      - Nothing required a reset after ``scan_mode`` returns low, so a shift
        could leave the drop state loaded with no pass running.
      - minor
      - The interface requires both resets after ``scan_mode`` returns low.
-     - planned: ``+test=reset_both``
+     - ``+test=reset_both``, whose scan-mode case resets both domains after
+       ``scan_mode`` falls
 
 Layout and hand-off after sign-off
 ----------------------------------

@@ -138,6 +138,22 @@ registers included, stay within 0.6 ns of each other. ``chan_clk`` must stay
 free of glitches when the formatter changes zone, because both crossing FIFOs
 run on it.
 
+Formatter words and fetched beats
+---------------------------------
+
+From release 1.2 the block drops every word on ``fmt_rd`` that the formatter
+transfers before the ``core_clk`` edge at which a ``BAND_READ`` transfers on
+``bm_req``, and takes every word transferred more than 50 ns after that edge as
+band data. The chip must keep ``fmt_rd`` quiet in those 50 ns: the buffer
+manager and the formatter start the answer to a ``BAND_READ`` no sooner than
+50 ns after its transfer, and the formatter sends words only in answer to a
+band read. At 100 MHz the first band word may come at the 6th ``chan_clk``
+edge after the transfer, and at 60 MHz at the 4th. A word sent in the 50 ns is
+either dropped or taken as the first band word, and the section Data outside a
+pass of the Interface of the media-cache engine gives what follows. On
+``bm_fetch`` the block takes a beat only once the ``CACHE_FETCH`` of its extent
+has transferred, counting a beat sent in the same cycle, and drops any other.
+
 Resets
 ------
 
@@ -150,7 +166,10 @@ and cancel of the Interface of the media-cache engine requires. Keep
 
 A reset of either domain alone flushes both crossing FIFOs and aborts a running
 cleaning pass, and the formatter must then end its band read and rewrite while
-``fmt_abort`` is high. After a core reset the block clears its map, which takes
+``fmt_abort`` is high. A channel reset asserted more than 100 ns after the
+status word's transfer on ``fmt_rd`` aborts nothing, and the pass retires its
+extents. After ``scan_mode`` returns low, apply both resets for their minimum
+length before any functional transfer. After a core reset the block clears its map, which takes
 512 ``core_clk`` cycles (4.27 us at 120 MHz) with ``bm_cmd_ready`` low. After
 every core reset and every abort the block sends one ``CANCEL`` on ``bm_req``,
 and starts no pass until the firmware sends ``RESUME``.

@@ -662,6 +662,59 @@ horizontal and vertical distances between the pin's centre and the diode's,
 searched in the rows whose middle lies within 40 um of the pin
 (``DIODE_ROW_REACH``). That is about ten rows, more than the pin clusters need.
 
+Functional ECO stage
+--------------------
+
+Release 1.2 changes the merge and the receive FIFO's read side (section Drop
+window) as a functional ECO on release 1.1's final database. The patched RTL is
+synthesized by the frozen design's script, and ``scripts/eco_patch.py``
+compares that netlist with the database's point by point, with registers,
+ports, macro pins and clock gates as the points where the two meet. It writes
+the patched netlist's cones behind every point that changed as new cells, and
+stops each cone at a net of the database that a SAT sweep proves equal, so the
+patch reuses the database's logic wherever it can.
+
+.. list-table:: The patch (run record Functional ECO of release 1.2)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - points compared, and changed
+     - 14,877 and 181, all in the merge and the receive FIFO's read side
+   * - new registers
+     - 22, as ``sg13g2_sdfrbpq_1``
+   * - new cells of the patch
+     - 848
+   * - pins rewired, and nets of the database reused
+     - 181 and 393
+
+Each select that the drop state changes, such as the merge's ``take``, gives
+every register behind it a copy of its cone, since the patch rewires only the
+registers' inputs and never a pin inside the database's logic. That is why the
+patch is about twice the 390 cells that synthesis added for the change.
+
+``flow/function_eco.tcl`` places each new cell on the free sites nearest the
+centre of the cells that it joins. The merge's rows have no room for the
+patch within 60 um of those centres, so the stage searches 150 um
+(``FUNCTION_ECO_REACH``), and the farthest cell stands 65 um from its centre.
+Where the patch takes a net of the database over the library's fanout limit of
+8, a new ``sg13g2_buf_2`` takes the patch's loads and the start loads nearest
+them. A new register hangs on the nearest leaf of its clock group, and where
+every leaf and the net above it are full, the stage copies the tree's buffers
+from the first net with room down to the leaf, so that the register keeps the
+tree's depth. A copy above the leaf stands beside the buffer it copies, and the
+leaf beside the register.
+
+The stage repairs setup to 0.2 ns and hold to 0.07 ns, the diode stage's
+margins (``FUNCTION_ECO_SETUP_MARGIN``, ``FUNCTION_ECO_HOLD_MARGIN``). Its
+timing session does not apply sign-off's 5% derate, which matters most where
+two clock branches part high in the tree. A new register's branch does that
+from its chain neighbour's, and on the first route sign-off read +0.013 ns of
+hold on a new register's scan input where the stage read +0.077 ns. Each new
+register therefore takes its scan input through a ``sg13g2_dlygate4sd1_1``
+(``FUNCTION_ECO_SCAN_DELAY_CELL``). Shift runs at 25 MHz, so the delay costs
+nothing there, and sign-off then read +0.061 ns of hold.
+
 Crossing FIFOs and throughput
 -----------------------------
 

@@ -43,9 +43,9 @@ bench-band: $(BENCH_DIR)/cells.v
 	tclsh scripts/bench_band.tcl $(BAND_DIR)/band.log \
 		timeout $(BAND_WALL_LIMIT) stdbuf -oL $(BAND_DIR)/obj/$(BENCH_PROGRAM) $(BAND_PLUSARGS)
 
-# Offer stray words on fmt_rd near the end of a scan. The case fails on the frozen RTL, which takes
-# such a word as band data, and is kept as a listed miss outside the sign-off runs. The functional
-# ECO's patched copy runs it too.
+# Offer stray words on fmt_rd near the end of a scan. Release 1.1's RTL takes such a word as band
+# data, and the case fails there. make function-eco-stray runs release 1.2's case on the patched copy,
+# where it passes; with FUNCTION_ECO_PATCHES=eco/tb.patch it runs that case on release 1.1's RTL.
 STRAY_DIR = $(BENCH_DIR)/stray
 STRAY_SOURCES = $(BENCH_DIR)/cells.v tests/clock_gate_model.v $(BENCH_MACRO_MODELS) $(RTL) $(BENCH_FILES)
 
