@@ -37,3 +37,22 @@ mce-diodes,setup_slack_ns,0.798356
 mce-diodes,synth_cells,31009
 mce-diodes,timed_endpoints,37740
 mce-diodes,wire_length_um,3.14006e+06
+mce-function-eco,bench_bubble_sector_chan_cycles,1025
+mce-function-eco,bench_commit_contended_cycles,500
+mce-function-eco,bench_commit_pair_cycles,6
+mce-function-eco,bench_commit_visible_cycles,5
+mce-function-eco,bench_sector_chan_cycles,1024
+mce-function-eco,bench_sector_chan_cycles_60mhz,1024
+mce-function-eco,cell_area_um2,691892
+mce-function-eco,core_area_um2,3.26489e+06
+mce-function-eco,die_area_um2,3.36552e+06
+mce-function-eco,excepted_endpoints,12426
+mce-function-eco,exceptions,12
+mce-function-eco,hold_slack_ns,0.060571
+mce-function-eco,max_delays_ns,15
+mce-function-eco,period_ns,8.333
+mce-function-eco,power_mw,48.3881
+mce-function-eco,setup_slack_ns,0.190749
+mce-function-eco,synth_cells,31399
+mce-function-eco,timed_endpoints,37872
+mce-function-eco,wire_length_um,3.28039e+06
