@@ -361,6 +361,39 @@ against the newest bench checks.
        high, and resets both domains again after it, as the interface now
        requires (row D6).
      - ``+test=reset_both`` of release 1.2's bench
+   * - S7
+     - Release 1.2's mutant that drops the reset of ``u_merge.word_valid_q``
+       survives the sign-off mutant check. Release 1.1's scan-mode case of
+       ``+test=reset_both`` caught it, by resetting with ``scan_mode`` high.
+     - minor
+     - No better test was written. A core reset is followed by a flush,
+       which clears the register in the design and in the mutant alike, so
+       only a reset in scan mode, which the interface forbids, shows it.
+       This was found by reasoning and not proved.
+     - open; the mutant check's bar holds at 26 of 30
+   * - S8
+     - Release 1.2's mutant that drops the reset of the core reset
+       synchronizer's second stage survives. It delays the core reset by
+       one edge, and the bench judges the ports from a reset's second edge,
+       since the mutant runs' netlist form clears a port register only at
+       the first. Release 1.1's bench caught it only through a race that
+       release 1.2's bench removed.
+     - minor
+     - No better test was written in this release.
+     - open
+   * - S9
+     - No run reaches the drop count's decrement (``mce_merge.sv``, the
+       branch that pops a counted word after the count is loaded), so in
+       every run each stray word had been popped when the count was loaded.
+       By reasoning, the bench's ``BAND_READ`` transfers too long after the
+       stray word for a word to be seen and not yet popped at the 8th edge,
+       since the RTL's synchronizers take no extra cycle in simulation. The
+       fix of row D2 is therefore not exercised by simulation.
+     - major
+     - None in this release. A case that puts the stray word in the same
+       ``core_clk`` cycle as the ``BAND_READ``'s transfer would reach it.
+     - open; line coverage 98.9% and branch coverage 97.9% list it as
+       unreached
 
 Review of the drop window
 -------------------------
@@ -406,9 +439,9 @@ figures. These rows are the faults that it showed.
      - major
      - The plan subtracts the word popped at the loading edge, and the RTL
        loads the count that way.
-     - ``+test=stray``, whose single stray words stand 1 to 20 ``chan_clk``
-       edges before the ``BAND_READ`` at both zones. Whether one of them is
-       popped at the loading edge itself was not measured.
+     - not reached by any run (row S9). ``+test=stray`` puts single stray
+       words 1 to 20 ``chan_clk`` edges before the ``BAND_READ`` at both
+       zones, but each is popped before the count is loaded.
    * - D3
      - The plan did not say when the drop state and the fetch count are
        cleared. A ``CACHE_FETCH`` that leaves ``bm_req`` after an abort could

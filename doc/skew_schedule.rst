@@ -37,11 +37,11 @@ flops of its clock, both taken midway between early and late at one corner.
 Schedule
 --------
 
-The figures come from the final routed design of release 1.1, with the
-parasitics of its release run (the run record Antenna diodes at the inputs).
-The diode stage left the tree as it was. Its diodes on the clock inputs moved no
-offset by more than 0.01 ns from release 1.0's figures, and its hold cells
-raised the write hold of some pins outside the schedule, by up to 0.07 ns.
+The figures come from the final routed design of release 1.2, with the
+parasitics of the whole sign-off run of its configuration (the run record
+Functional ECO of release 1.2). The ECO hung 22 new registers on the merge's
+gated tree behind four new buffers and left the rest of the tree as it was. No
+scheduled offset moved by more than 0.01 ns from release 1.1's figures.
 
 .. list-table::
    :header-rows: 1
@@ -61,35 +61,35 @@ raised the write hold of some pins outside the schedule, by up to 0.07 ns.
        write half has over a nanosecond to spare, and the macro's hold of up
        to 1 ns at its inputs gets the offset as margin.
    * - ``u_bank1.u_sram.u_macro/A_CLK``
-     - -0.59
-     - -0.27
+     - -0.60
+     - -0.28
      - as bank 0, for ``u_bank1``
      - as bank 0
    * - ``u_bank2.u_sram.u_macro/A_CLK``
-     - -0.56
+     - -0.57
      - -0.21
      - as bank 0, for ``u_bank2``
      - as bank 0
    * - ``u_bank3.u_sram.u_macro/A_CLK``
-     - -0.54
+     - -0.55
      - -0.20
      - as bank 0, for ``u_bank3``
      - as bank 0
    * - ``u_rx_fifo.u_sram_low.u_macro/B_CLK``
-     - -0.63
+     - -0.64
      - -0.27
      - ``B_DOUT`` to ``u_rx_fifo.low_data_q``; the core side's read address and
        enables to ``B_ADDR``, ``B_MEN``, ``B_REN``
      - The read data holds an access time of about 6.9 ns in the 8.333 ns
        cycle, and the read address has several nanoseconds to spare.
    * - ``u_rx_fifo.u_sram_high.u_macro/B_CLK``
-     - -0.58
-     - -0.27
+     - -0.59
+     - -0.28
      - as the low macro, for ``high_data_q``
      - as the low macro
 
 Every offset lies within the specification's 1.2 ns of the nominal latency. The
-taps and sizes come in steps, so the offsets at the slow corner spread from 0.54
+taps and sizes come in steps, so the offsets at the slow corner spread from 0.55
 to 0.69 ns around the aim of 0.6 ns. At the fast corner the tree is
 faster and every offset shrinks with it.
 
@@ -120,11 +120,11 @@ captured by that clock. Slacks are in ns, from the same run as the schedule.
      - 2.58
      - 6.05
      - 0.31
-     - 0.10
+     - 0.11
    * - bank 1 ``A_CLK``
      - 1.43
      - 5.70
-     - 5.49
+     - 5.50
      - 1.92
      - 1.48
      - 5.68
@@ -135,8 +135,8 @@ captured by that clock. Slacks are in ns, from the same run as the schedule.
      - 5.61
      - 5.56
      - 2.02
-     - 1.31
-     - 5.66
+     - 1.18
+     - 5.65
      - 0.84
      - 0.23
    * - bank 3 ``A_CLK``
@@ -146,26 +146,26 @@ captured by that clock. Slacks are in ns, from the same run as the schedule.
      - 2.02
      - 1.65
      - 5.76
-     - 0.72
+     - 0.73
      - 0.23
    * - receive low ``B_CLK``
      - 1.37
      - 5.65
      - 5.61
      - 2.00
-     - 4.72
-     - 6.79
-     - 0.49
-     - 0.16
+     - 4.56
+     - 6.75
+     - 0.50
+     - 0.17
    * - receive high ``B_CLK``
-     - 1.40
+     - 1.43
      - 5.67
-     - 5.61
-     - 1.99
-     - 4.37
-     - 6.70
-     - 0.25
-     - 0.10
+     - 5.58
+     - 1.98
+     - 3.92
+     - 6.55
+     - 0.52
+     - 0.18
 
 The read hold at the slow corner is the macro's access time, since its Liberty
 gives one arc from the clock to the read data for both the earliest and the
@@ -192,49 +192,49 @@ pins outside the schedule, which stays within 0.6 ns.
      - Write hold, fast
    * - receive low ``A_CLK``
      - ``chan_clk``
-     - -0.20
+     - -0.19
      - -0.08
      - 7.63
-     - 0.33
+     - 0.35
      - 0.08
    * - receive high ``A_CLK``
      - ``chan_clk``
-     - -0.20
-     - -0.09
-     - 7.49
-     - 0.22
-     - 0.08
+     - -0.19
+     - -0.08
+     - 7.48
+     - 0.23
+     - 0.09
    * - transmit low ``A_CLK``
      - ``core_clk``
-     - -0.17
+     - -0.18
      - -0.05
-     - 4.06
-     - 0.38
-     - 0.08
+     - 4.33
+     - 0.44
+     - 0.11
    * - transmit high ``A_CLK``
      - ``core_clk``
      - -0.19
-     - -0.06
-     - 4.43
-     - 0.26
-     - 0.06
+     - -0.07
+     - 4.67
+     - 0.29
+     - 0.07
    * - transmit low ``B_CLK``
      - ``chan_clk``
-     - -0.05
+     - -0.04
      - -0.03
-     - 7.50
-     - 0.31
-     - 0.09
+     - 7.51
+     - 0.30
+     - 0.08
    * - transmit high ``B_CLK``
      - ``chan_clk``
      - -0.20
-     - -0.09
+     - -0.08
      - 7.22
      - 0.37
      - 0.10
 
 The transmit macros' ``B_CLK`` launch the read data into the formatter side,
-with read setup of 2.46 and 2.62 ns at the slow corner and read hold of at
+with read setup of 2.44 and 2.62 ns at the slow corner and read hold of at
 least 2.20 ns at the fast corner.
 
 What is not covered
