@@ -9,8 +9,9 @@ files for release 1.1's final database (start DEF cd0cfeb3a7d8) into the folder 
                      free sites within the stage's reach cannot hold
   slow_path.json     a chain of 400 inverters into a register, which no sizing brings
                      within the clock period
-  full_net.json      the trial with a register's reset on a net that has its eight loads
-                     already, and no copy of that net named
+  full_net.json      the trial and a new inverter onto whose output nine start registers'
+                     inputs are rewired; the stage buffers only the patch's own loads, so
+                     the net stays over the fanout limit
   long_net.json      an sg13g2_inv_1 rewired to registers across the die, which it drives
                      beyond its capacitance limit, but with time to spare, so that the
                      timing repair leaves it
@@ -74,15 +75,21 @@ def patches():
                  "rewire": [{"inst": "u_merge.sectors_left_q[6]$_DFFE_PP0P_", "pin": "D", "net": nets[-1],
                              "was": "_23790_"}]}
 
-    full_net = copy.deepcopy(TRIAL)
-    full_net["cells"][3]["pins"]["RESET_B"] = "net9546"
-
     far = [("u_rx_fifo.low_data_q[11]$_DFF_PP0_", "_00281_"),
            ("u_bank0.update_slot_q[5]$_DFFE_PP0P_", "_12569_"),
            ("u_bank1.access_entry_q[27]$_DFFE_PP0P_", "_13756_"),
            ("u_bank3.update_band_q[7]$_DFFE_PP0P_", "_22275_"),
            ("u_sequencer.u_window.first_q[24][2]$_DFFE_PP0P_", "_10422_"),
            ("u_sequencer.u_window.sequence_q[13][1]$_DFFE_PP0P_", "_15846_")]
+
+    near = [("u_merge.crc_q[1]$_DFFE_PP1P_", "_04178_"),
+            ("u_merge.crc_q[2]$_DFFE_PP1P_", "_04205_"),
+            ("u_merge.crc_q[3]$_DFFE_PP1P_", "_04221_")]
+    full_net = copy.deepcopy(TRIAL)
+    full_net["nets"].append("eco_fan")
+    full_net["cells"].append({"name": "eco_fan_driver", "master": "sg13g2_inv_1",
+                              "pins": {"A": "u_merge.state_q[1]", "Y": "eco_fan"}})
+    full_net["rewire"] += [{"inst": inst, "pin": "D", "net": "eco_fan", "was": was} for inst, was in far + near]
     long_net = {"start": START, "patched_netlist": {"path": "", "sha256": ""}, "nets": ["eco_far"],
                 "cells": [{"name": "eco_far_driver", "master": "sg13g2_inv_1",
                            "pins": {"A": "u_merge.state_q[1]", "Y": "eco_far"}}],
