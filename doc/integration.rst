@@ -565,12 +565,12 @@ slow corner than in release 1.0. The other figures moved by a few picoseconds.
 Figures that follow the layout
 ------------------------------
 
-Each line names the run that made it. The layout is the routed database of
-release 1.1, after the timing ECO and the diode stage (the run record Antenna
-diodes at the inputs), from which ``make views`` made the views. The diode
-stage added 107 diodes and 19 hold cells and moved no cell or pin, so the
-outline, pins and chains are those of release 1.0, and the mean arrivals moved
-by at most 4 ps.
+Each line names the run that made it. The layout is the final database of
+release 1.2, the functional ECO's flow variant (the run record Functional ECO
+of release 1.2), from which ``make views`` made the views. The ECO added 1,233
+cells, 22 of them scan registers, and moved no cell or pin, so the outline and
+pins are those of release 1.0, three chains are longer, and the mean arrivals
+moved by at most 9 ps from release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -588,16 +588,16 @@ by at most 4 ps.
        positions below sums them up by interface.
    * - Mean insertion delay of ``core_clk``, ``chan_clk`` and ``scan_clk``
      - In ``func``, with the port drivers of the constraints, ``core_clk``
-       reaches its registers at a mean of 1.916 ns at the slow corner,
-       1.184 ns at typical and 0.761 ns at fast, and ``chan_clk`` at 1.321,
-       0.823 and 0.539 ns. In ``shift``, ``scan_clk`` reaches them at 1.972,
-       1.217 and 0.782 ns. Each mean is taken midway between early and late
+       reaches its registers at a mean of 1.924 ns at the slow corner,
+       1.188 ns at typical and 0.763 ns at fast, and ``chan_clk`` at 1.330,
+       0.828 and 0.542 ns. In ``shift``, ``scan_clk`` reaches them at 1.972,
+       1.216 and 0.781 ns. Each mean is taken midway between early and late
        arrival, from the clock port to the rising-edge registers, without the
        macros and clock gates. The constraint sessions of ``make views``
        print them and write them into the hand-off constraints, and the port
        budgets count from them. The timing model sessions, which leave out the
-       clock port's driver, print 1.853, 1.148 and 0.740 ns for ``core_clk``
-       and 1.268, 0.793 and 0.522 ns for ``chan_clk``.
+       clock port's driver, print 1.859, 1.152 and 0.743 ns for ``core_clk``
+       and 1.275, 0.796 and 0.524 ns for ``chan_clk``.
    * - Feed point coordinates on both rails
      - The chip's TopMetal2 straps at y = 93, 273, 453, 633 and 813 um cross
        the block's 3 um TopMetal1 straps at 240 points on each rail. The
@@ -606,14 +606,15 @@ by at most 4 ps.
        to ``mce_feed_points.toml`` from the final DEF, and it is the same as
        the list that sign-off reads.
    * - Scan chain lengths
-     - Chains 0 to 5 hold 811 flops each, chain 6 holds 810 and chain 7 holds
-       457, which is 6,133 in all. The netlist read-back of ``make views``
+     - Chain 0 holds 811 flops, chain 1 824, chain 2 814, chain 3 817,
+       chains 4 and 5 811 each, chain 6 810 and chain 7 457, which is 6,155
+       in all. The netlist read-back of ``make views``
        traces them in ``mce.v`` from each ``scan_in`` to its ``scan_out``.
    * - Make target and folder of the hand-off views
      - ``make views`` writes the views to ``build/mce/views/`` and its logs
-       to ``build/mce/views/logs/``. A whole run on the routed database of
-       release 1.1 took 8 minutes 34 s at four threads (the run record Antenna
-       diodes at the inputs).
+       to ``build/mce/views/logs/``. A whole run on the final database of
+       release 1.2 took 7 minutes 5 s at four threads in a clean clone (the
+       run record Functional ECO of release 1.2).
        ``make views-faults`` runs each read-back check once on a bad copy of
        its view, and every one must fail.
 

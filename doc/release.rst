@@ -4,8 +4,147 @@ Releases of the media-cache engine
 The media-cache engine ``mce`` is handed to the controller's top-level owner as
 one hardened block in IHP SG13G2 at 120 MHz: 3,634.08 x 926.10 um, eight SRAM
 macros and about 31,000 standard cells, with its supply on TopMetal1 and its
-signal pins on the north and south edges. Release 1.1 is the current release.
-Release 1.0 stays described below by its own commit.
+signal pins on the north and south edges. Release 1.2 is the current release.
+Releases 1.1 and 1.0 stay described below by their own commits.
+
+Release 1.2 of the media-cache engine
+-------------------------------------
+
+Release 1.2 changes the block's function. Release 1.1 merged a word that the
+formatter presents on ``fmt_rd`` in about the last ten core cycles of a scan as
+band data, where the Interface of the media-cache engine drops it, so a late or
+faulty formatter could write a foreign word into a rewritten band. Release 1.2
+drops every word that the formatter transfers before the ``BAND_READ`` leaves
+``bm_req``, and every ``bm_fetch`` beat that comes before the ``CACHE_FETCH`` of
+its extent. The release also corrects the bench's scan-mode reset case.
+
+The change is a functional ECO on release 1.1's final database. The RTL and the
+bench of release 1.1 stay as they are, and the changes to them are patches in
+``eco/`` that make applies to a copy. ``flow/function_eco.tcl`` inserts the
+patched logic into the routed design as 1,233 new cells, moves and removes none,
+and writes the flow variant ``function_eco``, from which ``make views`` writes
+the hand-off files. Its own sign-off configuration,
+``signoff/mce_function_eco.toml``, holds it to release 1.1's final database
+with pins, pin order, outline, placement and clock tree kept, the new registers
+and their clock buffers excepted. The release is commit ``620c276``, and every hand-off file is made from it by
+``make views`` after ``make function-eco``.
+
+What changes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - a word on ``fmt_rd`` before a ``BAND_READ``'s transfer on ``bm_req``
+     - dropped, except one that arrives in about the last 83 ns before the
+       transfer, which is merged as band data
+     - dropped
+   * - the first band word after a ``BAND_READ``
+     - any time after the transfer
+     - more than 50 ns after the transfer: at the 6th ``chan_clk`` edge or
+       later at 100 MHz, the 4th at 60 MHz. A word sent earlier is dropped or
+       taken as the first band word.
+   * - a ``bm_fetch`` beat before the ``CACHE_FETCH`` of its extent
+     - taken as fetched data once the pass has started
+     - dropped; a beat sent in the cycle of the ``CACHE_FETCH`` belongs to it
+   * - a channel reset just after the status word
+     - aborts nothing "after the status word has arrived", with no time given
+     - aborts nothing when asserted more than 100 ns after the status word's
+       transfer
+   * - after ``scan_mode`` returns low
+     - no reset required
+     - both resets for their minimum length before any functional transfer
+
+The formatter sends words only for a band read, and the buffer manager relays
+each ``BAND_READ`` to it, so a chip that works that way meets the 50 ns rule
+without a change. The section Formatter words and fetched beats of the
+Integration notes of the media-cache engine gives the rules to the chip.
+
+What moved
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup slack, ``func``, slow corner
+     - +0.798 ns
+     - +0.191 ns, in the new logic of the merge
+   * - hold slack at the fast corner, ``func`` and ``shift``
+     - +0.063 and +0.061 ns
+     - +0.065 and +0.061 ns
+   * - cells of the final database, fill left out
+     - 38,734
+     - 39,967
+   * - registers, 22 of them new, and scan chain lengths
+     - 6,133; 811, 811, 811, 811, 811, 811, 810 and 457
+     - 6,155; 811, 824, 814, 817, 811, 811, 810 and 457
+   * - skew outside the schedule, ``func`` and ``shift``, slow corner
+     - 0.328 and 0.459 ns
+     - 0.421 and 0.554 ns, at a new register
+   * - power of the workload, typical corner
+     - 47.4 mW
+     - 48.4 mW
+   * - static IR drop, VDD and VSS
+     - 0.053% and 0.055%
+     - 0.064% and 0.056%
+
+Every other figure holds: die and core, pins, the skew schedule (no offset moved
+by more than 0.01 ns), the 5-cycle commit bound and the 1,024-cycle sector
+interval at 60 and 100 MHz, and over a whole 65,536-sector band. The scan
+chains take the new registers, so a tester's patterns for release 1.1 must be
+generated again.
+
+Sign-off
+~~~~~~~~
+
+The release run of the ECO's configuration (``signoff run
+signoff/mce_function_eco.toml --release``) gave SIGNOFF PASS, with 33 checks
+passed, the seven bench faults and the record among them, and the levels check
+not applicable. In ``func`` setup slack is +0.191 ns at the slow corner and hold
+slack +0.065 ns at the fast one, and in ``shift`` +2.061 and +0.061 ns. DRC,
+LVS, antennas and routing are clean, the static IR drop is at most 0.064%, and
+the workload draws 48.4 mW at the typical corner. The bench covers 98.9% of the
+lines and 97.9% of the branches, and catches 26 of 30 and 19 of 20 mutants. The
+frozen check holds the layout to release 1.1's final database: pins, pin order,
+outline and placement unchanged, no cell removed or moved, and the clock tree
+unchanged but for the 22 new registers and 4 clock buffers that it lists.
+CLEAN_BUILD_RELEASE
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+Release 1.2 closes rows S5 and S6 of the Design review of the media-cache
+engine. The other open items of releases 1.0 and 1.1 below stand. Release 1.2
+adds these:
+
+- Two mutants that release 1.1's bench caught survive (rows S7 and S8), and the
+  mutant check holds exactly at its bar, 26 of 30.
+- No run reaches the drop count's decrement, the path for words that the read
+  side has seen and not popped when the count is loaded (row S9), so the fix
+  of row D2 is not exercised by simulation.
+- A word that breaks the 50 ns rule can still be merged, with the outcome that
+  the interface gives (row D1). A check of the status word that would report
+  such a pass as failed was not added.
+- The ECO's patch copies every cone behind a changed select, 848 cells where
+  synthesis of the change added 390. The patch generator proves the nets that
+  it reuses with ABC's SAT sweep and not with the project's equivalence tool,
+  which then proves the whole result.
+- The kit's extra DRC rules and density rules were not run on release 1.2's
+  layout.
+- On the views' own extraction, ``mce.v`` with ``mce_slow_1p08V_125C.spef``
+  reads a worst setup slack of -0.203 ns in ``func``, where sign-off reads
+  +0.191 ns (release 1.1: +0.614 and +0.798 ns). If you time the block flat
+  from its parasitics, expect that miss inside the block, most likely on the
+  merge's new path, which the ECO stage left at +0.093 ns by its own timing,
+  under its 0.2 ns margin.
 
 Release 1.1 of the media-cache engine
 -------------------------------------

@@ -241,6 +241,56 @@ something is named in the second column.
      - 0
      - 38,583
      - 678,573
+   * - functional ECO, first stage run to pass its own checks
+     - function_eco.rst
+     - GDS, sign-off without the bench checks
+     - +0.253
+     - 0.00
+     - +0.027
+     -
+     - 0
+     - 39,952
+     -
+   * - functional ECO, port loads on the port buffer, clock copies beside their originals
+     - function_eco.rst
+     - GDS, sign-off timing
+     - +0.333
+     - 0.00
+     - +0.013
+     -
+     - 0
+     -
+     -
+   * - release 1.2, functional ECO with scan delay cells, full sign-off
+     - function_eco.rst
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.191
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - 39,967
+     - 691,892
+   * - release 1.2 hand-off views, read back
+     - function_eco.rst
+     - hand-off views of release 1.2's layout
+     - -0.203
+     -
+     - +0.065
+     -
+     -
+     -
+     -
+   * - whole band on release 1.2's RTL and bench
+     - function_eco.rst
+     - bench, 65,536 sectors, interval 1,024
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
@@ -250,7 +300,8 @@ edges over the derated capacity, and the router's violations. Their cells and
 area are those of the final database, fill cells left out. A row that ends at
 global route gives the flow's own setup slack in ``func`` at the slow corner and
 its worst hold slack over both corners, after the repair at global routing, with
-the cells and area of that database. The hand-off row
+the cells and area of that database. The functional ECO's routes are
+incremental, and the stage reports no overflow for them. The hand-off row
 gives the worst slack of the read-back of ``make views`` in ``func``, setup at
 the slow corner and hold at the fast one, on the views' own extraction rather
 than sign-off's.

@@ -10,52 +10,54 @@ sector every 1,024 channel cycles. It is one flat block in IHP SG13G2 at
 120 MHz, with about 31,000 standard cells, eight SRAM macros, and an SRAM update
 loop closed with scheduled clock skew.
 
-This is release 1.1 of the block, built and judged from commit `bd70dc9`.
-Release 1.1 puts an antenna diode at each of the 107 signal inputs whose net
-had none, by a scripted stage on release 1.0's routed database
-(`flow/input_diodes.tcl`), so that the chip's antenna check holds every input
-to the limit that a diode allows. The RTL, the constraints and the layout
-scripts up to release 1.0's routed database are unchanged, so `make` builds
-that database on the way, and the flow's make include only gains the stage
-after it. The hand-off views gain checks of the diodes. The figures below come from the runs that the run record
-Antenna diodes at the inputs (`runs/input_diodes.rst`) names: a whole run and
-the release run of the stage's sign-off configuration, `make signoff` in a
-clean clone of commit `93ecd0e`, and `make views` in the same clone brought to
-`bd70dc9`, which changes only the skew schedule's page. Release 1.0 (tag `v1.0`) was built and judged
-from commit `84d4612` (`runs/release_1_0.rst`). The release note for the
-chip's top-level owner is [doc/release.rst](doc/release.rst).
+This is release 1.2 of the block, built and judged from commit `620c276`.
+Release 1.2 drops a word that the disk formatter sends on `fmt_rd` before a
+`BAND_READ` leaves `bm_req`, and a `bm_fetch` beat that comes before the
+`CACHE_FETCH` of its extent, where release 1.1 could merge either into a
+rewritten band. It is a functional ECO on release 1.1's final database: the
+RTL and bench changes are patches in `eco/` that make applies to a copy, so
+`make` still builds release 1.0's and release 1.1's databases, and a scripted
+stage (`flow/function_eco.tcl`) inserts the patched logic into the routed
+design as the flow variant `function_eco`. The port gains one rule: no word on
+`fmt_rd` in the 50 ns after a `BAND_READ`'s transfer. The figures below come
+from the runs that the run record Functional ECO of release 1.2
+(`runs/function_eco.rst`) names. Release 1.1 (tag `v1.1`) was built and judged
+from commit `bd70dc9` (`runs/input_diodes.rst`), and release 1.0 (tag `v1.0`)
+from commit `84d4612` (`runs/release_1_0.rst`). The release note for the chip's
+top-level owner is [doc/release.rst](doc/release.rst).
 
-![Routed layout: map banks along the north edge, crossing macros along the south edge](runs/mce_layout.png)
+![Routed layout of release 1.2: map banks along the north edge, crossing macros along the south edge](runs/mce_function_eco_layout.png)
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup slack, func, slow corner (1.08 V, 125 C) | at least 0 | +0.798 ns | sign-off |
-| hold slack, func, fast corner | at least 0 | +0.063 ns | sign-off |
-| setup and hold slack, shift | at least 0 | +2.178 and +0.061 ns | sign-off |
-| insertion delay | at most 2.7 ns | 2.065 ns func, 2.130 ns shift | `make check-clocks` on the routed database |
-| skew outside the schedule, port registers included | at most 0.6 ns | 0.328 ns func, 0.459 ns shift | `make check-clocks` on the routed database |
-| scheduled offsets on the six SRAM read clocks | within 1.2 ns of nominal | -0.54 to -0.69 ns slow, -0.20 to -0.28 ns fast | `doc/skew_schedule.rst`, checked by `make check-clocks` |
-| hold buffers and delay cells | under 8% of cell area | 0.45%, 346 cells | `make check-hold-share` on the routed database |
+| setup slack, func, slow corner (1.08 V, 125 C) | at least 0 | +0.191 ns | sign-off |
+| hold slack, func, fast corner | at least 0 | +0.065 ns | sign-off |
+| setup and hold slack, shift | at least 0 | +2.061 and +0.061 ns | sign-off |
+| insertion delay | at most 2.7 ns | 2.159 ns func, 2.218 ns shift | `make check-clocks` on the routed database |
+| skew outside the schedule, port registers included | at most 0.6 ns | 0.421 ns func, 0.554 ns shift | `make check-clocks` on the routed database |
+| scheduled offsets on the six SRAM read clocks | within 1.2 ns of nominal | -0.55 to -0.69 ns slow, -0.20 to -0.28 ns fast | `doc/skew_schedule.rst`, checked by `make check-clocks` |
+| hold buffers and delay cells | under 8% of cell area | 0.49%, 368 cells | `make check-hold-share` on the routed database |
 | starting utilization | 53% | 53.00% | floorplan of the frozen outline |
 | die area, the outline frozen at the RTL freeze | 3,365,000 to 3,366,000 um2 | 3,365,521 um2 | sign-off |
-| static IR drop per rail, from the chip's feed points | at most 3% | 0.053% VDD, 0.055% VSS | sign-off |
+| static IR drop per rail, from the chip's feed points | at most 3% | 0.064% VDD, 0.056% VSS | sign-off |
 | sector interval at 100 MHz and at 60 MHz | at most 1,024 cycles | 1,024 and 1,024 | bench `+test=workload`, `+test=chan60` |
-| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | `make bench-band`, on the RTL, which release 1.1 does not change |
+| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | `make function-eco-band`, on release 1.2's RTL and bench |
 | commit visibility | at most 5 cycles | 5 | bench, every run |
-| standard cells (an estimate) | about 31,000 | 31,009 synthesized | `runs/sort_depth.rst` |
+| standard cells (an estimate) | about 31,000 | 31,399 synthesized from release 1.2's RTL (31,009 from release 1.1's) | `runs/sort_depth.rst`, `make function-eco-synth` |
 | DRC, LVS, antennas, router violations | none | none | sign-off |
 | antenna diode on every signal input's net | every input | 151 of 151, each with a diffusion area in `mce.lef` | the diode stage, `make views` |
 | chip wire of minimum width that every input takes | | 21,724 um | `make views` (`scripts/chip_wires.py`) |
-| power of the workload, typical corner | | 47.4 mW | sign-off |
+| power of the workload, typical corner | | 48.4 mW | sign-off |
+| stray `fmt_rd` word 1 to 20 `chan_clk` edges before a `BAND_READ`, at 100 and 60 MHz | dropped | dropped, every pass | bench `+test=stray` |
 
 The block is one flat level, so the sign-off timing above is already flat
 timing across the whole design. The size check of the sign-off command is the
 specification's ceiling of 62,000 cells, twice the planned 31,000, because
 synthesis settings alone move the count by half. The plan of about 31,000
-cells holds: synthesis gave 31,009, and sign-off counts 28,551 without buffers
-and ties.
+cells holds: synthesis of release 1.2's RTL gave 31,399, and sign-off counts
+28,695 without buffers and ties.
 
 ## Status
 
@@ -64,10 +66,25 @@ the die is 3,634.08 x 926.10 um and the core 3,613.92 x 903.42 um, which is
 the outline that 53% starting utilization gave for the synthesized cells
 (527,326 um2) and the macros (1,203,010 um2). Since the freeze the RTL has
 gained two assertions that only simulation reads, and its netlist is
-byte-equal (`runs/function_gaps.rst`).
+byte-equal (`runs/function_gaps.rst`). Release 1.2 changes the RTL only
+through `eco/rtl.patch`, which make applies to a copy.
 
 Closed:
 
+- Release 1.2: the drop window (Plan of the media-cache engine, section Drop
+  window) drops every `fmt_rd` word sent before a `BAND_READ`'s transfer and
+  every `bm_fetch` beat sent before its `CACHE_FETCH`, which closes rows S5
+  and S6 of the design review. The fix was reviewed before the RTL patch, and
+  rows D1 to D6 hold the faults that the review showed. A whole run of the
+  ECO's configuration (`signoff/mce_function_eco.toml`) gave SIGNOFF PASS (31
+  checks) RELEASE_CLOSED_LINE
+- The patched RTL passes the bench (12 runs, `+test=stray` among them),
+  coverage (98.9% lines, 97.9% branches), mutants (26 of 30 and 19 of 20),
+  gate-level simulation of both netlists, the four-state run and a whole
+  65,536-sector band at 1,024 cycles a sector. The new `+test=stray` fails on
+  release 1.1's RTL. eqcheck proves the patched synthesis and the patched
+  start netlist equal to the patched RTL, and sign-off proves the final
+  netlist equal to both.
 - Release 1.1: the diode stage puts a diode at each of the 107 signal inputs
   that had none, and its own configuration (`signoff/mce_diodes.toml`) gave
   SIGNOFF PASS in a whole run (31 checks) and in the release run (33 checks,
@@ -103,12 +120,24 @@ Closed:
 
 Open, and not run:
 
-- A word that the formatter presents on `fmt_rd` in the last few cycles of a
-  scan is merged as band data, where the interface says that it is dropped.
-  `make bench-stray` offers such words and fails on the RTL, and stays as a
-  listed miss outside the sign-off runs (Design review of the media-cache
-  engine, row S5). Only a faulty or late formatter sends a word then.
-- Three mutants survive, within the bars. One needs more than 16 window
+- Release 1.2: no run reaches the drop count's decrement, so the fix of row
+  D2 is not exercised by simulation (row S9). Two mutants that release 1.1's
+  bench caught survive (rows S7 and S8), and the mutant check holds exactly at
+  its bar. A word that breaks the new 50 ns rule on `fmt_rd` can still be
+  merged, with the outcome that the interface gives (row D1). The ECO's patch
+  copies each cone behind a changed select, 848 cells where synthesis of the
+  change added 390, and its generator proves reused nets with ABC's SAT sweep
+  rather than the project's equivalence tool, which proves the result. The
+  kit's extra DRC rules were not run on release 1.2's layout.
+- Release 1.2's hand-off netlist and parasitics read a worst setup slack of
+  -0.203 ns in `func` at the slow corner in the read-back of `make views`, on
+  the views' own extraction, where sign-off reads +0.191 ns. Release 1.1 read
+  +0.614 ns there against sign-off's +0.798 ns. A chip that times the block
+  flat from `mce_slow_1p08V_125C.spef` therefore sees a miss inside the block,
+  most likely on the merge's new path, which the ECO stage left at +0.093 ns
+  by its own timing, under its 0.2 ns margin. The path of the read-back was
+  not reported.
+- Three mutants of release 1.1 survive in release 1.2 too, within the bars. One needs more than 16 window
   extents merged in one pass, a band read across more than 16 groups, which
   does not fit the bench's time budget. `make bench-band` cleans a whole band
   outside the sign-off runs and fails on that mutant. One (`~scan_mode` held
@@ -135,8 +164,6 @@ Open, and not run:
   this release was recorded. The kit's density rules were
   not run, and the block has no metal fill of its own. The SRAM macros are
   checked at their pins only.
-- The scan-mode case of `+test=reset_both` asserts both resets with
-  `scan_mode` high, which the interface forbids.
 - A completion's extent beats are never split, so a commit whose completion
   meets another completion's beats at the port waits behind them. The bank
   writes the extent at E4 in every case, and such commits count as contended.
@@ -167,16 +194,20 @@ and equivalence tools, their versions and the step each one runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the lock, design, bench, coverage and mutant checks, synthesis and its equivalence, the flow through global placement with its floorplan check, equivalence of the placed scan netlist, the early sign-off, the scan shift and the four-state run |
+| `make ci` | the test command, which `.ci/run` calls: the lock, design, bench, coverage and mutant checks, the bench on release 1.2's patched copy, synthesis and its equivalence, the flow through global placement with its floorplan check, equivalence of the placed scan netlist, the early sign-off, the scan shift and the four-state run |
 | `make synth`, `make place`, `make gds` | synthesis, the flow through placement, the flow to GDS |
 | `make check-scan`, `make check-four-state`, `make check-clocks`, `make check-hold-share` | the project's own checks of the targets that the sign-off command does not measure |
 | `make signoff` | rebuilds the block to GDS from a clean checkout and runs the sign-off command and every project check |
-| `make views` | the hand-off views: GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF, stand-alone SDC and the skew schedule, each read back as the chip loads it |
+| `make views` | release 1.2's hand-off views: GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF, stand-alone SDC and the skew schedule, each read back as the chip loads it |
 | `make views-faults` | the read-back checks of the views, each run once on a bad copy of its view, which must fail |
 | `make views-antenna-trial` | the chip's antenna check on a stand-in wire of 1,000 um into each of a few inputs, with the hand-off LEF or the one that `VIEWS_TRIAL_LEF` names, failing on a violation |
 | `make model` | the two protocol models, outside CI |
 | `make bench-band` | the bench's whole-band run, outside CI: a 65,536-sector band cleaned under host traffic, in about 33 minutes |
-| `make bench-stray` | a stray word on `fmt_rd` near the end of a scan, which fails on the RTL and is kept as a listed miss |
+| `make bench-stray` | release 1.1's stray-word case on release 1.1's RTL, which fails |
+| `make function-eco-sources`, `make function-eco-synth`, `make function-eco-equivalence` | release 1.2's patched copy of the RTL and bench, its synthesis, and its equivalence |
+| `make function-eco-bench`, `make function-eco-coverage`, `make function-eco-stray`, `make function-eco-band`, `make function-eco-four-state` | the sign-off bench, coverage and mutant checks, the stray case, the whole-band run and the four-state run on release 1.2's patched copy |
+| `make function-eco-patch`, `make function-eco-patch-equivalence` | the functional ECO's patch file from the patched synthesis, and its proof against the patched RTL |
+| `make function-eco`, `make function-eco-image`, `make function-eco-faults` | the functional ECO stage and the variant's final database and GDS, its layout picture, and the stage's failure runs |
 
 Make `build/` a link to a folder outside the checkout before the first build.
 
@@ -187,5 +218,5 @@ Make `build/` a link to a folder outside the checkout before the first build.
 - [doc/design_review.rst](doc/design_review.rst): the review table and the test of each finding
 - [doc/skew_schedule.rst](doc/skew_schedule.rst): the skew schedule
 - [doc/integration.rst](doc/integration.rst): notes for the chip's top-level owner
-- [doc/release.rst](doc/release.rst): the release notes of releases 1.1 and 1.0
+- [doc/release.rst](doc/release.rst): the release notes of releases 1.2, 1.1 and 1.0
 - [runs/README.rst](runs/README.rst): the table of runs and a record of each run that decided something
