@@ -116,7 +116,12 @@ lines and 97.9% of the branches, and catches 26 of 30 and 19 of 20 mutants. The
 frozen check holds the layout to release 1.1's final database: pins, pin order,
 outline and placement unchanged, no cell removed or moved, and the clock tree
 unchanged but for the 22 new registers and 4 clock buffers that it lists.
-CLEAN_BUILD_RELEASE
+``make signoff`` in a clean clone rebuilt release 1.0's routed database and
+release 1.1's final database with their recorded checksums, applied the
+functional ECO, gave SIGNOFF PASS in the block's configuration, the diode
+stage's and the ECO's (30, 31 and 31 checks), and passed all 20 of its steps.
+``make views`` in the same clone wrote and read back every view of release 1.2
+(run record Functional ECO of release 1.2).
 
 Open and not run
 ~~~~~~~~~~~~~~~~

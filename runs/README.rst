@@ -261,7 +261,7 @@ something is named in the second column.
      - 0
      -
      -
-   * - release 1.2, functional ECO with scan delay cells, full sign-off
+   * - release 1.2, functional ECO with scan delay cells, full and release sign-off, clean clone
      - function_eco.rst
      - GDS and sign-off, SIGNOFF PASS
      - +0.191

@@ -255,7 +255,30 @@ stray word. It no longer fails ``+test=reset_chan``, since the drop window
 drops the words that it leaves, and ``rtl.patch`` changes the lines around its
 own, so it is planted as an ECO patch of its own.
 
-CLEAN_BUILD
+``make signoff`` ran in a clean clone of commit ``55d577a`` with an empty build
+folder, brought to ``620c276`` before its ECO sign-off step (the commits between
+add documents and the record rows that the ECO configuration's record check
+reads), and passed all 20 of its steps in 1 hour 57 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS mce: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS mce-diodes: 31 passed; not applicable: lock, levels, faults
+   signoff: PASS function-eco-layout in 169 s
+   signoff: PASS function-eco-patch-equivalence in 16 s
+   SIGNOFF PASS mce-function-eco: 31 passed; not applicable: lock, levels, faults
+   signoff: 7007 s; failed: none
+   20 passed, 0 failed
+
+The lock check has nothing to compare in a clone outside the workplace, so it
+is not applicable there. The clean build made release 1.0's ``5_4_eco.odb``
+(``54b46c2ef4a7``) and release 1.1's final DEF (``cd0cfeb3a7d8``) with their
+recorded checksums, and release 1.2's final DEF (``cc272838b8ec``) equal to the
+main build's. ``make views`` in the same clone wrote and read back every view
+of release 1.2 in 7 minutes 5 s, with ``mce.lef`` and ``mce.v`` byte-equal to
+the main build's. ``.ci/run`` in a clean clone of ``f175ab4`` with an empty
+``HOME`` passed its 9 steps in 10 minutes 24 s, the bench on the patched copy
+among them (106 s).
 
 Not run
 -------

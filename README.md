@@ -10,7 +10,9 @@ sector every 1,024 channel cycles. It is one flat block in IHP SG13G2 at
 120 MHz, with about 31,000 standard cells, eight SRAM macros, and an SRAM update
 loop closed with scheduled clock skew.
 
-This is release 1.2 of the block, built and judged from commit `620c276`.
+This is release 1.2 of the block, built and judged from commit `620c276`;
+the commits after it add records, documents and one bad input of the ECO
+stage's failure runs.
 Release 1.2 drops a word that the disk formatter sends on `fmt_rd` before a
 `BAND_READ` leaves `bm_req`, and a `bm_fetch` beat that comes before the
 `CACHE_FETCH` of its extent, where release 1.1 could merge either into a
@@ -77,7 +79,14 @@ Closed:
   and S6 of the design review. The fix was reviewed before the RTL patch, and
   rows D1 to D6 hold the faults that the review showed. A whole run of the
   ECO's configuration (`signoff/mce_function_eco.toml`) gave SIGNOFF PASS (31
-  checks) RELEASE_CLOSED_LINE
+  checks) and its release run SIGNOFF PASS (33 checks, the seven bench faults
+  and the record included), with pins, pin order, outline, placement and clock
+  tree held to release 1.1's final database and no cell moved or removed.
+  `make signoff` in a clean clone rebuilt release 1.0's and release 1.1's
+  databases with their recorded checksums, applied the ECO, gave SIGNOFF PASS
+  in all three configurations and passed all 20 of its steps in 1 hour 57
+  minutes, and `make views` there wrote and read back every view of release
+  1.2 (`runs/function_eco.rst`).
 - The patched RTL passes the bench (12 runs, `+test=stray` among them),
   coverage (98.9% lines, 97.9% branches), mutants (26 of 30 and 19 of 20),
   gate-level simulation of both netlists, the four-state run and a whole
@@ -113,8 +122,9 @@ Closed:
   against the routed database, and a read-back of the package as the chip
   loads it (`runs/handoff_views.rst`).
 - The project's scan shift, four-state, clock, hold-share, placed-equivalence
-  and floorplan checks pass on the final database of release 1.1. `make ci`
-  passes in a clean clone with an empty `HOME`: 8 steps in 10 minutes 27 s.
+  and floorplan checks pass on the final databases of releases 1.1 and 1.2.
+  `make ci` passes in a clean clone with an empty `HOME`: 9 steps in 10
+  minutes 24 s.
 - A whole 65,536-sector band was cleaned on the RTL under host traffic, and
   the run fails on the surviving window-index mutant (`runs/band_run.rst`).
 
