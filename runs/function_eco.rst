@@ -32,7 +32,7 @@ more and then starts the pass. The receive FIFO gives that number from its
 synchronized write pointer, so no signal crosses that did not before. The merge
 also counts the pass's ``CACHE_FETCH`` transfers and takes a fetched beat only
 for an extent that has one. Synthesis of the patched RTL gives 31,399 cells
-(release 1.1: 31,009) and 6,155 registers (6,133), and eqcheck proves it equal
+(release 1.1: 31,009) and 6,155 registers (6,133), and the equivalence check proves it equal
 to the patched RTL.
 
 ``eco/tb.patch`` makes the bench's formatter keep the 50 ns rule and adds the
@@ -80,7 +80,7 @@ points, and a SAT sweep proves the rest and every net that the patch reuses.
 
 Random patterns alone missed 46 changed points, those that differ only in rare
 states of the merge's counters, and would have reused nets that the sweep then
-disproved. eqcheck proves the start netlist with the patch applied equal to the
+disproved. The equivalence check proves the start netlist with the patch applied equal to the
 patched RTL (``make function-eco-patch-equivalence``, exit 0).
 
 The layout stage
@@ -289,7 +289,7 @@ Not run
 - The stage's checks that a full net can be split and that a loaded port has a
   buffer, added after its first runs, have not been seen to fail on a bad input.
 - The patch generator's sweep uses ABC's SAT sweep, not the project's
-  equivalence tool. Its result is proved by eqcheck before the layout, and the
+  equivalence tool. Its result is proved by the equivalence check before the layout, and the
   final netlist by sign-off.
 - ``make views`` wrote and read back every view, with port slacks within
   10.1 ps of the block's own, but its own extraction reads a worst setup

@@ -91,7 +91,7 @@ Closed:
   coverage (98.9% lines, 97.9% branches), mutants (26 of 30 and 19 of 20),
   gate-level simulation of both netlists, the four-state run and a whole
   65,536-sector band at 1,024 cycles a sector. The new `+test=stray` fails on
-  release 1.1's RTL. eqcheck proves the patched synthesis and the patched
+  release 1.1's RTL. The equivalence check proves the patched synthesis and the patched
   start netlist equal to the patched RTL, and sign-off proves the final
   netlist equal to both.
 - Release 1.1: the diode stage puts a diode at each of the 107 signal inputs
