@@ -217,6 +217,85 @@ function-eco-image: $(FUNCTION_ECO_RESULTS)/6_final.def
 		RUN_LOG_NAME_STEM=layout_image
 	$(FLOW_IMAGE_CONVERT) $(FUNCTION_ECO_REPORTS)/layout.png -colors 8 PNG8:runs/mce_function_eco_layout.png
 
+# Setup repair of the functional ECO on release 1.2's final database, as the flow variant
+# release_1_3. The stage sizes and buffers only cells that release 1.2 added and leaves every
+# cell of release 1.1's final database as it is, so the variant's final stages make the
+# layout of release 1.3 from it.
+RELEASE_1_3_VARIANT = release_1_3
+RELEASE_1_3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(RELEASE_1_3_VARIANT)
+RELEASE_1_3_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(RELEASE_1_3_VARIANT)
+RELEASE_1_3_FROZEN = $(RELEASE_1_3_RESULTS)/6_1_release_1_3_frozen.txt
+
+# Checksum of release 1.2's final DEF, the start of the stage
+RELEASE_1_3_START_CHECKSUM = cc272838b8ec
+
+# Margins of the stage, those of the functional ECO. The repair aims 0.05 ns over the setup
+# margin, since the route of the changed nets can take some of what the estimates give.
+RELEASE_1_3_SETUP_MARGIN = $(FUNCTION_ECO_SETUP_MARGIN)
+RELEASE_1_3_HOLD_MARGIN = $(FUNCTION_ECO_HOLD_MARGIN)
+RELEASE_1_3_REPAIR_SETUP_MARGIN = 0.25
+RELEASE_1_3_REPAIR_ROUNDS = 3
+RELEASE_1_3_ANTENNA_ROUNDS = 3
+RELEASE_1_3_DIODE_CELL = $(DIODE_CELL)
+RELEASE_1_3_CORES = 4
+
+RELEASE_1_3_SETTINGS = RELEASE_1_3_START_CHECKSUM=$(RELEASE_1_3_START_CHECKSUM) \
+	RELEASE_1_3_SETUP_MARGIN=$(RELEASE_1_3_SETUP_MARGIN) \
+	RELEASE_1_3_HOLD_MARGIN=$(RELEASE_1_3_HOLD_MARGIN) RELEASE_1_3_REPAIR_SETUP_MARGIN=$(RELEASE_1_3_REPAIR_SETUP_MARGIN) \
+	RELEASE_1_3_REPAIR_ROUNDS=$(RELEASE_1_3_REPAIR_ROUNDS) RELEASE_1_3_ANTENNA_ROUNDS=$(RELEASE_1_3_ANTENNA_ROUNDS) \
+	RELEASE_1_3_DIODE_CELL=$(RELEASE_1_3_DIODE_CELL)
+RELEASE_1_3_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(RELEASE_1_3_VARIANT) NUM_CORES=$(RELEASE_1_3_CORES)
+
+.PHONY: release-1-3 release-1-3-final release-1-3-image release-1-3-schedule-report
+
+release-1-3: $(RELEASE_1_3_RESULTS)/6_final.gds
+
+release-1-3-final: $(RELEASE_1_3_RESULTS)/6_final.def
+
+# Stamp the stage's settings by content, so that a changed margin redoes the stage
+$(RELEASE_1_3_RESULTS)/6_1_release_1_3.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(RELEASE_1_3_SETTINGS) RELEASE_1_3_CORES=$(RELEASE_1_3_CORES)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: release 1.3 settings changed"; fi
+
+# List the cells of release 1.1's final database by their DEF names, fill aside
+$(RELEASE_1_3_FROZEN): $(FUNCTION_ECO_START_DEF)
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2, $$3 }' $< \
+		| awk '$$2 !~ /^sg13g2_fill_/ { print $$1 }' > $@
+	@echo "flow: $$(wc -l < $@) cells of release 1.1 in $@"
+
+$(RELEASE_1_3_RESULTS)/6_1_fill.odb: $(FUNCTION_ECO_RESULTS)/6_final.def $(RELEASE_1_3_FROZEN) \
+		$(RELEASE_1_3_RESULTS)/6_1_release_1_3.settings flow/release_1_3.tcl flow/spef_scale.tcl \
+		tools/layout.mk constraints/mce_func.sdc constraints/mce_shift.sdc
+	mkdir -p $(RELEASE_1_3_REPORTS)
+	cp $(FUNCTION_ECO_RESULTS)/6_final.sdc $(RELEASE_1_3_RESULTS)/6_1_fill.sdc
+	cp $(FUNCTION_ECO_REPORTS)/scan_chains.txt $(RELEASE_1_3_REPORTS)/scan_chains.txt
+	$(RELEASE_1_3_SETTINGS) RELEASE_1_3_START=$(abspath $(FUNCTION_ECO_RESULTS))/6_final.odb \
+		RELEASE_1_3_START_SHA256=$$(sha256sum $(FUNCTION_ECO_RESULTS)/6_final.def | cut -c1-12) \
+		RELEASE_1_3_FROZEN=$(abspath $(RELEASE_1_3_FROZEN)) \
+		$(RELEASE_1_3_MAKE) run RUN_SCRIPT=$(abspath flow/release_1_3.tcl) RUN_LOG_NAME_STEM=6_1_release_1_3
+
+# Final database, its DEF, netlist, parasitics and report, and the GDS of the variant
+$(RELEASE_1_3_RESULTS)/6_final.def: $(RELEASE_1_3_RESULTS)/6_1_fill.odb flow/clock_report.tcl
+	cp $(RELEASE_1_3_RESULTS)/6_1_fill.sdc $(RELEASE_1_3_RESULTS)/6_final.sdc
+	$(RELEASE_1_3_MAKE) do-6_report
+
+$(RELEASE_1_3_RESULTS)/6_final.gds: $(RELEASE_1_3_RESULTS)/6_final.def
+	$(RELEASE_1_3_MAKE) do-gds
+
+# Report the scheduled clock offsets of the variant's final database
+release-1-3-schedule-report: $(RELEASE_1_3_RESULTS)/6_final.def
+	$(RELEASE_1_3_MAKE) run RUN_SCRIPT=$(abspath flow/schedule_report.tcl) RUN_LOG_NAME_STEM=schedule_report
+
+# Draw the variant's routed layout, and keep a copy in eight colours for the documents
+release-1-3-image: $(RELEASE_1_3_RESULTS)/6_final.def
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(RELEASE_1_3_REPORTS))/layout.png \
+		QT_QPA_PLATFORM=offscreen $(RELEASE_1_3_MAKE) run \
+		OPENROAD_EXE=$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$(abspath flow/place_image.tcl) \
+		RUN_LOG_NAME_STEM=layout_image
+	$(FLOW_IMAGE_CONVERT) $(RELEASE_1_3_REPORTS)/layout.png -colors 8 PNG8:runs/mce_release_1_3_layout.png
+
 # Write the placed design as DEF, which other tools than the router can read
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(FLOW_MAKE) run \

@@ -291,6 +291,36 @@ something is named in the second column.
      -
      -
      -
+   * - functional ECO from release 1.1, patch from synthesis at a 7.5 ns clock
+     - setup_margin.rst
+     - final DEF, sign-off slack and electrical
+     - +0.133
+     - 0.00
+     - +0.056
+     -
+     - 0
+     - 39,970
+     -
+   * - functional ECO from release 1.1, four repair rounds
+     - setup_margin.rst
+     - final DEF, sign-off slack and electrical
+     - +0.258
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - 39,967
+     -
+   * - release 1.3, setup repair on release 1.2's final database
+     - setup_margin.rst
+     - GDS, sign-off frozen, slack and electrical
+     - +0.292
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - 39,967
+     -
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
