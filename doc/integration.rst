@@ -233,23 +233,29 @@ Hand-off views
 --------------
 
 ``make views`` builds these files into ``build/mce/views/`` from the final
-database of the functional ECO's variant of the layout flow (``function_eco``),
-which is release 1.2, and reads each of them back. When a layout stage is out
-of date, make runs the flow first. To make the views from the routed database
-at hand without running the flow again, give make the flow's final DEF and GDS
-as old files:
+database of release 1.3's variant of the layout flow (``release_1_3``), and
+reads each of them back. When a layout stage is out of date, make runs the
+flow first. To make the views from the routed database at hand without running
+the flow again, give make the flow's final files as old files:
 
 .. code-block:: text
 
-   make views -o build/mce/flow/results/ihp-sg13g2/mce/function_eco/6_final.def \
-              -o build/mce/flow/results/ihp-sg13g2/mce/function_eco/6_final.gds
+   make views -o build/mce/flow/results/ihp-sg13g2/mce/release_1_3/6_final.def \
+              -o build/mce/flow/results/ihp-sg13g2/mce/release_1_3/6_final.gds \
+              -o build/mce/flow/results/ihp-sg13g2/mce/release_1_3/6_final.odb
 
-Release 1.1's views come from the base variant. Write them to a folder of
-their own, so that make does not take one release's files for the other's:
+The views of release 1.2 come from the functional ECO's variant and those of
+release 1.1 from the base variant. Write each to a folder of its own, so that
+make does not take one release's files for another's:
 
 .. code-block:: text
 
+   make views VIEWS_VARIANT=function_eco VIEWS_DIR=build/mce/views_1_2
    make views VIEWS_VARIANT=base VIEWS_DIR=build/mce/views_1_1
+
+The read-back compares its slacks with a sign-off run of the same final DEF,
+``build/signoff/mce_release_1_3`` for release 1.3. Name another run of that
+DEF with ``VIEWS_SIGNOFF``.
 
 .. list-table::
    :header-rows: 1
@@ -287,28 +293,36 @@ their own, so that make does not take one release's files for the other's:
 Loading the views
 ~~~~~~~~~~~~~~~~~
 
+The block is signed off with the standard-cell Liberty of the layout flow's
+platform, revision 0.1.3, and the views are made and read back with the same
+files. The kit's own copy in ``libs.ref`` is revision 0.1.4, whose cells are
+slower. Time the block with revision 0.1.3, or expect less margin (the run
+record Hand-off parasitics gives the figures with 0.1.4).
+
 At the chip you place the block from ``mce.lef``, read after the kit's
 technology and cell LEF, and time it from the Liberty of the block at the
-corner of the session, beside the kit's cells of that corner:
+corner of the session, beside the cells of that corner:
 
 .. code-block:: tcl
 
    set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+   set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
    read_lef mce.lef
-   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
    read_liberty mce_slow_1p08V_125C.lib
 
 To time the block alone as it was signed off, you need nothing of the project
-but the views. Read the kit's Liberty of one corner for the cells and both SRAM
+but the views. Read the Liberty of one corner for the cells and both SRAM
 macros, then the netlist, its parasitics and the constraints of one mode. The
-macros' fast Liberty is at -55 °C, so the fast corner reads
-``..._fast_1p32V_m55C.lib`` for them.
+cells' Liberty is the platform's and the macros' the kit's. The macros' fast
+Liberty is at -55 °C, so the fast corner reads ``..._fast_1p32V_m55C.lib`` for
+them.
 
 .. code-block:: tcl
 
-   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
    read_verilog mce.v
@@ -495,15 +509,15 @@ block's 5% derate while their clock to output does not, so the top applies its
 own uncertainty and derate as for any cell. The last point was seen by writing
 the slow model once more without the derate lines, outside ``make views``.
 
-The typical parasitics are the router's extraction with the kit's nominal
-rules. The slow and fast files are the same extraction with every capacitance
-times 1.12 and 0.88, which are the max and min RC that sign-off times with. On
-these parasitics the netlist read-back of ``make views`` finds a worst setup
-slack of +0.614 ns at the slow corner and a worst hold slack of +0.058 ns at
-the fast corner in ``func``, on the layout of release 1.1. Sign-off found
-+0.798 and +0.063 ns on its own extraction of the same layout (the run record
-Antenna diodes at the inputs), so the views are the more pessimistic at these
-paths.
+The typical parasitics are OpenROAD's extraction of the final DEF with the
+kit's nominal rules and the kit's cut resistances, as sign-off extracts. The
+slow and fast files are the same extraction with every capacitance times 1.12
+and 0.88, which are the max and min RC that sign-off times with. The read-back
+of ``make views`` fails where its worst setup or hold slack of a mode and
+corner is more than 10 ps from sign-off's figure for the same DEF. On release
+1.3's final database it reads +0.292 ns setup at the slow corner and +0.065 ns
+hold at the fast corner in ``func``, as sign-off does (the run record Hand-off
+parasitics).
 
 Read-back
 ~~~~~~~~~
@@ -516,8 +530,8 @@ label on it, and no pin shape beyond them. The abstract is read into OpenROAD
 with the kit's LEF, and its antenna areas are read back from the database. The
 netlist and its parasitics are timed in OpenROAD with the block's own
 constraints, which use the sign-off helper, and in a plain OpenSTA session with
-only the kit's Liberty, the netlist, the parasitics and the hand-off
-constraints, in which any warning fails. Both write the slack through every
+only the Liberty, the netlist, the parasitics and the hand-off constraints,
+in which any warning fails. Both write the slack through every
 port that is not a clock source, and the two are compared.
 
 The read-back also puts the three models and the abstract under a small top and

@@ -6,9 +6,11 @@ ifndef FLOW_RESULTS
 $(error flow/views.mk reads the layout of flow/flow.mk, which must be included first)
 endif
 
-# Views of release 1.2, from the functional ECO's variant of the flow. Release 1.1's come from
-# the base variant, into a folder of their own: make views VIEWS_VARIANT=base VIEWS_DIR=build/mce/views_1_1
-VIEWS_VARIANT = function_eco
+# Views of release 1.3, from its variant of the flow. Those of releases 1.2 and 1.1 come from the
+# functional ECO's and the base variant, each into a folder of its own:
+#   make views VIEWS_VARIANT=function_eco VIEWS_DIR=build/mce/views_1_2
+#   make views VIEWS_VARIANT=base VIEWS_DIR=build/mce/views_1_1
+VIEWS_VARIANT = release_1_3
 VIEWS_DIR = build/mce/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(VIEWS_VARIANT)/6_final
@@ -16,6 +18,13 @@ VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_READER ?= openroad
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Make and read every view with the Liberty that sign-off times with: the platform's cells and
+# the kit's SRAMs. The kit's own cell Liberty is a later revision with slower cells. Each entry
+# stands for one file at each corner.
+VIEWS_LIBRARIES = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell \
+	$(foreach macro,$(VIEWS_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro))
 VIEWS_TIMER ?= sta
 VIEWS_PYTHON ?= $(PYTHON_EXE)
 VIEWS_MODES = func shift
@@ -27,7 +36,8 @@ VIEWS = $(addprefix $(VIEWS_DIR)/,mce.gds mce.lef mce.v mce_func.sdc mce_shift.s
 
 # Paths and names that every session of the views reads
 VIEWS_ENVIRONMENT = VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIT=$(KIT_REF) VIEWS_MACROS="$(VIEWS_MACROS)" \
-	VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_DATABASE=$(VIEWS_FINAL).odb VIEWS_RULES=$(VIEWS_RULES)
+	VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_DATABASE=$(VIEWS_FINAL).odb VIEWS_RULES=$(VIEWS_RULES) \
+	VIEWS_LIBRARIES="$(VIEWS_LIBRARIES)"
 
 .PHONY: views
 
@@ -51,14 +61,29 @@ $(VIEWS_DIR)/mce_feed_points.toml: $(VIEWS_FINAL).def scripts/feed_points.py
 	@mkdir -p $(@D)
 	python3 scripts/feed_points.py $< $@
 
-# Extract the parasitics of every corner and write the abstract and the netlist. The
-# final DEF stands for the final database, which the same flow step writes.
-$(VIEWS_SPEF) $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_DIR)/mce.v &: $(VIEWS_FINAL).def flow/views_extract.tcl flow/spef_scale.tcl
+# Write the abstract and the netlist. The final DEF stands for the final database, which the
+# same flow step writes.
+$(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_DIR)/mce.v &: $(VIEWS_FINAL).def flow/views_extract.tcl
 	@mkdir -p $(VIEWS_LOGS)
-	@echo "views: parasitics, abstract and netlist of $(VIEWS_FINAL).odb"
+	@echo "views: abstract and netlist of $(VIEWS_FINAL).odb"
 	$(VIEWS_ENVIRONMENT) VIEWS_ABSTRACT=$(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_SESSION) flow/views_extract.tcl \
 		> $(VIEWS_LOGS)/extract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/extract.log; exit 1; }
 	grep '^views:' $(VIEWS_LOGS)/extract.log
+
+# Extract the parasitics of every corner from the final DEF in OpenROAD, as sign-off does. The
+# layout tool's extraction gave another capacitance on most nets, and its database carries the
+# flow's estimate via resistances (run record Hand-off parasitics).
+VIEWS_LEFS = $(VIEWS_PLATFORM)/lef/sg13g2_tech.lef $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(VIEWS_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+$(VIEWS_SPEF) &: $(VIEWS_FINAL).def flow/views_parasitics.tcl flow/spef_scale.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "views: parasitics of $(VIEWS_FINAL).def"
+	$(VIEWS_ENVIRONMENT) VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$(VIEWS_FINAL).def \
+		$(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) flow/views_parasitics.tcl \
+		> $(VIEWS_LOGS)/parasitics.log 2>&1 || { grep '^views:' $(VIEWS_LOGS)/parasitics.log; \
+		tail -20 $(VIEWS_LOGS)/parasitics.log; exit 1; }
+	grep '^views:' $(VIEWS_LOGS)/parasitics.log
 
 # List the cell pins on every pin's net, and check or add the sums of their gate and diffusion
 # areas in the abstract
@@ -76,7 +101,7 @@ $(VIEWS_DIR)/mce.lef: $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_LOGS)/antenna.tsv s
 
 # Write each mode's constraints with the budgets counted from a reference register in place
 # of the sign-off helper, which the chip does not have
-$(VIEWS_DIR)/mce_%.sdc: constraints/mce_%.sdc flow/views_sdc.tcl $(VIEWS_SPEF)
+$(VIEWS_DIR)/mce_%.sdc: constraints/mce_%.sdc flow/views_sdc.tcl flow/views_liberty.tcl $(VIEWS_SPEF)
 	@mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENVIRONMENT) VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_HANDOFF_SDC=$@ \
 		VIEWS_DATABASE_HASH=$$(sha256sum $(VIEWS_FINAL).odb | cut -c1-12) \
@@ -93,7 +118,7 @@ $(VIEWS_LOGS)/mce_func_model.sdc: constraints/mce_func.sdc
 
 # Write each corner's model in a session of its own. With several corners loaded, every
 # model gets the slow corner's clock to output, which hides hold misses at the top.
-$(VIEWS_LIBERTY) &: $(VIEWS_SPEF) $(VIEWS_LOGS)/mce_func_model.sdc flow/views_model.tcl
+$(VIEWS_LIBERTY) &: $(VIEWS_SPEF) $(VIEWS_LOGS)/mce_func_model.sdc flow/views_model.tcl flow/views_liberty.tcl
 	for corner in $(VIEWS_CORNERS); do \
 		echo "views: timing model at $$corner"; \
 		$(VIEWS_ENVIRONMENT) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_LOGS)/mce_func_model.sdc \
@@ -124,21 +149,41 @@ export VIEWS_GDS_CHECK
 VIEWS_SLACK_TOLERANCE = 0.015
 VIEWS_RUNS = $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(VIEWS_CORNERS)))
 
-$(VIEWS_LOGS)/ports_%.passed: $(VIEWS) flow/views_netlist.tcl flow/views_standalone.tcl scripts/compare_ports.py
+$(VIEWS_LOGS)/ports_%.passed: $(VIEWS) flow/views_netlist.tcl flow/views_standalone.tcl flow/views_worst.tcl \
+		flow/views_liberty.tcl scripts/compare_ports.py
 	rm -f $@
 	run=$*; mode=$${run%%_*}; corner=$${run#*_}; \
 	$(VIEWS_ENVIRONMENT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=constraints/mce_$$mode.sdc \
-		VIEWS_PORTS=$(VIEWS_LOGS)/ports_block_$*.tsv $(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) \
+		VIEWS_PORTS=$(VIEWS_LOGS)/ports_block_$*.tsv VIEWS_WORST=$(VIEWS_LOGS)/worst_block_$*.tsv \
+		$(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) \
 		flow/views_netlist.tcl > $(VIEWS_LOGS)/read_netlist_$*.log 2>&1 \
 		|| { grep '^views:' $(VIEWS_LOGS)/read_netlist_$*.log; tail -5 $(VIEWS_LOGS)/read_netlist_$*.log; exit 1; }; \
 	grep '^views:' $(VIEWS_LOGS)/read_netlist_$*.log; \
 	$(VIEWS_ENVIRONMENT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_HANDOFF_SDC=$(VIEWS_DIR)/mce_$$mode.sdc \
-		VIEWS_PORTS=$(VIEWS_LOGS)/ports_handoff_$*.tsv $(VIEWS_TIMER) -no_init -exit -threads $(VIEWS_THREADS) \
+		VIEWS_PORTS=$(VIEWS_LOGS)/ports_handoff_$*.tsv VIEWS_WORST=$(VIEWS_LOGS)/worst_handoff_$*.tsv \
+		$(VIEWS_TIMER) -no_init -exit -threads $(VIEWS_THREADS) \
 		flow/views_standalone.tcl > $(VIEWS_LOGS)/read_handoff_$*.log 2>&1 \
 		|| { grep '^views:' $(VIEWS_LOGS)/read_handoff_$*.log; tail -5 $(VIEWS_LOGS)/read_handoff_$*.log; exit 1; }; \
 	grep '^views:' $(VIEWS_LOGS)/read_handoff_$*.log; \
 	python3 scripts/compare_ports.py $(VIEWS_LOGS)/ports_block_$*.tsv $(VIEWS_LOGS)/ports_handoff_$*.tsv \
 		$(VIEWS_SLACK_TOLERANCE) "$$mode $$corner"
+	touch $@
+
+# Compare the worst setup and hold slack of each mode and corner with sign-off's figures for the
+# same database, read from the report of its run. The default is the folder that make signoff
+# writes for the variant.
+VIEWS_SIGNOFF_release_1_3 = build/signoff/mce_release_1_3
+VIEWS_SIGNOFF_function_eco = build/signoff/mce_function_eco
+VIEWS_SIGNOFF_base = build/signoff/mce_diodes
+VIEWS_SIGNOFF = $(VIEWS_SIGNOFF_$(VIEWS_VARIANT))
+VIEWS_SIGNOFF_TOLERANCE = 0.010
+
+$(VIEWS_LOGS)/signoff.passed: $(foreach run,$(VIEWS_RUNS),$(VIEWS_LOGS)/ports_$(run).passed) flow/views_signoff.tcl
+	rm -f $@
+	VIEWS_LOGS=$(VIEWS_LOGS) VIEWS_RUNS="$(VIEWS_RUNS)" VIEWS_DEF=$(VIEWS_FINAL).def \
+		VIEWS_SIGNOFF_REPORT=$(VIEWS_SIGNOFF)/report.json VIEWS_SIGNOFF_TOLERANCE=$(VIEWS_SIGNOFF_TOLERANCE) \
+		tclsh flow/views_signoff.tcl > $(VIEWS_LOGS)/signoff.log 2>&1 || { cat $(VIEWS_LOGS)/signoff.log; exit 1; }
+	cat $(VIEWS_LOGS)/signoff.log
 	touch $@
 
 # Work out the longest chip wire of minimum width that each input takes, from the limit that its
@@ -150,9 +195,10 @@ $(VIEWS_LOGS)/chip_wires.tsv: $(VIEWS_DIR)/mce.lef scripts/chip_wires.py
 	python3 scripts/chip_wires.py $< $(VIEWS_TECH_LEF) $@ $(VIEWS_WIRE_LAYERS)
 
 # Read every view back: the layout against the abstract, the abstract with the models, and the
-# netlist and parasitics with both sets of constraints in each mode at every corner
-$(VIEWS_LOGS)/read_back.passed: $(VIEWS) $(VIEWS_LOGS)/chip_wires.tsv flow/views_check.tcl scripts/gds_pins.py \
-		$(foreach run,$(VIEWS_RUNS),$(VIEWS_LOGS)/ports_$(run).passed)
+# netlist and parasitics with both sets of constraints in each mode at every corner, against
+# sign-off's slacks
+$(VIEWS_LOGS)/read_back.passed: $(VIEWS) $(VIEWS_LOGS)/chip_wires.tsv flow/views_check.tcl flow/views_liberty.tcl \
+		scripts/gds_pins.py $(foreach run,$(VIEWS_RUNS),$(VIEWS_LOGS)/ports_$(run).passed) $(VIEWS_LOGS)/signoff.passed
 	rm -f $@
 	$(VIEWS_PYTHON) -c "$$VIEWS_GDS_CHECK" $(VIEWS_DIR)/mce.gds $(VIEWS_MACROS)
 	$(VIEWS_PYTHON) scripts/gds_pins.py $(VIEWS_DIR)/mce.gds $(VIEWS_DIR)/mce.lef
@@ -176,10 +222,20 @@ endef
 
 define views_fault_handoff
 	$(VIEWS_ENVIRONMENT) VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=func VIEWS_HANDOFF_SDC=$(VIEWS_FAULTS)/$(1).sdc \
-		VIEWS_PORTS=$(VIEWS_FAULTS)/$(1).tsv $(VIEWS_TIMER) -no_init -exit -threads $(VIEWS_THREADS) \
+		VIEWS_PORTS=$(VIEWS_FAULTS)/$(1).tsv VIEWS_WORST=$(VIEWS_FAULTS)/$(1).worst.tsv \
+		$(VIEWS_TIMER) -no_init -exit -threads $(VIEWS_THREADS) \
 		flow/views_standalone.tcl && python3 scripts/compare_ports.py $(VIEWS_LOGS)/ports_block_$(VIEWS_FAULT_RUN).tsv \
 		$(VIEWS_FAULTS)/$(1).tsv $(VIEWS_SLACK_TOLERANCE) "$(1)"
 endef
+
+define views_fault_signoff
+	VIEWS_LOGS=$(VIEWS_LOGS) VIEWS_RUNS="$(VIEWS_RUNS)" VIEWS_DEF=$(VIEWS_FINAL).def \
+		VIEWS_SIGNOFF_REPORT=$(VIEWS_FAULTS)/$(1).json VIEWS_SIGNOFF_TOLERANCE=$(VIEWS_SIGNOFF_TOLERANCE) \
+		tclsh flow/views_signoff.tcl
+endef
+
+# Look for the two-port SRAM's Liberty in the platform, which has none
+VIEWS_LIBRARIES_MISSING = $(subst $(KIT_REF)/sg13g2_sram/lib/,$(VIEWS_PLATFORM)/lib/,$(VIEWS_LIBRARIES))
 
 .PHONY: views-faults
 
@@ -199,6 +255,14 @@ views-faults: $(VIEWS_LOGS)/read_back.passed tests/cases/handoff_views.py
 	$(call views_fault,sdc_helper_inline,constraints/mce_func.sdc,sdc,$(VIEWS_ENVIRONMENT) VIEWS_MODE=func \
 		VIEWS_SDC=$(VIEWS_FAULTS)/sdc_helper_inline.sdc VIEWS_HANDOFF_SDC=$(VIEWS_FAULTS)/sdc_helper_inline.out.sdc \
 		VIEWS_DATABASE_HASH=unknown $(VIEWS_SESSION) flow/views_sdc.tcl)
+	$(call views_fault,signoff_moved,$(VIEWS_SIGNOFF)/report.json,json,$(call views_fault_signoff,signoff_moved))
+	$(call views_fault,signoff_missing,$(VIEWS_SIGNOFF)/report.json,json,$(call views_fault_signoff,signoff_missing))
+	@echo "views-faults: liberty_missing"
+	! { $(VIEWS_ENVIRONMENT) VIEWS_LIBRARIES="$(VIEWS_LIBRARIES_MISSING)" VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=func \
+		VIEWS_HANDOFF_SDC=$(VIEWS_DIR)/mce_func.sdc VIEWS_PORTS=$(VIEWS_FAULTS)/liberty_missing.tsv \
+		VIEWS_WORST=$(VIEWS_FAULTS)/liberty_missing.worst.tsv $(VIEWS_TIMER) -no_init -exit -threads $(VIEWS_THREADS) \
+		flow/views_standalone.tcl; } > $(VIEWS_FAULTS)/liberty_missing.log 2>&1
+	grep 'FAIL' $(VIEWS_FAULTS)/liberty_missing.log | head -4
 	@echo "views-faults: every check failed on its bad input"
 
 # Check a wire of a stand-in top into each of a few inputs with the chip's antenna check, on

@@ -5,10 +5,13 @@ set kit $::env(VIEWS_KIT)
 set corners $::env(VIEWS_CORNERS)
 set failures 0
 
-# Read each corner's model beside that corner's cells, from slow to fast
+# Read each corner's model beside that corner's cells and macros, from slow to fast
+source [file join [file dirname [info script]] views_liberty.tcl]
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  foreach file [corner_liberty $corner] {
+    read_liberty -corner $corner $file
+  }
   read_liberty -corner $corner $views/mce_$corner.lib
 }
 

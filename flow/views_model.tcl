@@ -2,13 +2,11 @@
 
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
-lassign [split $corner _] process voltage
+source [file join [file dirname [info script]] views_liberty.tcl]
 
-# Read the cells and macros of this corner alone. The macros' fast view is
-# at -55 C, so they are found by process and voltage.
-read_liberty $::env(VIEWS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach macro $::env(VIEWS_MACROS) {
-  read_liberty [glob $::env(VIEWS_KIT)/sg13g2_sram/lib/${macro}_${process}_${voltage}_*.lib]
+# Read the cells and macros of this corner alone
+foreach file [corner_liberty $corner] {
+  read_liberty $file
 }
 
 # Time the routed block on this corner's parasitics

@@ -3,16 +3,17 @@
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
-lassign [split $corner _] process voltage
+source [file join [file dirname [info script]] views_liberty.tcl]
 
 # Read the cells and macros of this corner
 set kit $::env(VIEWS_KIT)
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 foreach macro $::env(VIEWS_MACROS) {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
-  read_liberty [glob $kit/sg13g2_sram/lib/${macro}_${process}_${voltage}_*.lib]
+}
+foreach file [corner_liberty $corner] {
+  read_liberty $file
 }
 
 # Link the netlist and annotate it
@@ -51,6 +52,10 @@ regexp {There are (\d+) unconstrained endpoints} $setup_check -> unconstrained
 puts [format "views: %s, %s: worst setup slack %.3f ns, worst hold slack %.3f ns, %d unconstrained endpoints" \
   $corner $mode [sta::worst_slack -max] [sta::worst_slack -min] $unconstrained]
 report_checks -path_delay min_max -group_path_count 1
+
+# Write the worst paths, which the comparison with sign-off reports
+source [file join [file dirname [info script]] views_worst.tcl]
+write_worst_paths $::env(VIEWS_WORST) "$corner, $mode, block constraints"
 
 # Write the mean clock arrivals and the slack through every port that is not a clock source
 set table [open $::env(VIEWS_PORTS) w]

@@ -1,19 +1,17 @@
 # Stand-alone constraints of one mode
 
 set views $::env(VIEWS_DIR)
-set kit $::env(VIEWS_KIT)
 set corners $::env(VIEWS_CORNERS)
 set mode $::env(VIEWS_MODE)
 set source_sdc $::env(VIEWS_SDC)
 set target [expr { [info exists ::env(VIEWS_HANDOFF_SDC)] ? $::env(VIEWS_HANDOFF_SDC) : "$views/mce_$mode.sdc" }]
 
 # Read every corner, so that the reference register is the one nearest the mean at all of them
+source [file join [file dirname [info script]] views_liberty.tcl]
 define_corners {*}$corners
 foreach corner $corners {
-  lassign [split $corner _] process voltage
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-  foreach macro $::env(VIEWS_MACROS) {
-    read_liberty -corner $corner [glob $kit/sg13g2_sram/lib/${macro}_${process}_${voltage}_*.lib]
+  foreach file [corner_liberty $corner] {
+    read_liberty -corner $corner $file
   }
 }
 read_db $::env(VIEWS_DATABASE)

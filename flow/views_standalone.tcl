@@ -4,13 +4,11 @@ set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set sdc $::env(VIEWS_HANDOFF_SDC)
-lassign [split $corner _] process voltage
+source [file join [file dirname [info script]] views_liberty.tcl]
 
-# Read the kit's Liberty of this corner, and nothing of the project but the views
-set kit $::env(VIEWS_KIT)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach macro $::env(VIEWS_MACROS) {
-  read_liberty [glob $kit/sg13g2_sram/lib/${macro}_${process}_${voltage}_*.lib]
+# Read the Liberty of this corner, and nothing of the project but the views
+foreach file [corner_liberty $corner] {
+  read_liberty $file
 }
 read_verilog $views/mce.v
 link_design mce
@@ -75,3 +73,7 @@ foreach port [get_ports *] {
 close $table
 puts [format "views: %s, %s: worst setup slack %.3f ns, worst hold slack %.3f ns, %d ports written to %s" \
   $corner $mode [sta::worst_slack -max] [sta::worst_slack -min] $count $::env(VIEWS_PORTS)]
+
+# Write the worst paths, which the comparison with sign-off reports
+source [file join [file dirname [info script]] views_worst.tcl]
+write_worst_paths $::env(VIEWS_WORST) "$corner, $mode, hand-off constraints"

@@ -9,6 +9,9 @@
 #   sdc_budget_changed   mce_func.sdc with 3.6 ns in place of the first 3.8 ns input budget
 #   sdc_helper_inline    the block's functional constraints with one budget that calls the
 #                        sign-off helper inside the command, which the writer cannot replace
+#   signoff_moved        sign-off's report with the setup slack of func at the slow corner
+#                        11 ps higher, just beyond the read-back's tolerance
+#   signoff_missing      sign-off's report without the hold slack of shift at the fast corner
 
 import re
 import sys
@@ -58,6 +61,15 @@ elif kind == "sdc_helper_inline":
     text, count = re.subn(r"\{\*\}\$core_outside", "{*}[at_mean_arrival core_clk]", text, count=1)
     if not count:
         sys.exit(f"handoff_views: no core_clk budget in {source}")
+elif kind == "signoff_moved":
+    text, count = re.subn(r'("setup_slack_func_slow_1p08V_125C_ns": )([-0-9.eE]+)',
+                          lambda match: f"{match.group(1)}{float(match.group(2)) + 0.011:.6f}", text, count=1)
+    if not count:
+        sys.exit(f"handoff_views: no setup slack of func at the slow corner in {source}")
+elif kind == "signoff_missing":
+    text, count = re.subn(r'\s*"hold_slack_shift_fast_1p32V_m40C_ns": [-0-9.eE]+,', "", text, count=1)
+    if not count:
+        sys.exit(f"handoff_views: no hold slack of shift at the fast corner in {source}")
 else:
     sys.exit(f"handoff_views: unknown kind {kind}")
 

@@ -208,7 +208,7 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make synth`, `make place`, `make gds` | synthesis, the flow through placement, the flow to GDS |
 | `make check-scan`, `make check-four-state`, `make check-clocks`, `make check-hold-share` | the project's own checks of the targets that the sign-off command does not measure |
 | `make signoff` | rebuilds the block to GDS from a clean checkout and runs the sign-off command and every project check |
-| `make views` | release 1.2's hand-off views: GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF, stand-alone SDC and the skew schedule, each read back as the chip loads it |
+| `make views` | release 1.3's hand-off views: GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF, stand-alone SDC and the skew schedule, each read back as the chip loads it |
 | `make views-faults` | the read-back checks of the views, each run once on a bad copy of its view, which must fail |
 | `make views-antenna-trial` | the chip's antenna check on a stand-in wire of 1,000 um into each of a few inputs, with the hand-off LEF or the one that `VIEWS_TRIAL_LEF` names, failing on a violation |
 | `make model` | the two protocol models, outside CI |
