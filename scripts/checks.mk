@@ -147,6 +147,11 @@ ECO_CHECKS = frozen,slack,bench,placement,goals
 # 1.1's feed points are written first, for its configurations, and the ECO's after its layout.
 FUNCTION_ECO_FINAL = $(FUNCTION_ECO_RESULTS)/6_final
 
+# Release 1.3 repairs setup on release 1.2's final database and keeps its RTL, so the checks that
+# read the RTL run on release 1.2's patched copy. Its configuration runs whole, on release 1.3's
+# patched bench.
+RELEASE_1_3_FINAL = $(RELEASE_1_3_RESULTS)/6_final
+
 signoff:
 	tclsh scripts/run_steps.tcl signoff \
 		"layout=$(STEP) synth place cts grt route final gds build/mce/views/mce_feed_points.toml VIEWS_VARIANT=base" \
@@ -160,7 +165,7 @@ signoff:
 		"four-state=$(STEP) check-four-state" \
 		"clocks=$(STEP) check-clocks CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef" \
 		"hold-share=$(STEP) check-hold-share HOLD_DATABASE=$(FINAL_RESULTS)/6_final.odb" \
-		"function-eco-layout=$(STEP) function-eco build/mce/views/mce_feed_points.toml" \
+		"function-eco-layout=$(STEP) function-eco build/mce/views/mce_feed_points.toml VIEWS_VARIANT=function_eco" \
 		"function-eco-patch-equivalence=$(STEP) function-eco-patch-equivalence" \
 		"function-eco-signoff=$(STEP) function-eco-synth && signoff run $(FUNCTION_ECO_CONFIG) -j $(SIGNOFF_CORES) \
 			--out build/signoff/mce_function_eco" \
@@ -171,7 +176,18 @@ signoff:
 		"function-eco-four-state=$(STEP) function-eco-four-state" \
 		"function-eco-clocks=$(FUNCTION_ECO_STEP) check-clocks CLOCK_DATABASE=$(FUNCTION_ECO_FINAL).odb \
 			CLOCK_SPEF=$(FUNCTION_ECO_FINAL).spef" \
-		"function-eco-hold-share=$(FUNCTION_ECO_STEP) check-hold-share HOLD_DATABASE=$(FUNCTION_ECO_FINAL).odb"
+		"function-eco-hold-share=$(FUNCTION_ECO_STEP) check-hold-share HOLD_DATABASE=$(FUNCTION_ECO_FINAL).odb" \
+		"release-1-3-layout=$(STEP) release-1-3 build/mce/views/mce_feed_points.toml VIEWS_VARIANT=release_1_3" \
+		"release-1-3-signoff=$(STEP) release-1-3-sources function-eco-synth && signoff run signoff/mce_release_1_3.toml \
+			-j $(SIGNOFF_CORES) --out build/signoff/mce_release_1_3" \
+		"release-1-3-equivalence-placed=$(FUNCTION_ECO_STEP) equivalence-placed PLACED_DATABASE=$(RELEASE_1_3_FINAL).odb" \
+		"release-1-3-schedule=$(STEP) release-1-3-schedule-report" \
+		"release-1-3-scan=$(FUNCTION_ECO_STEP) check-scan SCAN_DATABASE=$(RELEASE_1_3_FINAL).odb \
+			SCAN_CHAINS=$(RELEASE_1_3_REPORTS)/scan_chains.txt" \
+		"release-1-3-four-state=$(STEP) release-1-3-four-state" \
+		"release-1-3-clocks=$(FUNCTION_ECO_STEP) check-clocks CLOCK_DATABASE=$(RELEASE_1_3_FINAL).odb \
+			CLOCK_SPEF=$(RELEASE_1_3_FINAL).spef" \
+		"release-1-3-hold-share=$(FUNCTION_ECO_STEP) check-hold-share HOLD_DATABASE=$(RELEASE_1_3_FINAL).odb"
 
 # Continuous integration, to be run by the Makefile's ci target
 ci-steps:
