@@ -16,6 +16,9 @@ SIGNOFF_CORES = 4
 # whose ECO stage takes the patched netlist
 include scripts/function_eco.mk
 
+# Release 1.3's bench changes, on a copy of its own with release 1.2's patches beneath them
+include scripts/release_1_3.mk
+
 -include flow/flow.mk
 -include flow/views.mk
 

@@ -8,7 +8,8 @@ reason for none, and the test or run that covers it. Bench runs are named by
 their plusarg, and every run named here passes on the RTL of the commit that
 the README names. Release 1.2's runs are those of its patched RTL and bench
 (``eco/``), and ``make bench-stray`` on release 1.1's RTL fails, as row S5
-says. A row marked planned names a check that has not run yet.
+says. Release 1.3's runs add its bench patch (``eco/1_3/``) on the same
+RTL. A row marked planned names a check that has not run yet.
 
 Review of the plan
 ------------------
@@ -366,11 +367,18 @@ against the newest bench checks.
        survives the sign-off mutant check. Release 1.1's scan-mode case of
        ``+test=reset_both`` caught it, by resetting with ``scan_mode`` high.
      - minor
-     - No better test was written. A core reset is followed by a flush,
-       which clears the register in the design and in the mutant alike, so
-       only a reset in scan mode, which the interface forbids, shows it.
-       This was found by reasoning and not proved.
-     - open; the mutant check's bar holds at 26 of 30
+     - None needed, since no input that the interface allows tells the mutant
+       from the design. A core reset raises the core flush at once, and the
+       first ``core_clk`` edge in the reset clears the mutant's register
+       through the flush, before any output reads it. A proof of release 1.3
+       holds both merges to equal outputs in every step, under the reset
+       rules (scan mode low, a core reset from any state at the start, any
+       later resets of both domains). With scan mode free it finds a
+       difference: a reset released in scan mode.
+     - ``make release-1-3-proofs``, tasks ``rules`` (proved by
+       k-induction) and ``scan_reset`` (counterexample) of
+       ``tests/word_valid_reset.sby``; the mutant check still counts the
+       mutant as a survivor
    * - S8
      - Release 1.2's mutant that drops the reset of the core reset
        synchronizer's second stage survives. It delays the core reset by
@@ -379,8 +387,13 @@ against the newest bench checks.
        the first. Release 1.1's bench caught it only through a race that
        release 1.2's bench removed.
      - minor
-     - No better test was written in this release.
-     - open
+     - Release 1.3's bench checks the core-side ports 2 ns into every core
+       reset. The mutant keeps them at their old values until the first
+       ``core_clk`` edge, which the check precedes in most resets. The wait is split in two time steps, since the netlist
+       forms pass a reset through a gate only when next evaluated.
+     - every bench run (107 core resets over the 12 runs, 64 of them
+       checked before their first edge); release 1.3's mutant check
+       catches the mutant in ``+test=bubble`` and counts 27 of 30
    * - S9
      - No run reaches the drop count's decrement (``mce_merge.sv``, the
        branch that pops a counted word after the count is loaded), so in
@@ -390,10 +403,25 @@ against the newest bench checks.
        since the RTL's synchronizers take no extra cycle in simulation. The
        fix of row D2 is therefore not exercised by simulation.
      - major
-     - None in this release. A case that puts the stray word in the same
-       ``core_clk`` cycle as the ``BAND_READ``'s transfer would reach it.
-     - open; line coverage 98.9% and branch coverage 97.9% list it as
-       unreached
+     - No input that the interface allows reaches the decrement in the RTL,
+       so no bench case can. ``+test=stray`` already sends the word in the
+       same ``core_clk`` cycle as the ``BAND_READ``'s transfer, 5.5 ns
+       before it at 100 MHz and 7.1 ns at 60 MHz. The RTL's synchronizer
+       takes the new write pointer at the first ``core_clk`` edge after the
+       pointer step, so the word reaches the second stage by the 3rd edge
+       after the transfer and is popped by the 8th, and the count loads as
+       0 (at 60 MHz, by the subtraction of row D2). A formal cover of the
+       receive path finds no decrement within 20 ``core_clk`` cycles of a
+       reset under the port rule, for any phase of a ``chan_clk`` of 60 to
+       100 MHz with jitter. It reaches the decrement only with a word at the
+       ``BAND_READ``'s own edge at exactly 60 MHz, which the rule forbids, or
+       with a first synchronizer stage that settles one cycle late, which
+       silicon can do (Plan of the media-cache engine, section Drop window).
+       The decrement is therefore kept. No unbounded proof finished, and the
+       covers do not check what follows a decrement.
+     - ``make release-1-3-proofs``, tasks ``rule_cover``, ``same_edge`` and
+       ``settle`` of ``tests/drop_count.sby``; line and branch coverage
+       still list the branch as unreached
 
 Review of the drop window
 -------------------------
@@ -439,9 +467,11 @@ figures. These rows are the faults that it showed.
      - major
      - The plan subtracts the word popped at the loading edge, and the RTL
        loads the count that way.
-     - not reached by any run (row S9). ``+test=stray`` puts single stray
-       words 1 to 20 ``chan_clk`` edges before the ``BAND_READ`` at both
-       zones, but each is popped before the count is loaded.
+     - ``+test=stray``: at 60 MHz the stray word one ``chan_clk`` edge
+       before the ``BAND_READ`` is popped at the loading edge. The fault
+       ``drop_count_counts_popped_word`` of release 1.3's configuration
+       loses the first band word there and fails the stray run. The
+       decrement itself is reached by no run (row S9).
    * - D3
      - The plan did not say when the drop state and the fetch count are
        cleared. A ``CACHE_FETCH`` that leaves ``bm_req`` after an abort could

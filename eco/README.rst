@@ -84,3 +84,32 @@ Targets
      - the whole-band run of ``make bench-band`` on the patched copy
    * - ``make function-eco-four-state``
      - the four-state reset run on the patched RTL and its netlist
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL of release 1.2 and changes only the testbench. Its
+patches stand in ``eco/1_3/``, so that release 1.2's copy, which takes every
+``eco/*.patch``, does not change. ``make release-1-3-sources`` copies
+``design.json``, ``rtl/`` and ``tb/`` to ``build/mce/release_1_3/src/``,
+applies every ``eco/*.patch`` as release 1.2's copy does, then every
+``eco/1_3/*.patch`` in the order of their names, and writes
+``build/mce/release_1_3/design.json``. A bench fault planted in ``eco/``
+therefore reaches both copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Patch
+     - Changes
+   * - ``1_3/tb.patch``
+     - the testbench in ``tb/``, over release 1.2's ``tb.patch``
+
+The sign-off configuration ``signoff/mce_release_1_3.toml`` reads the copy's
+design description, with release 1.2's patched synthesis as its netlist. The
+targets ``release-1-3-bench``, ``release-1-3-coverage``, ``release-1-3-stray``,
+``release-1-3-band`` and ``release-1-3-four-state`` run release 1.2's checks
+on the copy, and ``release-1-3-proofs`` runs the formal checks of the drop
+count and of the merge's word register (``tests/drop_count.sby``,
+``tests/word_valid_reset.sby``).

@@ -193,8 +193,8 @@ signoff:
 ci-steps:
 	tclsh scripts/run_steps.tcl ci \
 		"bench=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
-		"function-eco-bench=$(STEP) function-eco-sources && signoff run $(FUNCTION_ECO_CONFIG) -j $(SIGNOFF_CORES) \
-			--only lock,design,bench --out build/signoff/ci_function_eco" \
+		"release-1-3-bench=$(STEP) release-1-3-sources && signoff run signoff/mce_release_1_3.toml -j $(SIGNOFF_CORES) \
+			--only lock,design,bench --out build/signoff/ci_release_1_3" \
 		"equivalence=$(STEP) equivalence" \
 		"place=$(STEP) place" \
 		"floorplan=$(STEP) place-check" \
