@@ -715,6 +715,48 @@ register therefore takes its scan input through a ``sg13g2_dlygate4sd1_1``
 (``FUNCTION_ECO_SCAN_DELAY_CELL``). Shift runs at 25 MHz, so the delay costs
 nothing there, and sign-off then read +0.061 ns of hold.
 
+Setup repair of release 1.3
+---------------------------
+
+Release 1.2's stage stopped its setup repair after two rounds at +0.093 ns by
+its own timing, under the 0.2 ns margin, and passed, because it failed only
+under zero. Its worst paths run through the patch's copy of the merge's
+``take`` term and the borrow chain of ``sectors_left_q`` behind it (run record
+Setup margin of the functional ECO). Release 1.3 repairs setup on release
+1.2's final database in a stage of its own, ``flow/release_1_3.tcl``, which
+writes the flow variant ``release_1_3``.
+
+The stage holds every cell of release 1.1's final database dont_touch and
+locked, so the repair can only size, buffer or replace the cells that release
+1.2 added. It times both modes at both corners with the functional ECO's
+extraction, repairs setup to 0.25 ns and hold to 0.07 ns, routes the changed
+nets, and repeats for up to three rounds while a slack is under its margin. The
+repair aims 0.05 ns over the 0.2 ns setup margin, since the route of the
+changed nets can take some of what the estimate gives. The stage fails where
+any mode and corner ends under the setup margin of 0.2 ns or the hold margin
+of 0.07 ns (``RELEASE_1_3_SETUP_MARGIN``, ``RELEASE_1_3_HOLD_MARGIN``), and its
+configuration holds sign-off's setup slack to 0.2 ns and hold slack to
+0.05 ns.
+
+.. list-table:: Worst setup slack in ``func`` at the slow corner (ns)
+   :header-rows: 1
+
+   * - Database
+     - The stage's extraction
+     - Sign-off, and the views since release 1.3
+   * - release 1.2's final
+     - +0.082
+     - +0.191
+   * - release 1.3's final
+     - +0.252
+     - +0.292
+
+The stage reads setup lower than sign-off does, and hold at the fast corner up
+to 0.012 ns higher, which the hold margin's 0.02 ns for the difference in
+reading covers. The views column of the section Timing ECO margins was read
+with the views' earlier extraction, which release 1.3 replaced with sign-off's
+(run record Hand-off parasitics).
+
 Crossing FIFOs and throughput
 -----------------------------
 

@@ -37,11 +37,13 @@ flops of its clock, both taken midway between early and late at one corner.
 Schedule
 --------
 
-The figures come from the final routed design of release 1.2, with the
-parasitics of the whole sign-off run of its configuration (the run record
-Functional ECO of release 1.2). The ECO hung 22 new registers on the merge's
-gated tree behind four new buffers and left the rest of the tree as it was. No
-scheduled offset moved by more than 0.01 ns from release 1.1's figures.
+The figures come from the final routed design of release 1.3, with the
+parasitics of a sign-off run of its configuration (``make
+release-1-3-schedule-report`` with ``SCHEDULE_SPEF_DIR`` set to that run's
+parasitics). Release 1.2's functional ECO hung 22 new registers on the merge's
+gated tree behind four new buffers and left the rest of the tree as it was,
+and release 1.3's setup repair sized logic cells only. No scheduled offset
+moved by more than 0.01 ns from release 1.1's figures.
 
 .. list-table::
    :header-rows: 1

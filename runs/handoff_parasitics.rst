@@ -229,7 +229,7 @@ and checked with
 .. code-block:: text
 
    make views VIEWS_VARIANT=function_eco VIEWS_DIR=build/mce/views_1_2 VIEWS_THREADS=2 \
-       VIEWS_SIGNOFF=/var/cache/borzoi-mce/build/signoff/mce_function_eco_release \
+       VIEWS_SIGNOFF=build/signoff/mce_function_eco_release \
        -o build/mce/flow/results/ihp-sg13g2/mce/function_eco/6_final.def \
        -o build/mce/flow/results/ihp-sg13g2/mce/function_eco/6_final.gds \
        -o build/mce/flow/results/ihp-sg13g2/mce/function_eco/6_final.odb
@@ -477,10 +477,44 @@ that run was
 .. code-block:: text
 
    make views VIEWS_VARIANT=base VIEWS_DIR=build/mce/views_1_1 VIEWS_THREADS=2 \
-       VIEWS_SIGNOFF=/var/cache/borzoi-mce/build/signoff/release_1_1 \
+       VIEWS_SIGNOFF=build/signoff/release_1_1 \
        -o build/mce/flow/results/ihp-sg13g2/mce/base/6_final.def -o ... -o ...
 
 and it passed in 6 minutes 50 s on two threads.
+
+These are worst slacks inside the block. At the ports the models and the
+hand-off constraints' reference registers moved too, and the old views were
+not pessimistic everywhere. The port slack files of the read-back
+(``ports_handoff_*.tsv``) of release 1.2's views as built and as remade, 359
+ports in ``func``, compared port by port:
+
+.. list-table:: Port slack of release 1.2's views, old minus new (ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, most optimistic
+     - Setup, most pessimistic
+     - Hold, most optimistic
+     - Hold, most pessimistic
+   * - ``func``, slow
+     - +0.046 (``scan_out[3]``)
+     - -0.152
+     - +0.028
+     - -0.105
+   * - ``func``, fast
+     - +0.058
+     - -0.086
+     - +0.020 (``bm_req_data[46]``)
+     - -0.076
+   * - ``shift``, fast
+     - +0.052
+     - -0.099
+     - +0.015 (``bm_req_data[46]``)
+     - -0.078
+
+Every port that the old views read optimistic keeps at least 2.4 ns of setup
+slack at the slow corner and 0.35 ns of hold slack at the fast corner in the
+new views.
 
 Release 1.3
 -----------

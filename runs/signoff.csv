@@ -56,3 +56,22 @@ mce-function-eco,setup_slack_ns,0.190749
 mce-function-eco,synth_cells,31399
 mce-function-eco,timed_endpoints,37872
 mce-function-eco,wire_length_um,3.28039e+06
+mce-release-1-3,bench_bubble_sector_chan_cycles,1025
+mce-release-1-3,bench_commit_contended_cycles,500
+mce-release-1-3,bench_commit_pair_cycles,6
+mce-release-1-3,bench_commit_visible_cycles,5
+mce-release-1-3,bench_sector_chan_cycles,1024
+mce-release-1-3,bench_sector_chan_cycles_60mhz,1024
+mce-release-1-3,cell_area_um2,691938
+mce-release-1-3,core_area_um2,3.26489e+06
+mce-release-1-3,die_area_um2,3.36552e+06
+mce-release-1-3,excepted_endpoints,12426
+mce-release-1-3,exceptions,12
+mce-release-1-3,hold_slack_ns,0.060577
+mce-release-1-3,max_delays_ns,15
+mce-release-1-3,period_ns,8.333
+mce-release-1-3,power_mw,48.3887
+mce-release-1-3,setup_slack_ns,0.291844
+mce-release-1-3,synth_cells,31399
+mce-release-1-3,timed_endpoints,37872
+mce-release-1-3,wire_length_um,3.28042e+06
