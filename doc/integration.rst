@@ -353,8 +353,9 @@ that names one register for every corner therefore gives port slacks that can
 differ from the block's own by the difference of the two registers' early or
 late arrival. ``make views`` times the netlist and its parasitics with both
 sets of constraints at every corner in both modes and fails where a port slack
-differs by more than 15 ps. On the layout of release 1.1 the largest
-difference was 11.8 ps, in ``func`` at the slow corner (the run record Antenna
+differs by more than 15 ps. On the layout of release 1.3 the largest
+difference is 4.0 ps, in ``func`` at the slow corner (the run record Release
+1.3). On the layout of release 1.1 it was 11.8 ps, in ``func`` at the slow corner (the run record Antenna
 diodes at the inputs). On release 1.0 it was 11.4 ps, on the hold slack of
 ``bm_cmd_data`` inputs at the slow corner (the run record Hand-off views).
 
@@ -549,42 +550,49 @@ output is the arrival at the port.
      - Fast (ns)
    * - ``bm_cmd_valid``
      - setup, hold
-     - -0.008, 1.404
-     - 0.029, 0.530
+     - -0.097, 1.412
+     - -0.040, 0.563
    * - ``bm_cmd_data[0]``
      - setup, hold
-     - -0.869, 1.360
-     - -0.326, 0.525
+     - -0.937, 1.371
+     - -0.384, 0.557
    * - ``fmt_rd_data[0]``
      - setup, hold
-     - -0.389, 0.757
-     - -0.169, 0.322
+     - -0.452, 0.769
+     - -0.218, 0.348
    * - ``bm_cmd_ready``
      - clock to output, late and early
-     - 3.621, 3.046
-     - 1.362, 1.157
+     - 3.701, 3.159
+     - 1.435, 1.246
    * - ``bm_cpl_data[0]``
      - clock to output, late and early
-     - 3.335, 3.163
-     - 1.247, 1.177
+     - 3.372, 3.250
+     - 1.296, 1.253
    * - ``fmt_wr_data[0]``
      - clock to output, late and early
-     - 1.976, 1.915
-     - 0.811, 0.779
+     - 1.996, 1.983
+     - 0.853, 0.848
 
-The diode stage put a hold buffer before ``fmt_wr_data[0]`` and some other
-``fmt_wr_data`` outputs, so their clock to output is about 0.09 ns later at the
-slow corner than in release 1.0. The other figures moved by a few picoseconds.
+The figures are those of release 1.3's models, which read the parasitics and
+cell Liberty that sign-off reads. Release 1.2's models read the layout tool's
+extraction and the kit's cell Liberty, and gave, for example, a late clock
+to output of 3.731 ns at ``bm_cmd_ready`` at the slow corner (run record
+Hand-off parasitics).
+The diode stage of release 1.1 put a hold buffer before ``fmt_wr_data[0]``
+and some other ``fmt_wr_data`` outputs, so their clock to output is about
+0.09 ns later at the slow corner than in release 1.0.
 
 Figures that follow the layout
 ------------------------------
 
 Each line names the run that made it. The layout is the final database of
-release 1.2, the functional ECO's flow variant (the run record Functional ECO
-of release 1.2), from which ``make views`` made the views. The ECO added 1,233
-cells, 22 of them scan registers, and moved no cell or pin, so the outline and
-pins are those of release 1.0, three chains are longer, and the mean arrivals
-moved by at most 9 ps from release 1.1's.
+release 1.3, the flow variant ``release_1_3`` (the run record Release 1.3),
+from which ``make views`` made the views. Release 1.2's functional ECO added
+1,233 cells, 22 of them scan registers, and release 1.3 sized 12 of them. No
+cell or pin of release 1.0 moved, so the outline and pins are those of release
+1.0 and three chains are longer than release 1.1's. The mean arrivals below
+are read on the views' new parasitics and cell Liberty, and are up to 0.07 ns
+later than release 1.2's views gave.
 
 .. list-table::
    :header-rows: 1
@@ -602,16 +610,16 @@ moved by at most 9 ps from release 1.1's.
        positions below sums them up by interface.
    * - Mean insertion delay of ``core_clk``, ``chan_clk`` and ``scan_clk``
      - In ``func``, with the port drivers of the constraints, ``core_clk``
-       reaches its registers at a mean of 1.924 ns at the slow corner,
-       1.188 ns at typical and 0.763 ns at fast, and ``chan_clk`` at 1.330,
-       0.828 and 0.542 ns. In ``shift``, ``scan_clk`` reaches them at 1.972,
-       1.216 and 0.781 ns. Each mean is taken midway between early and late
+       reaches its registers at a mean of 1.969 ns at the slow corner,
+       1.244 ns at typical and 0.825 ns at fast, and ``chan_clk`` at 1.361,
+       0.869 and 0.585 ns. In ``shift``, ``scan_clk`` reaches them at 2.022,
+       1.276 and 0.850 ns. Each mean is taken midway between early and late
        arrival, from the clock port to the rising-edge registers, without the
        macros and clock gates. The constraint sessions of ``make views``
        print them and write them into the hand-off constraints, and the port
        budgets count from them. The timing model sessions, which leave out the
-       clock port's driver, print 1.859, 1.152 and 0.743 ns for ``core_clk``
-       and 1.275, 0.796 and 0.524 ns for ``chan_clk``.
+       clock port's driver, print 1.908, 1.209 and 0.806 ns for ``core_clk``
+       and 1.309, 0.839 and 0.568 ns for ``chan_clk``.
    * - Feed point coordinates on both rails
      - The chip's TopMetal2 straps at y = 93, 273, 453, 633 and 813 um cross
        the block's 3 um TopMetal1 straps at 240 points on each rail. The
@@ -627,8 +635,9 @@ moved by at most 9 ps from release 1.1's.
    * - Make target and folder of the hand-off views
      - ``make views`` writes the views to ``build/mce/views/`` and its logs
        to ``build/mce/views/logs/``. A whole run on the final database of
-       release 1.2 took 7 minutes 5 s at four threads in a clean clone (the
-       run record Functional ECO of release 1.2).
+       release 1.3 took 7 minutes 47 s at two threads (the run record Release
+       1.3). It compares its slacks with the sign-off run of the same final
+       DEF, so run it after ``make signoff``.
        ``make views-faults`` runs each read-back check once on a bad copy of
        its view, and every one must fail.
 

@@ -4,8 +4,165 @@ Releases of the media-cache engine
 The media-cache engine ``mce`` is handed to the controller's top-level owner as
 one hardened block in IHP SG13G2 at 120 MHz: 3,634.08 x 926.10 um, eight SRAM
 macros and about 31,000 standard cells, with its supply on TopMetal1 and its
-signal pins on the north and south edges. Release 1.2 is the current release.
-Releases 1.1 and 1.0 stay described below by their own commits.
+signal pins on the north and south edges. Release 1.3 is the current release.
+Releases 1.2, 1.1 and 1.0 stay described below by their own commits.
+
+Release 1.3 of the media-cache engine
+-------------------------------------
+
+Release 1.3 changes neither the ports nor the function of release 1.2. It
+corrects the hand-off parasitics and timing models, which read the block
+slower than sign-off did, and it restores the setup margin that release 1.2's
+functional ECO gave away. It also closes gaps of release 1.2's bench.
+
+The layout is a setup repair on release 1.2's final database
+(``flow/release_1_3.tcl``, flow variant ``release_1_3``). It sizes up 12 cells
+that release 1.2's ECO added, moves one of them to the next free site, routes
+27 nets again, and changes no cell of release 1.1. Its sign-off configuration
+(``signoff/mce_release_1_3.toml``) holds it to release 1.2's final database
+with logic, pins, pin order, outline, placement and clock tree kept, and to a
+setup slack of at least 0.2 ns. The release is commit ``8873d16``, and
+every hand-off file is made from it by ``make views`` after ``make
+release-1-3``.
+
+The hand-off parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's views were not the parasitics and cells that sign-off timed.
+``mce.v`` with ``mce_slow_1p08V_125C.spef`` read a worst setup slack of
+-0.203 ns in ``func`` where sign-off read +0.191 ns on the same database. Two
+causes added up (run record Hand-off parasitics):
+
+- The views extracted the parasitics in the layout tool's session. Its database
+  keeps the flow's estimate via resistances, a tenth of the kit's, and its
+  extractor gives more capacitance on short nets, so the median net had 0.18
+  of sign-off's resistance and 21,585 of 40,173 nets had a total capacitance
+  more than 5% away. This cost 0.108 ns on the worst path.
+- The read-back and the timing models read the kit's cell Liberty, revision
+  0.1.4, where the layout flow and sign-off read the platform's revision
+  0.1.3, whose cells are faster. This cost 0.286 ns.
+
+Release 1.3's views extract in OpenROAD from the final DEF with the kit's cut
+resistances, as sign-off does, and make and read every view with the Liberty
+that sign-off reads: the platform's cells and the kit's SRAMs. The read-back of
+``make views`` fails where a worst setup or hold slack of a mode and corner is
+negative or more than 10 ps from sign-off's figure for the same DEF.
+
+.. list-table:: Worst slack of the hand-off netlist and parasitics against sign-off (ns)
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Release 1.2, views as built
+     - Release 1.2, new views
+     - Release 1.3, new views
+     - Release 1.3, sign-off
+   * - ``func``, slow, setup
+     - -0.203
+     - +0.191
+     - +0.292
+     - +0.292
+   * - ``func``, fast, hold
+     - +0.065
+     - +0.065
+     - +0.065
+     - +0.065
+   * - ``shift``, slow, setup
+     - +1.958
+     - +2.061
+     - +2.061
+     - +2.061
+   * - ``shift``, fast, hold
+     - +0.061
+     - +0.061
+     - +0.061
+     - +0.061
+
+Inside the block, the views of releases 1.0 to 1.2 were pessimistic: the new
+extraction reads exactly sign-off's figures on release 1.1's final database,
+where its views read +0.614 ns of setup against sign-off's +0.798 ns, and no
+worst slack of a mode and corner was optimistic by more than 0.3 ps. At the
+ports the old views were mixed, since the models and the reference registers
+of the hand-off constraints moved too. Compared port by port with the new
+views of release 1.2, the old ones read up to 0.058 ns more setup slack and
+up to 0.020 ns more hold slack at the fast corner (``bm_req_data[46]``), and
+up to 0.16 ns less elsewhere. Every
+port that the old views read optimistic keeps at least 2.4 ns of setup and
+0.35 ns of hold slack in the new views. If you closed the chip on release
+1.2's models, time it again with release 1.3's.
+
+Time the block with the platform's cell Liberty, revision 0.1.3, which sign-off
+reads. With the kit's revision 0.1.4, release 1.3 reads +0.013 ns of setup in
+``func`` at the slow corner and +0.044 and +0.029 ns of hold at the fast corner
+in ``func`` and ``shift``, met, but under the block's margins. That reading is
+a probe outside ``make views`` (run record Hand-off parasitics).
+
+What moved
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, ``func``, slow corner
+     - +0.191 ns
+     - +0.292 ns, at ``bm_req_ready`` to ``u_merge.fetch_sent_q[3]``
+   * - hold slack at the fast corner, ``func`` and ``shift``
+     - +0.065 and +0.061 ns
+     - +0.065 and +0.061 ns
+   * - cells of the final database, fill left out
+     - 39,967
+     - 39,967, 12 of them larger
+   * - power of the workload, typical corner
+     - 48.4 mW
+     - 48.4 mW
+   * - static IR drop, VDD and VSS
+     - 0.064% and 0.056%
+     - 0.064% and 0.056%
+   * - mutants caught, all and control
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The clock tree, the skew schedule, the scan chains, pins, die and core are
+those of release 1.2, so a tester's patterns for release 1.2 still apply. The
+5-cycle commit bound and the 1,024-cycle sector interval at 60 and 100 MHz and
+over a whole 65,536-sector band hold on release 1.3's bench.
+
+Sign-off
+~~~~~~~~
+
+The release run of release 1.3's configuration (``signoff run
+signoff/mce_release_1_3.toml --release``) gave SIGNOFF PASS, with 33 checks
+passed, the eight bench faults and the record among them, and the levels check
+not applicable. In ``func`` setup slack is +0.292 ns at the slow corner and
+hold slack +0.065 ns at the fast one, and in ``shift`` +2.061 and +0.061 ns.
+DRC, LVS, antennas and routing are clean, the static IR drop is at most
+0.064%, and the workload draws 48.4 mW at the typical corner. The bench covers
+98.9% of the lines and 97.9% of the branches, and catches 27 of 30 and 19 of
+20 mutants. The frozen check holds the layout to release 1.2's final database,
+with logic, pins, pin order, outline, placement and clock tree unchanged, the
+one moved cell excepted. CLEAN_RUN
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+Release 1.3 closes row S8 of the Design review of the media-cache engine and
+the views item of release 1.2, and gives row S7 a proof. The other open items
+of releases 1.0 to 1.2 below stand, and these are new or changed:
+
+- The drop count's decrement is still reached by no simulation (row S9). No
+  input that the interface allows reaches it in the RTL, by a formal cover
+  bounded to 20 core cycles from a reset, and a first synchronizer stage that
+  settles one cycle late does, which silicon can do. The logic therefore
+  stays. The covers do not check what follows a decrement.
+- The mutant of row S7 still counts as a survivor of the mutant check, since
+  the proof that it gives the merge's outputs unchanged is outside that check.
+- Synthesis, the equivalence check, the bench and the project's own checks
+  still read the kit's cell Liberty, revision 0.1.4.
+- The setup repair times with the functional ECO's extraction, which reads
+  setup lower than sign-off and hold at the fast corner up to 0.012 ns higher.
 
 Release 1.2 of the media-cache engine
 -------------------------------------

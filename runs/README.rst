@@ -321,6 +321,56 @@ something is named in the second column.
      - 0
      - 39,967
      -
+   * - release 1.2 hand-off views, extracted as sign-off does
+     - handoff_parasitics.rst
+     - hand-off views of release 1.2's layout
+     - +0.191
+     -
+     - +0.061
+     -
+     -
+     -
+     -
+   * - release 1.1 hand-off views, extracted as sign-off does
+     - handoff_parasitics.rst
+     - hand-off views of release 1.1's layout
+     - +0.798
+     -
+     - +0.061
+     -
+     -
+     -
+     -
+   * - release 1.3, whole and release sign-off, clean clone
+     - release_1_3.rst
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.292
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - 39,967
+     - 691,940
+   * - release 1.3 hand-off views, read back against sign-off
+     - release_1_3.rst
+     - hand-off views of release 1.3's layout
+     - +0.292
+     -
+     - +0.061
+     -
+     -
+     -
+     -
+   * - whole band on release 1.3's RTL and bench
+     - bench_gaps.rst
+     - bench, 65,536 sectors, interval 1,024
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

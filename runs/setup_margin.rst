@@ -256,14 +256,10 @@ Two bad inputs were seen to fail, each with make's exit code 2:
 Not run or not checked
 ----------------------
 
-- The whole sign-off run of release 1.3 was not made. Of its checks only
-  frozen, slack, electrical and the stage's goals ran on this layout. DRC, LVS,
-  routing, antenna, IR drop, equivalence and gate-level simulation did not.
-- ``make check-clocks``, ``check-scan``, ``check-hold-share``,
-  ``schedule-report``, ``equivalence-placed`` and ``make views`` were not run
-  on the new layout. The chain list is copied from release 1.2, since the stage
-  changes no connection, but the stage does not trace the chains, so a repair
-  that buffers a scan net would not be caught there.
+- The whole and release sign-off runs of release 1.3 and the project's checks
+  on its final database were made afterwards, and are in the run record
+  Release 1.3. The stage does not trace the scan chains, and ``make check-scan``
+  shifted through all eight on its final database.
 - The stage's own timing keeps the functional ECO's extraction, which reads
   this path 0.11 ns lower than sign-off and hold at the fast corner up to
   0.012 ns higher. Its margins were derived for that extraction.

@@ -10,31 +10,40 @@ sector every 1,024 channel cycles. It is one flat block in IHP SG13G2 at
 120 MHz, with about 31,000 standard cells, eight SRAM macros, and an SRAM update
 loop closed with scheduled clock skew.
 
-This is release 1.2 of the block, built and judged from commit `620c276`;
-the commits after it add records, documents and one bad input of the ECO
-stage's failure runs.
-Release 1.2 drops a word that the disk formatter sends on `fmt_rd` before a
-`BAND_READ` leaves `bm_req`, and a `bm_fetch` beat that comes before the
-`CACHE_FETCH` of its extent, where release 1.1 could merge either into a
-rewritten band. It is a functional ECO on release 1.1's final database: the
-RTL and bench changes are patches in `eco/` that make applies to a copy, so
-`make` still builds release 1.0's and release 1.1's databases, and a scripted
-stage (`flow/function_eco.tcl`) inserts the patched logic into the routed
-design as the flow variant `function_eco`. The port gains one rule: no word on
-`fmt_rd` in the 50 ns after a `BAND_READ`'s transfer. The figures below come
-from the runs that the run record Functional ECO of release 1.2
-(`runs/function_eco.rst`) names. Release 1.1 (tag `v1.1`) was built and judged
-from commit `bd70dc9` (`runs/input_diodes.rst`), and release 1.0 (tag `v1.0`)
-from commit `84d4612` (`runs/release_1_0.rst`). The release note for the chip's
+This is release 1.3 of the block, built and judged from commit `8873d16`; the commits after it add records and documents.
+Release 1.3 keeps release 1.2's ports and function. It restores the setup
+margin that release 1.2's functional ECO gave away, with a setup repair on
+release 1.2's final database (`flow/release_1_3.tcl`, flow variant
+`release_1_3`) that sizes up 12 cells of that ECO and changes no cell of
+release 1.1. Its hand-off views now extract their parasitics and read the cell
+Liberty as sign-off does, and their read-back fails where its slack is more
+than 10 ps from sign-off's. Its bench, a patch of its own in `eco/1_3/`,
+checks the ports during a core reset. The figures below come from the runs
+that the run records Setup margin of the functional ECO
+(`runs/setup_margin.rst`), Hand-off parasitics (`runs/handoff_parasitics.rst`),
+Bench gaps of release 1.2 (`runs/bench_gaps.rst`) and Release 1.3
+(`runs/release_1_3.rst`) name. Release 1.2 (tag `v1.2`) was built and judged
+from commit `620c276` (`runs/function_eco.rst`), release 1.1 (tag `v1.1`) from
+commit `bd70dc9` (`runs/input_diodes.rst`), and release 1.0 (tag `v1.0`) from
+commit `84d4612` (`runs/release_1_0.rst`). The release note for the chip's
 top-level owner is [doc/release.rst](doc/release.rst).
 
-![Routed layout of release 1.2: map banks along the north edge, crossing macros along the south edge](runs/mce_function_eco_layout.png)
+Release 1.2 drops a word that the disk formatter sends on `fmt_rd` before a
+`BAND_READ` leaves `bm_req`, and a `bm_fetch` beat that comes before the
+`CACHE_FETCH` of its extent. It is a functional ECO on release 1.1's final
+database: the RTL and bench changes are patches in `eco/` that make applies to
+a copy, so `make` still builds release 1.0's and release 1.1's databases, and
+a scripted stage (`flow/function_eco.tcl`) inserts the patched logic into the
+routed design as the flow variant `function_eco`. The port gained one rule: no
+word on `fmt_rd` in the 50 ns after a `BAND_READ`'s transfer.
+
+![Routed layout of release 1.3: map banks along the north edge, crossing macros along the south edge](runs/mce_release_1_3_layout.png)
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup slack, func, slow corner (1.08 V, 125 C) | at least 0 | +0.191 ns | sign-off |
+| setup slack, func, slow corner (1.08 V, 125 C) | at least 0 (the ECO stages keep 0.2) | +0.292 ns | sign-off |
 | hold slack, func, fast corner | at least 0 | +0.065 ns | sign-off |
 | setup and hold slack, shift | at least 0 | +2.061 and +0.061 ns | sign-off |
 | insertion delay | at most 2.7 ns | 2.159 ns func, 2.218 ns shift | `make check-clocks` on the routed database |
@@ -45,10 +54,11 @@ top-level owner is [doc/release.rst](doc/release.rst).
 | die area, the outline frozen at the RTL freeze | 3,365,000 to 3,366,000 um2 | 3,365,521 um2 | sign-off |
 | static IR drop per rail, from the chip's feed points | at most 3% | 0.064% VDD, 0.056% VSS | sign-off |
 | sector interval at 100 MHz and at 60 MHz | at most 1,024 cycles | 1,024 and 1,024 | bench `+test=workload`, `+test=chan60` |
-| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | `make function-eco-band`, on release 1.2's RTL and bench |
+| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | `make release-1-3-band`, on release 1.3's RTL and bench |
 | commit visibility | at most 5 cycles | 5 | bench, every run |
-| standard cells (an estimate) | about 31,000 | 31,399 synthesized from release 1.2's RTL (31,009 from release 1.1's) | `runs/sort_depth.rst`, `make function-eco-synth` |
+| standard cells (an estimate) | about 31,000 | 31,399 synthesized from the RTL of releases 1.2 and 1.3 (31,009 from release 1.1's) | `runs/sort_depth.rst`, `make function-eco-synth` |
 | DRC, LVS, antennas, router violations | none | none | sign-off |
+| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps with the block's constraints, 2.2 ps with the hand-off constraints | `make views` |
 | antenna diode on every signal input's net | every input | 151 of 151, each with a diffusion area in `mce.lef` | the diode stage, `make views` |
 | chip wire of minimum width that every input takes | | 21,724 um | `make views` (`scripts/chip_wires.py`) |
 | power of the workload, typical corner | | 48.4 mW | sign-off |
@@ -69,10 +79,34 @@ the outline that 53% starting utilization gave for the synthesized cells
 (527,326 um2) and the macros (1,203,010 um2). Since the freeze the RTL has
 gained two assertions that only simulation reads, and its netlist is
 byte-equal (`runs/function_gaps.rst`). Release 1.2 changes the RTL only
-through `eco/rtl.patch`, which make applies to a copy.
+through `eco/rtl.patch`, which make applies to a copy, and release 1.3 keeps
+that RTL and adds only the bench patch `eco/1_3/tb.patch`.
 
 Closed:
 
+- Release 1.3: the setup repair on release 1.2's final database sizes up 12
+  cells that release 1.2's ECO added, moves one of them to the next site and
+  routes 27 nets again. It ends at +0.252 ns by its own timing and fails under
+  its 0.2 ns setup or 0.07 ns hold margin, which an impossible margin showed
+  (`runs/setup_margin.rst`). A whole run of release 1.3's configuration
+  (`signoff/mce_release_1_3.toml`) gave SIGNOFF PASS (31 checks) and its
+  release run SIGNOFF PASS (33 checks, the eight bench faults and the record
+  included), with logic, pins, pin order, outline, placement and clock tree
+  held to release 1.2's final database (`runs/release_1_3.rst`). CLEAN_RUN
+- Release 1.3's hand-off views: the parasitics are extracted from the final
+  DEF with the kit's cut resistances as sign-off extracts, and every view is
+  made and read with the Liberty that sign-off reads. On release 1.3's final
+  database the read-back gives sign-off's worst setup and hold slack of every
+  mode and corner to 0.1 ps, and it fails beyond 10 ps or below zero. It
+  failed on release 1.2's views as built, which read -0.203 ns of setup in
+  `func` at the slow corner where sign-off read +0.191 ns
+  (`runs/handoff_parasitics.rst`). This closes the views item of release 1.2.
+- Review row S8: the bench checks the core-side ports 2 ns into every core
+  reset and catches the mutant without the reset synchronizer's second-stage
+  reset, so the mutant check ends at 27 of 30, above its bar of 26. Row S7: a
+  proof under the interface's reset rules shows that the mutant without the
+  merge word register's reset gives the merge's outputs unchanged
+  (`make release-1-3-proofs`, `runs/bench_gaps.rst`).
 - Release 1.2: the drop window (Plan of the media-cache engine, section Drop
   window) drops every `fmt_rd` word sent before a `BAND_READ`'s transfer and
   every `bm_fetch` beat sent before its `CACHE_FETCH`, which closes rows S5
@@ -130,24 +164,33 @@ Closed:
 
 Open, and not run:
 
-- Release 1.2: no run reaches the drop count's decrement, so the fix of row
-  D2 is not exercised by simulation (row S9). Two mutants that release 1.1's
-  bench caught survive (rows S7 and S8), and the mutant check holds exactly at
-  its bar. A word that breaks the new 50 ns rule on `fmt_rd` can still be
-  merged, with the outcome that the interface gives (row D1). The ECO's patch
-  copies each cone behind a changed select, 848 cells where synthesis of the
-  change added 390, and its generator proves reused nets with ABC's SAT sweep
-  rather than the project's equivalence tool, which proves the result. The
-  kit's extra DRC rules were not run on release 1.2's layout.
-- Release 1.2's hand-off netlist and parasitics read a worst setup slack of
-  -0.203 ns in `func` at the slow corner in the read-back of `make views`, on
-  the views' own extraction, where sign-off reads +0.191 ns. Release 1.1 read
-  +0.614 ns there against sign-off's +0.798 ns. A chip that times the block
-  flat from `mce_slow_1p08V_125C.spef` therefore sees a miss inside the block,
-  most likely on the merge's new path, which the ECO stage left at +0.093 ns
-  by its own timing, under its 0.2 ns margin. The path of the read-back was
-  not reported.
-- Three mutants of release 1.1 survive in release 1.2 too, within the bars. One needs more than 16 window
+- Row S9: no simulation reaches the drop count's decrement, and coverage
+  lists it as unreached. A formal cover, bounded to 20 core cycles from a
+  reset, finds no input that the interface allows that reaches it in the RTL,
+  and reaches it where the write pointer synchronizer's first stage settles
+  one cycle late, which silicon can do, so the logic stays. The covers do not
+  check what follows a decrement, and no unbounded proof finished.
+- The mutant of row S7 still counts as a survivor of the mutant check, since
+  its proof is outside that check.
+- A word that breaks the 50 ns rule on `fmt_rd` can still be merged, with the
+  outcome that the interface gives (row D1). Release 1.2's patch copies each
+  cone behind a changed select, 848 cells where synthesis of the change added
+  390, and its generator proves reused nets with ABC's SAT sweep rather than
+  the project's equivalence tool, which proves the result. Release 1.3 repairs
+  the timing of that patch and does not replace it (`runs/setup_margin.rst`).
+  The kit's extra DRC rules were not run on the layouts of releases 1.2 and
+  1.3.
+- The block is closed to the platform's cell Liberty, revision 0.1.3, which
+  sign-off reads. With the kit's revision 0.1.4, a probe outside `make views`
+  reads release 1.3 at +0.013 ns of setup in `func` at the slow corner and
+  +0.029 ns of hold in `shift` at the fast one, met but under the margins.
+  Synthesis, the equivalence check, the bench and the project's own checks
+  still read the kit's revision.
+- The setup repair of release 1.3 times with the functional ECO's extraction,
+  which reads setup lower than sign-off and hold at the fast corner up to
+  0.012 ns higher. Its antenna, route and frozen-cell failure paths were not
+  seen to fail on a bad input.
+- Three mutants of release 1.1 survive in releases 1.2 and 1.3 too, within the bars. One needs more than 16 window
   extents merged in one pass, a band read across more than 16 groups, which
   does not fit the bench's time budget. `make bench-band` cleans a whole band
   outside the sign-off runs and fails on that mutant. One (`~scan_mode` held
@@ -178,8 +221,8 @@ Open, and not run:
   meets another completion's beats at the port waits behind them. The bank
   writes the extent at E4 in every case, and such commits count as contended.
 - The hand-off constraints name one reference register for every corner, so
-  their port slacks differ from the block's own by up to 11.8 ps (11.4 ps in
-  release 1.0).
+  their port slacks differ from the block's own by up to 4.0 ps in release 1.3
+  (10.1 ps in release 1.2, 11.8 ps in release 1.1).
 - Placing each bank's pipeline under its macro cut the global-route overflow
   from 11 edges to 3 but lengthened the wire by 17%, and was not kept
   (`runs/placement_by_data_flow.rst`).
@@ -204,7 +247,7 @@ and equivalence tools, their versions and the step each one runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the lock, design, bench, coverage and mutant checks, the bench on release 1.2's patched copy, synthesis and its equivalence, the flow through global placement with its floorplan check, equivalence of the placed scan netlist, the early sign-off, the scan shift and the four-state run |
+| `make ci` | the test command, which `.ci/run` calls: the lock, design, bench, coverage and mutant checks, the bench on release 1.3's patched copy, synthesis and its equivalence, the flow through global placement with its floorplan check, equivalence of the placed scan netlist, the early sign-off, the scan shift and the four-state run |
 | `make synth`, `make place`, `make gds` | synthesis, the flow through placement, the flow to GDS |
 | `make check-scan`, `make check-four-state`, `make check-clocks`, `make check-hold-share` | the project's own checks of the targets that the sign-off command does not measure |
 | `make signoff` | rebuilds the block to GDS from a clean checkout and runs the sign-off command and every project check |
@@ -218,6 +261,9 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make function-eco-bench`, `make function-eco-coverage`, `make function-eco-stray`, `make function-eco-band`, `make function-eco-four-state` | the sign-off bench, coverage and mutant checks, the stray case, the whole-band run and the four-state run on release 1.2's patched copy |
 | `make function-eco-patch`, `make function-eco-patch-equivalence` | the functional ECO's patch file from the patched synthesis, and its proof against the patched RTL |
 | `make function-eco`, `make function-eco-image`, `make function-eco-faults` | the functional ECO stage and the variant's final database and GDS, its layout picture, and the stage's failure runs |
+| `make release-1-3`, `make release-1-3-image`, `make release-1-3-schedule-report` | release 1.3's setup repair on release 1.2's final database and the variant's final database and GDS, its layout picture, and its skew schedule report |
+| `make release-1-3-sources`, `make release-1-3-bench`, `make release-1-3-coverage`, `make release-1-3-stray`, `make release-1-3-band`, `make release-1-3-four-state` | release 1.3's patched copy of the RTL and bench, and the bench, coverage and mutant checks, the stray case, the whole-band run and the four-state run on it |
+| `make release-1-3-proofs` | the formal cases of review rows S7 and S9 on release 1.3's patched copy, outside CI |
 
 Make `build/` a link to a folder outside the checkout before the first build.
 
