@@ -143,7 +143,12 @@ DRC, LVS, antennas and routing are clean, the static IR drop is at most
 98.9% of the lines and 97.9% of the branches, and catches 27 of 30 and 19 of
 20 mutants. The frozen check holds the layout to release 1.2's final database,
 with logic, pins, pin order, outline, placement and clock tree unchanged, the
-one moved cell excepted. CLEAN_RUN
+one moved cell excepted. ``make signoff`` in a clean clone rebuilt the
+databases of releases 1.0, 1.1 and 1.2 with their recorded checksums and
+release 1.3's equal to the main build's, gave SIGNOFF PASS in all four
+configurations, and passed all 28 of its steps. ``make views`` in the same
+clone wrote and read back every view of release 1.3 against that sign-off run
+(run record Release 1.3).
 
 Open and not run
 ~~~~~~~~~~~~~~~~

@@ -97,4 +97,34 @@ without row D2's subtraction, failed the stray run:
    drop_count_counts_popped_word pass caught by bench:run/test=random,seed=2,then=stray:
    BENCH FAIL, after: ERROR: 1410225.3 ns stray: image sector 0x0001 beat 0 is 6874c301, expected 817e...
 
-CLEAN_SECTION
+Clean build
+-----------
+
+``make signoff`` ran in a clean clone of commit ``ddeea50`` with an empty build
+folder, brought to ``c0bca74`` and then to ``8873d16`` before its release 1.3
+steps (the commits between add release 1.3's bench patch, configuration,
+record rows and documents, and change no input of the earlier steps). It
+passed all 28 of its steps in 2 hours 51 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS mce: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS mce-diodes: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS mce-function-eco: 31 passed; not applicable: lock, levels, faults
+   signoff: PASS release-1-3-layout in 63 s
+   SIGNOFF PASS mce-release-1-3: 31 passed; not applicable: lock, levels, faults
+   signoff: 10266 s; failed: none
+   28 passed, 0 failed
+
+The lock check has nothing to compare in a clone outside the workplace. The
+clean build made release 1.0's ``5_4_eco.odb`` (``54b46c2ef4a7``), release
+1.1's final DEF (``cd0cfeb3a7d8``) and release 1.2's (``cc272838b8ec``) with
+their recorded checksums, and release 1.3's final DEF (``069bec13224e``) equal
+to the main build's. ``make views`` in
+the same clone at ``8873d16`` then wrote and read back every view of release
+1.3 in 6 minutes 16 s against that clone's sign-off run, with ``mce.lef``,
+``mce.v`` and the timing models byte-equal to the main build's and the SPEF
+files equal but for their date line.
+
+``.ci/run`` in a clean clone of ``8873d16`` with an empty ``HOME`` passed its 9
+steps in 11 minutes 58 s, release 1.3's bench among them (127 s).

@@ -92,7 +92,12 @@ Closed:
   (`signoff/mce_release_1_3.toml`) gave SIGNOFF PASS (31 checks) and its
   release run SIGNOFF PASS (33 checks, the eight bench faults and the record
   included), with logic, pins, pin order, outline, placement and clock tree
-  held to release 1.2's final database (`runs/release_1_3.rst`). CLEAN_RUN
+  held to release 1.2's final database. `make signoff` in a clean clone
+  rebuilt the databases of releases 1.0, 1.1 and 1.2 with their recorded
+  checksums and release 1.3's equal to the main build's, gave SIGNOFF PASS in
+  all four configurations and passed all 28 of its steps in 2 hours 51
+  minutes, and `make views` there wrote and read back every view of release
+  1.3 (`runs/release_1_3.rst`).
 - Release 1.3's hand-off views: the parasitics are extracted from the final
   DEF with the kit's cut resistances as sign-off extracts, and every view is
   made and read with the Liberty that sign-off reads. On release 1.3's final
@@ -156,9 +161,9 @@ Closed:
   against the routed database, and a read-back of the package as the chip
   loads it (`runs/handoff_views.rst`).
 - The project's scan shift, four-state, clock, hold-share, placed-equivalence
-  and floorplan checks pass on the final databases of releases 1.1 and 1.2.
-  `make ci` passes in a clean clone with an empty `HOME`: 9 steps in 10
-  minutes 24 s.
+  and floorplan checks pass on the final databases of releases 1.1, 1.2 and
+  1.3. `make ci` passes in a clean clone with an empty `HOME`: 9 steps in 11
+  minutes 58 s.
 - A whole 65,536-sector band was cleaned on the RTL under host traffic, and
   the run fails on the surviving window-index mutant (`runs/band_run.rst`).
 
@@ -266,6 +271,8 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make release-1-3-proofs` | the formal cases of review rows S7 and S9 on release 1.3's patched copy, outside CI |
 
 Make `build/` a link to a folder outside the checkout before the first build.
+`make views` compares its slacks with the sign-off run of the same final DEF,
+which `make signoff` writes, so run it after `make signoff`.
 
 ## Documents
 
