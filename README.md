@@ -10,7 +10,8 @@ sector every 1,024 channel cycles. It is one flat block in IHP SG13G2 at
 120 MHz, with about 31,000 standard cells, eight SRAM macros, and an SRAM update
 loop closed with scheduled clock skew.
 
-This is release 1.3 of the block, built and judged from commit `8873d16`; the commits after it add records and documents.
+This is release 1.3 of the block, built and judged from commit `8873d16`. The
+commits after it add only records and documents.
 Release 1.3 keeps release 1.2's ports and function. It restores the setup
 margin that release 1.2's functional ECO gave away, with a setup repair on
 release 1.2's final database (`flow/release_1_3.tcl`, flow variant
