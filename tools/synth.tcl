@@ -19,9 +19,14 @@ puts "synth: [llength $files] sources into $out, parameters {$parameters}"
 # Pin the threads
 set_thread_count 4
 
-# Read the slow corner, macros last
+# Read the slow corner, macros last. A grade may name its own cell Liberty.
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists env(SYNTH_CELL_LIBERTY)] && $env(SYNTH_CELL_LIBERTY) ne ""} {
+    set cell_liberty $env(SYNTH_CELL_LIBERTY)
+}
+puts "synth: cell Liberty $cell_liberty"
+read_liberty $cell_liberty
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -37,8 +42,13 @@ set_keep_registers
 # Read the design
 read_rtl -top mce {*}$parameters {*}$files
 
-# Read the functional constraints, which source the sign-off helper
-read_sdc -read_dir /opt/signoff constraints/mce_func.sdc
+# Read the functional constraints, which source the sign-off helper. A grade may name its own.
+set sdc constraints/mce_func.sdc
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc $env(SYNTH_SDC)
+}
+puts "synth: constraints $sdc"
+read_sdc -read_dir /opt/signoff $sdc
 
 # Keep the clock muxes and clock gates that the wrappers place
 set kit_cells [get_cells -filter "ref_name =~ sg13g2_*"]

@@ -8,6 +8,11 @@ SLOW_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 # Synthesis
 SYNTH_VERSION := $(shell gatesyn --version 2>&1)
 SYNTH = gatesyn tools/synth.tcl
+
+# Synthesis of the 133 MHz grade, with its constraints and the platform's cell Liberty, which
+# sign-off and the layout flow read
+PLATFORM_SLOW_CELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+GRADE_133_SYNTH = SYNTH_SDC=constraints/mce_133_func.sdc SYNTH_CELL_LIBERTY=$(PLATFORM_SLOW_CELL_LIBERTY) $(SYNTH)
 synth_parameter = -G $(1)
 SYNTH_SUMMARY = grep -E '^synth:|FLOW-040|PROOF-001|^ERROR'
 
