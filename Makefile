@@ -19,6 +19,9 @@ include scripts/function_eco.mk
 # Release 1.3's bench changes, on a copy of its own with release 1.2's patches beneath them
 include scripts/release_1_3.mk
 
+# The 133 MHz grade, on release 1.3's copy of the sources
+include scripts/grade_133.mk
+
 -include flow/flow.mk
 -include flow/views.mk
 
@@ -39,7 +42,7 @@ endef
 
 # Synthesis
 SYNTH_DIR = build/mce/synth
-SYNTH_INPUTS = $(RTL) constraints/mce_func.sdc tools/synth.tcl
+SYNTH_INPUTS = $(RTL) constraints/mce_func.sdc tools/synth.tcl $(SYNTH_INPUTS_EXTRA)
 
 synth: $(SYNTH_DIR)/mce.v
 

@@ -31,6 +31,15 @@ proc clock_source { net } {
   return ""
 }
 
+# Take a macro's aim from SRAM_CLOCK_EARLY_BY_MACRO, a list of macro names and times, where a
+# grade sets one for each bank, and from SRAM_CLOCK_EARLY otherwise
+proc macro_clock_early { name } {
+  if { [info exists ::env(SRAM_CLOCK_EARLY_BY_MACRO)] && [dict exists $::env(SRAM_CLOCK_EARLY_BY_MACRO) $name] } {
+    return [dict get $::env(SRAM_CLOCK_EARLY_BY_MACRO) $name]
+  }
+  return $::env(SRAM_CLOCK_EARLY)
+}
+
 # Find the read ports of the macros on core_clk: a clock pin whose own port
 # has data outputs that feed registers
 set ::scheduled_clock_pins {}
@@ -52,7 +61,7 @@ foreach macro [$block getInsts] {
     }
     if { $reads > 0 && [clock_source [$clock getNet]] == "core_clk" } {
       lappend ::scheduled_clock_pins \
-        [list [$macro getName] ${port}_CLK [[$clock getNet] getName] core_clk $::env(SRAM_CLOCK_EARLY)]
+        [list [$macro getName] ${port}_CLK [[$clock getNet] getName] core_clk [macro_clock_early [$macro getName]]]
     }
   }
 }

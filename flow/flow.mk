@@ -4,12 +4,15 @@ include tools/layout.mk
 
 FLOW_CONFIG = flow/config.mk
 FLOW_WORK = build/mce/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(FLOW_VARIANT)
 FLOW_NETLIST ?= build/mce/synth/mce.v
 FLOW_SDC ?= constraints/mce_func.sdc
 FLOW_VIEWER ?= openroad
 FLOW_IMAGE_CONVERT ?= convert
+PLACE_IMAGE_COPY ?= runs/mce_place.png
+LAYOUT_IMAGE_COPY ?= runs/mce_layout.png
 
 # Run the flow's make on this design, with the place-and-route tool of tools/.
 # The -o options keep it from synthesizing again over the given netlist.
@@ -32,10 +35,11 @@ place: $(FLOW_RESULTS)/3_place.odb
 place-def: $(FLOW_RESULTS)/3_place.def
 
 # Stamp the netlist, constraints and settings by content, so that the flow starts
-# again when one of them changes, and not when only a date does
+# again when one of them changes, and not when only a date does. A grade's own settings
+# join the stamp.
 $(FLOW_RESULTS)/inputs.sha256: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) > $@.new
+	@{ sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG); $(if $(FLOW_SETTINGS),echo '$(FLOW_SETTINGS)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs changed"; fi
 
 # Take the netlist and constraints from synthesis
@@ -99,8 +103,8 @@ ECO_SETUP_MARGIN = 0.2
 ECO_HOLD_MARGIN = 0.05
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/spef_scale.tcl \
-		tools/layout.mk constraints/mce_func.sdc constraints/mce_shift.sdc
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		tools/layout.mk $(FLOW_SDC) constraints/mce_shift.sdc
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(FLOW_STAGE_SETTINGS) \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 # Put an antenna diode at every signal input that has none, on the database of the timing
@@ -118,12 +122,12 @@ DIODE_SETTINGS = DIODE_CELL=$(DIODE_CELL) DIODE_ROW_REACH=$(DIODE_ROW_REACH) DIO
 # Stamp the stage's settings by content, so that a changed margin redoes the stage
 $(FLOW_RESULTS)/5_5_diodes.settings: FORCE
 	@mkdir -p $(@D)
-	@echo '$(DIODE_SETTINGS)' > $@.new
+	@echo '$(DIODE_SETTINGS)$(if $(FLOW_STAGE_SETTINGS), $(FLOW_STAGE_SETTINGS))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: diode stage settings changed"; fi
 
 $(FLOW_RESULTS)/5_5_diodes.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_diodes.settings flow/input_diodes.tcl \
-		flow/spef_scale.tcl tools/layout.mk constraints/mce_func.sdc constraints/mce_shift.sdc
-	$(DIODE_SETTINGS) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/input_diodes.tcl) RUN_LOG_NAME_STEM=5_5_diodes
+		flow/spef_scale.tcl tools/layout.mk $(FLOW_SDC) constraints/mce_shift.sdc
+	$(DIODE_SETTINGS) $(FLOW_STAGE_SETTINGS) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/input_diodes.tcl) RUN_LOG_NAME_STEM=5_5_diodes
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_diodes.odb
 	cp $< $@
@@ -316,7 +320,7 @@ place-image: $(FLOW_RESULTS)/3_place.def
 		QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run \
 		OPENROAD_EXE=$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$(abspath flow/place_image.tcl) \
 		RUN_LOG_NAME_STEM=place_image
-	$(FLOW_IMAGE_CONVERT) $(FLOW_REPORTS)/place.png -colors 8 PNG8:runs/mce_place.png
+	$(FLOW_IMAGE_CONVERT) $(FLOW_REPORTS)/place.png -colors 8 PNG8:$(PLACE_IMAGE_COPY)
 
 # Report the skew schedule on the final database, from its extracted parasitics
 schedule-report: $(FLOW_RESULTS)/6_final.def
@@ -328,10 +332,41 @@ layout-image: $(FLOW_RESULTS)/6_final.def
 		QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run \
 		OPENROAD_EXE=$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$(abspath flow/place_image.tcl) \
 		RUN_LOG_NAME_STEM=layout_image
-	$(FLOW_IMAGE_CONVERT) $(FLOW_REPORTS)/layout.png -colors 8 PNG8:runs/mce_layout.png
+	$(FLOW_IMAGE_CONVERT) $(FLOW_REPORTS)/layout.png -colors 8 PNG8:$(LAYOUT_IMAGE_COPY)
 
 # Pass any other target to the flow's make
 flow-%:
 	$(FLOW_MAKE) $*
 
 FORCE:
+
+# The 133 MHz grade: release 1.3's RTL synthesized at 7.5 ns and laid out again by the same
+# stages in the flow variant grade_133, from the same floorplan, macros and pins. The grade
+# aims each bank's macro clock at its own offset, and its post-route stages time with the
+# parasitics that sign-off extracts, so that their margins are sign-off's.
+GRADE_133_VARIANT = grade_133
+GRADE_133_CLOCK_EARLY = u_bank0.u_sram.u_macro 0.6 u_bank1.u_sram.u_macro 0.6 \
+	u_bank2.u_sram.u_macro 0.6 u_bank3.u_sram.u_macro 0.6
+GRADE_133_STAGE_SETTINGS = $(LAYOUT_SIGNOFF_EXTRACTION)
+GRADE_133_FLOW = FLOW_VARIANT=$(GRADE_133_VARIANT) FLOW_NETLIST=$(GRADE_133_NETLIST) FLOW_SDC=$(GRADE_133_SDC) \
+	SRAM_CLOCK_EARLY_BY_MACRO='$(GRADE_133_CLOCK_EARLY)' \
+	FLOW_SETTINGS='SRAM_CLOCK_EARLY_BY_MACRO=$(GRADE_133_CLOCK_EARLY)' \
+	FLOW_STAGE_SETTINGS='$(GRADE_133_STAGE_SETTINGS)'
+GRADE_133_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(GRADE_133_VARIANT)
+GRADE_133_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(GRADE_133_VARIANT)
+
+.PHONY: grade-133 grade-133-place grade-133-cts grade-133-grt grade-133-route grade-133-final \
+	grade-133-place-report grade-133-place-image grade-133-image grade-133-schedule-report
+
+# Run a layout target of the block on the grade
+grade-133: grade-133-gds
+grade-133-place grade-133-cts grade-133-grt grade-133-route grade-133-final grade-133-gds grade-133-place-report \
+		grade-133-schedule-report grade-133-place-def: grade-133-%:
+	$(MAKE) --no-print-directory $(GRADE_133_FLOW) $*
+
+# Draw the grade's placement and routed layout, and keep copies in eight colours for the documents
+grade-133-place-image:
+	$(MAKE) --no-print-directory $(GRADE_133_FLOW) place-image PLACE_IMAGE_COPY=runs/mce_133_place.png
+
+grade-133-image:
+	$(MAKE) --no-print-directory $(GRADE_133_FLOW) layout-image LAYOUT_IMAGE_COPY=runs/mce_133_layout.png
