@@ -13,3 +13,7 @@ LAYOUT_ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
 
 LAYOUT_FLOW_ARGS = CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
 	ECO_SETUP_ARGS='$(LAYOUT_ECO_SETUP_ARGS)' ECO_HOLD_ARGS='$(LAYOUT_ECO_HOLD_ARGS)'
+
+# Extract the post-route stages' parasitics as sign-off does, in OpenROAD on a DEF of
+# their database, where ECO_EXTRACTION asks for it
+LAYOUT_SIGNOFF_EXTRACTOR = openroad -exit -no_init
