@@ -48,6 +48,30 @@ proc extract_corners { stage } {
   }
 }
 
+# Choose the extraction. Sign-off's runs in OpenROAD on the DEF of the database, as the
+# hand-off views do, and replaces the layout tool's own.
+set extraction layout
+if { [info exists ::env(ECO_EXTRACTION)] && $::env(ECO_EXTRACTION) ne "" } {
+  set extraction $::env(ECO_EXTRACTION)
+}
+switch -- $extraction {
+  layout {
+    puts "eco: parasitics from the layout tool's extraction"
+  }
+  signoff {
+    source [file join [file dirname [info script]] signoff_parasitics.tcl]
+    check_signoff_settings eco
+    proc extract_corners { stage } {
+      extract_signoff_corners eco 5_4_eco $stage
+    }
+    puts "eco: parasitics from sign-off's extraction, $::env(ECO_EXTRACTOR) on the DEF with $::env(ECO_EXTRACTION_RULES)"
+  }
+  default {
+    puts "eco: FAIL ECO_EXTRACTION must be layout or signoff, not '$extraction'"
+    exit 1
+  }
+}
+
 # Time a mode at both corners on the parasitics of one extraction
 proc define_scenes { mode stage } {
   define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef ${stage}_slow

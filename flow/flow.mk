@@ -103,7 +103,7 @@ ECO_SETUP_MARGIN = 0.2
 ECO_HOLD_MARGIN = 0.05
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/spef_scale.tcl \
-		tools/layout.mk $(FLOW_SDC) constraints/mce_shift.sdc
+		tools/layout.mk $(FLOW_SDC) constraints/mce_shift.sdc $(FLOW_STAGE_SCRIPTS)
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(FLOW_STAGE_SETTINGS) \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
@@ -126,7 +126,7 @@ $(FLOW_RESULTS)/5_5_diodes.settings: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: diode stage settings changed"; fi
 
 $(FLOW_RESULTS)/5_5_diodes.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_diodes.settings flow/input_diodes.tcl \
-		flow/spef_scale.tcl tools/layout.mk $(FLOW_SDC) constraints/mce_shift.sdc
+		flow/spef_scale.tcl tools/layout.mk $(FLOW_SDC) constraints/mce_shift.sdc $(FLOW_STAGE_SCRIPTS)
 	$(DIODE_SETTINGS) $(FLOW_STAGE_SETTINGS) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/input_diodes.tcl) RUN_LOG_NAME_STEM=5_5_diodes
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_diodes.odb
@@ -347,11 +347,13 @@ FORCE:
 GRADE_133_VARIANT = grade_133
 GRADE_133_CLOCK_EARLY = u_bank0.u_sram.u_macro 0.6 u_bank1.u_sram.u_macro 0.6 \
 	u_bank2.u_sram.u_macro 0.6 u_bank3.u_sram.u_macro 0.6
-GRADE_133_STAGE_SETTINGS = $(LAYOUT_SIGNOFF_EXTRACTION)
+GRADE_133_STAGE_SETTINGS = ECO_EXTRACTION=signoff ECO_EXTRACTOR="$(LAYOUT_SIGNOFF_EXTRACTOR)" \
+	ECO_EXTRACTION_LEFS="$(VIEWS_LEFS)" ECO_EXTRACTION_RULES=$(VIEWS_RULES) ECO_EXTRACTION_THREADS=4
 GRADE_133_FLOW = FLOW_VARIANT=$(GRADE_133_VARIANT) FLOW_NETLIST=$(GRADE_133_NETLIST) FLOW_SDC=$(GRADE_133_SDC) \
 	SRAM_CLOCK_EARLY_BY_MACRO='$(GRADE_133_CLOCK_EARLY)' \
 	FLOW_SETTINGS='SRAM_CLOCK_EARLY_BY_MACRO=$(GRADE_133_CLOCK_EARLY)' \
-	FLOW_STAGE_SETTINGS='$(GRADE_133_STAGE_SETTINGS)'
+	FLOW_STAGE_SETTINGS='$(GRADE_133_STAGE_SETTINGS)' \
+	FLOW_STAGE_SCRIPTS='flow/signoff_parasitics.tcl flow/views_parasitics.tcl'
 GRADE_133_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(GRADE_133_VARIANT)
 GRADE_133_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(GRADE_133_VARIANT)
 
