@@ -187,7 +187,23 @@ signoff:
 		"release-1-3-four-state=$(STEP) release-1-3-four-state" \
 		"release-1-3-clocks=$(FUNCTION_ECO_STEP) check-clocks CLOCK_DATABASE=$(RELEASE_1_3_FINAL).odb \
 			CLOCK_SPEF=$(RELEASE_1_3_FINAL).spef" \
-		"release-1-3-hold-share=$(FUNCTION_ECO_STEP) check-hold-share HOLD_DATABASE=$(RELEASE_1_3_FINAL).odb"
+		"release-1-3-hold-share=$(FUNCTION_ECO_STEP) check-hold-share HOLD_DATABASE=$(RELEASE_1_3_FINAL).odb" \
+		$(GRADE_133_SIGNOFF_STEPS)
+
+# The 133 MHz grade's part of the full sign-off, which make signoff-133 runs alone
+GRADE_133_SIGNOFF_STEPS = \
+	"grade-133-layout=$(STEP) grade-133 build/mce/views_133/mce_feed_points.toml VIEWS_VARIANT=$(GRADE_133_VARIANT) \
+		VIEWS_DIR=build/mce/views_133" \
+	"grade-133-equivalence=$(STEP) grade-133-equivalence" \
+	"grade-133-signoff=$(STEP) grade-133-sources grade-133-synth && signoff run $(GRADE_133_CONFIG) -j $(SIGNOFF_CORES) \
+		--out build/signoff/mce_133" \
+	"grade-133-schedule=$(STEP) grade-133-schedule-report" \
+	"grade-133-checks=$(STEP) grade-133-checks"
+
+.PHONY: signoff-133
+
+signoff-133:
+	tclsh scripts/run_steps.tcl signoff_133 $(GRADE_133_SIGNOFF_STEPS)
 
 # Continuous integration, to be run by the Makefile's ci target
 ci-steps:
@@ -201,4 +217,8 @@ ci-steps:
 		"equivalence-placed=$(STEP) equivalence-placed" \
 		"early=$(STEP) early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def" \
 		"scan=$(STEP) check-scan" \
-		"four-state=$(STEP) check-four-state"
+		"four-state=$(STEP) check-four-state" \
+		"grade-133-equivalence=$(STEP) grade-133-equivalence" \
+		"grade-133-place=$(STEP) grade-133-place-def" \
+		"grade-133-early=$(STEP) grade-133-sources && signoff run $(GRADE_133_CONFIG) -j $(SIGNOFF_CORES) \
+			--early $(GRADE_133_RESULTS)/3_place.def --out build/signoff/early_133"

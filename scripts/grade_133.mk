@@ -48,3 +48,29 @@ grade-133-coverage: grade-133-sources
 
 grade-133-four-state:
 	$(GRADE_133_STEP) check-four-state FOUR_STATE_NETLIST=$(GRADE_133_NETLIST)
+
+# The project's checks on the grade's final database. Those that time the clock read the Liberty
+# that sign-off reads: the platform's cells and the kit's SRAMs.
+GRADE_133_FINAL = $(GRADE_133_RESULTS)/6_final
+GRADE_133_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+GRADE_133_LIBERTY_slow = $(GRADE_133_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+GRADE_133_LIBERTY_fast = $(GRADE_133_PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+GRADE_133_SCHEDULE = flow/skew_schedule_133.csv
+
+.PHONY: grade-133-checks
+
+grade-133-checks:
+	tclsh scripts/run_steps.tcl grade_133_checks \
+		"floorplan=$(STEP) $(GRADE_133_FLOW) place-check" \
+		"equivalence-placed=$(GRADE_133_STEP) equivalence-placed PLACED_DATABASE=$(GRADE_133_FINAL).odb" \
+		"scan=$(GRADE_133_STEP) check-scan SCAN_DATABASE=$(GRADE_133_FINAL).odb \
+			SCAN_CHAINS=$(GRADE_133_REPORTS)/scan_chains.txt" \
+		"four-state=$(STEP) grade-133-four-state" \
+		"clocks=$(GRADE_133_STEP) check-clocks CLOCK_DATABASE=$(GRADE_133_FINAL).odb CLOCK_SPEF=$(GRADE_133_FINAL).spef \
+			SKEW_SCHEDULE=$(GRADE_133_SCHEDULE) CHECK_SDC_func=$(GRADE_133_SDC) \
+			'CHECK_LIBERTY_slow=$(GRADE_133_LIBERTY_slow)' 'CHECK_LIBERTY_fast=$(GRADE_133_LIBERTY_fast)'" \
+		"hold-share=$(GRADE_133_STEP) check-hold-share HOLD_DATABASE=$(GRADE_133_FINAL).odb"
