@@ -581,3 +581,64 @@ These rows come from the signed-off layout and its hand-off views.
        without a diffusion area.
      - ``signoff/mce_diodes.toml``, ``make views``, ``make views-antenna-trial``,
        the run record Antenna diodes at the inputs
+
+Review of the 133 MHz grade's budgets
+-------------------------------------
+
+The section 133 MHz grade budgets of the Plan of the media-cache engine was
+reviewed against the requirements before the grade's synthesis, with its paths
+timed again on release 1.3's final layout at 7.5 ns. Rows G1 to G3 hold the
+faults that the review showed. The loop sums, the receive macros' read half,
+the fast-corner scaling of the offsets, the crossings' bound, recovery and
+removal, the clock-gate enables, the clock targets, the throughput in core
+cycles and the drop window at 7.5 ns were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The port budgets left out the derate on the reference register. Sign-off
+       takes that register's clock late and the capturing register's early in
+       a setup check, so an input has 0.197 ns less than the plan counted,
+       2.91 ns inside at 7.5 ns and not 3.11. ``bm_req_ready`` into
+       ``u_merge.fetch_sent_q[3]`` takes 3.48 ns and fails by 0.541 ns, and the
+       four ``fetch_sent_q`` endpoints had been counted among the merge's
+       register paths with 6.4 ns.
+     - serious
+     - The sections Port budgets and 133 MHz grade budgets count the derate at
+       both corners, and the ``fetch_sent_q`` endpoints have the port budget
+       of about 2.4 ns for their logic. Synthesis at 7.5 ns sees it through
+       the input delay. If it is still short after placement, the fix is an RTL
+       patch in which ``bm_req_ready`` selects between the count and its
+       increment, with its own review.
+     - the grade's synthesis and placement, the run record 133 MHz grade
+       (``runs/grade_133.rst``), and the setup slack of ``signoff/mce_133.toml``
+   * - G2
+     - The section gave three schedules for the macro clocks: even splits of
+       -1.10, -0.62, -0.43 and -0.70 ns, one aim of 0.5 ns for every bank, and
+       the flow's 0.6 ns. Bank 0 at -1.10 ns has no tap within reach below the
+       tree's root, about 1.26 mm away, and 0.6 ns with release 1.3's landing
+       error puts bank 2 at 0.69 ns, past its range of 0.19 to 0.67 ns.
+     - minor
+     - One aim for each bank, the same in the plan and in the flow's
+       ``GRADE_133_CLOCK_EARLY``: 0.60, 0.60, 0.45 and 0.65 ns for banks 0 to 3,
+       and 0.60 ns for the receive macros, whose read half needs at least 0.30
+       ns.
+     - ``make grade-133-checks`` (check-clocks against
+       ``flow/skew_schedule_133.csv``), the grade's table in the Skew schedule
+       of the media-cache engine
+   * - G3
+     - The section says that the grade keeps release 1.3's RTL and also names
+       an RTL change of the borrow chains as the fallback of the merge.
+     - minor
+     - The fallback is stated as an RTL patch on a copy of the sources, with a
+       sign-off path report as its reason, a review before it is written, and
+       the locked bench, coverage, mutants and bench faults on the patched
+       copy. The grade keeps release 1.3's RTL unless that patch is needed.
+     - the run record 133 MHz grade

@@ -503,10 +503,10 @@ sg13g2_buf_4, outputs load 20 fF, and minimum delays are 0 ns.
    * - ``bm_*`` in
      - 8.333
      - 3.8
-     - 3.94
+     - 3.74
      - wire and buffers from the pin to the port register and the register's
-       clock offset from the mean arrival, after 0.25 uncertainty and 0.342
-       setup
+       clock offset from the mean arrival, after 0.25 uncertainty, 0.342
+       setup and 0.197 of derate on the reference
    * - ``bm_*`` out
      - 8.333
      - 3.8
@@ -516,8 +516,8 @@ sg13g2_buf_4, outputs load 20 fF, and minimum delays are 0 ns.
    * - ``fmt_*`` in
      - 10.0
      - 4.0
-     - 5.36
-     - as ``bm_*`` in, after 0.30 uncertainty
+     - 5.22
+     - as ``bm_*`` in, after 0.30 uncertainty and 0.136 of derate
    * - ``fmt_*`` out
      - 10.0
      - 4.5
@@ -542,7 +542,302 @@ sit. At the fast corner an input register whose clock is more than 0.05 ns
 later than the mean arrival, or an output register more than 0.14 ns earlier,
 needs a delay cell. These limits follow from the register's hold of -0.098 ns
 and clock to Q of 0.197 ns (0.187 ns early-derated), with 0.05 ns uncertainty
-and no derate on the clock path.
+and no derate on the clock path. Sign-off does derate the clock paths, taking
+the reference register's clock early and the capturing register's late in a
+hold check, and the reverse in a setup check, so an input loses 2 x 5% of the
+mean arrival against these figures (0.197 ns at the slow corner, 0.082 ns at the
+fast one). An input register at the mean arrival with no wire would then miss
+hold by 0.04 ns, and the pin's wire and input buffer make up for it (release
+1.3's worst input hold is +0.137 ns).
+
+133 MHz grade budgets
+---------------------
+
+The 133 MHz grade runs ``core_clk`` at 7.5 ns with 0.25 ns of setup and 0.05
+ns of hold uncertainty. It keeps release 1.3's outline, pins, macro places and
+grid, and release 1.3's RTL. ``chan_clk`` stays at 10 ns, ``scan_clk`` at 40
+ns, and the port budgets are those of the section Port budgets. Its functional
+constraints, ``constraints/mce_133_func.sdc``, differ from
+``constraints/mce_func.sdc`` only in the period.
+
+The figures of this section come from release 1.3's final layout with the
+parasitics of its sign-off run, timed at 7.5 ns with sign-off's Liberty, derate
+and propagated clocks. Setup is read at the slow corner (1.08 V, 125 °C) and
+hold at the fast corner. Timed at 8.333 ns, the same layout gives sign-off's
+worst slacks to the picosecond (setup +0.292 ns and hold +0.232 ns at the slow
+corner, hold +0.065 ns at the fast one). Hold does not depend on the period, so
+the hold figures apply to both grades. An offset is the clock arrival at a
+macro pin less the mean arrival at the registers of ``core_clk``, which is
+1.970 ns at the slow corner and 0.825 ns at the fast one.
+
+Update loop at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The shorter period takes 0.833 ns from each half of the loop. A bank therefore
+keeps the sum of its two halves less 1.666 ns, and its offset can only move
+that sum between the halves. In every bank the worst write-half path starts at
+a read register and ends on ``A_MEN`` or ``A_WEN``, not on ``A_DIN``.
+
+.. list-table:: Update loop setup slack, slow corner (ns)
+   :header-rows: 1
+
+   * - Bank
+     - Offset, release 1.3
+     - Read, 8.333
+     - Write, 8.333
+     - Read, 7.5
+     - Write, 7.5
+     - Sum, 7.5
+     - Offset for an even split
+   * - 0
+     - -0.69
+     - +1.431
+     - +2.577
+     - +0.598
+     - +1.744
+     - 2.342
+     - -1.27
+   * - 1
+     - -0.60
+     - +1.434
+     - +1.474
+     - +0.601
+     - +0.641
+     - 1.242
+     - -0.62
+   * - 2
+     - -0.57
+     - +1.410
+     - +1.137
+     - +0.577
+     - +0.304
+     - 0.881
+     - -0.43
+   * - 3
+     - -0.55
+     - +1.327
+     - +1.625
+     - +0.494
+     - +0.792
+     - 1.286
+     - -0.70
+
+Bank 2 has the least to share, 0.881 ns. With release 1.3's offsets every half
+stays positive at 7.5 ns, and the tightest is bank 2's write half at +0.304 ns.
+The even split moves the offset by half the difference between the two halves.
+Bank 0 would need 1.27 ns early for it, past the specification's 1.2 ns, but
+its halves already keep +0.598 and +1.744 ns.
+
+Both halves stay at or above the timing ECO's setup margin of 0.2 ns for these
+offsets (early): bank 0 from 0.29 to 1.2 ns, bank 1 from 0.20 to 1.04 ns, bank 2
+from 0.19 to 0.67 ns and bank 3 from 0.25 to 1.14 ns. The even split is out of
+reach for bank 0, whose 1.27 ns is past the limit and whose tap would have to
+hang on the root of the tree, about 1.26 mm away, so bank 0 keeps the 120 MHz
+grade's aim. The grade aims each bank at the middle of what its own range and
+the tree give, as the table below shows. The figures at the aims are estimates
+from the measured ones, moved by the change of offset.
+
+.. list-table:: Aims of the macro clocks at 7.5 ns
+   :header-rows: 1
+
+   * - Clock pin
+     - Aim, early (ns)
+     - Read setup, slow (ns)
+     - Write setup, slow (ns)
+     - Reason
+   * - bank 0 ``A_CLK``
+     - 0.60
+     - +0.51
+     - +1.83
+     - both halves keep over 0.5 ns, and the even split is out of reach
+   * - bank 1 ``A_CLK``
+     - 0.60
+     - +0.60
+     - +0.64
+     - the even split
+   * - bank 2 ``A_CLK``
+     - 0.45
+     - +0.46
+     - +0.42
+     - the even split of the smallest sum, with room for the tap's step
+   * - bank 3 ``A_CLK``
+     - 0.65
+     - +0.59
+     - +0.69
+     - near the even split of 0.70 ns
+   * - RX low and high ``B_CLK``
+     - 0.60
+     - +0.54, +0.60
+     - over 3 ns
+     - the 120 MHz grade's aim, see Receive macros below
+
+Release 1.3's taps landed from 0.05 ns late to 0.09 ns early of their aim. The
+same error on bank 2 gives 0.36 to 0.54 ns, inside its range of 0.19 to 0.67
+ns. The read registers carry no offset, so each sum of early clock and late
+register stays within the 1.2 ns of the section Offset range, and hold on the
+read data keeps at least 1.8 ns at the fast corner.
+
+At the fast corner the tree runs at about 0.42 of its slow-corner delay (mean
+arrival 0.825 against 1.970 ns, and 0.36 to 0.46 for the six scheduled pins),
+so a change of offset moves fast-corner hold at the macro inputs by about 0.42
+times the slow-corner change. Measured at release 1.3's offsets, that hold
+reads +0.106 to +0.234 ns. A bank aimed later than in release 1.3 loses up to
+0.05 ns of it (bank 2, 0.12 ns later), which the hold repair after the tree
+restores. At the slow corner those inputs keep +0.31 ns or more.
+
+Receive macros
+~~~~~~~~~~~~~~
+
+The core-side read of each receive macro holds an access time of about 6.9 ns.
+At 7.5 ns and release 1.3's offsets, ``B_DOUT`` reaches ``low_data_q`` with
++0.536 ns and ``high_data_q`` with +0.595 ns. The low macro needs its clock 0.10
+ns early for zero slack and 0.30 ns early for the 0.2 ns margin, the high macro
+none and 0.19 ns. The read address and enables (``B_ADDR``, ``B_MEN``,
+``B_REN``) keep over 3 ns, so an even split would lie far past the 1.2 ns
+limit. Both macros keep the present aim.
+
+Merge datapath
+~~~~~~~~~~~~~~
+
+At 7.5 ns this layout fails setup at 34 endpoints, with a total of -7.18 ns,
+all on ``core_clk``. Of these, 32 are in the merge datapath (21 bits of
+``word_q``, 5 of ``drop_count_q``, 4 of ``fetch_sent_q`` and 2 of
+``sectors_left_q``) and two are bit 49 of the completion skid buffer, from
+``u_bank3.update_valid_q``, at -0.027 and -0.017 ns. These were release 1.3's
+worst setup paths at 8.333 ns.
+
+.. list-table:: Worst setup paths, slow corner (ns)
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack, 8.333
+     - Slack, 7.5
+   * - ``bm_req_ready``
+     - ``u_merge.fetch_sent_q[3]``
+     - +0.292
+     - -0.541
+   * - ``u_merge.beat_q[5]``
+     - ``u_merge.drop_count_q[9]``
+     - +0.296
+     - -0.537
+   * - ``u_rx_fifo.buffer_read_index_q[0]``
+     - ``u_merge.word_q[20]``
+     - +0.336
+     - -0.497
+   * - ``u_merge.beat_q[5]``
+     - ``u_merge.sectors_left_q[16]``
+     - +0.406
+     - -0.427
+
+These paths run through release 1.2's patch copy of the ``take`` term. On the
+path to ``drop_count_q[9]`` the 31 cells of the patch take 5.05 ns, and the 24
+inverters and buffers that release 1.3's repair added take another 1.86 ns. In
+this layout the repair can do no more, because release 1.1's cells are locked,
+so the grade needs its own synthesis at 7.5 ns. A path between two registers of
+the merge then has about 6.4 ns for logic and wire, after 0.25 ns uncertainty,
+0.39 ns setup and 0.42 ns clock to Q. The four ``fetch_sent_q`` endpoints are
+not of this kind. They start at the port ``bm_req_ready`` and have the port
+budget below.
+
+The borrow chains are the risk in that synthesis. ``sectors_left_q`` is
+decremented by ``take`` as the borrow into bit 0 of a 17-bit subtraction, and
+``drop_count_q`` takes ``rx_pop``, which is formed from the same terms, as the
+borrow of an 11-bit one. On the path to ``sectors_left_q[16]`` the borrow
+ripples for 3.78 ns after ``take`` is formed. If the new synthesis leaves them
+so, the fix is in the RTL, where the late bit selects between the count and its
+decrement instead of entering the chain. That change would leave the grade with
+other RTL than release 1.3's, so it comes only with a sign-off path report as
+its reason, as a patch of its own on a copy of the sources, with a review
+before it is written, and with the locked bench, coverage, mutants and bench
+faults run on the patched copy.
+
+Ports at 7.5 ns
+~~~~~~~~~~~~~~~
+
+.. list-table:: Port paths against the mean arrival (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Outside
+     - Left inside
+     - Worst setup, slow
+     - Worst hold, fast
+   * - ``bm_*`` in
+     - 7.5
+     - 3.8
+     - 2.91
+     - -0.541 (``bm_req_ready``)
+     - +0.137
+   * - ``bm_*`` out
+     - 7.5
+     - 3.8
+     - 2.99
+     - +0.826 (``bm_req_data[24]``)
+     - +0.249
+   * - ``fmt_*`` in
+     - 10.0
+     - 4.0
+     - 5.22
+     - +3.829 (``fmt_rd_valid``)
+     - +0.135
+   * - ``fmt_*`` out
+     - 10.0
+     - 4.5
+     - 4.74
+     - +4.241 (``fmt_abort``)
+     - +0.182
+
+The left time of an input is counted as in the section Port budgets, less the
+derate on the reference. The budget counts from one reference register, whose
+clock sign-off takes late by 5% in a setup check while it takes the capturing
+register's clock early, so an input loses 2 x 5% of the mean arrival (0.197 ns
+at 1.970 ns) more than the period, budget, uncertainty and setup. Outputs lose
+nothing, since there the reference and the launch are both late.
+``bm_req_ready`` is the one input that reaches logic beyond its skid buffer,
+because the request transfer also counts the merge's sent fetches
+(``fetch_sent_q``). That path takes 3.48 ns from the pin against the 2.91 ns
+left, and its slack is -0.541 ns. The pin's wire and input buffer take 0.52 ns
+of it, which leaves about 2.4 ns for the logic into ``fetch_sent_q``, where
+release 1.3 takes 2.96 ns. Synthesis at 7.5 ns sees this budget through the
+input delay. Registering the port instead is not free, because the section
+Drop window needs the fetch count to take ``bm_req_ready`` at the same edge as
+``bm_req``, so if synthesis and placement leave the path short, the fix is an
+RTL patch as above, in which ``bm_req_ready`` only selects between the count and
+its increment. The next input, ``bm_cpl_ready`` into the completion skid buffer, keeps
++0.533 ns, and the worst output keeps +0.826 ns. The formatter ports do not
+change.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The Gray pointers and the flush requests are bounded to 5.0 ns without clock
+latency. The bound keeps bits of one pointer from reaching their first stages a
+sending cycle apart, so the spread between its paths must stay under the
+shorter period. Its paths take at least 0 ns, so the spread is at most 5.0 ns,
+2.5 ns under 7.5 ns, and the bound stays. The tightest pointer
+(``u_tx_fifo.read_gray_q[0]``, 0.754 ns with its clock to Q) keeps +3.756 ns
+of the bound after the first stage's setup, and the tightest flush request
++2.082 ns. These figures do not depend on the period.
+
+The reset ports are bounded to 5.0 ns from the pin, and ``core_rst_n`` reaches
+its synchronizer with +2.909 ns. The synchronized core reset reaches the last
+register with +1.546 ns of recovery slack at 7.5 ns (+2.379 ns at 8.333 ns).
+
+Targets that stay
+~~~~~~~~~~~~~~~~~
+
+Insertion delay stays at most 2.7 ns, the skew among registers outside the
+schedule at most 0.6 ns, the scheduled offsets within 1.2 ns, hold buffers and
+delay cells under 8% of standard-cell area, and static IR drop at most 3% per
+rail. In this layout the registers' clocks arrive 1.80 to 2.19 ns after the
+port at the slow corner.
+
+The outline gives the starting utilization for a synthesized cell area A as
+(A + 1,203,010 um2) / (3,613.92 x 903.42 um). The 120 MHz grade starts at 53%,
+which is A near 527,000 um2, and each 32,650 um2 of cells adds one point. The
+7.5 ns synthesis sets A.
 
 Timing ECO margins
 ------------------
