@@ -345,13 +345,13 @@ FORCE:
 # aims each bank's macro clock at its own offset, and its post-route stages time with the
 # parasitics that sign-off extracts, so that their margins are sign-off's.
 GRADE_133_VARIANT = grade_133
-GRADE_133_CLOCK_EARLY = u_bank0.u_sram.u_macro 0.6 u_bank1.u_sram.u_macro 0.6 \
-	u_bank2.u_sram.u_macro 0.6 u_bank3.u_sram.u_macro 0.6
+GRADE_133_CLOCK_EARLY = u_bank0.u_sram.u_macro 0.60 u_bank1.u_sram.u_macro 0.60 \
+	u_bank2.u_sram.u_macro 0.45 u_bank3.u_sram.u_macro 0.65
 GRADE_133_STAGE_SETTINGS = ECO_EXTRACTION=signoff ECO_EXTRACTOR="$(LAYOUT_SIGNOFF_EXTRACTOR)" \
 	ECO_EXTRACTION_LEFS="$(VIEWS_LEFS)" ECO_EXTRACTION_RULES=$(VIEWS_RULES) ECO_EXTRACTION_THREADS=4
 GRADE_133_FLOW = FLOW_VARIANT=$(GRADE_133_VARIANT) FLOW_NETLIST=$(GRADE_133_NETLIST) FLOW_SDC=$(GRADE_133_SDC) \
-	SRAM_CLOCK_EARLY_BY_MACRO='$(GRADE_133_CLOCK_EARLY)' \
-	FLOW_SETTINGS='SRAM_CLOCK_EARLY_BY_MACRO=$(GRADE_133_CLOCK_EARLY)' \
+	SRAM_CLOCK_EARLY_BY_MACRO='$(GRADE_133_CLOCK_EARLY)' SRAM_CLOCK_BUFFER_AT_TAP=1 \
+	FLOW_SETTINGS='SRAM_CLOCK_EARLY_BY_MACRO=$(GRADE_133_CLOCK_EARLY) SRAM_CLOCK_BUFFER_AT_TAP=1' \
 	FLOW_STAGE_SETTINGS='$(GRADE_133_STAGE_SETTINGS)' \
 	FLOW_STAGE_SCRIPTS='flow/signoff_parasitics.tcl flow/views_parasitics.tcl'
 GRADE_133_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(GRADE_133_VARIANT)

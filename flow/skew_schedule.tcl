@@ -64,8 +64,28 @@ proc try_tap { entry net size } {
     $input connect $net
   }
   $buffer swapMaster [[ord::get_db] findMaster $size]
+  if { $::schedule_buffer_at_tap } {
+    place_at_driver $buffer $net
+  }
   estimate_parasitics -placement
   return [get_property [get_pins $macro_name/$pin_name] arrival_max_rise]
+}
+
+# Put a macro clock buffer beside the driver of its tap, so that the tap's net takes only the
+# buffer's input and the buffer drives the wire to the macro. A grade whose tree is too fast for
+# taps near the macros sets SRAM_CLOCK_BUFFER_AT_TAP, since long wires on the trunk's nets
+# slowed the whole tree by up to 1 ns. The root net, which the clock mux drives, is then no
+# tap, because even the buffers' inputs on it slowed every register by 0.35 ns.
+set ::schedule_buffer_at_tap [expr { [info exists ::env(SRAM_CLOCK_BUFFER_AT_TAP)] && $::env(SRAM_CLOCK_BUFFER_AT_TAP) }]
+
+proc place_at_driver { buffer net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+      return
+    }
+  }
 }
 
 # Try the taps near a macro clock buffer, then the sizes of the buffer on the four
@@ -87,12 +107,22 @@ proc choose_tap { entry target } {
       if { $loads >= 8 || $distance > $reach || $arrival > $target - 0.05 || $arrival < $target - 0.7 } {
         continue
       }
+      if { $::schedule_buffer_at_tap && $net == [$block findNet $root_name] } {
+        continue
+      }
       set error [expr {[try_tap $entry $net $::env(SRAM_CLOCK_BUFFER)] - $target}]
       lappend tried [list $net [expr {abs($error)}]]
     }
   }
   if { $tried == {} } {
-    utl::error FLW 151 "No tap of the tree suits $macro_name/$pin_name."
+    foreach tap [lsort -real -index 1 $taps] {
+      lassign $tap net arrival tap_x tap_y loads
+      set distance [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($units)}]
+      if { $distance <= 4000 } {
+        puts [format "Skew schedule: %s arrives at %.3f ns, %d loads, %.0f um away" [$net getName] $arrival $loads $distance]
+      }
+    }
+    utl::error FLW 151 "No tap of the tree suits $macro_name/$pin_name, aimed at [format %.3f $target] ns."
   }
   set best ""
   foreach candidate [lrange [lsort -real -index 1 $tried] 0 3] {
@@ -104,9 +134,11 @@ proc choose_tap { entry target } {
       }
     }
   }
-  lassign $best net size
+  lassign $best net size error
   try_tap $entry $net $size
   set_dont_touch [get_cells $buffer_name]
+  puts [format "Skew schedule: %s/%s on %s by %s, %+.3f ns from its aim of %.3f ns" \
+    $macro_name $pin_name [$net getName] $size $error $target]
   return [$net getName]
 }
 
