@@ -7,9 +7,11 @@ $(error flow/views.mk reads the layout of flow/flow.mk, which must be included f
 endif
 
 # Views of release 1.3, from its variant of the flow. Those of releases 1.2 and 1.1 come from the
-# functional ECO's and the base variant, each into a folder of its own:
+# functional ECO's and the base variant, and those of the 133 MHz grade from its own variant, each
+# into a folder of its own:
 #   make views VIEWS_VARIANT=function_eco VIEWS_DIR=build/mce/views_1_2
 #   make views VIEWS_VARIANT=base VIEWS_DIR=build/mce/views_1_1
+#   make views VIEWS_VARIANT=grade_133 VIEWS_DIR=build/mce/views_133
 VIEWS_VARIANT = release_1_3
 VIEWS_DIR = build/mce/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
@@ -28,6 +30,14 @@ VIEWS_LIBRARIES = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell \
 VIEWS_TIMER ?= sta
 VIEWS_PYTHON ?= $(PYTHON_EXE)
 VIEWS_MODES = func shift
+
+# Constraints and skew schedule of the variant's grade. A variant without entries of its own is
+# of the 120 MHz grade.
+VIEWS_SDC_func_grade_133 = constraints/mce_133_func.sdc
+VIEWS_SCHEDULE_grade_133 = flow/skew_schedule_133.csv
+VIEWS_SDC_func = $(or $(VIEWS_SDC_func_$(VIEWS_VARIANT)),constraints/mce_func.sdc)
+VIEWS_SDC_shift = $(or $(VIEWS_SDC_shift_$(VIEWS_VARIANT)),constraints/mce_shift.sdc)
+VIEWS_SCHEDULE = $(or $(VIEWS_SCHEDULE_$(VIEWS_VARIANT)),flow/skew_schedule.csv)
 
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mce_$(corner).spef)
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mce_$(corner).lib)
@@ -52,7 +62,7 @@ $(VIEWS_DIR)/mce_skew_schedule.rst: doc/skew_schedule.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/mce_skew_schedule.csv: flow/skew_schedule.csv
+$(VIEWS_DIR)/mce_skew_schedule.csv: $(VIEWS_SCHEDULE)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -100,10 +110,14 @@ $(VIEWS_DIR)/mce.lef: $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_LOGS)/antenna.tsv s
 	python3 scripts/lef_antenna.py $(VIEWS_LOGS)/mce_abstract.lef $(VIEWS_LOGS)/antenna.tsv $@ $(VIEWS_CELL_LEF)
 
 # Write each mode's constraints with the budgets counted from a reference register in place
-# of the sign-off helper, which the chip does not have
-$(VIEWS_DIR)/mce_%.sdc: constraints/mce_%.sdc flow/views_sdc.tcl flow/views_liberty.tcl $(VIEWS_SPEF)
+# of the sign-off helper, which the chip does not have. The files keep the mode's name in
+# every grade.
+$(VIEWS_DIR)/mce_func.sdc: $(VIEWS_SDC_func)
+$(VIEWS_DIR)/mce_shift.sdc: $(VIEWS_SDC_shift)
+
+$(VIEWS_DIR)/mce_%.sdc: flow/views_sdc.tcl flow/views_liberty.tcl $(VIEWS_SPEF)
 	@mkdir -p $(VIEWS_LOGS)
-	$(VIEWS_ENVIRONMENT) VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_HANDOFF_SDC=$@ \
+	$(VIEWS_ENVIRONMENT) VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_$*) VIEWS_HANDOFF_SDC=$@ \
 		VIEWS_DATABASE_HASH=$$(sha256sum $(VIEWS_FINAL).odb | cut -c1-12) \
 		$(VIEWS_SESSION) flow/views_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 \
 		|| { grep '^views:' $(VIEWS_LOGS)/sdc_$*.log; tail -5 $(VIEWS_LOGS)/sdc_$*.log; rm -f $@; exit 1; }
@@ -111,7 +125,7 @@ $(VIEWS_DIR)/mce_%.sdc: constraints/mce_%.sdc flow/views_sdc.tcl flow/views_libe
 
 # Take the port drivers out of the functional constraints, since the timing model would
 # count the clock port's driver into every arc
-$(VIEWS_LOGS)/mce_func_model.sdc: constraints/mce_func.sdc
+$(VIEWS_LOGS)/mce_func_model.sdc: $(VIEWS_SDC_func)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
@@ -153,7 +167,7 @@ $(VIEWS_LOGS)/ports_%.passed: $(VIEWS) flow/views_netlist.tcl flow/views_standal
 		flow/views_liberty.tcl scripts/compare_ports.py
 	rm -f $@
 	run=$*; mode=$${run%%_*}; corner=$${run#*_}; \
-	$(VIEWS_ENVIRONMENT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=constraints/mce_$$mode.sdc \
+	$(VIEWS_ENVIRONMENT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=$(VIEWS_SDC_$(firstword $(subst _, ,$*))) \
 		VIEWS_PORTS=$(VIEWS_LOGS)/ports_block_$*.tsv VIEWS_WORST=$(VIEWS_LOGS)/worst_block_$*.tsv \
 		$(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) \
 		flow/views_netlist.tcl > $(VIEWS_LOGS)/read_netlist_$*.log 2>&1 \
@@ -175,6 +189,7 @@ $(VIEWS_LOGS)/ports_%.passed: $(VIEWS) flow/views_netlist.tcl flow/views_standal
 VIEWS_SIGNOFF_release_1_3 = build/signoff/mce_release_1_3
 VIEWS_SIGNOFF_function_eco = build/signoff/mce_function_eco
 VIEWS_SIGNOFF_base = build/signoff/mce_diodes
+VIEWS_SIGNOFF_grade_133 = build/signoff/mce_133
 VIEWS_SIGNOFF = $(VIEWS_SIGNOFF_$(VIEWS_VARIANT))
 VIEWS_SIGNOFF_TOLERANCE = 0.010
 
@@ -194,12 +209,35 @@ VIEWS_WIRE_LAYERS = Metal2 Metal3 Metal4 Metal5
 $(VIEWS_LOGS)/chip_wires.tsv: $(VIEWS_DIR)/mce.lef scripts/chip_wires.py
 	python3 scripts/chip_wires.py $< $(VIEWS_TECH_LEF) $@ $(VIEWS_WIRE_LAYERS)
 
+# Check that the copies and constraints in the folder come from this variant's files. Make keeps
+# a copy that another variant left there when the flow's final files are given as old (-o).
+VIEWS_COPIES = $(VIEWS_FINAL).gds:mce.gds $(VIEWS_SCHEDULE):mce_skew_schedule.csv \
+	doc/skew_schedule.rst:mce_skew_schedule.rst
+
+define VIEWS_SOURCE_CHECK
+	for pair in $(VIEWS_COPIES); do \
+		cmp -s $${pair%%:*} $(VIEWS_DIR)/$${pair#*:} \
+			|| { echo "views: FAIL $(VIEWS_DIR)/$${pair#*:} is not a copy of $${pair%%:*}"; exit 1; }; \
+	done
+	hash=$$(sha256sum $(VIEWS_FINAL).odb | cut -c1-12); \
+	for pair in $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode)):mce_$(mode).sdc); do \
+		sdc=$(VIEWS_DIR)/$${pair#*:}; \
+		{ grep -qxF "# Generated by flow/views_sdc.tcl from $${pair%%:*} and the routed database" $$sdc \
+			&& grep -qF "# $(VIEWS_FINAL).odb (sha256 $$hash)." $$sdc; } \
+			|| { echo "views: FAIL $$sdc was not written from $${pair%%:*} and $(VIEWS_FINAL).odb"; exit 1; }; \
+	done
+	grep -v '^set_driving_cell' $(VIEWS_SDC_func) | cmp -s - $(VIEWS_LOGS)/mce_func_model.sdc \
+		|| { echo "views: FAIL the timing models were not made with $(VIEWS_SDC_func)"; exit 1; }
+	@echo "views: the copies, constraints and timing models come from $(VIEWS_FINAL) and $(VIEWS_SDC_func)"
+endef
+
 # Read every view back: the layout against the abstract, the abstract with the models, and the
 # netlist and parasitics with both sets of constraints in each mode at every corner, against
 # sign-off's slacks
 $(VIEWS_LOGS)/read_back.passed: $(VIEWS) $(VIEWS_LOGS)/chip_wires.tsv flow/views_check.tcl flow/views_liberty.tcl \
 		scripts/gds_pins.py $(foreach run,$(VIEWS_RUNS),$(VIEWS_LOGS)/ports_$(run).passed) $(VIEWS_LOGS)/signoff.passed
 	rm -f $@
+	$(VIEWS_SOURCE_CHECK)
 	$(VIEWS_PYTHON) -c "$$VIEWS_GDS_CHECK" $(VIEWS_DIR)/mce.gds $(VIEWS_MACROS)
 	$(VIEWS_PYTHON) scripts/gds_pins.py $(VIEWS_DIR)/mce.gds $(VIEWS_DIR)/mce.lef
 	$(VIEWS_ENVIRONMENT) VIEWS_WORK=$(VIEWS_LOGS) $(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) \
@@ -209,7 +247,7 @@ $(VIEWS_LOGS)/read_back.passed: $(VIEWS) $(VIEWS_LOGS)/chip_wires.tsv flow/views
 	touch $@
 
 # See every read-back check fail on a bad copy of its view, made by tests/cases/handoff_views.py
-VIEWS_FAULTS = build/mce/views_faults
+VIEWS_FAULTS = $(VIEWS_DIR)_faults
 VIEWS_FAULT_RUN = func_slow_1p08V_125C
 
 define views_fault
@@ -252,7 +290,7 @@ views-faults: $(VIEWS_LOGS)/read_back.passed tests/cases/handoff_views.py
 		VIEWS_LEF=$(VIEWS_FAULTS)/diode_missing.lef $(VIEWS_READER) -exit -no_init -threads $(VIEWS_THREADS) flow/views_check.tcl)
 	$(call views_fault,sdc_stale_register,$(VIEWS_DIR)/mce_func.sdc,sdc,$(call views_fault_handoff,sdc_stale_register))
 	$(call views_fault,sdc_budget_changed,$(VIEWS_DIR)/mce_func.sdc,sdc,$(call views_fault_handoff,sdc_budget_changed))
-	$(call views_fault,sdc_helper_inline,constraints/mce_func.sdc,sdc,$(VIEWS_ENVIRONMENT) VIEWS_MODE=func \
+	$(call views_fault,sdc_helper_inline,$(VIEWS_SDC_func),sdc,$(VIEWS_ENVIRONMENT) VIEWS_MODE=func \
 		VIEWS_SDC=$(VIEWS_FAULTS)/sdc_helper_inline.sdc VIEWS_HANDOFF_SDC=$(VIEWS_FAULTS)/sdc_helper_inline.out.sdc \
 		VIEWS_DATABASE_HASH=unknown $(VIEWS_SESSION) flow/views_sdc.tcl)
 	$(call views_fault,signoff_moved,$(VIEWS_SIGNOFF)/report.json,json,$(call views_fault_signoff,signoff_moved))
@@ -268,7 +306,7 @@ views-faults: $(VIEWS_LOGS)/read_back.passed tests/cases/handoff_views.py
 # Check a wire of a stand-in top into each of a few inputs with the chip's antenna check, on
 # the hand-off abstract or another one. It shows which of the abstract's antenna figures the
 # check reads, and fails where a wire violates the rule.
-VIEWS_TRIAL = build/mce/views_trial
+VIEWS_TRIAL = $(VIEWS_DIR)_trial
 VIEWS_TRIAL_LEF = $(VIEWS_DIR)/mce.lef
 VIEWS_TRIAL_PINS = bm_cmd_data[10] bm_cmd_data[20] bm_cmd_data[63] fmt_rd_data[0] scan_in[0] core_clk
 VIEWS_TRIAL_LENGTH = 1000

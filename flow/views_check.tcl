@@ -131,9 +131,21 @@ close $file
 read_verilog $top_file
 link_design mce_top
 
+# Read the grade's clock periods from the hand-off functional constraints
+set file [open $views/mce_func.sdc]
+set handoff_sdc [read $file]
+close $file
+foreach clock {core_clk chan_clk} {
+  if { ![regexp -line "^create_clock -name $clock -period (\[0-9.\]+) " $handoff_sdc -> period($clock)] } {
+    puts "views: FAIL mce_func.sdc creates no clock $clock with a period"
+    exit 1
+  }
+  puts "views: $clock period $period($clock) ns, from mce_func.sdc"
+}
+
 # Time the ports from the edge at the block's clock pins, with outputs loaded as the budgets assume
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
-create_clock -name chan_clk -period 10.0 [get_ports chan_clk]
+create_clock -name core_clk -period $period(core_clk) [get_ports core_clk]
+create_clock -name chan_clk -period $period(chan_clk) [get_ports chan_clk]
 set_propagated_clock [all_clocks]
 set core_inputs [get_ports {bm_cmd_valid bm_cmd_data[*]}]
 set chan_inputs [get_ports {fmt_rd_data[*]}]
