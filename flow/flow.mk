@@ -363,7 +363,7 @@ GRADE_133_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(GRADE_133_VARIANT)
 # Run a layout target of the block on the grade
 grade-133: grade-133-gds
 grade-133-place grade-133-cts grade-133-grt grade-133-route grade-133-final grade-133-gds grade-133-place-report \
-		grade-133-schedule-report grade-133-place-def: grade-133-%:
+		grade-133-schedule-report grade-133-place-def grade-133-place-check: grade-133-%:
 	$(MAKE) --no-print-directory $(GRADE_133_FLOW) $*
 
 # Draw the grade's placement and routed layout, and keep copies in eight colours for the documents

@@ -65,7 +65,7 @@ GRADE_133_SCHEDULE = flow/skew_schedule_133.csv
 
 grade-133-checks:
 	tclsh scripts/run_steps.tcl grade_133_checks \
-		"floorplan=$(STEP) $(GRADE_133_FLOW) place-check" \
+		"floorplan=$(STEP) grade-133-place-check" \
 		"equivalence-placed=$(GRADE_133_STEP) equivalence-placed PLACED_DATABASE=$(GRADE_133_FINAL).odb" \
 		"scan=$(GRADE_133_STEP) check-scan SCAN_DATABASE=$(GRADE_133_FINAL).odb \
 			SCAN_CHAINS=$(GRADE_133_REPORTS)/scan_chains.txt" \
