@@ -39,7 +39,7 @@ place-def: $(FLOW_RESULTS)/3_place.def
 # join the stamp.
 $(FLOW_RESULTS)/inputs.sha256: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG); $(if $(FLOW_SETTINGS),echo '$(FLOW_SETTINGS)';) } > $@.new
+	@{ sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_SETTINGS_FILES); $(if $(FLOW_SETTINGS),echo '$(FLOW_SETTINGS)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs changed"; fi
 
 # Take the netlist and constraints from synthesis
@@ -347,13 +347,19 @@ FORCE:
 GRADE_133_VARIANT = grade_133
 GRADE_133_CLOCK_EARLY = u_bank0.u_sram.u_macro 0.60 u_bank1.u_sram.u_macro 0.60 \
 	u_bank2.u_sram.u_macro 0.45 u_bank3.u_sram.u_macro 0.65
-# The chip keeps release 1.3's pins, so the grade places each one as release 1.3's final DEF does
-GRADE_133_PINS = $(abspath $(RELEASE_1_3_RESULTS))/6_final.def
+# The chip keeps release 1.3's pins, so the grade places each one as release 1.3's final DEF does,
+# from a file that make grade-133-pins writes from that DEF
+GRADE_133_PINS = $(abspath flow/pins_release_1_3.tcl)
 GRADE_133_STAGE_SETTINGS = ECO_EXTRACTION=signoff ECO_EXTRACTOR="$(LAYOUT_SIGNOFF_EXTRACTOR)" \
 	ECO_EXTRACTION_LEFS="$(VIEWS_LEFS)" ECO_EXTRACTION_RULES=$(VIEWS_RULES) ECO_EXTRACTION_THREADS=4
+# The timing ECO repairs setup to 0.3 ns, since at 0.2 ns it stopped 0.023 ns over the margin
+# that sign-off must read, and the diode stage keeps the same margin
+GRADE_133_ECO_SETUP_MARGIN = 0.3
 GRADE_133_FLOW = FLOW_VARIANT=$(GRADE_133_VARIANT) FLOW_NETLIST=$(GRADE_133_NETLIST) FLOW_SDC=$(GRADE_133_SDC) \
-	SRAM_CLOCK_EARLY_BY_MACRO='$(GRADE_133_CLOCK_EARLY)' SRAM_CLOCK_BUFFER_AT_TAP=1 PINS_FROM_DEF=$(GRADE_133_PINS) \
-	FLOW_SETTINGS='SRAM_CLOCK_EARLY_BY_MACRO=$(GRADE_133_CLOCK_EARLY) SRAM_CLOCK_BUFFER_AT_TAP=1 PINS_FROM_DEF=$(GRADE_133_PINS)' \
+	SRAM_CLOCK_EARLY_BY_MACRO='$(GRADE_133_CLOCK_EARLY)' SRAM_CLOCK_BUFFER_AT_TAP=1 PINS_FILE=$(GRADE_133_PINS) \
+	ECO_SETUP_MARGIN=$(GRADE_133_ECO_SETUP_MARGIN) FLOW_SETTINGS_FILES=flow/pins_release_1_3.tcl \
+	FLOW_SETTINGS='SRAM_CLOCK_EARLY_BY_MACRO=$(GRADE_133_CLOCK_EARLY) SRAM_CLOCK_BUFFER_AT_TAP=1 PINS_FILE=$(GRADE_133_PINS) \
+	ECO_SETUP_MARGIN=$(GRADE_133_ECO_SETUP_MARGIN)' \
 	FLOW_STAGE_SETTINGS='$(GRADE_133_STAGE_SETTINGS)' \
 	FLOW_STAGE_SCRIPTS='flow/signoff_parasitics.tcl flow/views_parasitics.tcl'
 GRADE_133_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(GRADE_133_VARIANT)
@@ -374,3 +380,14 @@ grade-133-place-image:
 
 grade-133-image:
 	$(MAKE) --no-print-directory $(GRADE_133_FLOW) layout-image LAYOUT_IMAGE_COPY=runs/mce_133_layout.png
+
+.PHONY: grade-133-pins
+
+# Write the pins of release 1.3's final DEF, which the grade keeps, and fail where the committed
+# file that the grade's pin stage reads differs from them. The DEF is read as make signoff or
+# make release-1-3 left it, so that this check does not build release 1.3 again.
+grade-133-pins: scripts/pin_places.tcl
+	@mkdir -p $(GRADE_133_DIR)
+	@test -f $(RELEASE_1_3_RESULTS)/6_final.def || { echo "grade-133-pins: FAIL no $(RELEASE_1_3_RESULTS)/6_final.def, run make release-1-3"; exit 1; }
+	tclsh scripts/pin_places.tcl $(RELEASE_1_3_RESULTS)/6_final.def $(GRADE_133_DIR)/pins_release_1_3.tcl "Pins of release 1.3"
+	cmp $(GRADE_133_DIR)/pins_release_1_3.tcl flow/pins_release_1_3.tcl

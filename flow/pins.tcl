@@ -75,45 +75,23 @@ proc pin_group { edge span patterns } {
     [llength $names] $edge $x1 $x2 [join $patterns " "]]
 }
 
-# Place every pin as a DEF places it, where a grade must keep another layout's pins. The pin
-# placer then leaves the fixed pins where they are.
-proc place_pins_from_def { path } {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  if { ![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins] } {
-    utl::error FLW 125 "$path has no units or no pins."
-  }
-  set placed 0
-  foreach entry [split $pins ";"] {
-    if { [regexp {^\s*- (\S+) .*\+ USE (POWER|GROUND)} $entry] } {
-      continue
-    }
-    if { ![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (-?\d+) (-?\d+) \) N} \
-           $entry -> name layer x1 y1 x2 y2 x y] } {
-      if { [string match "*- *" $entry] } {
-        utl::error FLW 126 "Cannot read the pin [string trim $entry] of $path."
-      }
-      continue
-    }
-    place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-      -pin_size [list [expr {($x2 - $x1) / double($units)}] [expr {($y2 - $y1) / double($units)}]] -force_to_die_boundary
-    incr placed
-  }
-  puts "Pins: $placed placed as in $path"
-  return $placed
-}
-
-if { [info exists ::env(PINS_FROM_DEF)] && $::env(PINS_FROM_DEF) ne "" } {
+# Place every pin from a file of place_pin commands, where a grade keeps another layout's pins.
+# The pin placer then leaves these fixed pins where they are.
+if { [info exists ::env(PINS_FILE)] && $::env(PINS_FILE) ne "" } {
   set signal_ports 0
   foreach bterm [$block getBTerms] {
     if { [$bterm getSigType] ni {POWER GROUND} } {
       incr signal_ports
     }
   }
-  if { [place_pins_from_def $::env(PINS_FROM_DEF)] != $signal_ports } {
-    utl::error FLW 127 "$::env(PINS_FROM_DEF) does not place all $signal_ports signal ports."
+  set channel [open $::env(PINS_FILE)]
+  set placed [llength [regexp -all -inline -line {^place_pin } [read $channel]]]
+  close $channel
+  if { $placed != $signal_ports } {
+    utl::error FLW 125 "$::env(PINS_FILE) places $placed pins, not the $signal_ports signal ports."
   }
+  source $::env(PINS_FILE)
+  puts "Pins: $placed placed from $::env(PINS_FILE)"
   return
 }
 

@@ -192,6 +192,7 @@ signoff:
 
 # The 133 MHz grade's part of the full sign-off, which make signoff-133 runs alone
 GRADE_133_SIGNOFF_STEPS = \
+	"grade-133-pins=$(STEP) grade-133-pins" \
 	"grade-133-layout=$(STEP) grade-133 build/mce/views_133/mce_feed_points.toml VIEWS_VARIANT=$(GRADE_133_VARIANT) \
 		VIEWS_DIR=build/mce/views_133" \
 	"grade-133-equivalence=$(STEP) grade-133-equivalence" \
