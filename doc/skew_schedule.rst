@@ -239,6 +239,120 @@ The transmit macros' ``B_CLK`` launch the read data into the formatter side,
 with read setup of 2.44 and 2.62 ns at the slow corner and read hold of at
 least 2.20 ns at the fast corner.
 
+The 133 MHz grade
+-----------------
+
+The 133 MHz grade (release 1.4) builds the same schedule on its own tree, with
+``core_clk`` at 7.5 ns. Its tree is about 0.2 ns faster than release 1.3's, so
+the only taps early enough lie on its top levels. A buffer 30 um under the
+macro would hang a long wire on such a net and slow every register below it,
+so in this grade each macro clock buffer stands beside its tap's driver and
+drives the wire to the macro, and the clock mux's output is never a tap
+(``SRAM_CLOCK_BUFFER_AT_TAP``). Each bank has an aim of its own, from the
+section 133 MHz grade budgets of the Plan of the media-cache engine, and
+``flow/skew_schedule_133.csv`` holds the aims and tolerances that ``make
+grade-133-checks`` compares with the routed database.
+
+The figures come from the grade's final routed design with the parasitics of
+its sign-off run (``make grade-133-schedule-report`` with ``SCHEDULE_SPEF_DIR``
+set to that run's parasitics). Slacks are in ns and read at 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Aim (ns)
+     - Offset, slow (ns)
+     - Offset, fast (ns)
+     - Read setup, slow
+     - Read setup, fast
+     - Read hold, slow
+     - Read hold, fast
+     - Write setup, slow
+     - Write setup, fast
+     - Write hold, slow
+     - Write hold, fast
+   * - bank 0 ``A_CLK``
+     - -0.60
+     - -0.60
+     - -0.24
+     - 0.64
+     - 4.86
+     - 5.52
+     - 1.96
+     - 0.59
+     - 4.82
+     - 0.83
+     - 0.28
+   * - bank 1 ``A_CLK``
+     - -0.60
+     - -0.60
+     - -0.26
+     - 0.60
+     - 4.83
+     - 5.52
+     - 1.98
+     - 1.48
+     - 5.00
+     - 0.33
+     - 0.10
+   * - bank 2 ``A_CLK``
+     - -0.45
+     - -0.53
+     - -0.23
+     - 0.55
+     - 4.82
+     - 5.61
+     - 2.00
+     - 1.22
+     - 5.08
+     - 0.46
+     - 0.16
+   * - bank 3 ``A_CLK``
+     - -0.65
+     - -0.70
+     - -0.28
+     - 0.71
+     - 4.88
+     - 5.47
+     - 1.95
+     - 1.03
+     - 5.02
+     - 0.33
+     - 0.11
+   * - receive low ``B_CLK``
+     - -0.60
+     - -0.61
+     - -0.25
+     - 0.53
+     - 4.82
+     - 5.65
+     - 2.00
+     - 4.07
+     - 6.04
+     - 0.93
+     - 0.29
+   * - receive high ``B_CLK``
+     - -0.60
+     - -0.63
+     - -0.27
+     - 0.53
+     - 4.81
+     - 5.61
+     - 1.99
+     - 3.32
+     - 5.79
+     - 0.32
+     - 0.10
+
+Every offset lies within the specification's 1.2 ns and within 0.1 ns of its
+aim. The tightest half of any loop is the receive high macro's read, +0.53 ns
+at the slow corner, and both halves of every bank keep over 0.5 ns. The read
+data keeps at least 1.95 ns of hold at the fast corner. The other six macro
+clock pins are sinks of the balanced trees, from 0.12 to 0.21 ns ahead of the
+registers at the slow corner, with write setup of at least 3.10 ns and write
+hold of at least 0.07 ns at the fast corner.
+
 What is not covered
 -------------------
 
