@@ -30,7 +30,8 @@ BAND_WALL_LIMIT ?= 3h
 BAND_DIR = $(BENCH_DIR)/band_$(BAND_RUN)
 BAND_DESIGN = $(if $(BAND_NETLIST),$(BAND_NETLIST),$(if $(BAND_PATCH),$(addprefix $(BAND_DIR)/patched/,$(RTL)),$(RTL)))
 BAND_SOURCES = $(BENCH_DIR)/cells.v tests/clock_gate_model.v $(BENCH_MACRO_MODELS) $(BAND_DESIGN) $(BENCH_FILES)
-BAND_PLUSARGS = +test=band +seed=$(BAND_SEED) +limit_us=$(BAND_LIMIT_US) +period_ns=8.333 \
+BAND_PERIOD ?= 8.333
+BAND_PLUSARGS = +test=band +seed=$(BAND_SEED) +limit_us=$(BAND_LIMIT_US) +period_ns=$(BAND_PERIOD) \
 	$(if $(BAND_NETLIST),$(BENCH_NETLIST_PLUSARGS))
 
 bench-band: $(BENCH_DIR)/cells.v

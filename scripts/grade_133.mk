@@ -74,3 +74,9 @@ grade-133-checks:
 			SKEW_SCHEDULE=$(GRADE_133_SCHEDULE) CHECK_SDC_func=$(GRADE_133_SDC) \
 			'CHECK_LIBERTY_slow=$(GRADE_133_LIBERTY_slow)' 'CHECK_LIBERTY_fast=$(GRADE_133_LIBERTY_fast)'" \
 		"hold-share=$(GRADE_133_STEP) check-hold-share HOLD_DATABASE=$(GRADE_133_FINAL).odb"
+
+.PHONY: grade-133-band
+
+# Clean a whole band on the grade's copy with core_clk at 7.5 ns
+grade-133-band:
+	$(GRADE_133_STEP) bench-band BAND_PERIOD=$(GRADE_133_PERIOD)
