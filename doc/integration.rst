@@ -244,6 +244,12 @@ the flow again, give make the flow's final files as old files:
               -o build/mce/flow/results/ihp-sg13g2/mce/release_1_3/6_final.gds \
               -o build/mce/flow/results/ihp-sg13g2/mce/release_1_3/6_final.odb
 
+Note that ``-o`` also keeps make from copying a newer GDS, abstract or
+constraint file into a views folder that holds an older one. Start from an
+empty views folder when you use it. The read-back fails where ``mce.gds``,
+the skew schedule or a hand-off constraint file does not come from the
+variant's own files.
+
 The views of release 1.2 come from the functional ECO's variant and those of
 release 1.1 from the base variant. Write each to a folder of its own, so that
 make does not take one release's files for another's:
@@ -289,6 +295,62 @@ DEF with ``VIEWS_SIGNOFF``.
    * - ``mce_feed_points.toml``
      - the points where the chip's TopMetal2 straps land on the block's supply
        pins
+
+The 133 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The 133 MHz grade (release 1.4) runs ``core_clk`` at 7.5 ns and is a drop-in
+for release 1.3's footprint. Its outline, pins and their order, macro places
+and orientations, power grid and feed points are release 1.3's, and so are its
+ports, function, modes, port budgets and every other target. Its layout
+inside the outline is its own: release 1.3's RTL synthesized at 7.5 ns and
+placed, clocked and routed again. ``make views`` builds its views into a folder
+of their own, with the same file names:
+
+.. code-block:: text
+
+   make views VIEWS_VARIANT=grade_133 VIEWS_DIR=build/mce/views_133
+
+Its read-back compares with the grade's sign-off run,
+``build/signoff/mce_133``. What differs between the two grades' views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - In the 133 MHz grade
+   * - ``mce_func.sdc``
+     - ``core_clk`` at 7.5 ns. The port budgets in nanoseconds are the same
+       (3.8 ns for ``bm_*``, 4.0 and 4.5 ns for ``fmt_*`` against
+       ``chan_clk`` at 10 ns), counted from another reference register
+       (``u_sequencer.u_window.address_q[23][5]`` for ``core_clk`` and
+       ``u_rx_fifo.write_binary_q[0]`` for ``chan_clk``).
+   * - ``mce_shift.sdc``
+     - the same clock and budgets, with ``u_rx_fifo.low_data_q[26]`` as the
+       reference register of ``scan_clk``
+   * - ``mce_*.lib``
+     - other arcs, since the netlist and tree are the grade's. A timing model
+       carries no period, so the chip takes the grade from the constraints it
+       reads, and the two grades' models must not be mixed.
+   * - ``mce.v``, ``mce_*.spef``, ``mce.gds``
+     - the grade's netlist, parasitics and layout
+   * - ``mce.lef``
+     - the same outline, pins and obstructions, with the grade's antenna
+       areas. Every signal input has a diode on its net in both grades.
+   * - ``mce_skew_schedule.rst``, ``mce_skew_schedule.csv``
+     - the grade's offsets and tolerances (``flow/skew_schedule_133.csv``),
+       which the Skew schedule of the media-cache engine gives in its section
+       The 133 MHz grade
+   * - ``mce_feed_points.toml``
+     - the same 240 points on each rail
+
+In ``func`` the grade's ``core_clk`` reaches its registers at a mean of
+1.809 ns at the slow corner, 1.144 ns at typical and 0.761 ns at fast, and
+``chan_clk`` at 1.112, 0.709 and 0.479 ns. In ``shift``, ``scan_clk`` reaches
+them at 1.882, 1.192 and 0.797 ns. The constraint sessions of the grade's
+``make views`` print these means. Chains 0 to 6 hold 814 flops each and chain
+7 holds 457.
 
 Loading the views
 ~~~~~~~~~~~~~~~~~

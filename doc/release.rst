@@ -2,10 +2,88 @@ Releases of the media-cache engine
 ==================================
 
 The media-cache engine ``mce`` is handed to the controller's top-level owner as
-one hardened block in IHP SG13G2 at 120 MHz: 3,634.08 x 926.10 um, eight SRAM
-macros and about 31,000 standard cells, with its supply on TopMetal1 and its
-signal pins on the north and south edges. Release 1.3 is the current release.
-Releases 1.2, 1.1 and 1.0 stay described below by their own commits.
+one hardened block in IHP SG13G2: 3,634.08 x 926.10 um, eight SRAM macros and
+about 31,000 standard cells, with its supply on TopMetal1 and its signal pins
+on the north and south edges. It comes in two grades with one footprint.
+Release 1.3 is the 120 MHz grade and release 1.4 the 133 MHz grade. Releases
+1.2, 1.1 and 1.0 stay described below by their own commits.
+
+Release 1.4 of the media-cache engine, the 133 MHz grade
+--------------------------------------------------------
+
+Release 1.4 runs ``core_clk`` at 7.5 ns with 0.25 ns of setup and 0.05 ns of
+hold uncertainty, and is a drop-in for release 1.3's footprint. Its outline,
+pins and pin order, macro places and orientations, power grid and feed points,
+ports, function, modes, port budgets and every other target are release
+1.3's. ``chan_clk`` stays at 60 to 100 MHz and ``scan_clk`` at 25 MHz, and the
+buffer-manager budget stays 3.8 ns in and out. The limits of the grade are
+``signoff/mce_133.limits.toml``.
+
+The grade is release 1.3's RTL synthesized at 7.5 ns with the platform's cell
+Liberty, which sign-off reads, and laid out again by the block's own flow as
+the variant ``grade_133``: the floorplan and macros of release 1.3, its pins
+fixed from release 1.3's final DEF, placement, the clock tree with a macro
+clock aim for each bank, route, the timing ECO and the diode stage timed with
+sign-off's extraction, fill and GDS. The RTL was not changed. Its sign-off
+configuration is ``signoff/mce_133.toml``, which keeps release 1.3's pins, pin
+order and outline against release 1.3's final DEF and holds setup to 0.2 ns and
+hold to 0.05 ns. Its layout was built from commit ``7d4b506``.
+
+What differs from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3, 120 MHz
+     - Release 1.4, 133 MHz
+   * - ``core_clk`` period
+     - 8.333 ns
+     - 7.5 ns
+   * - setup slack, ``func``, slow corner
+     - +0.292 ns
+     - +0.309 ns
+   * - hold slack at the fast corner, ``func`` and ``shift``
+     - +0.065 and +0.061 ns
+     - +0.072 and +0.072 ns
+   * - mean ``core_clk`` arrival at the registers, slow corner
+     - 1.969 ns
+     - 1.809 ns
+   * - scheduled offsets, slow corner
+     - -0.55 to -0.69 ns
+     - -0.53 to -0.70 ns
+   * - standard cells synthesized
+     - 31,399
+     - 31,113
+   * - hold buffers and delay cells
+     - 368, 0.49%
+     - 325, 0.52%
+   * - power of the workload, typical corner
+     - 48.4 mW
+     - 50.9 mW
+   * - static IR drop, VDD and VSS
+     - 0.064% and 0.056%
+     - 0.068% and 0.074%
+
+The hand-off views have the same files and names. The constraints carry
+``core_clk`` at 7.5 ns, and the timing models, netlist, parasitics and GDS are
+the grade's own, so never mix the two grades' views. The section The 133 MHz
+grade of the Integration notes for the media-cache engine lists what differs,
+and the Skew schedule of the media-cache engine gives the grade's offsets with
+slack on both sides at both corners.
+
+Sign-off
+~~~~~~~~
+
+@@SIGNOFF@@
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+@@GRADEOPEN@@
+
 
 Release 1.3 of the media-cache engine
 -------------------------------------

@@ -18,6 +18,25 @@ mce,setup_slack_ns,0.798356
 mce,synth_cells,31009
 mce,timed_endpoints,37740
 mce,wire_length_um,3.14006e+06
+mce-133,bench_bubble_sector_chan_cycles,1025
+mce-133,bench_commit_contended_cycles,354
+mce-133,bench_commit_pair_cycles,6
+mce-133,bench_commit_visible_cycles,5
+mce-133,bench_sector_chan_cycles,1024
+mce-133,bench_sector_chan_cycles_60mhz,1024
+mce-133,cell_area_um2,682699
+mce-133,core_area_um2,3.26489e+06
+mce-133,die_area_um2,3.36552e+06
+mce-133,excepted_endpoints,12426
+mce-133,exceptions,12
+mce-133,hold_slack_ns,0.071646
+mce-133,max_delays_ns,15
+mce-133,period_ns,7.5
+mce-133,power_mw,50.9424
+mce-133,setup_slack_ns,0.30923
+mce-133,synth_cells,31113
+mce-133,timed_endpoints,37872
+mce-133,wire_length_um,2.99143e+06
 mce-diodes,bench_bubble_sector_chan_cycles,1025
 mce-diodes,bench_commit_contended_cycles,500
 mce-diodes,bench_commit_pair_cycles,6
