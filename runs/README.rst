@@ -371,6 +371,76 @@ something is named in the second column.
      -
      -
      -
+   * - 133 MHz grade budgets: release 1.3's final layout timed at 7.5 ns
+     - grade_133.rst
+     - timing of release 1.3's layout
+     - -0.541
+     - -7.184
+     - +0.065
+     - -
+     - -
+     - 39,967
+     - 691,940
+   * - 133 MHz grade, synthesis at 7.5 ns
+     - grade_133.rst
+     - synthesis
+     - -1.214
+     - -143.124
+     - not timed
+     - -
+     - -
+     - 31,113
+     - 527,388
+   * - 133 MHz grade P1, pins by the pin placer, not kept
+     - grade_133.rst
+     - placement
+     - +0.01
+     - 0.00
+     - -
+     - 9
+     - -
+     - -
+     - -
+   * - 133 MHz grade P1, routed, macro clock buffers at their taps, not kept (pins moved)
+     - grade_133.rst
+     - GDS, the diode stage's timing on sign-off's extraction
+     - +0.441
+     - 0.00
+     - +0.074
+     - 8
+     - 0
+     - -
+     - -
+   * - 133 MHz grade P2, pins from release 1.3
+     - grade_133.rst
+     - placement
+     - +0.01
+     - 0.00
+     - -
+     - 8
+     - -
+     - -
+     - -
+   * - 133 MHz grade P2, routed, timing ECO to 0.2 ns, not kept
+     - grade_133.rst
+     - GDS, the diode stage's timing on sign-off's extraction
+     - +0.223
+     - 0.00
+     - +0.071
+     - 14
+     - 0
+     - -
+     - -
+   * - 133 MHz grade P2, routed, timing ECO to 0.3 ns, whole sign-off
+     - grade_133.rst
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.309
+     - 0.00
+     - +0.072
+     - 14
+     - 0
+     - 38,909
+     - 682,699
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
@@ -391,3 +461,10 @@ and cell columns are empty.
 
 The row with the assertions reads the frozen RTL with two assertions that
 synthesis skips, and its netlist is byte-equal to that of the frozen RTL.
+
+The 133 MHz grade's rows time ``core_clk`` at 7.5 ns. Its routed rows that were
+not kept give the worst setup slack in ``func`` at the slow corner and the worst
+hold slack over both modes at the fast corner as the diode stage read them on
+sign-off's extraction, which read the kept layout to the picosecond of
+sign-off's figures. Its budget row times release 1.3's final layout with the
+parasitics of release 1.3's sign-off run.

@@ -46,7 +46,7 @@ each in the grade's own sign-off run.
 | commit visibility | at most 5 cycles | 5 | 5 | bench, every run |
 | standard cells (an estimate) | about 31,000 | 31,399 synthesized | 31,113 synthesized | `make function-eco-synth`, `make grade-133-synth` |
 | DRC, LVS, antennas, router violations | none | none | none | sign-off |
-| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps | @@VIEWS@@ | `make views` |
+| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps | within 0.1 ps with the block's constraints, 2.4 ps with the hand-off constraints | `make views` |
 | antenna diode on every signal input's net | every input | 151 of 151 | 151 of 151 | the diode stage, `make views` |
 | power of the workload, typical corner | | 48.4 mW | 50.9 mW | sign-off |
 | stray `fmt_rd` word 1 to 20 `chan_clk` edges before a `BAND_READ`, at 100 and 60 MHz | dropped | dropped, every pass | dropped, every pass | bench `+test=stray` |
