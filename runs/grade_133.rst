@@ -151,11 +151,11 @@ Route
      - +0.071
      - no, replaced by the next
    * - P2, ECO margin 0.3 ns
-     -
-     -
-     -
-     -
-     -
+     - 14, all with free tracks
+     - 0
+     - -0.171
+     - +0.309
+     - +0.072
      - yes
 
 The post-route stages time with sign-off's extraction (``ECO_EXTRACTION =
@@ -167,3 +167,100 @@ the centre. Its register output drove 0.166 pF at a slew of 1.04 ns and a NAND
 gate 0.093 pF at 1.67 ns. At its 0.2 ns margin the timing ECO sized up three
 cells and stopped at +0.223 ns, so little above sign-off's goal that the grade's
 ECO now repairs to 0.3 ns.
+At 0.3 ns the ECO sized up six cells of that path and its neighbours, routed
+13 nets again and read +0.301 ns, and the diode stage, which keeps the same
+setup margin, put a diode on the 143 inputs that had none, added 11 hold cells
+and read +0.309 ns.
+
+.. code-block:: text
+
+   eco: func  slow   setup  -0.171   +0.301  met
+   eco: func  fast   hold   +0.069   +0.069  met
+   diodes: 143 diodes and 11 other cells inserted, 0 resized, 0 removed, 165 nets to route again
+   diodes: func  slow   setup  +0.301   +0.309  met
+   diodes: shift fast   hold   +0.058   +0.072  met
+
+Sign-off
+--------
+
+``signoff run signoff/mce_133.toml -j 4 --record``, folder
+``build/signoff/mce_133``, on the main build with the layout of commit
+``7d4b506`` (final DEF ``4a06ca3e49b6``), took 44 minutes 46 s beside other
+runs:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 256 s
+   PASS  slack        39 of 39 items passed, 1270 s
+   PASS  clocks       13 of 13 items passed, 1528 s
+   PASS  lvs          11 of 11 items passed, 1825 s
+   PASS  ir           2 of 2 items passed, 2166 s
+   PASS  gatesim      24 of 24 items passed, 2472 s
+   PASS  mutants      2 of 2 items passed, 2671 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mce-133: 31 passed; not applicable: levels, faults, record
+
+The frozen check found release 1.3's pins, pin order and outline unchanged.
+The bench and the gate-level runs of both netlists ran with ``core_clk`` at
+7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, 120 MHz
+     - Release 1.4, 133 MHz
+   * - setup slack, ``func``, slow corner
+     - +0.292 ns
+     - +0.309 ns, ``u_bank0.completion_count_q[0]`` to
+       ``u_ingress.u_completion_skid.spare_data_q[32]``
+   * - hold slack, fast corner, ``func`` and ``shift``
+     - +0.065 and +0.061 ns
+     - +0.072 and +0.072 ns
+   * - setup slack, ``shift``, slow corner
+     - +2.061 ns
+     - +3.942 ns
+   * - sector interval at 100 and 60 MHz, commit visibility
+     - 1,024, 1,024, 5
+     - 1,024, 1,024, 5
+   * - coverage, lines and branches
+     - 98.9% and 97.9%
+     - 98.9% and 97.9%
+   * - mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - power of the workload, typical corner
+     - 48.4 mW
+     - 50.9 mW
+   * - static IR drop, VDD and VSS
+     - 0.064% and 0.056%
+     - 0.068% and 0.074%
+   * - standard cells and their area, fill left out
+     - 39,967, 691,940 um2
+     - 38,909, 682,699 um2
+
+Project checks
+--------------
+
+``make grade-133-checks`` passed its six steps on the grade's final database.
+The floorplan check gave 53.01% starting utilization and found the macros,
+keep-outs, pins, layers, scan chains and supplies as planned. Placed
+equivalence proved the final netlist equal to the RTL. The scan shift passed
+all eight chains (seven of 814 flops and one of 457), and the four-state run
+found no unknown control output after reset. ``make check-clocks`` passed its
+74 checks with the grade's schedule, insertion delay at most 1.867 ns in
+``func`` and 1.938 ns in ``shift``, and skew outside the schedule 0.273 and
+0.345 ns at the slow corner, with the six offsets from -0.54 to -0.70 ns. The
+hold share is 0.52%, 325 cells.
+
+``make views VIEWS_VARIANT=grade_133 VIEWS_DIR=build/mce/views_133`` wrote
+and read back every view. Its worst slacks lie within 0.1 ps of sign-off's
+with the block's constraints and within 2.4 ps with the hand-off constraints,
+and ``make views-faults`` on the grade saw each of its checks fail on a bad
+copy.
+
+``make grade-133-band`` cleaned a whole 65,536-sector band with ``core_clk``
+at 7.5 ns in 30 minutes: 1,024 channel cycles a sector, mean and worst, and a
+commit visibility of 5 cycles.
+
