@@ -839,6 +839,12 @@ The outline gives the starting utilization for a synthesized cell area A as
 which is A near 527,000 um2, and each 32,650 um2 of cells adds one point. The
 7.5 ns synthesis sets A.
 
+The 7.5 ns synthesis gave A = 527,388 um2, which starts the grade at 53.0%.
+Its routed layout kept every half of every bank loop at +0.52 ns or more at the
+slow corner and met setup with +0.309 ns at sign-off, on a path from bank 0's
+completion count into the completion skid buffer, so no RTL change was needed
+(run record 133 MHz grade).
+
 Timing ECO margins
 ------------------
 
