@@ -264,3 +264,81 @@ copy.
 at 7.5 ns in 30 minutes: 1,024 channel cycles a sector, mean and worst, and a
 commit visibility of 5 cycles.
 
+
+Kit's Liberty 0.1.4, a probe
+----------------------------
+
+The grade is closed to the platform's cell Liberty, revision 0.1.3, which
+sign-off reads. To tell what a chip that times it with the kit's own cell
+Liberty (revision 0.1.4) sees, the grade's final database was timed once more,
+by hand outside the repository, in sessions of one mode and corner each that
+read sign-off's exported database, the corner's SPEF of the sign-off run,
+sign-off's SRAM Liberty and the block's own constraints, with propagated
+clocks, on-chip variation, and recovery, removal and clock gating checks, in
+sign-off's order. With the platform's Liberty the same sessions gave all twelve
+of sign-off's figures to 0.1 ps. Then only the cell Liberty changed. This is a
+report, not a gate.
+
+.. list-table:: Release 1.4, worst slack with the kit's cell Liberty, ns
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Kit's 0.1.4
+     - Sign-off (0.1.3)
+     - Worst path with 0.1.4
+   * - ``func`` slow, setup
+     - -0.0311
+     - 0.3092
+     - ``u_merge.word_q[8]`` to ``u_merge.crc_q[14]``
+   * - ``func`` slow, hold
+     - 0.1748
+     - 0.2109
+     - ``u_merge.word_q[9]`` to ``u_tx_fifo.u_sram_low`` pin ``A_DIN[9]``
+   * - ``func`` typical, setup
+     - 1.7733
+     - 1.8574
+     - ``bm_cpl_ready`` to ``u_ingress.u_completion_skid.main_data_q[4]``
+   * - ``func`` typical, hold
+     - 0.0992
+     - 0.1417
+     - ``scan_in[3]`` to ``u_bank1.read_entry_q[29]/SCD``
+   * - ``func`` fast, setup
+     - 2.3577
+     - 2.4198
+     - ``bm_cpl_ready`` to ``u_ingress.u_completion_skid.main_data_q[4]``
+   * - ``func`` fast, hold
+     - 0.0452
+     - 0.0716
+     - ``scan_in[3]`` to ``u_bank1.read_entry_q[29]/SCD``
+   * - ``shift`` slow, setup
+     - 3.8973
+     - 3.9424
+     - ``core_rst_n`` to ``u_bank2.request_entry_q[12]`` (recovery)
+   * - ``shift`` slow, hold
+     - 0.1878
+     - 0.2454
+     - ``scan_in[3]`` to ``u_bank1.read_entry_q[29]/SCD``
+   * - ``shift`` typical, setup
+     - 6.2613
+     - 6.2930
+     - ``core_rst_n`` to ``u_bank2.request_entry_q[12]`` (recovery)
+   * - ``shift`` typical, hold
+     - 0.0863
+     - 0.1346
+     - ``scan_in[3]`` to ``u_bank1.read_entry_q[29]/SCD``
+   * - ``shift`` fast, setup
+     - 7.6221
+     - 7.6456
+     - ``core_rst_n`` to ``u_bank2.request_entry_q[12]`` (recovery)
+   * - ``shift`` fast, hold
+     - 0.0371
+     - 0.0718
+     - ``scan_in[3]`` to ``u_bank1.read_entry_q[29]/SCD``
+
+With the kit's revision the grade misses setup in ``func`` at the slow corner
+by 0.031 ns, on the merge's CRC update, and a second path of that report
+misses by 0.009 ns. How many endpoints fail was not counted. Hold stays met,
+with 0.045 and 0.037 ns at the fast corner in ``func`` and ``shift``, under the
+stages' margin of 0.05 ns. Release 1.3 read +0.013 ns of setup in the same
+probe at 8.333 ns. The slower cells of revision 0.1.4 take 0.34 ns off the
+worst setup slack, more than the grade's margin at 0.1.3.
