@@ -82,7 +82,17 @@ Sign-off
 Open and not run
 ~~~~~~~~~~~~~~~~
 
-@@GRADEOPEN@@
+Release 1.4 changes no RTL, so the open items of releases 1.0 to 1.3 below
+stand for it too. These are its own:
+
+- With the kit's cell Liberty, revision 0.1.4, a probe of the grade reads
+  -0.031 ns of setup in ``func`` at the slow corner, on the merge's CRC update,
+  and 0.045 and 0.037 ns of hold at the fast corner. Time the grade with the
+  platform's revision 0.1.3, which sign-off reads, or expect that miss.
+- The grade's global route left 14 gcell edges over the derated capacity on
+  Metal5, each with free tracks, and the router left no violation.
+- The kit's extra DRC rules and density rules were not run on the grade.
+- The whole-band run was not run on the grade's netlists.
 
 
 Release 1.3 of the media-cache engine

@@ -97,7 +97,26 @@ database with its recorded checksum.
 
 Open, and not run, in release 1.4:
 
-- @@GRADEOPEN@@
+- The grade is closed to the platform's cell Liberty, revision 0.1.3, which
+  sign-off reads. A probe with the kit's revision 0.1.4, outside the
+  repository, reads -0.031 ns of setup in `func` at the slow corner on the
+  merge's CRC update and 0.045 and 0.037 ns of hold at the fast corner in
+  `func` and `shift`, so a chip that times the grade with 0.1.4 sees a miss
+  (run record 133 MHz grade). How many endpoints fail there was not counted.
+- The grade's global route left 14 gcell edges on Metal5 over the derated
+  capacity, every one with free tracks, and detailed routing was started with
+  them. The router left no violation.
+- `make check-clocks` on the grade reads the layout tool's own extraction of
+  the final database, as it does for release 1.3. The skew schedule's table
+  and the post-route stages read sign-off's.
+- The grade's new failure paths were seen to fail once on a bad input only
+  where this record says so: `make grade-133-pins` on a moved pin, the
+  post-route stages on a wrong extraction rules file, and the views'
+  source checks. The pin stage's count check and the taps' placement under
+  `SRAM_CLOCK_BUFFER_AT_TAP` were not given a bad input.
+- The kit's extra DRC rules and density rules were not run on the grade's
+  layout, as on releases 1.2 and 1.3.
+- The whole-band run was not run on the grade's netlists.
 
 Open from earlier releases, and still open:
 
