@@ -9,7 +9,8 @@ their plusarg, and every run named here passes on the RTL of the commit that
 the README names. Release 1.2's runs are those of its patched RTL and bench
 (``eco/``), and ``make bench-stray`` on release 1.1's RTL fails, as row S5
 says. Release 1.3's runs add its bench patch (``eco/1_3/``) on the same
-RTL. A row marked planned names a check that has not run yet.
+RTL, and the 133 MHz grade's runs are release 1.3's with ``core_clk`` at
+7.5 ns. A row marked planned names a check that has not run yet.
 
 Review of the plan
 ------------------
