@@ -77,7 +77,19 @@ slack on both sides at both corners.
 Sign-off
 ~~~~~~~~
 
-@@SIGNOFF@@
+The release run of the grade's configuration (``signoff run
+signoff/mce_133.toml --release``) gave SIGNOFF PASS, with 33 checks passed,
+the eight bench faults and the record among them, and the levels check not
+applicable. In ``func`` setup slack is +0.309 ns at the slow corner and hold
+slack +0.072 ns at the fast one, and in ``shift`` +3.942 and +0.072 ns. DRC,
+LVS, antennas and routing are clean, the static IR drop is at most 0.074%, and
+the workload draws 50.9 mW at the typical corner. The bench and the gate-level
+runs of both netlists run with ``core_clk`` at 7.5 ns, cover 98.9% of the lines
+and 97.9% of the branches, and catch 27 of 30 and 19 of 20 mutants. The frozen
+check holds the grade to release 1.3's pins, pin order and outline. The
+project's checks pass on the grade's final database, and ``make views`` reads
+every view back within 0.1 ps of sign-off with the block's constraints (run
+record 133 MHz grade).
 
 Open and not run
 ~~~~~~~~~~~~~~~~

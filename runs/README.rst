@@ -441,6 +441,36 @@ something is named in the second column.
      - 0
      - 38,909
      - 682,699
+   * - 133 MHz grade, release run
+     - grade_133.rst
+     - GDS and sign-off, SIGNOFF PASS with the faults and the record
+     - +0.309
+     - 0.00
+     - +0.072
+     - 14
+     - 0
+     - 38,909
+     - 682,699
+   * - 133 MHz grade hand-off views, read back against sign-off
+     - grade_133.rst
+     - hand-off views of the grade's layout
+     - +0.309
+     -
+     - +0.072
+     -
+     -
+     -
+     -
+   * - whole band on the grade's RTL and bench at 7.5 ns
+     - grade_133.rst
+     - bench, 65,536 sectors, interval 1,024
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

@@ -240,6 +240,29 @@ The bench and the gate-level runs of both netlists ran with ``core_clk`` at
      - 39,967, 691,940 um2
      - 38,909, 682,699 um2
 
+Release run
+-----------
+
+``signoff run signoff/mce_133.toml -j 4 --release``, folder
+``build/signoff/mce_133_release``, at commit ``f5286c3`` with the same layout,
+took 68 minutes 46 s beside two other sign-off runs:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 706 s
+   PASS  slack        39 of 39 items passed, 2284 s
+   PASS  gatesim      24 of 24 items passed, 2884 s
+   PASS  mutants      2 of 2 items passed, 3102 s
+   PASS  faults       8 of 8 items passed, 1010 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mce-133: 33 passed; not applicable: levels
+
+The lock check found the grade's limits and the locked bench equal to their
+locked copies. The eight bench faults of release 1.3, planted in the grade's
+copy of the sources, each failed the bench run it names at 7.5 ns, and the
+record check found the whole run's 19 figures again.
+
 Project checks
 --------------
 

@@ -79,7 +79,10 @@ Closed in release 1.4:
   stages that time with sign-off's extraction. The timing ECO repairs to
   0.3 ns and the diode stage puts a diode on the 143 inputs that had none. Its
   stage read +0.309 ns of setup, as sign-off then did.
-- @@SIGNOFF@@
+- A whole run of the grade's configuration (`signoff/mce_133.toml`) gave
+  SIGNOFF PASS (31 checks), with release 1.3's pins, pin order and outline
+  kept and the bench and gate-level runs at 7.5 ns, and its release run
+  SIGNOFF PASS (33 checks, the eight bench faults and the record included).
 - The project's checks pass on the grade's final database: floorplan, placed
   equivalence, scan shift through all eight chains, the four-state run,
   insertion delay, skew, the schedule against `flow/skew_schedule_133.csv`,
@@ -87,8 +90,8 @@ Closed in release 1.4:
 - The bench at 7.5 ns measures the 5-cycle commit bound and the 1,024-cycle
   interval at 60 and 100 MHz.
 - `make ci` with the grade's synthesis, equivalence, placement and early
-  sign-off passed in a clean clone with an empty `HOME`: 12 steps in 11
-  minutes 40 s.
+  sign-off passed in a clean clone of commit `7d4b506` with an empty `HOME`:
+  12 steps in 11 minutes 40 s.
 
 Closed in release 1.3 and before: the record of each release in
 [doc/release.rst](doc/release.rst) gives it, with the whole and release
