@@ -288,6 +288,34 @@ at 7.5 ns in 30 minutes: 1,024 channel cycles a sector, mean and worst, and a
 commit visibility of 5 cycles.
 
 
+Clean builds
+------------
+
+Two clean clones, with ``build/`` a fresh folder beside each, judged the
+grade and the releases under it.
+
+- ``make signoff`` in a clean clone of commit ``261e207``, the commit that
+  added the grade's limits and no other change, passed all 28 of its steps in
+  2 hours 49 minutes and gave SIGNOFF PASS in the configurations of releases
+  1.0 (30 checks), 1.1 (31), 1.2 (31) and 1.3 (31). Release 1.0's
+  ``5_4_eco.odb`` (``54b46c2ef4a7``) and the final DEF of release 1.1
+  (``cd0cfeb3a7d8``), 1.2 (``cc272838b8ec``) and 1.3 (``069bec13224e``) have
+  their recorded checksums.
+- A clean clone of commit ``0455ad9``, which holds every script of the grade,
+  rebuilt releases 1.0 to 1.3 and the grade to GDS with ``make gds
+  function-eco release-1-3 grade-133`` in 13 minutes 47 s. The four release
+  databases have the same recorded checksums, so the grade's changes to the
+  shared scripts leave releases 1.0 to 1.3 as they were, and the grade's
+  final DEF (``4a06ca3e49b6``) equals the main build's. ``make signoff-133``
+  there then passed its six steps in 54 minutes: the pins against release
+  1.3's DEF, the layout, the equivalence check, SIGNOFF PASS of
+  ``signoff/mce_133.toml`` (31 checks), the schedule report and the project's
+  checks.
+
+``.ci/run`` in a clean clone of commit ``7d4b506`` with an empty ``HOME``
+passed its 12 steps in 11 minutes 40 s. The grade's synthesis and equivalence
+took 14 s, its placement 27 s and its early sign-off 55 s.
+
 Kit's Liberty 0.1.4, a probe
 ----------------------------
 

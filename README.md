@@ -83,6 +83,13 @@ Closed in release 1.4:
   SIGNOFF PASS (31 checks), with release 1.3's pins, pin order and outline
   kept and the bench and gate-level runs at 7.5 ns, and its release run
   SIGNOFF PASS (33 checks, the eight bench faults and the record included).
+- `make signoff` in a clean clone of commit `261e207` passed its 28 steps of
+  releases 1.0 to 1.3 in 2 hours 49 minutes, with SIGNOFF PASS in their four
+  configurations and every database at its recorded checksum. A clean clone
+  of commit `0455ad9`, with every script of the grade, rebuilt releases 1.0 to
+  1.3 to the same checksums and the grade to the main build's final DEF
+  (`4a06ca3e49b6`) in 13 minutes 47 s, and `make signoff-133` there passed its
+  six steps in 54 minutes (`runs/grade_133.rst`).
 - The project's checks pass on the grade's final database: floorplan, placed
   equivalence, scan shift through all eight chains, the four-state run,
   insertion delay, skew, the schedule against `flow/skew_schedule_133.csv`,
@@ -120,6 +127,12 @@ Open, and not run, in release 1.4:
 - The kit's extra DRC rules and density rules were not run on the grade's
   layout, as on releases 1.2 and 1.3.
 - The whole-band run was not run on the grade's netlists.
+- `make signoff` was not run in one piece at the final commit. Its steps of
+  releases 1.0 to 1.3 ran in a clean clone of commit `261e207`, and its
+  grade's steps (`make signoff-133`) in a clean clone of commit `0455ad9`,
+  where releases 1.0 to 1.3 were rebuilt from scratch to their recorded
+  checksums but not signed off again. The commits between change the shared
+  scripts only where the grade's settings are set.
 
 Open from earlier releases, and still open:
 
