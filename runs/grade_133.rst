@@ -310,10 +310,15 @@ grade and the releases under it.
   there then passed its six steps in 54 minutes: the pins against release
   1.3's DEF, the layout, the equivalence check, SIGNOFF PASS of
   ``signoff/mce_133.toml`` (31 checks), the schedule report and the project's
-  checks.
+  checks. ``make views VIEWS_VARIANT=grade_133`` there wrote and read back
+  every view in 7 minutes 44 s. Its ``mce.lef``, ``mce.v``, timing models and
+  constraints are byte-equal to the main build's, its SPEF equal but for the
+  date line, and its GDS equal by KLayout's layout comparison, with other
+  dates in its records.
 
 ``.ci/run`` in a clean clone of commit ``7d4b506`` with an empty ``HOME``
-passed its 12 steps in 11 minutes 40 s. The grade's synthesis and equivalence
+passed its 12 steps in 11 minutes 40 s, and in a clean clone of commit
+``8140f62`` in 16 minutes 20 s, beside a sign-off run and the views. The grade's synthesis and equivalence
 took 14 s, its placement 27 s and its early sign-off 55 s.
 
 Kit's Liberty 0.1.4, a probe

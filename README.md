@@ -97,8 +97,9 @@ Closed in release 1.4:
 - The bench at 7.5 ns measures the 5-cycle commit bound and the 1,024-cycle
   interval at 60 and 100 MHz.
 - `make ci` with the grade's synthesis, equivalence, placement and early
-  sign-off passed in a clean clone of commit `7d4b506` with an empty `HOME`:
-  12 steps in 11 minutes 40 s.
+  sign-off passed in clean clones with an empty `HOME`: 12 steps in 11
+  minutes 40 s at commit `7d4b506`, and in 16 minutes 20 s at commit `8140f62`
+  beside other runs.
 
 Closed in release 1.3 and before: the record of each release in
 [doc/release.rst](doc/release.rst) gives it, with the whole and release
