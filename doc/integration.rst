@@ -170,7 +170,8 @@ cleaning pass, and the formatter must then end its band read and rewrite while
 status word's transfer on ``fmt_rd`` aborts nothing, and the pass retires its
 extents. After ``scan_mode`` returns low, apply both resets for their minimum
 length before any functional transfer. After a core reset the block clears its map, which takes
-512 ``core_clk`` cycles (4.27 us at 120 MHz) with ``bm_cmd_ready`` low. After
+512 ``core_clk`` cycles (4.27 us at 120 MHz, 3.84 us at 133 MHz) with
+``bm_cmd_ready`` low. After
 every core reset and every abort the block sends one ``CANCEL`` on ``bm_req``,
 and starts no pass until the firmware sends ``RESUME``.
 

@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - main clock, 120 MHz
+     - main clock, 120 MHz, or 133 MHz in the 133 MHz grade
    * - ``core_rst_n``
      - in
      - 1
