@@ -121,7 +121,7 @@ Clocks
      - Frequency
      - Relation
    * - ``core_clk``
-     - 120 MHz
+     - 120 MHz, or 133 MHz in the 133 MHz grade
      - main clock, from the SoC clock generator
    * - ``chan_clk``
      - 60 to 100 MHz, set by zone
