@@ -96,7 +96,10 @@ check, with 257 pins and 185 places in the pin order changed against release
 P2 fixes every signal pin at its layer, place and size from
 ``flow/pins_release_1_3.tcl``, which ``scripts/pin_places.tcl`` writes from
 release 1.3's final DEF, and ``make grade-133-pins`` fails where that file
-differs from the DEF.
+differs from the DEF, as it did on a copy with one pin moved. The pin stage
+stops where the file does not place every signal port, as it did on a copy
+short of one pin (``FLW-0125 ... places 360 pins, not the 361 signal
+ports``).
 
 Clock tree and schedule
 -----------------------

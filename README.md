@@ -120,11 +120,11 @@ Open, and not run, in release 1.4:
 - `make check-clocks` on the grade reads the layout tool's own extraction of
   the final database, as it does for release 1.3. The skew schedule's table
   and the post-route stages read sign-off's.
-- The grade's new failure paths were seen to fail once on a bad input only
-  where this record says so: `make grade-133-pins` on a moved pin, the
-  post-route stages on a wrong extraction rules file, and the views'
-  source checks. The pin stage's count check and the taps' placement under
-  `SRAM_CLOCK_BUFFER_AT_TAP` were not given a bad input.
+- Of the grade's new failure paths, `make grade-133-pins` failed on a moved
+  pin, the pin stage on a file short of one pin, the post-route stages on a
+  wrong extraction rules file, and the views' source checks on copies from
+  another variant. The macro clock taps under `SRAM_CLOCK_BUFFER_AT_TAP` were
+  not given a bad input.
 - The kit's extra DRC rules and density rules were not run on the grade's
   layout, as on releases 1.2 and 1.3.
 - The whole-band run was not run on the grade's netlists.
