@@ -137,6 +137,11 @@ Open, and not run, in release 1.4:
 
 Open from earlier releases, and still open:
 
+- The views folder of release 1.3 in the main build held release 1.2's
+  `mce.gds`, which `make views -o` had kept, and the read-back of that time
+  did not compare the GDS with the variant's. The read-back now fails on such
+  a copy, and the integration notes warn about `-o`. Whether the views that
+  release 1.3 handed off carried such a copy was not checked.
 - Row S9: no simulation reaches the drop count's decrement, and coverage
   lists it as unreached. A formal cover, bounded to 20 core cycles from a
   reset, finds no input that the interface allows that reaches it in the RTL,
