@@ -643,3 +643,144 @@ cycles and the drop window at 7.5 ns were found to hold.
        the locked bench, coverage, mutants and bench faults on the patched
        copy. The grade keeps release 1.3's RTL unless that patch is needed.
      - the run record 133 MHz grade
+
+Review of the spare cells
+-------------------------
+
+The section Spare cells of the Plan of the media-cache engine was reviewed
+against the requirements before the stage was written. The review placed the
+spares of both grades with ``scripts/spare_places.py``, timed each grade's final
+layout with its own constraints and derate on the flow's final extraction, and
+worked a fix of the size that row D1's open item needs at bank 0's pipeline and
+at the merge's CRC update. Rows P1 to P14 hold the faults that it showed. The
+group's mix and area, the count and utilization, the reach of every cell on the
+first grid, the diffusion of a tie cell's output on the hold nets (0.299 um2,
+over the rule's 0.16), the spare flop's output at 0 from time zero with its
+reset held, the scan chains' lengths, Metal1 and Via1 clear over every spare,
+and no leaf over eight sinks were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The section's slack figures came from a timing session without the
+       derate. With it, the CRC registers have +1.183 ns at 120 MHz and
+       +0.059 ns at 133 MHz, not 1.757 and 0.553, and the banks' worst D pin
+       +1.317 and +0.532 ns, so at 133 MHz no spare fits on the worst CRC path.
+     - serious
+     - The section takes its figures from the stage's own timing on sign-off's
+       extraction, by unit, and states per grade where a fix fits.
+     - the stage's report before the spares (run record Spare cells of
+       release 1.5)
+   * - P2
+     - The clock check fails every clock pin without exactly one clock, and
+       the 113 spare flops hold their clock pin at 0.
+     - serious
+     - ``scripts/check_clocks.tcl`` sets the spare flops apart, counts them,
+       and fails where one is on a clock.
+     - the clock checks of both grades' release 1.5 databases, and their
+       failure run on a spare flop put on a leaf
+   * - P3
+     - The floorplan check's scan part counts every scan flop, so with the
+       spares it reads 6,155 of 6,268 flops on the chains and fails, and it has
+       no check of the spares themselves.
+     - serious
+     - The scan part leaves the spare flops to a new spare part, which checks
+       each listed cell at its place, counts by kind, every input held by a
+       tie cell, no output on a net, and the reach of every unit.
+     - the floorplan check of both grades' release 1.5 databases, and its
+       failure run on a spare input left floating
+   * - P4
+     - The section leaves sign-off's equivalence, RTL and structure checks open
+       for registers that the RTL lacks, with a constant clock, and for 1,582
+       gates whose outputs are constant and unread.
+     - serious
+     - Each configuration lists what these checks report on the spares, with
+       its reason, or holds a tool row where a check cannot take them; the
+       project's placed equivalence and the floorplan check's spare part stand
+       beside them.
+     - the sign-off runs of both grades' release 1.5
+   * - P5
+     - "Two to five groups within reach" is false: at the band's edge between
+       two groups a cell has one group, and 176 cells at 120 MHz have one
+       group point within 160 um.
+     - major
+     - The section says one to five, and what one group gives a fix.
+     - the floorplan check's reach by unit
+   * - P6
+     - The grid's 116.4 um and the 65 um spread add to 181.4 um, over the
+       stated 160 um, and outside the band to over 250 um, so the reach is not
+       derived.
+     - minor
+     - The section states the reach as a bound that the placed spares must
+       meet, measured by the stage and the floorplan check, which fail above
+       it.
+     - the stage and the floorplan check
+   * - P7
+     - Bank 0's read registers stand out to x = 11 um (``u_bank0.read_entry_q[0]``
+       at (20.4, 697.4) um) in the west strip, which had four groups at a
+       reach of 250 um, where only an inverter or buffer keeps 0.2 ns at 133
+       MHz.
+     - major
+     - The strips beside the outer macros hold 3 by 4 groups each at the
+       band's reach of 160 um, 129 groups in all.
+     - the stage's reach by unit on both grades
+   * - P8
+     - The section does not say what size of fix it provisions for. A 10-bit
+       compare for row D1 needs 10 XOR2 or XNOR2 and finds four to six within
+       reach of ``u_merge.status_ok_q``.
+     - major
+     - The section states what a fix finds at the least and that such a
+       compare does not fit in metal alone there. The mix is kept.
+     - the section Spare cells, Count
+   * - P9
+     - The section has the hold effect of a late flop clock the wrong way
+       round, and leaves out that a spare flop's wire on a leaf delays the
+       leaf's other sinks.
+     - major
+     - A flop clocked L later loses L of hold on the paths into it and L of
+       setup on the paths out of it. The section gives the leaf's added
+       delay at both corners.
+     - the section Spare cells, Using a spare
+   * - P10
+     - The ceiling on ``nets_rerouted`` was not a number, and the stage set it
+       for itself. The router can also move wires along the hold nets outside
+       the spares' boxes.
+     - major
+     - The section and both configurations give the ceiling as a number from
+       the start DEFs, and the stage fails above it.
+     - the stage, and the goal of both configurations
+   * - P11
+     - Sign-off's hold room over 0.05 ns is 15 ps at 120 MHz and 22 ps at 133
+       MHz, and the stage may not repair. On the flow's extraction setup is
+       already under 0.2 ns at both grades.
+     - major
+     - The stage times both modes at both corners on sign-off's extraction
+       before and after, and fails under 0.2 ns of setup or 0.05 ns of hold.
+     - the stage's slack table
+   * - P12
+     - Two hold nets spanned 74.4 um at 120 MHz, since the ties stood last and
+       took their loads in the order of the mix.
+     - minor
+     - The generator holds the inputs in bands from west to east and puts each
+       tie nearest the middle of its band: the farthest load stands 45.7 um
+       from its tie at 120 MHz and 38.9 um at 133 MHz.
+     - ``make release-1-5-places``, ``make release-1-5-133-places``
+   * - P13
+     - The leaf counts were 840 with 421 full; the layouts have 843 leaf nets
+       with 422 full at 120 MHz and 872 with 331 full at 133 MHz.
+     - minor
+     - The section gives both grades' counts.
+     - the section Spare cells, Using a spare
+   * - P14
+     - The hold-share check would count the spares in the standard-cell area.
+     - minor
+     - The check leaves the spares out of the area and prints the share with
+       them in as well.
+     - the hold-share checks of both grades' release 1.5 databases

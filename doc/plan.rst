@@ -1058,6 +1058,352 @@ reading covers. The views column of the section Timing ECO margins was read
 with the views' earlier extraction, which release 1.3 replaced with sign-off's
 (run record Hand-off parasitics).
 
+Spare cells
+-----------
+
+Release 1.5 adds spare cells to the final routed database of each grade, so
+that a later functional fix can be made on the metal layers alone. A stage of
+its own, ``flow/spare_cells.tcl``, runs on release 1.3's final database (120
+MHz) and on release 1.4's (133 MHz) and writes the flow variants
+``release_1_5`` and ``release_1_5_133``. It places the spares on free sites,
+taking out only the fill under them, ties their inputs, routes the new nets,
+fills and writes the GDS. The RTL, the bench, every existing cell's place and
+size, the clock tree, the pins and their order, the outline, the grid and every
+target stay as they are.
+
+The places come from ``scripts/spare_places.py``, which reads this section's
+settings (``flow/spare_plan.toml``) and a grade's final DEF and writes the
+committed places file of that grade (``flow/spares_120.txt``,
+``flow/spares_133.txt``). The figures of this section that do not name a stage
+run come from that script on the two final DEFs (release 1.3's ``069bec13224e``,
+release 1.4's ``4a06ca3e49b6``).
+
+Mix
+~~~
+
+The mix follows the cells that the block's own changes have used, and the fixes
+that each unit is likely to need.
+
+- Release 1.2's patch (run record Functional ECO of release 1.2) added 1,233
+  cells: 374 inverters in four sizes, 216 buffers (150 ``buf_1``, 49 ``buf_2``,
+  12 ``buf_4``), 156 ``a22oi_1``, 132 ``o21ai_1``, 58 ``a21oi``, 71 NOR2 and
+  49 NAND2 of both sizes, 29 ``xnor2_1`` and 18 ``xor2_1`` of the CRC and
+  compare logic, 22 ``sdfrbpq_1`` registers and 22 delay cells for their scan
+  inputs.
+- Release 1.3's repair sized 12 of those cells one step up: five NOR2 from
+  ``nor2_1`` to ``nor2_2`` and seven inverters.
+- The timing ECOs inserted hold buffers and delay cells (``buf_1``,
+  ``dlygate4sd1_1``) in release 1.0, and sized buffers, an inverter, a NOR3 and
+  a NAND2B one step up in release 1.4.
+- By unit: the bank pipelines' tag compare and valid terms take XOR/XNOR,
+  NAND2/NOR2 and AND-OR gates and a state flop; the merge's CRC update takes
+  XOR/XNOR and its word select a MUX2; the crossing FIFOs' core sides take
+  pointer compares (XOR/XNOR), flag terms (NAND2/NOR2) and a flop; the ingress
+  takes decode terms (AND-OR, OR-AND) and a MUX2. Any fix may need an inverter
+  for polarity and a buffer to drive a longer wire to a spare.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Why
+   * - ``sg13g2_inv_2``
+     - 2
+     - 14.52
+     - the most used kind in every change; the second size, since a spare
+       drives a wire to its group
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 1 each
+     - 21.77
+     - the second size, where release 1.3's repair took the NOR2
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - 19.92
+     - AND-OR gates, the patch's second and sixth kind
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+     - the OR-AND gate, the patch's third kind
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 19.96
+     - word and request selects
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 29.03
+     - the CRC update and compares
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 23.59
+     - repowering a net that a fix lengthens, or a new leaf of a clock tree
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+     - a state bit with the block's asynchronous reset, the block's own
+       register cell
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.26
+     - a constant 1 for a fix; the group's holding ties give the constant 0
+   * - ``sg13g2_tielo``, holding the inputs
+     - 4
+     - 29.03
+     - 30 inputs at the library's fanout limit of 8
+   * - the group
+     - 18
+     - 237.65
+     - 14 spares and 4 holding ties
+
+Count
+~~~~~
+
+The block has 129 groups (section Distribution): 2,322 cells, 1,806 spares and
+516 holding ties, and 30,662 um2 of cells (LEF area). That is 5.8% of the
+synthesized 527,326 um2 and 7.4% of release 1.3's 31,399 synthesized cells,
+and 4.4% of the standard-cell area that release 1.3's final database places
+(691,938 um2 with the tree, repair, ties and diodes). A place in the band has
+one to five groups within the band's reach: one where it lies between two
+groups at the band's edge, four in the middle of a grid cell. A fix there
+therefore finds at least 12 logic spares, among them one XOR2 and one XNOR2,
+and one flop, and most places have two to four times that. A fix of one to a
+few bits fits anywhere. A wider one, such as a 10-bit compare of the status
+word against the transmit FIFO's state for row D1 of the design review, needs
+10 XOR2 or XNOR2 and finds four to six within reach of ``u_merge.status_ok_q``
+and the CRC registers, so it does not fit there in metal alone.
+
+The starting utilization stays the 53.0% of the synthesized netlist
+((527,326 + 1,203,010) um2 of cells and macros over the core of 3,264,922
+um2). The final databases place 691,938 um2 (120 MHz) and 682,699 um2 (133
+MHz) of standard cells, a final utilization of 58.0% and 57.8%, which the
+spares take to 59.0% and 58.7%.
+
+Distribution
+~~~~~~~~~~~~
+
+Every cell of a group stands within 65 um (Manhattan) of the group's point, and
+the groups' points lie on a grid over each standard-cell region. The regions
+are the band between the macro rows' placement halos (y from 251.11 to 701.98
+um), cut at x = 350 and 3,230 um, and the six channels between the macros.
+
+.. list-table:: Regions of groups
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Grid
+     - Pitch (um)
+     - Reach (um)
+   * - the band, where the logic is
+     - 350 to 3,230 by 251.11 to 701.98
+     - 24 by 4
+     - 120 by 112.7
+     - 160
+   * - the band west and east of it, under the outer banks' read pins
+     - 10.08 to 350, 3,230 to 3,624
+     - 3 by 4 each
+     - 113.3 or 131.3 by 112.7
+     - 160
+   * - the three south channels, between the crossing macros
+     - 270 um wide, 11.34 to 251.11
+     - 1 by 2 each
+     - by 119.9
+     - 250
+   * - the three north channels, between the bank macros
+     - 138 um wide, 701.98 to 914.76
+     - 1 each
+     -
+     - 250
+
+The band holds 120 groups: the bank pipelines, with bank 0's and bank 3's read
+registers under their macros' pins out to x = 11 and 3,614 um, the merge, the
+ingress, the sequencer and the crossing FIFOs' core sides (the receive side
+from x = 179 to 1,599 um, the transmit side from 2,120 to 3,454 um, 5% to 95%
+of their cells). A point of the grid reaches every place of its grid cell
+within (120 + 112.7) / 2 = 116.4 um, and 122.0 um in the east strip. The nine
+groups of the channels serve the crossing FIFOs' macro sides and the few cells
+between the bank macros, at a reach of 250 um.
+
+A group's cells spread around its point as far as the nearest free sites lie.
+In the crowded middle the flop, 35 sites wide, finds its nearest free run up to
+60 um from its point (release 1.4's group g030 at (1,250, 532.9) um), and
+``scripts/spare_places.py`` prints the fill area in a 30 by 30 um window
+around each point. The grid's reach and the spread could add up to 181 um in
+the band, so the stated reach is not their sum. It is a bound that the placed
+spares must meet: the stage and the floorplan check measure every cell's
+distance to the nearest spare of each kind and fail above its region's reach.
+
+The reach is stated for every register and logic cell of each unit (ties, fill
+and diodes aside): it lies within the reach of its region, Manhattan, of a spare
+of each kind. A cell outside every box takes the reach of the nearest one. The
+stage checks it on the placed spares and prints the worst reach of each unit.
+
+Holding
+~~~~~~~
+
+Every input of a spare is held at 0 through one of its group's four
+``sg13g2_tielo`` cells, which each hold at most 8 inputs. Outputs stay open.
+The flop's ``CLK``, ``RESET_B``, ``SCE``, ``SCD`` and ``D`` are all held at 0:
+with ``RESET_B`` low it is held in reset, so its ``Q`` is 0 from power-up on,
+with or without the block's reset, and its clock pin never toggles. The flop is
+on no scan chain, so every chain keeps its length. The spare ``sg13g2_tiehi``
+has its output open. The hold nets are a group's only new nets: 516 nets of up
+to 9 pins, each driven by a tie cell's diffusion. The generator holds a group's
+inputs in bands from west to east and puts each tie nearest the middle of its
+band, so the farthest input stands 45.7 um from its tie at 120 MHz and 38.9 um
+at 133 MHz.
+
+Spares are named for what they are: ``spare_gNNN_KIND_I`` for a spare (for
+example ``spare_g030_sdfrbpq_1_0``) and ``spare_gNNN_hold_I`` for a holding
+tie, whose net is ``spare_gNNN_hold_I_lo``.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix cuts each input that it needs from its hold net and wires it
+to the fix's signals, and wires the output to its loads. The other inputs of the
+spare stay on the hold net, so a NAND2 used as an inverter keeps one input at 0
+only if that input is rewired to a constant 1 (the group's ``tiehi``).
+
+A flop used as a state bit takes ``CLK`` from a leaf net of its clock with room.
+A leaf has at most 8 sinks (the library's fanout limit and the tree's cluster
+size). Release 1.3's tree has 843 leaf nets, 422 of them full, and release
+1.4's has 872, 331 full, counted on the final DEFs as the nets that drive a
+register clock pin; 747 and 752 of them are driven by a ``buf_4``. The fix
+takes the nearest leaf with seven sinks or fewer. Where none is within reach,
+a spare ``buf_4`` can start a new leaf from the net above it, which adds that
+buffer's delay, about 0.2 ns at the slow corner, to the flop's clock.
+``RESET_B`` comes from the nearest net of the block's reset tree for the
+flop's clock domain, and ``SCE`` and ``SCD`` stay at 0, so a fix's flop is not
+scanned.
+
+.. list-table:: What a spare at the reach adds: the cell's delay with a wire of
+   twice the reach (0.173 fF/um) and one input, at 0.3 ns input slew (ns)
+   :header-rows: 1
+
+   * - Reach
+     - Corner
+     - ``inv_2``
+     - ``nand2_2``
+     - ``nor2_2``
+     - ``a21oi_1``
+     - ``o21ai_1``
+     - ``mux2_2``
+     - ``xor2_1``
+     - ``buf_2``
+     - ``buf_4``
+   * - 160 um
+     - slow
+     - 0.306
+     - 0.399
+     - 0.449
+     - 0.734
+     - 0.849
+     - 0.468
+     - 0.774
+     - 0.347
+     - 0.322
+   * - 160 um
+     - fast
+     - 0.167
+     - 0.220
+     - 0.217
+     - 0.341
+     - 0.404
+     - 0.229
+     - 0.337
+     - 0.172
+     - 0.171
+   * - 250 um
+     - slow
+     - 0.383
+     - 0.515
+     - 0.592
+     - 1.017
+     - 1.179
+     - 0.530
+     - 1.056
+     - 0.415
+     - 0.363
+   * - 250 um
+     - fast
+     - 0.210
+     - 0.279
+     - 0.281
+     - 0.458
+     - 0.544
+     - 0.255
+     - 0.450
+     - 0.199
+     - 0.191
+
+The figures are OpenSTA's, from the platform's cell Liberty at each corner, for
+one cell driving a lumped load. A path with slack S at the slow corner takes a
+gate of one kind at the reach if S less that gate's figure is still over the
+margin of 0.2 ns. A complex gate or an XOR2 that far away costs 0.73 to 0.85
+ns, and a nearer spare or a ``buf_4`` ahead of the wire costs less. At the fast
+corner the same figures add to the path's delay, so a gate inserted between two
+registers only gains hold slack.
+
+A flop's clock matters both ways. A flop clocked L later than the registers
+that feed it loses L of hold slack on the paths into it and gains L of setup
+there, and the paths out of it lose L of setup and gain L of hold. A flop on
+a leaf of its own clock arrives within its grade's skew outside the schedule
+(0.421 ns at 120 MHz and 0.273 ns at 133 MHz in ``func``), and behind a new
+leaf from a spare ``buf_4`` about 0.2 ns later at the slow corner. Its wire
+also delays the leaf's other sinks: a ``buf_4`` leaf of about 35 fF that takes
+a flop at 160 um (55 fF more) is 0.071 ns slower at the slow corner and 0.032
+ns at the fast one, and at 250 um 0.106 and 0.046 ns. A fix takes a leaf whose
+sinks have that much slack at both corners, or a nearer flop.
+
+Before the spares, the stage reads the setup slack of every register's data
+pin, the worst of the scenes, on sign-off's extraction (run record Spare cells
+of release 1.5). At 120 MHz every bank D pin has at least 1.326 ns and
+76% to 88% of them 2 ns or more, the merge's worst is +0.295 ns and 41% of its
+D pins have 2 ns or more. At 133 MHz the banks' worst is +0.550 ns (59% to
+69% with 2 ns or more), the merge's +0.481 ns (38%) and the ingress's
++0.309 ns. So a one-gate fix within reach fits on every bank path at 120 MHz,
+and at 133 MHz only with a spare inverter or buffer near the worst ones. On the
+merge's worst paths, the CRC update among them, a fix fits at neither grade
+without taking slack from elsewhere, and a larger one there needs new base
+layers.
+
+Routing and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The stage routes the hold nets in the routed database, and the router may move
+existing wires that block a new pin. A new cell stands on sites where only fill
+stood, so its Metal1 is clear, but Metal2 wires over it can cover the access to
+its pins. The ceiling on ``nets_rerouted`` is the count of existing nets whose
+Metal1 or Metal2 wires, or vias onto them, cross a spare's box, which
+``scripts/spare_routes.py`` counts on the start DEF: 1,539 of 40,479 nets at
+120 MHz and 1,389 of 39,421 at 133 MHz. The stage fails above it, and each
+configuration holds ``nets_rerouted`` to it.
+
+The stage may not repair, and sign-off's hold over 0.05 ns is only 15 ps at
+120 MHz and 22 ps at 133 MHz. It therefore times both modes at both corners on
+sign-off's extraction before and after, and fails under 0.2 ns of setup or
+0.05 ns of hold.
+
+The sign-off configuration of each grade keeps ``logic``, ``pins``,
+``pin_order``, ``outline``, ``placement`` and ``clock_tree`` against its grade's
+final DEF, with the spares as the only exception, and holds ``cells_moved``,
+``cells_resized`` and ``cells_removed`` at 0, setup at 0.2 ns and hold at 0.05
+ns. Sign-off does not compare fill cells, so the fill that the spares replace
+needs no entry. A spare flop is a register that the RTL does not have, with a
+constant clock and an output that nothing reads, and a spare gate has a
+constant output that nothing reads. Where a sign-off check cannot take that,
+the item stays open as a tool row and the project's own check stands in.
+
+The project's checks set the spares apart. The clock check counts the spare
+flops as clock pins on no clock and fails where one is on a clock. The
+floorplan check leaves them out of its scan part and checks them in a part of
+their own: each listed cell at its place, counts by kind, every input on a tie
+cell, no output on a net but a holding tie's, and the reach of every unit. The
+hold-share check leaves the spares out of the standard-cell area and also
+prints the share with them in.
+
 Crossing FIFOs and throughput
 -----------------------------
 
