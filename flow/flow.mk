@@ -391,3 +391,98 @@ grade-133-pins: scripts/pin_places.tcl
 	@test -f $(RELEASE_1_3_RESULTS)/6_final.def || { echo "grade-133-pins: FAIL no $(RELEASE_1_3_RESULTS)/6_final.def, run make release-1-3"; exit 1; }
 	tclsh scripts/pin_places.tcl $(RELEASE_1_3_RESULTS)/6_final.def $(GRADE_133_DIR)/pins_release_1_3.tcl "Pins of release 1.3"
 	cmp $(GRADE_133_DIR)/pins_release_1_3.tcl flow/pins_release_1_3.tcl
+
+# Spare cells of release 1.5 on the final database of each grade: release 1.3's at 120 MHz and
+# release 1.4's at 133 MHz. The stage places the cells that the grade's committed places file
+# lists, ties their inputs, routes the new nets and writes 6_1_fill.odb of a flow variant of its
+# own, from which the variant's final stages make its 6_final files and GDS. The start DEF is
+# read as the grade's rules left it, and the stage fails where its checksum is not the grade's.
+SPARE_PLAN = flow/spare_plan.toml
+SPARE_SETUP_MARGIN = 0.2
+SPARE_HOLD_MARGIN = 0.05
+SPARE_TIE_FANOUT = 8
+SPARE_CORES = 4
+SPARE_SETTINGS = SPARE_SETUP_MARGIN=$(SPARE_SETUP_MARGIN) SPARE_HOLD_MARGIN=$(SPARE_HOLD_MARGIN) \
+	SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) SPARE_ROUTES_SCRIPT=$(abspath scripts/spare_routes.py) \
+	$(GRADE_133_STAGE_SETTINGS)
+SPARE_SCRIPTS = flow/spare_cells.tcl flow/spare_reach.tcl flow/signoff_parasitics.tcl flow/views_parasitics.tcl \
+	scripts/spare_routes.py tools/layout.mk constraints/mce_shift.sdc
+SPARE_LEFS = $(VIEWS_LEFS)
+
+# The two grades: start variant, start checksum, places file, functional constraints, and the
+# variant whose synthesized netlist the floorplan check reads
+RELEASE_1_5_VARIANT = release_1_5
+RELEASE_1_5_START = release_1_3
+RELEASE_1_5_CHECKSUM = 069bec13224e
+RELEASE_1_5_PLACES = flow/spares_120.txt
+RELEASE_1_5_SDC = constraints/mce_func.sdc
+RELEASE_1_5_SYNTH = base
+RELEASE_1_5_TITLE = Spare cells of release 1.5 on release 1.3, the 120 MHz grade
+RELEASE_1_5_133_VARIANT = release_1_5_133
+RELEASE_1_5_133_START = grade_133
+RELEASE_1_5_133_CHECKSUM = 4a06ca3e49b6
+RELEASE_1_5_133_PLACES = flow/spares_133.txt
+RELEASE_1_5_133_SDC = constraints/mce_133_func.sdc
+RELEASE_1_5_133_SYNTH = grade_133
+RELEASE_1_5_133_TITLE = Spare cells of release 1.5 on release 1.4, the 133 MHz grade
+
+# Write a grade's rules: $(1) is its prefix, $(2) the make target stem
+define spare_grade
+$(1)_RESULTS = $$(FLOW_WORK)/results/ihp-sg13g2/mce/$$($(1)_VARIANT)
+$(1)_REPORTS = $$(FLOW_WORK)/reports/ihp-sg13g2/mce/$$($(1)_VARIANT)
+$(1)_START_DIR = $$(FLOW_WORK)/results/ihp-sg13g2/mce/$$($(1)_START)
+$(1)_MAKE = $$(FLOW_MAKE) FLOW_VARIANT=$$($(1)_VARIANT) NUM_CORES=$$(SPARE_CORES) SDC_FILE=$$(abspath $$($(1)_SDC))
+
+.PHONY: $(2) $(2)-final $(2)-image $(2)-schedule-report $(2)-places
+
+$(2): $$($(1)_RESULTS)/6_final.gds
+
+$(2)-final: $$($(1)_RESULTS)/6_final.def
+
+# Stamp the stage's settings by content, so that a changed margin redoes the stage
+$$($(1)_RESULTS)/6_1_spares.settings: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$(SPARE_SETTINGS) SPARE_CORES=$$(SPARE_CORES) $$($(1)_CHECKSUM)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: spare stage settings changed"; fi
+
+$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_PLACES) $$($(1)_RESULTS)/6_1_spares.settings $$(SPARE_SCRIPTS) $$($(1)_SDC)
+	@test -f $$($(1)_START_DIR)/6_final.def || { echo "spares: FAIL no $$($(1)_START_DIR)/6_final.def, build the grade first"; exit 1; }
+	mkdir -p $$($(1)_REPORTS)
+	cp $$($(1)_START_DIR)/6_final.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	cp $$(FLOW_WORK)/results/ihp-sg13g2/mce/$$($(1)_SYNTH)/1_2_yosys.v $$(FLOW_WORK)/results/ihp-sg13g2/mce/$$($(1)_SYNTH)/1_2_yosys.sdc \
+		$$($(1)_RESULTS)/
+	cp $$(FLOW_WORK)/reports/ihp-sg13g2/mce/$$($(1)_START)/scan_chains.txt $$($(1)_REPORTS)/scan_chains.txt
+	$$(SPARE_SETTINGS) SPARE_START=$$(abspath $$($(1)_START_DIR))/6_final.odb \
+		SPARE_START_DEF=$$(abspath $$($(1)_START_DIR))/6_final.def \
+		SPARE_START_SHA256=$$$$(sha256sum $$($(1)_START_DIR)/6_final.def | cut -c1-12) \
+		SPARE_START_CHECKSUM=$$($(1)_CHECKSUM) SPARE_PLACES=$$(abspath $$($(1)_PLACES)) \
+		$$($(1)_MAKE) run RUN_SCRIPT=$$(abspath flow/spare_cells.tcl) RUN_LOG_NAME_STEM=6_1_spares
+
+# Final database, its DEF, netlist, parasitics and report, and the GDS of the variant
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_1_fill.odb flow/clock_report.tcl
+	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_RESULTS)/6_final.sdc
+	$$($(1)_MAKE) do-6_report
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+	$$($(1)_MAKE) do-gds
+
+# Report the scheduled clock offsets of the variant's final database
+$(2)-schedule-report: $$($(1)_RESULTS)/6_final.def
+	$$($(1)_MAKE) run RUN_SCRIPT=$$(abspath flow/schedule_report.tcl) RUN_LOG_NAME_STEM=schedule_report
+
+# Write the grade's places again from its final DEF and the plan, and fail where the
+# committed file differs
+$(2)-places: scripts/spare_places.py $$(SPARE_PLAN)
+	@test -f $$($(1)_START_DIR)/6_final.def || { echo "spares: FAIL no $$($(1)_START_DIR)/6_final.def, build the grade first"; exit 1; }
+	@mkdir -p $$($(1)_RESULTS)
+	python3 scripts/spare_places.py $$(SPARE_PLAN) $$($(1)_START_DIR)/6_final.def $$($(1)_RESULTS)/spares.txt \
+		"$$($(1)_TITLE)" $$(SPARE_LEFS)
+	cmp $$($(1)_RESULTS)/spares.txt $$($(1)_PLACES)
+endef
+
+$(eval $(call spare_grade,RELEASE_1_5,release-1-5))
+$(eval $(call spare_grade,RELEASE_1_5_133,release-1-5-133))
+
+.PHONY: release-1-5-places-all
+
+release-1-5-places-all: release-1-5-places release-1-5-133-places

@@ -12,6 +12,9 @@ endif
 #   make views VIEWS_VARIANT=function_eco VIEWS_DIR=build/mce/views_1_2
 #   make views VIEWS_VARIANT=base VIEWS_DIR=build/mce/views_1_1
 #   make views VIEWS_VARIANT=grade_133 VIEWS_DIR=build/mce/views_133
+# Release 1.5's views of both grades, with the spare cells, come from their variants:
+#   make views VIEWS_VARIANT=release_1_5 VIEWS_DIR=build/mce/views_1_5
+#   make views VIEWS_VARIANT=release_1_5_133 VIEWS_DIR=build/mce/views_1_5_133
 VIEWS_VARIANT = release_1_3
 VIEWS_DIR = build/mce/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
@@ -35,6 +38,8 @@ VIEWS_MODES = func shift
 # of the 120 MHz grade.
 VIEWS_SDC_func_grade_133 = constraints/mce_133_func.sdc
 VIEWS_SCHEDULE_grade_133 = flow/skew_schedule_133.csv
+VIEWS_SDC_func_release_1_5_133 = constraints/mce_133_func.sdc
+VIEWS_SCHEDULE_release_1_5_133 = flow/skew_schedule_133.csv
 VIEWS_SDC_func = $(or $(VIEWS_SDC_func_$(VIEWS_VARIANT)),constraints/mce_func.sdc)
 VIEWS_SDC_shift = $(or $(VIEWS_SDC_shift_$(VIEWS_VARIANT)),constraints/mce_shift.sdc)
 VIEWS_SCHEDULE = $(or $(VIEWS_SCHEDULE_$(VIEWS_VARIANT)),flow/skew_schedule.csv)
@@ -190,6 +195,8 @@ VIEWS_SIGNOFF_release_1_3 = build/signoff/mce_release_1_3
 VIEWS_SIGNOFF_function_eco = build/signoff/mce_function_eco
 VIEWS_SIGNOFF_base = build/signoff/mce_diodes
 VIEWS_SIGNOFF_grade_133 = build/signoff/mce_133
+VIEWS_SIGNOFF_release_1_5 = build/signoff/mce_release_1_5
+VIEWS_SIGNOFF_release_1_5_133 = build/signoff/mce_133_release_1_5
 VIEWS_SIGNOFF = $(VIEWS_SIGNOFF_$(VIEWS_VARIANT))
 VIEWS_SIGNOFF_TOLERANCE = 0.010
 
