@@ -25,6 +25,9 @@ include scripts/grade_133.mk
 -include flow/flow.mk
 -include flow/views.mk
 
+# Release 1.5, spare cells on both grades' final databases, after the flow's rules that it reads
+include scripts/release_1_5.mk
+
 .PHONY: all synth sizing equivalence bench early ci FORCE
 
 all: synth equivalence

@@ -168,8 +168,19 @@ foreach mode $modes {
     array unset row_of
     set by_clock {}
     set unclocked {}
+    set spares {}
+    set clocked_spares {}
     foreach sink [dict get $data sinks] {
       lassign $sink clock pin type value slew
+      # Set the spare flops apart: each holds its clock pin at 0 and is on no clock
+      if { [string match spare_* $pin] } {
+        if { $clock == "-" } {
+          lappend spares $pin
+        } else {
+          lappend clocked_spares "$pin ($clock)"
+        }
+        continue
+      }
       if { $clock == "-" || [string first , $clock] >= 0 || ![string is double -strict $value] } {
         lappend unclocked "$pin ($clock)"
         continue
@@ -186,7 +197,10 @@ foreach mode $modes {
       }
     }
     verdict [expr {$unclocked == {}}] \
-      "$where: [llength [dict get $data sinks]] clock pins, [llength $unclocked] without exactly one clock [lrange $unclocked 0 4]"
+      "$where: [llength [dict get $data sinks]] clock pins, [llength $spares] of them spare flops on no clock,\
+      [llength $unclocked] others without exactly one clock [lrange $unclocked 0 4]"
+    verdict [expr {$clocked_spares == {}}] \
+      "$where: [llength $clocked_spares] spare flops on a clock [lrange $clocked_spares 0 4]"
     set index 0
     foreach row $rows {
       set hits 0

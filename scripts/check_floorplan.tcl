@@ -291,17 +291,25 @@ check layers {
       }
     }
   }
+  # Count the routed signal wires above Metal5 in the DEF's nets, where the layout is routed
   set high_signal 0
+  set routed 0
   foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+      set routed 1
+      break
     }
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      foreach shape [$wire getShapes] {
-        if { ![$shape isVia] && [level [[$shape getTechLayer] getName]] > $top_level } {
-          incr high_signal
-        }
+  }
+  if { $routed } {
+    set file [open $::env(CHECK_DEF)]
+    set text [read $file]
+    close $file
+    if { ![regexp {\nNETS \d+ ;(.*?)\nEND NETS} $text -> nets] } {
+      error "no NETS section in $::env(CHECK_DEF)"
+    }
+    foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $nets] {
+      if { [level $layer] > $top_level } {
+        incr high_signal
       }
     }
   }
@@ -319,7 +327,7 @@ proc net_driver { net } {
   return ""
 }
 
-# Follow a net through buffers and inverters to the pins that it reaches
+# Follow a net through buffers, inverters and delay cells to the pins that it reaches
 proc reached { net } {
   set pins {}
   set ports {}
@@ -335,7 +343,7 @@ proc reached { net } {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]] } {
+      if { [regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[1-3]_1)$} [$master getName]] } {
         set out [[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]]
         if { [$out getNet] != "NULL" } {
           lappend todo [$out getNet]
@@ -383,8 +391,16 @@ proc clock_root { iterm } {
 check scan {
   set flops {}
   set plain 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    # Leave the spare flops to the spare check: they are on no chain
+    if { [string match spare_* [$inst getName]] } {
+      if { [regexp {^sg13g2_s?df} $name] } {
+        incr spare_flops
+      }
+      continue
+    }
     if { [regexp {^sg13g2_sdf} $name] } {
       lappend flops $inst
       set domain($inst) [clock_root [$inst findITerm CLK]]
@@ -392,7 +408,8 @@ check scan {
       incr plain
     }
   }
-  verdict scan [expr {$plain == 0 && [llength $flops] > 0}] "[llength $flops] scan flops, $plain flops without scan"
+  verdict scan [expr {$plain == 0 && [llength $flops] > 0}] \
+    "[llength $flops] scan flops, $plain flops without scan, $spare_flops spare flops apart"
 
   set enable [[$block findBTerm scan_en] getNet]
   lassign [reached $enable] pins ports
@@ -527,6 +544,96 @@ check supplies {
   foreach net {VDD VSS} {
     set faults [catch { check_power_grid -net $net } message]
     verdict supplies [expr {!$faults}] [expr {$faults ? "$net grid is not whole: $message" : "$net grid is whole"}]
+  }
+}
+
+# Check the spare cells against their places file: each listed cell at its place, every
+# input held by a tie cell, no output on a net but a holding tie's, no flop on a chain,
+# and every register and logic cell within its region's reach of a spare of each kind
+check spares {
+  set listed [expr {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""}]
+  set found [lmap inst [$block getInsts] { expr { [string match spare_* [$inst getName]] ? $inst : [continue] } }]
+  if { !$listed } {
+    verdict spares [expr {$found == {}}] "no places file given, and [llength $found] spare cells in the layout"
+  } else {
+    source [file join [file dirname [info script]] .. flow spare_reach.tcl]
+    read_spare_places $::env(CHECK_SPARES)
+    set missing {}
+    set misplaced {}
+    set counts [dict create]
+    dict for {name entry} $::spare_cells {
+      lassign $entry master x y orient
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        lappend missing $name
+        continue
+      }
+      if { [[$inst getMaster] getName] != $master || [$inst getLocation] != [list $x $y] } {
+        lappend misplaced $name
+      }
+      dict incr counts $master
+    }
+    verdict spares [expr {$missing == {} && $misplaced == {} && [llength $found] == [dict size $::spare_cells]}] \
+      "[llength $found] spare cells in the layout, [dict size $::spare_cells] listed, [llength $missing] missing\
+      [lrange $missing 0 4], [llength $misplaced] off their place or master [lrange $misplaced 0 4]"
+    verdict spares [expr {[dict size $counts] > 0}] \
+      "by kind: [join [lmap {master count} [lsort -stride 2 $counts] { string cat $count " " $master }] {, }]"
+    set floating {}
+    set driven {}
+    set chained {}
+    foreach inst $found {
+      set holder [string match sg13g2_tie* [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getSigType] in {POWER GROUND} } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { [$iterm isInputSignal] } {
+          set source [expr {$net == "NULL" ? "" : [net_driver $net]}]
+          if { $source == "" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]] } {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        } elseif { $net != "NULL" } {
+          set loads [lmap term [$net getITerms] { expr { [$term isInputSignal] ? $term : [continue] } }]
+          set outside [lmap term $loads { expr { [string match spare_* [[$term getInst] getName]] ? [continue] : $term } }]
+          if { !$holder || $outside != {} || [$net getBTerms] != {} } {
+            lappend driven "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+          if { [[$iterm getMTerm] getName] == "Q" } {
+            lappend chained [$inst getName]
+          }
+        }
+      }
+    }
+    verdict spares [expr {$floating == {}}] "[llength $floating] spare inputs that no tie cell holds [lrange $floating 0 4]"
+    verdict spares [expr {$driven == {} && $chained == {}}] \
+      "[llength $driven] spare outputs that reach a start cell or port [lrange $driven 0 4],\
+      [llength $chained] spare flops whose output is on a net [lrange $chained 0 4]"
+    set placed 0.0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$master isFiller] } {
+        continue
+      }
+      set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+      set placed [expr {$placed + $area}]
+      if { [string match spare_* [$inst getName]] } {
+        set spare_area [expr {$spare_area + $area}]
+      }
+    }
+    set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+    verdict spares [expr {$spare_area > 0}] [format "%.0f um2 of spares; final utilization %.2f%% with them, %.2f%% without" \
+      $spare_area [expr {100.0 * $placed / $core_area}] [expr {100.0 * ($placed - $spare_area) / $core_area}]]
+    set reach [spare_reach $block [spare_units $block]]
+    dict for {unit entry} $reach {
+      lassign $entry count worst kind over
+      puts [format "check_floorplan: spares: %-12s %6d cells, worst reach %6.1f um to a %s, %d over" $unit $count \
+        [expr {double($worst) / $units}] $kind $over]
+    }
+    verdict spares [expr {$::spare_over == {}}] \
+      "[llength $::spare_over] register and logic cells farther than their region's reach from a spare of a kind\
+      [lrange $::spare_over 0 2]"
   }
 }
 

@@ -133,7 +133,7 @@ function-eco-faults: $(FLOW_RESULTS)/6_final.def
 		$(call function_eco_fault,blocked-route,blocked_route,trial,design rule violations,function_eco_blocked_route) \
 		$(call function_eco_fault,unrouted-net,unrouted_net,trial,unrouted or open nets,eco_unrouted_net)
 
-# Full sign-off: the level to GDS through the flow's targets, the sign-off
+# Sign-off of releases 1.0 to 1.4: the level to GDS through the flow's targets, the sign-off
 # command, and every check of the project's own
 FINAL_RESULTS = $(FLOW_RESULTS)
 STEP = $(MAKE) --no-print-directory
@@ -152,8 +152,12 @@ FUNCTION_ECO_FINAL = $(FUNCTION_ECO_RESULTS)/6_final
 # patched bench.
 RELEASE_1_3_FINAL = $(RELEASE_1_3_RESULTS)/6_final
 
-signoff:
-	tclsh scripts/run_steps.tcl signoff \
+# make signoff-earlier signs off releases 1.0 to 1.4 again, which took over three and a half
+# hours in one piece. make signoff rebuilds them to their checksums and signs off release 1.5.
+.PHONY: signoff-earlier
+
+signoff-earlier:
+	tclsh scripts/run_steps.tcl signoff_earlier \
 		"layout=$(STEP) synth place cts grt route final gds build/mce/views/mce_feed_points.toml VIEWS_VARIANT=base" \
 		"signoff=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --out build/signoff/mce" \
 		"eco=signoff run signoff/mce_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out build/signoff/mce_eco" \

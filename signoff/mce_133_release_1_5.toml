@@ -1,0 +1,110 @@
+include = ["signoff/mce_133.limits.toml", "signoff/mce_power.toml", "signoff/mce_133_block.toml"]
+name = "mce-133-release-1-5"
+
+# Release 1.3's RTL and bench with core_clk at 7.5 ns, which make grade-133-sources writes.
+# Release 1.5 keeps release 1.4's function and synthesis.
+design = "build/mce/grade_133/design.json"
+
+# Release 1.5 at 133 MHz: release 1.4's final database with the spare cells of its places file
+[files]
+synth = "build/mce/grade_133/synth/mce.v"
+def = "build/mce/flow/results/ihp-sg13g2/mce/release_1_5_133/6_final.def"
+gds = "build/mce/flow/results/ihp-sg13g2/mce/release_1_5_133/6_final.gds"
+
+# The stage adds the spares and their hold nets and changes nothing of release 1.4's database
+[frozen]
+start = "build/mce/flow/results/ihp-sg13g2/mce/grade_133/6_final.def"
+# logic, clock_tree: every start cell keeps its pins' nets, and no clock cell changes
+# pins, pin_order, outline: release 1.3's, which the grade keeps and the chip's floorplan holds
+# placement: the spares take only sites where fill stood, and no start cell moves
+keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The spares and their holding ties are cells that the start does not have. Sign-off does not
+# compare fill cells, so the fill that the spares replace takes no entry.
+except = ["spare_*"]
+reason = "the spare cells of release 1.5 and the tie cells that hold their inputs, new cells on sites where only fill stood, with new nets of their own"
+
+# The stage moves, sizes and removes no cell of the start
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The router may move only wires that cross a spare on Metal1 or Metal2, which
+# scripts/spare_routes.py counts on the start DEF (Plan of the media-cache engine, section Spare cells)
+[[goal]]
+figure = "nets_rerouted"
+max = 1389
+
+# Setup and hold keep the margins of the post-route stages
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.2
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+[decks]
+extra_rules = false
+
+# The bench faults of release 1.3, on the grade's copy. Each patch is planted in rtl/, and the
+# build applies release 1.2's and release 1.3's patches over it in the copy of the sources.
+[[fault]]
+patch = "tests/cases/function_eco_merge_keeps_words.patch"
+build = "make grade-133-sources"
+release = true
+fails = "bench:run/test=random,seed=2,then=stray"
+
+[[fault]]
+patch = "tests/cases/scan_passes_request.patch"
+build = "make grade-133-sources"
+release = true
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/cases/bank_queue_kept_across_reset.patch"
+build = "make grade-133-sources"
+release = true
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/cases/scan_wait_takes_requests.patch"
+build = "make grade-133-sources"
+release = true
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/cases/band_read_late.patch"
+build = "make grade-133-sources"
+release = true
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/cases/bank_takes_one_request.patch"
+build = "make grade-133-sources"
+release = true
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/cases/retirement_without_turn.patch"
+build = "make grade-133-sources"
+release = true
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/cases/drop_count_counts_popped_word.patch"
+build = "make grade-133-sources"
+release = true
+fails = "bench:run/test=random,seed=2,then=stray"
+
+# The chip's feed points, from the grade's release 1.5 final DEF, which keeps release 1.1's grid
+[[rebuilt]]
+committed = "signoff/mce_power.toml"
+built = "build/mce/views_1_5_133/mce_feed_points.toml"
