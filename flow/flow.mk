@@ -418,6 +418,7 @@ RELEASE_1_5_PLACES = flow/spares_120.txt
 RELEASE_1_5_SDC = constraints/mce_func.sdc
 RELEASE_1_5_SYNTH = base
 RELEASE_1_5_TITLE = Spare cells of release 1.5 on release 1.3, the 120 MHz grade
+RELEASE_1_5_IMAGE = $(RELEASE_1_5_REPORTS)/spares_marked.png
 RELEASE_1_5_133_VARIANT = release_1_5_133
 RELEASE_1_5_133_START = grade_133
 RELEASE_1_5_133_CHECKSUM = 4a06ca3e49b6
@@ -425,6 +426,7 @@ RELEASE_1_5_133_PLACES = flow/spares_133.txt
 RELEASE_1_5_133_SDC = constraints/mce_133_func.sdc
 RELEASE_1_5_133_SYNTH = grade_133
 RELEASE_1_5_133_TITLE = Spare cells of release 1.5 on release 1.4, the 133 MHz grade
+RELEASE_1_5_133_IMAGE = runs/mce_1_5_133_spares.png
 
 # Write a grade's rules: $(1) is its prefix, $(2) the make target stem
 define spare_grade
@@ -469,6 +471,15 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
 # Report the scheduled clock offsets of the variant's final database
 $(2)-schedule-report: $$($(1)_RESULTS)/6_final.def
 	$$($(1)_MAKE) run RUN_SCRIPT=$$(abspath flow/schedule_report.tcl) RUN_LOG_NAME_STEM=schedule_report
+
+# Draw the variant's layout with a red box round each spare group, and keep a copy in eight
+# colours for the documents
+$(2)-image: $$($(1)_RESULTS)/6_final.def flow/spare_image.tcl
+	DEF_FILE=$$(abspath $$<) IMAGE_FILE=$$(abspath $$($(1)_REPORTS))/spares.png \
+		MARKS_FILE=$$(abspath $$($(1)_REPORTS))/spare_marks.txt QT_QPA_PLATFORM=offscreen $$($(1)_MAKE) run \
+		OPENROAD_EXE=$$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$$(abspath flow/spare_image.tcl) RUN_LOG_NAME_STEM=spare_image
+	$$(FLOW_IMAGE_CONVERT) $$($(1)_REPORTS)/spares.png -fill none -stroke '#ff2020' -strokewidth 2 \
+		-draw "$$$$(tr '\n' ' ' < $$($(1)_REPORTS)/spare_marks.txt)" -colors 8 PNG8:$$($(1)_IMAGE)
 
 # Write the grade's places again from its final DEF and the plan, and fail where the
 # committed file differs

@@ -97,8 +97,8 @@ release-1-5-check-faults: $(RELEASE_1_5_FINAL).def
 	$(STEP) $(CHECK_DIR)/faults/spare_flop_on_leaf.odb $(CHECK_DIR)/faults/spare_input_floating.odb \
 		FAULT_DATABASE=$(RELEASE_1_5_FINAL).odb
 	tclsh scripts/run_steps.tcl release_1_5_check_faults \
-		"clocks=! $(FUNCTION_ECO_STEP) check-clocks CLOCK_DATABASE=$(CHECK_DIR)/faults/spare_flop_on_leaf.odb \
-			CLOCK_SPEF=$(RELEASE_1_5_FINAL).spef > $(CHECK_DIR)/faults/spare_flop_on_leaf.log 2>&1 \
+		"clocks=! ( $(FUNCTION_ECO_STEP) check-clocks CLOCK_DATABASE=$(CHECK_DIR)/faults/spare_flop_on_leaf.odb \
+			CLOCK_SPEF=$(RELEASE_1_5_FINAL).spef ) > $(CHECK_DIR)/faults/spare_flop_on_leaf.log 2>&1 \
 			&& grep -m1 'FAIL.* 1 spare flops on a clock' $(CHECK_DIR)/faults/spare_flop_on_leaf.log" \
 		"floorplan=! env CHECK_DEF=$(abspath $(CHECK_DIR)/faults/spare_input_floating.def) \
 			CHECK_SPARES=$(abspath $(RELEASE_1_5_PLACES)) $(RELEASE_1_5_MAKE) run \
