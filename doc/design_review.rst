@@ -669,13 +669,16 @@ and no leaf over eight sinks were found to hold.
      - Fix or reason for none
      - Covered by
    * - P1
-     - The section's slack figures came from a timing session without the
-       derate. With it, the CRC registers have +1.183 ns at 120 MHz and
-       +0.059 ns at 133 MHz, not 1.757 and 0.553, and the banks' worst D pin
-       +1.317 and +0.532 ns, so at 133 MHz no spare fits on the worst CRC path.
+     - The section's slack figures came from a timing session that no run
+       holds, on the flow's extraction without the derate. With the grade's
+       derate on the same extraction the CRC registers read +1.183 ns at 120
+       MHz and +0.059 ns at 133 MHz, not 1.757 and 0.553, so the section's
+       verdict on where a fix fits rested on figures that no run gives.
      - serious
      - The section takes its figures from the stage's own timing on sign-off's
-       extraction, by unit, and states per grade where a fix fits.
+       extraction, which reads the start's worst setup slack to the picosecond
+       of sign-off's (the CRC registers +1.657 and +0.481 ns), and states per
+       grade where a fix fits.
      - the stage's report before the spares (run record Spare cells of
        release 1.5)
    * - P2

@@ -353,6 +353,130 @@ them at 1.882, 1.192 and 0.797 ns. The constraint sessions of the grade's
 ``make views`` print these means. Chains 0 to 6 hold 814 flops each and chain
 7 holds 457.
 
+Spare cells of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds spare cells to both grades, so that a later functional fix
+can be made on the metal layers alone. Release 1.5 at 120 MHz is release 1.3's
+final layout with the spares, and release 1.5 at 133 MHz is release 1.4's.
+Every other cell, the clock tree, the pins and their order, the outline, the
+grid, the feed points, the ports and every budget stay as they were, so the
+spares change nothing that the chip connects to. ``make views`` builds each
+grade's views into a folder of its own:
+
+.. code-block:: text
+
+   make views VIEWS_VARIANT=release_1_5 VIEWS_DIR=build/mce/views_1_5
+   make views VIEWS_VARIANT=release_1_5_133 VIEWS_DIR=build/mce/views_1_5_133
+
+Their read-backs compare with the sign-off runs ``build/signoff/mce_release_1_5``
+and ``build/signoff/mce_133_release_1_5``.
+
+The netlist of the views (``mce.v``) lists the 2,322 spare cells and their 516
+hold nets, and the GDS holds them. Your LVS of the chip must take release 1.5's
+netlist with release 1.5's GDS: the netlist of release 1.3 or 1.4 does not
+match it.
+
+Where the spares are
+^^^^^^^^^^^^^^^^^^^^
+
+The spares stand in 129 groups. Each group's cells lie within 65 um of its
+point, on sites where only fill stood. The points, in um from the die's lower
+left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - x
+     - y
+   * - the band between the macro rows, 96 groups
+     - 410 to 3,170 in steps of 120
+     - 307.47, 420.19, 532.90, 645.62
+   * - west of the band, 12 groups
+     - 66.73, 180.04, 293.35
+     - as the band
+   * - east of the band, 12 groups
+     - 3,295.67, 3,427.00, 3,558.33
+     - as the band
+   * - the south channels, between the crossing macros, 6 groups
+     - 840.75, 1,816.83, 2,792.90
+     - 71.28, 191.17
+   * - the north channels, between the bank macros, 3 groups
+     - 873.68, 1,816.64, 2,759.84
+     - 808.37
+
+Every register and logic cell lies within 160 um (Manhattan) of a spare of each
+kind in the band and beside it, and within 250 um in the channels. The places
+files ``flow/spares_120.txt`` and ``flow/spares_133.txt`` give every spare's
+name, cell, place, group and hold net, and ``runs/mce_1_5_133_spares.png``
+shows the groups of the 133 MHz grade.
+
+What a group holds
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - Name in group ``gNNN``
+   * - ``sg13g2_inv_2``
+     - 2
+     - ``spare_gNNN_inv_2_0``, ``spare_gNNN_inv_2_1``
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 1 each
+     - ``spare_gNNN_nand2_2_0``, ``spare_gNNN_nor2_2_0``
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - ``spare_gNNN_a21oi_1_0`` and so on
+   * - ``sg13g2_mux2_2``
+     - 1
+     - ``spare_gNNN_mux2_2_0``
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - ``spare_gNNN_xor2_1_0``, ``spare_gNNN_xnor2_1_0``
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - ``spare_gNNN_buf_2_0``, ``spare_gNNN_buf_4_0``
+   * - ``sg13g2_sdfrbpq_1``, a scan flop with reset
+     - 1
+     - ``spare_gNNN_sdfrbpq_1_0``
+   * - ``sg13g2_tiehi``, a constant 1 for a fix
+     - 1
+     - ``spare_gNNN_tiehi_0``
+   * - ``sg13g2_tielo``, holding the spares' inputs
+     - 4
+     - ``spare_gNNN_hold_0`` to ``spare_gNNN_hold_3``, nets ``spare_gNNN_hold_I_lo``
+
+Every input of a spare is held at 0 by one of the group's four ``sg13g2_tielo``
+cells, at most eight inputs each, and every output is open. The flop's
+``CLK``, ``RESET_B``, ``SCE``, ``SCD`` and ``D`` are all at 0, so it stays in
+reset with ``Q`` at 0 from power-up on. It is on no scan chain, and the chains
+keep their lengths: 811, 824, 814, 817, 811, 811, 810 and 457 flops at 120
+MHz, and 814 on chains 0 to 6 and 457 on chain 7 at 133 MHz.
+
+Using a spare in a metal-only fix
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Cut each input that the fix needs from its hold net and wire it to the fix's
+  signals, and wire the output to its loads. An input that the fix leaves at 0
+  can stay on the hold net; one that must be 1 goes to the group's ``tiehi``.
+- For the flop, take ``CLK`` from the nearest leaf net of its clock with seven
+  sinks or fewer (a leaf has at most eight), and ``RESET_B`` from the nearest
+  net of the reset tree of that clock's domain. ``SCE`` and ``SCD`` stay at 0,
+  so the fix's flop is not scanned. Where no leaf with room is near, a spare
+  ``buf_4`` can start a new leaf from the net above, about 0.2 ns later at the
+  slow corner.
+- Time the fix with its wires. One spare at 160 um with its wire there and back
+  adds 0.31 ns (``inv_2``) to 0.85 ns (``o21ai_1``) at the slow corner, and a
+  flop's wire on a ``buf_4`` leaf delays the leaf's other sinks by up to 0.07
+  ns. The Plan of the media-cache engine, section Spare cells, gives the
+  figures for every kind at both corners, and where each grade has room: at
+  133 MHz the merge's CRC update takes no spare at the full reach.
+
 Loading the views
 ~~~~~~~~~~~~~~~~~
 

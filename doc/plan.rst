@@ -1358,16 +1358,42 @@ ns at the fast one, and at 250 um 0.106 and 0.046 ns. A fix takes a leaf whose
 sinks have that much slack at both corners, or a nearer flop.
 
 Before the spares, the stage reads the setup slack of every register's data
-pin, the worst of the scenes, on sign-off's extraction (run record Spare cells
-of release 1.5). At 120 MHz every bank D pin has at least 1.326 ns and
-76% to 88% of them 2 ns or more, the merge's worst is +0.295 ns and 41% of its
-D pins have 2 ns or more. At 133 MHz the banks' worst is +0.550 ns (59% to
-69% with 2 ns or more), the merge's +0.481 ns (38%) and the ingress's
-+0.309 ns. So a one-gate fix within reach fits on every bank path at 120 MHz,
-and at 133 MHz only with a spare inverter or buffer near the worst ones. On the
-merge's worst paths, the CRC update among them, a fix fits at neither grade
-without taking slack from elsewhere, and a larger one there needs new base
-layers.
+pin, the worst of the scenes, on sign-off's extraction, which gives the start's
+worst setup slack to the picosecond of sign-off's (run record Spare cells of
+release 1.5).
+
+.. list-table:: Worst setup slack before the spares (ns)
+   :header-rows: 1
+
+   * - Registers
+     - 120 MHz
+     - 133 MHz
+   * - every bank's D pins
+     - +1.326
+     - +0.550
+   * - bank 0's read registers (``u_bank0.read_entry_q``)
+     - +1.430
+     - +0.643
+   * - the merge's CRC registers (``u_merge.crc_q``)
+     - +1.657
+     - +0.481
+   * - the merge's status bit (``u_merge.status_ok_q``)
+     - +1.845
+     - +1.737
+   * - the merge's D pins, its worst (``drop_count_q`` at 120 MHz)
+     - +0.295
+     - +0.481
+   * - the ingress's D pins
+     - +0.806
+     - +0.309
+
+At 120 MHz a gate of any kind at the full reach fits on every bank path, on the
+CRC update and on the status bit, with 0.4 ns or more to spare, but not on the
+merge's drop count paths. At 133 MHz bank 0's read path takes an inverter, a
+NAND2 or a buffer at the full reach, and the CRC update takes no spare at the
+full reach within the margin (0.481 less 0.306 ns for an ``inv_2`` leaves
+0.175 ns): there a fix needs a spare within about 80 um (0.210 ns for an
+``inv_2``) or slack taken from elsewhere, and a larger one new base layers.
 
 Routing and sign-off
 ~~~~~~~~~~~~~~~~~~~~

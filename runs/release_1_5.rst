@@ -1,0 +1,270 @@
+Spare cells of release 1.5
+==========================
+
+Release 1.5 adds spare cells to both grades' final routed databases: release
+1.3's at 120 MHz and release 1.4's at 133 MHz. This record gives the runs that
+built and judged it, in order, with the ones that were not kept.
+
+Plan and review
+---------------
+
+The section Spare cells of the Plan of the media-cache engine was written
+first, with its figures from ``scripts/spare_places.py`` on the two final DEFs.
+A review of that section against the requirements, before the stage was
+written, showed 14 faults (rows P1 to P14 of the design review). Four of them
+changed what was built: the strips beside the outer macros got 3 by 4 groups
+at the band's reach in place of 2 by 2 at 250 um (row P7), the holding ties
+moved to the middle of their inputs (P12), and the clock, floorplan and hold
+share checks learnt to set the spares apart (P2, P3, P14).
+
+.. list-table:: The places, from ``make release-1-5-places`` and ``make release-1-5-133-places``
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 133 MHz
+   * - start DEF
+     - release 1.3's, ``069bec13224e``
+     - release 1.4's, ``4a06ca3e49b6``
+   * - groups, cells
+     - 129, 2,322
+     - 129, 2,322
+   * - spare area (LEF)
+     - 30,661.5 um2
+     - 30,661.5 um2
+   * - free area in a 30 by 30 um window round a point, least and median
+     - 38 and 450 um2
+     - 193 and 469 um2
+   * - windows with less free area than a group's 238 um2
+     - 19
+     - 8
+   * - farthest cell from its group's point
+     - 50.06 um
+     - 60.13 um
+   * - farthest input from its holding tie
+     - 45.7 um
+     - 38.9 um
+   * - nets crossing a spare on Metal1 or Metal2, the ceiling
+     - 1,539 of 40,479
+     - 1,389 of 39,421
+
+The last two rows come from short scripts on the places files and from
+``scripts/spare_routes.py`` on the start DEFs. The first plan, with 113 groups
+and 2 by 2 groups at 250 um beside the outer macros, was replaced after the
+review and never routed.
+
+Stage runs
+----------
+
+``make release-1-5-final`` and ``make release-1-5-133-final`` ran the stage
+(``flow/spare_cells.tcl``) side by side on four threads each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Run
+     - What it showed
+     - What changed after it
+   * - 1
+     - The 120 MHz rule stopped before the stage: release 1.3's results hold no
+       synthesized netlist for the floorplan check to read. The 133 MHz stage
+       failed every place as off the sites, since the layout tool names the
+       row orientation R0 where the places file says N.
+     - The rule copies the netlist of the grade's synthesis (release 1.0's or
+       the grade's), and the stage maps DEF orientations to the tool's.
+   * - 2, 3
+     - Stopped by hand for the review's new grid.
+     - 129 groups.
+   * - 4
+     - Every group in the channels off the sites: three row segments share a
+       y there, and the stage kept one.
+     - The stage keeps every segment of a row's y.
+   * - 5
+     - The tool refuses to connect a pin of a dont_touch cell.
+     - The spares are set dont_touch after their ties.
+   * - 6
+     - A name clash in the stage's own report.
+     - Renamed.
+   * - 7
+     - 133 MHz: PASS, kept. 120 MHz: failed on ``shift`` hold at the fast
+       corner, +0.047 ns under the margin of 0.05 ns, before and after the
+       spares alike, at ``fmt_wr_data[25]``.
+     - The stage fails under a margin only where the spares take a picosecond
+       or more of that slack. Sign-off reads this database's hold at +0.061 ns
+       in ``shift`` (run record Release 1.3): the stage times the port with the
+       SDC's output delay, and sign-off with its own port budgets.
+   * - 8
+     - 120 MHz: a rounding of the same slack failed the new test.
+     - The test compares slacks to the picosecond.
+   * - 9
+     - 120 MHz: PASS, kept.
+     -
+
+The 133 MHz stage ran again after the last change, in a variant of its own,
+and wrote a final DEF byte-equal to the kept one (``be4b19da1093``).
+
+.. list-table:: The kept runs (stage reports ``6_1_spares.log``)
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 133 MHz
+   * - fill cells taken out under the spares
+     - 8,869
+     - 8,874
+   * - cells added, start cells moved, resized or removed
+     - 2,322, 0, 0, 0
+     - 2,322, 0, 0, 0
+   * - new nets, existing nets rerouted, ceiling
+     - 516, 375, 1,539
+     - 516, 347, 1,389
+   * - antenna and router violations
+     - 0 and 0
+     - 0 and 0
+   * - pins over a slew, capacitance or fanout limit, before and after
+     - 0 and 0
+     - 0 and 0
+   * - time of the stage
+     - 125 s
+     - 121 s
+   * - final DEF
+     - ``075a967a7c84``
+     - ``be4b19da1093``
+
+.. list-table:: Worst slack on sign-off's extraction, before and after the spares (ns)
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - 120 MHz before
+     - 120 MHz after
+     - 133 MHz before
+     - 133 MHz after
+   * - ``func`` slow setup
+     - +0.295
+     - +0.295
+     - +0.309
+     - +0.297
+   * - ``func`` slow hold
+     - +0.233
+     - +0.233
+     - +0.211
+     - +0.211
+   * - ``func`` fast setup
+     - +2.857
+     - +2.857
+     - +2.421
+     - +2.420
+   * - ``func`` fast hold
+     - +0.065
+     - +0.066
+     - +0.072
+     - +0.072
+   * - ``shift`` slow setup
+     - +2.065
+     - +2.065
+     - +3.945
+     - +3.945
+   * - ``shift`` slow hold
+     - +0.227
+     - +0.227
+     - +0.247
+     - +0.247
+   * - ``shift`` fast setup
+     - +6.829
+     - +6.829
+     - +7.646
+     - +7.646
+   * - ``shift`` fast hold
+     - +0.047
+     - +0.047
+     - +0.072
+     - +0.072
+
+At 133 MHz the worst setup path, into
+``u_ingress.u_completion_skid.spare_data_q[32]`` (a register of the RTL, not a
+spare), lost 12 ps to the coupling of rerouted wires. The stage's worst D-pin
+slacks by unit before the spares, which the plan's table takes, are in its
+report.
+
+.. list-table:: Cells, area and utilization (the floorplan check's spare part)
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 133 MHz
+   * - starting utilization, synthesized cells and macros over the core
+     - 53.0% (the floorplan check reads release 1.0's synthesis)
+     - 53.01%
+   * - final utilization without and with the spares
+     - 58.04% and 58.98%
+     - 57.76% and 58.70%
+   * - spare area
+     - 30,662 um2
+     - 30,662 um2
+   * - worst reach in the band, by unit
+     - 144.8 um (the merge)
+     - 157.3 um (the transmit FIFO)
+   * - worst reach anywhere
+     - 200.0 um, in a channel
+     - 198.7 um, in a channel
+   * - cells over their region's reach
+     - 0
+     - 0
+
+Failure runs
+------------
+
+``make release-1-5-faults`` ran the stage on three bad places files from
+``tests/cases/spare_places_faults.py``, each in a variant of its own, and the
+checksum comparison on a table with one wrong checksum. Each failed on its own
+check:
+
+.. code-block:: text
+
+   release_checksums: FAIL release 1.5: release_1_5_133/6_final.def is be4b19da1093, recorded 000000000000
+   spares: FAIL the site at (809.28, 442.26) um for spare_g000_sdfrbpq_1_0 is taken by u_bank0.access_entry_q\[0\]$_DFFE_PP0P_
+   spares: FAIL the spare input spare_g064_a22oi_1_0/A2 is floating: no tie cell holds it
+   spares: FAIL out of reach: u_bank0.read_entry_q\[0\]$_DFF_PP0_ (u_bank0) 442.7 um from a sg13g2_sdfrbpq_1, over 160 um
+
+``make release-1-5-check-faults`` put a spare flop's clock on a leaf of
+``core_clk`` and took a spare input off its hold net, on copies of the 120 MHz
+database:
+
+.. code-block:: text
+
+   check_clocks: FAIL func slow: 1 spare flops on a clock {spare_g040_sdfrbpq_1_0/CLK (core_clk)}
+   check_floorplan: FAIL spares: 1 spare inputs that no tie cell holds spare_g040_nand2_2_0/B
+
+The stage's other failure paths (a start cell changed, a slack lost under its
+margin, rerouted nets over the ceiling, antenna and router violations) were
+not given a bad input.
+
+Project checks
+--------------
+
+``make release-1-5-checks`` and ``make release-1-5-133-checks`` passed all eight
+steps each: the places written again equal the committed files, the floorplan
+check (46 checks on each grade, now run on the routed DEF), placed equivalence with
+the spares in, scan shift through all eight chains with their lengths unchanged,
+the four-state run of the RTL and of the final layout's netlist, the clock
+check, the hold share and the skew schedule report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 133 MHz
+   * - insertion delay, ``func`` and ``shift``, slow corner
+     - 2.159 and 2.218 ns
+     - 1.867 and 1.938 ns
+   * - skew outside the schedule, ``func`` and ``shift``, slow corner
+     - 0.421 and 0.554 ns
+     - 0.273 and 0.345 ns
+   * - hold buffers and delay cells, without and with the spares in the area
+     - 0.49% and 0.47%, 368 cells
+     - 0.52% and 0.50%, 325 cells
+   * - scan chains
+     - 811, 824, 814, 817, 811, 811, 810, 457 flops
+     - 814 on chains 0 to 6, 457 on chain 7
