@@ -1404,8 +1404,10 @@ stood, so its Metal1 is clear, but Metal2 wires over it can cover the access to
 its pins. The ceiling on ``nets_rerouted`` is the count of existing nets whose
 Metal1 or Metal2 wires, or vias onto them, cross a spare's box, which
 ``scripts/spare_routes.py`` counts on the start DEF: 1,539 of 40,479 nets at
-120 MHz and 1,389 of 39,421 at 133 MHz. The stage fails above it, and each
-configuration holds ``nets_rerouted`` to it.
+120 MHz and 1,389 of 39,421 at 133 MHz. Sign-off's ``nets_rerouted`` also
+counts the 516 new hold nets, so the stage holds the rerouted and the new nets
+together under the ceiling, and each configuration holds ``nets_rerouted`` to
+it.
 
 The stage may not repair, and sign-off's hold over 0.05 ns is only 15 ps at
 120 MHz and 22 ps at 133 MHz. It therefore times both modes at both corners on

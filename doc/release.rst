@@ -5,8 +5,106 @@ The media-cache engine ``mce`` is handed to the controller's top-level owner as
 one hardened block in IHP SG13G2: 3,634.08 x 926.10 um, eight SRAM macros and
 about 31,000 standard cells, with its supply on TopMetal1 and its signal pins
 on the north and south edges. It comes in two grades with one footprint.
-Release 1.3 is the 120 MHz grade and release 1.4 the 133 MHz grade. Releases
-1.2, 1.1 and 1.0 stay described below by their own commits.
+Release 1.3 is the 120 MHz grade and release 1.4 the 133 MHz grade, and
+release 1.5 adds spare cells to both. Releases 1.2, 1.1 and 1.0 stay described
+below by their own commits.
+
+Release 1.5 of the media-cache engine, spare cells in both grades
+-----------------------------------------------------------------
+
+Release 1.5 adds spare cells to the base layers of both grades, so that a small
+functional fix found after the masks are made can be made on the metal layers
+alone. Release 1.5 at 120 MHz is release 1.3's final layout with the spares,
+and release 1.5 at 133 MHz is release 1.4's. The RTL, the bench, the function,
+every existing cell's place and size, the clock tree, the pins and their order,
+the outline, the power grid and feed points, and every target stay as they
+were. The layouts were built from commit ``@LAYOUT@``, and their sign-off
+configurations are ``signoff/mce_release_1_5.toml`` and
+``signoff/mce_133_release_1_5.toml``, with each grade's locked limits.
+
+A stage of its own (``flow/spare_cells.tcl``) puts 129 groups of 18 cells on
+each grade's final database, on sites where only fill stood, from the committed
+places files ``flow/spares_120.txt`` and ``flow/spares_133.txt``. It ties every
+input, routes the new nets and only what the router must move, fills, and
+times both modes at both corners on sign-off's extraction before and after. The
+Plan of the media-cache engine, section Spare cells, derives the mix, the count
+and the grid, and the Integration notes of the media-cache engine, section
+Spare cells of release 1.5, give where the groups stand, what each holds and how
+a metal-only fix uses them.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz, release 1.3 to 1.5
+     - 133 MHz, release 1.4 to 1.5
+   * - spare cells, and their area
+     - 2,322, 30,662 um2
+     - 2,322, 30,662 um2
+   * - of which holding ties, and new nets
+     - 516, 516
+     - 516, 516
+   * - final utilization, cells and macros over the core
+     - 58.04% to 58.98%
+     - 57.76% to 58.70%
+   * - start cells moved, resized or removed
+     - 0
+     - 0
+   * - existing nets rerouted, and sign-off's count with the 516 new nets, against the ceiling
+     - 375, 891 of 1,539
+     - 347, 863 of 1,389
+   * - setup slack, ``func``, slow corner (sign-off)
+     - +0.292 ns, as release 1.3
+     - +0.298 ns, from release 1.4's +0.309 ns
+   * - hold slack, fast corner (sign-off)
+     - +0.066 ns in ``func`` and +0.060 ns in ``shift``, from +0.065 and +0.061 ns
+     - +0.072 ns in both modes
+   * - power of the workload, typical corner
+     - 48.4 mW, as release 1.3
+     - 50.9 mW, as release 1.4
+   * - static IR drop, VDD and VSS
+     - 0.064% and 0.056%, as release 1.3
+     - 0.068% and 0.074%, as release 1.4
+   * - final DEF
+     - ``075a967a7c84``
+     - ``be4b19da1093``
+
+The views carry the spares. ``mce.v`` lists them and their hold nets, and
+``mce.gds`` holds them, so the chip's LVS must take release 1.5's netlist with
+its GDS. The LEF, the timing models and the constraints keep release 1.3's and
+1.4's pins and budgets, and the spares reach no port.
+
+Sign-off
+~~~~~~~~
+
+@SIGNOFF@
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+Release 1.5 changes no RTL, and each grade keeps the open items of its
+release above. These are its own:
+
+- A fix that uses the spares was not tried on either database, so the plan's
+  figures for what a fix adds come from OpenSTA on one cell with a lumped wire
+  load, not from a routed trial.
+- At 133 MHz the merge's CRC update takes no spare at the full reach within the
+  margin, and a 10-bit compare such as the status-word check of row D1 finds
+  too few XOR2 and XNOR2 within reach of the merge (Plan of the media-cache
+  engine, section Spare cells).
+- At 120 MHz the stage reads ``shift`` hold at the fast corner as +0.047 ns at
+  ``fmt_wr_data[25]``, before and after the spares, where sign-off reads the
+  same database at +0.060 ns. The stage times that port with the SDC's output
+  delay and sign-off with its own port budgets.
+- The stage's failure paths for a changed start cell, a slack lost under its
+  margin, rerouted nets over the ceiling, and antenna or router violations were
+  not given a bad input. The site, floating-input and reach paths were.
+- The kit's extra DRC rules and density rules were not run on release 1.5.
+
 
 Release 1.4 of the media-cache engine, the 133 MHz grade
 --------------------------------------------------------

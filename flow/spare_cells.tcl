@@ -578,9 +578,11 @@ if { ![regexp {spare_routes: rerouted (\d+) nets of \d+; (\d+) new nets} $output
 foreach line [lrange [split $output \n] 1 end] {
   puts "spares: [string range $line 14 end]"
 }
-puts "spares: $rerouted existing nets rerouted, $new_nets new nets, ceiling $ceiling"
-if { $rerouted > $ceiling } {
-  puts "spares: FAIL $rerouted nets rerouted, over the ceiling of $ceiling"
+# Sign-off counts the new nets among the rerouted ones, so both count against the ceiling
+puts "spares: $rerouted existing nets rerouted and $new_nets new nets, [expr { $rerouted + $new_nets }] against the\
+  ceiling of $ceiling"
+if { $rerouted + $new_nets > $ceiling } {
+  puts "spares: FAIL [expr { $rerouted + $new_nets }] nets rerouted or new, over the ceiling of $ceiling"
   lappend failures "rerouted nets over the ceiling"
 }
 stop_on_failures

@@ -116,7 +116,7 @@ and wrote a final DEF byte-equal to the kept one (``be4b19da1093``).
    * - cells added, start cells moved, resized or removed
      - 2,322, 0, 0, 0
      - 2,322, 0, 0, 0
-   * - new nets, existing nets rerouted, ceiling
+   * - new nets, existing nets rerouted, ceiling on both together
      - 516, 375, 1,539
      - 516, 347, 1,389
    * - antenna and router violations

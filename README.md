@@ -15,41 +15,57 @@ ports. Release 1.3 is the 120 MHz grade (`core_clk` at 8.333 ns), built and
 judged from commit `8873d16` and tagged `v1.3`. Release 1.4 is the 133 MHz
 grade (`core_clk` at 7.5 ns): release 1.3's RTL synthesized at 7.5 ns and laid
 out again in release 1.3's outline, with its pins, macros and grid, as the
-flow variant `grade_133`. Its layout was built from commit `7d4b506`, and the
-commits after it add only records, documents and the whole-band target. The
-release note for the chip's top-level owner is
-[doc/release.rst](doc/release.rst), and the runs of the 133 MHz grade are in
-the run record 133 MHz grade (`runs/grade_133.rst`).
+flow variant `grade_133`, built from commit `7d4b506` and tagged `v1.4`.
 
-![Routed layout of release 1.4, the 133 MHz grade: map banks along the north edge, crossing macros along the south edge](runs/mce_133_layout.png)
+Release 1.5 adds spare cells to the base layers of both grades, so that a
+later functional fix can be made on the metal layers alone: 129 groups of 18
+cells on each grade's final database, placed on sites where only fill stood,
+with every input tied and every output open. Release 1.5 at 120 MHz is release
+1.3's layout with the spares (flow variant `release_1_5`), and release 1.5 at
+133 MHz is release 1.4's (`release_1_5_133`). Nothing else changes: no cell
+moves or changes size, and the clock tree, pins, outline, grid and targets are
+those of releases 1.3 and 1.4. Release 1.5's figures below come from commit
+`@RELEASE@`. The release note for the chip's top-level owner is
+[doc/release.rst](doc/release.rst), the integration notes say where the spares
+are and how a fix uses them, and the runs are in the run records 133 MHz grade
+(`runs/grade_133.rst`) and Spare cells of release 1.5 (`runs/release_1_5.rst`).
+
+![Routed layout of release 1.5 at 133 MHz with its 129 spare groups boxed in red: map banks along the north edge, crossing macros along the south edge](runs/mce_1_5_133_spares.png)
 
 ## Targets and results
 
 Setup is read at the slow corner (1.08 V, 125 C) and hold at the fast corner,
-each in the grade's own sign-off run.
+each in the configuration's own sign-off run. Release 1.5's columns come from
+the whole sign-off runs of `signoff/mce_release_1_5.toml` and
+`signoff/mce_133_release_1_5.toml` and from `make release-1-5-checks` and
+`make release-1-5-133-checks`, the earlier columns from their releases' runs.
 
-| Target | Limit | Release 1.3, 120 MHz | Release 1.4, 133 MHz | Run |
-|---|---|---|---|---|
-| `core_clk` period | 8.333 ns, 7.5 ns | 8.333 ns | 7.5 ns | sign-off |
-| setup slack, `func` | at least 0 (the stages keep 0.2) | +0.292 ns | +0.309 ns | sign-off |
-| hold slack, `func` | at least 0 (the stages keep 0.05) | +0.065 ns | +0.072 ns | sign-off |
-| setup and hold slack, `shift` | at least 0 | +2.061 and +0.061 ns | +3.942 and +0.072 ns | sign-off |
-| insertion delay | at most 2.7 ns | 2.159 ns func, 2.218 ns shift | 1.867 ns func, 1.938 ns shift | `make check-clocks`, `make grade-133-checks` |
-| skew outside the schedule, port registers included | at most 0.6 ns | 0.421 ns func, 0.554 ns shift | 0.273 ns func, 0.345 ns shift | as above |
-| scheduled offsets on the six SRAM read clocks | within 1.2 ns of nominal | -0.55 to -0.69 ns slow, -0.20 to -0.28 ns fast | -0.53 to -0.70 ns slow, -0.23 to -0.28 ns fast | `doc/skew_schedule.rst`, checked by the same targets |
-| hold buffers and delay cells | under 8% of cell area | 0.49%, 368 cells | 0.52%, 325 cells | `make check-hold-share`, `make grade-133-checks` |
-| starting utilization | 53% | 53.00% | 53.01% | floorplan check |
-| die area, the outline frozen at the RTL freeze | 3,365,000 to 3,366,000 um2 | 3,365,521 um2 | 3,365,521 um2 | sign-off |
-| static IR drop per rail, from the chip's feed points | at most 3% | 0.064% VDD, 0.056% VSS | 0.068% VDD, 0.074% VSS | sign-off |
-| sector interval at 100 MHz and at 60 MHz | at most 1,024 cycles | 1,024 and 1,024 | 1,024 and 1,024 | bench `+test=workload`, `+test=chan60`, at the grade's `core_clk` |
-| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | 1,024 mean and worst | `make release-1-3-band`, `make grade-133-band` |
-| commit visibility | at most 5 cycles | 5 | 5 | bench, every run |
-| standard cells (an estimate) | about 31,000 | 31,399 synthesized | 31,113 synthesized | `make function-eco-synth`, `make grade-133-synth` |
-| DRC, LVS, antennas, router violations | none | none | none | sign-off |
-| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps | within 0.1 ps with the block's constraints, 2.4 ps with the hand-off constraints | `make views` |
-| antenna diode on every signal input's net | every input | 151 of 151 | 151 of 151 | the diode stage, `make views` |
-| power of the workload, typical corner | | 48.4 mW | 50.9 mW | sign-off |
-| stray `fmt_rd` word 1 to 20 `chan_clk` edges before a `BAND_READ`, at 100 and 60 MHz | dropped | dropped, every pass | dropped, every pass | bench `+test=stray` |
+| Target | Limit | Release 1.3, 120 MHz | Release 1.5, 120 MHz | Release 1.4, 133 MHz | Release 1.5, 133 MHz | Run |
+|---|---|---|---|---|---|---|
+| `core_clk` period | 8.333 ns, 7.5 ns | 8.333 ns | 8.333 ns | 7.5 ns | 7.5 ns | sign-off |
+| setup slack, `func` | at least 0 (the stages keep 0.2) | +0.292 ns | +0.292 ns | +0.309 ns | +0.298 ns | sign-off |
+| hold slack, `func` | at least 0 (the stages keep 0.05) | +0.065 ns | +0.066 ns | +0.072 ns | +0.072 ns | sign-off |
+| setup and hold slack, `shift` | at least 0 | +2.061 and +0.061 ns | +2.061 and +0.060 ns | +3.942 and +0.072 ns | +3.942 and +0.072 ns | sign-off |
+| insertion delay | at most 2.7 ns | 2.159 ns func, 2.218 ns shift | 2.159 and 2.218 ns | 1.867 ns func, 1.938 ns shift | 1.867 and 1.938 ns | the clock check of each release's checks |
+| skew outside the schedule, port registers included | at most 0.6 ns | 0.421 ns func, 0.554 ns shift | 0.421 and 0.554 ns | 0.273 ns func, 0.345 ns shift | 0.273 and 0.345 ns | as above |
+| scheduled offsets on the six SRAM read clocks | within 1.2 ns of nominal | -0.55 to -0.69 ns slow, -0.20 to -0.28 ns fast | within tolerance, -0.23 to -0.70 ns | -0.53 to -0.70 ns slow, -0.23 to -0.28 ns fast | within tolerance, -0.22 to -0.70 ns | `doc/skew_schedule.rst`, checked by the same targets |
+| hold buffers and delay cells | under 8% of cell area | 0.49%, 368 cells | 0.49%, 0.47% with the spares | 0.52%, 325 cells | 0.52%, 0.50% with the spares | the hold-share check of each release's checks |
+| starting utilization | 53% | 53.00% | 53.00% | 53.01% | 53.01% | floorplan check |
+| final utilization, cells and macros over the core | | 58.04% | 58.98% | 57.76% | 58.70% | floorplan check, sign-off |
+| die area, the outline frozen at the RTL freeze | 3,365,000 to 3,366,000 um2 | 3,365,521 um2 | 3,365,521 um2 | 3,365,521 um2 | 3,365,521 um2 | sign-off |
+| static IR drop per rail, from the chip's feed points | at most 3% | 0.064% VDD, 0.056% VSS | 0.064% VDD, 0.056% VSS | 0.068% VDD, 0.074% VSS | 0.068% VDD, 0.074% VSS | sign-off |
+| sector interval at 100 MHz and at 60 MHz | at most 1,024 cycles | 1,024 and 1,024 | 1,024 and 1,024 | 1,024 and 1,024 | 1,024 and 1,024 | bench `+test=workload`, `+test=chan60`, at the grade's `core_clk` |
+| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | the same RTL, not run again | 1,024 mean and worst | the same RTL, not run again | `make release-1-3-band`, `make grade-133-band` |
+| commit visibility | at most 5 cycles | 5 | 5 | 5 | 5 | bench, every run |
+| standard cells (an estimate) | about 31,000 | 31,399 synthesized | 31,399 synthesized, 2,322 spares added | 31,113 synthesized | 31,113 synthesized, 2,322 spares added | synthesis, the spare stage |
+| DRC, LVS, antennas, router violations | none | none | none | none | none | sign-off |
+| cells moved, resized or removed by the stage | 0 | | 0 | | 0 | sign-off's frozen check |
+| nets rerouted, the new hold nets among them | at most the plan's ceiling | | 891 of 1,539 | | 863 of 1,389 | sign-off's frozen check |
+| register and logic cells within reach of a spare of each kind | 160 um in the band, 250 um in the channels | | every cell, worst 144.8 um in the band | | every cell, worst 157.3 um in the band | the spare stage, the floorplan check |
+| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps | @V120@ | within 0.1 ps with the block's constraints, 2.4 ps with the hand-off constraints | @V133@ | `make views` |
+| antenna diode on every signal input's net | every input | 151 of 151 | 151 of 151 | 151 of 151 | 151 of 151 | the diode stage, `make views` |
+| power of the workload, typical corner | | 48.4 mW | 48.4 mW | 50.9 mW | 50.9 mW | sign-off |
+| stray `fmt_rd` word 1 to 20 `chan_clk` edges before a `BAND_READ`, at 100 and 60 MHz | dropped | dropped, every pass | dropped, every pass | dropped, every pass | dropped, every pass | bench `+test=stray` |
 
 The block is one flat level, so the sign-off timing above is already flat
 timing across the whole design. The size check of the sign-off command is the
@@ -61,8 +77,60 @@ synthesis settings alone move the count by half.
 The RTL is frozen at commit `4eb4547`, and the outline at commit `ffc2f5c`:
 the die is 3,634.08 x 926.10 um and the core 3,613.92 x 903.42 um. Release 1.2
 changes the RTL only through `eco/rtl.patch`, which make applies to a copy,
-release 1.3 adds only the bench patch `eco/1_3/tb.patch`, and release 1.4
-keeps release 1.3's RTL and bench.
+release 1.3 adds only the bench patch `eco/1_3/tb.patch`, and releases 1.4
+and 1.5 keep release 1.3's RTL and bench.
+
+Closed in release 1.5:
+
+- The spares were planned before the stage was written (Plan of the
+  media-cache engine, section Spare cells): the mix from the cells that the
+  block's own changes used, 129 groups of 18 cells (30,662 um2, 5.8% of the
+  synthesized area), a grid weighted to the logic with a reach of 160 um in
+  the band and 250 um in the channels, how each spare is held and what a
+  metal-only fix adds. A review of that section against concrete cases found
+  14 faults, rows P1 to P14 of the design review, each fixed in the plan or in
+  the checks before the stage ran.
+- The spare stage (`flow/spare_cells.tcl`) ran on release 1.3's and release
+  1.4's final databases from the committed places files, moved, resized and
+  removed no cell, took out only the fill under the spares, and passed its own
+  checks of places, ties, reach, routing and timing on sign-off's extraction.
+  Its site, floating-input and reach failure paths each failed on a bad
+  places file (`make release-1-5-faults`).
+- Whole sign-off runs of both configurations passed every check but the
+  record, which needs the figures of a `--record` run: frozen logic, pins, pin
+  order, outline, placement and clock tree with the spares as the only
+  exception, equivalence and the RTL check with the spares in, and the goals
+  (cells moved, resized and removed 0, nets rerouted 891 and 863 under 1,539
+  and 1,389, setup and hold over 0.2 and 0.05 ns). @SIGNOFF_STATUS@
+- The project's checks pass on both grades' release 1.5 databases: the places
+  written again, the floorplan check with its new spare part (now run on the
+  routed DEF), placed equivalence, scan shift through eight chains of
+  unchanged length, the four-state run of the final netlist, the clock check,
+  which sets the spare flops apart, the hold share and the schedule. The spare
+  parts of the clock and floorplan checks each failed once on a bad copy of
+  the database (`make release-1-5-check-faults`).
+- `make signoff` now rebuilds releases 1.0 to 1.4 and fails on any layout off
+  its recorded checksum (`flow/release_checksums.txt`), and signs off release
+  1.5. `make signoff-earlier` signs off releases 1.0 to 1.4 again, which took
+  over three and a half hours in one piece. @CLEAN_STATUS@
+
+Open, and not run, in release 1.5:
+
+- No metal-only fix was tried with the spares, so what a fix adds comes from
+  OpenSTA on one cell with a lumped wire (Plan of the media-cache engine,
+  section Spare cells), not from a routed trial.
+- At 133 MHz the merge's CRC update takes no spare at the full reach within
+  the margin, and a 10-bit compare such as row D1's status check finds too few
+  XOR2 and XNOR2 within reach of the merge, so such fixes need new base layers.
+- At 120 MHz the stage reads `shift` hold at `fmt_wr_data[25]` as +0.047 ns,
+  under its 0.05 ns margin, before and after the spares alike, where sign-off
+  reads +0.060 ns. The stage times the port with the SDC's output delay, and
+  sign-off with its own port budgets.
+- The stage's failure paths for a changed start cell, a slack lost under its
+  margin, nets over the ceiling, and antenna or router violations were not
+  given a bad input.
+- The kit's extra DRC rules and density rules were not run on release 1.5, as
+  on releases 1.2 to 1.4.
 
 Closed in release 1.4:
 
@@ -228,7 +296,14 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make ci` | the test command, which `.ci/run` calls: the lock, design, bench, coverage and mutant checks, the bench on release 1.3's patched copy, synthesis and its equivalence, the flow through global placement with its floorplan check, equivalence of the placed scan netlist, the early sign-off, the scan shift and the four-state run, and the 133 MHz grade's synthesis, equivalence, placement and early sign-off |
 | `make synth`, `make place`, `make gds` | synthesis, the flow through placement, the flow to GDS |
 | `make check-scan`, `make check-four-state`, `make check-clocks`, `make check-hold-share` | the project's own checks of the targets that the sign-off command does not measure |
-| `make signoff` | rebuilds releases 1.0 to 1.3 and the 133 MHz grade to GDS from a clean checkout and runs the sign-off command and every project check |
+| `make signoff` | from a clean checkout, rebuilds releases 1.0 to 1.4 to GDS and fails on a layout off its recorded checksum, builds release 1.5 on both grades, and runs release 1.5's two release sign-off runs, its project checks, failure runs and views |
+| `make signoff-earlier` | signs off releases 1.0 to 1.4 again: their sign-off runs and every project check, as `make signoff` did up to release 1.4 |
+| `make release-1-5`, `make release-1-5-133` | the spare stage on release 1.3's or release 1.4's final database, and the variant's final database and GDS |
+| `make release-1-5-places`, `make release-1-5-133-places` | writes the grade's places again from its final DEF and `flow/spare_plan.toml`, and fails where the committed places file differs |
+| `make release-1-5-checks`, `make release-1-5-133-checks` | the project's checks on each grade's release 1.5 database |
+| `make release-1-5-faults`, `make release-1-5-check-faults` | the spare stage's failure runs on bad places files and the checksum comparison on a wrong table, and the failure runs of the clock and floorplan checks' spare parts |
+| `make release-1-5-133-image` | the 133 MHz grade's release 1.5 layout with the spare groups marked |
+| `make views VIEWS_VARIANT=release_1_5 VIEWS_DIR=build/mce/views_1_5`, and `release_1_5_133` into `build/mce/views_1_5_133` | release 1.5's hand-off views of each grade, read back against its sign-off run |
 | `make views` | release 1.3's hand-off views (the 133 MHz grade's with the settings below): GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF, stand-alone SDC and the skew schedule, each read back as the chip loads it |
 | `make views-faults` | the read-back checks of the views, each run once on a bad copy of its view, which must fail |
 | `make views-antenna-trial` | the chip's antenna check on a stand-in wire of 1,000 um into each of a few inputs, with the hand-off LEF or the one that `VIEWS_TRIAL_LEF` names, failing on a violation |
@@ -260,5 +335,5 @@ which `make signoff` writes, so run it after `make signoff`.
 - [doc/design_review.rst](doc/design_review.rst): the review table and the test of each finding
 - [doc/skew_schedule.rst](doc/skew_schedule.rst): the skew schedule of both grades
 - [doc/integration.rst](doc/integration.rst): notes for the chip's top-level owner
-- [doc/release.rst](doc/release.rst): the release notes of releases 1.4 (the 133 MHz grade) to 1.0
+- [doc/release.rst](doc/release.rst): the release notes of releases 1.5 (spare cells in both grades) to 1.0
 - [runs/README.rst](runs/README.rst): the table of runs and a record of each run that decided something
