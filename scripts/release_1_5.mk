@@ -133,9 +133,9 @@ signoff:
 			VIEWS_VARIANT=$(RELEASE_1_5_133_VARIANT) VIEWS_DIR=build/mce/views_1_5_133" \
 		"checksums=$(STEP) release-checksums" \
 		"signoff-1-5=$(STEP) release-1-3-sources function-eco-synth grade-133-sources grade-133-synth && mkdir -p build/signoff && \
-			{ $(RELEASE_1_5_SIGNOFF) & first=$$!; $(RELEASE_1_5_133_SIGNOFF); second=$$?; wait $$first; first=$$?; \
+			{ $(RELEASE_1_5_SIGNOFF) & first=\$$!; $(RELEASE_1_5_133_SIGNOFF); second=\$$?; wait \$$first; first=\$$?; \
 			tail -n 4 build/signoff/mce_release_1_5.log build/signoff/mce_133_release_1_5.log; \
-			test $$first -eq 0 -a $$second -eq 0; }" \
+			test \$$first -eq 0 -a \$$second -eq 0; }" \
 		"checks-1-5=$(STEP) release-1-5-checks" \
 		"checks-1-5-133=$(STEP) release-1-5-133-checks" \
 		"stage-faults=$(STEP) release-1-5-faults" \
