@@ -471,6 +471,26 @@ something is named in the second column.
      -
      -
      -
+   * - release 1.5 at 120 MHz, spare stage on release 1.3's final database, whole sign-off
+     - release_1_5.rst
+     - GDS and sign-off, 31 checks passed, the record not yet written
+     - +0.292
+     - 0.00
+     - +0.060
+     - -
+     - 0
+     - 42,289
+     - 722,599
+   * - release 1.5 at 133 MHz, spare stage on release 1.4's final database, whole sign-off
+     - release_1_5.rst
+     - GDS and sign-off, 31 checks passed, the record not yet written
+     - +0.298
+     - 0.00
+     - +0.072
+     - -
+     - 0
+     - 41,231
+     - 713,360
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
@@ -498,3 +518,6 @@ hold slack over both modes at the fast corner as the diode stage read them on
 sign-off's extraction, which read the kept layout to the picosecond of
 sign-off's figures. Its budget row times release 1.3's final layout with the
 parasitics of release 1.3's sign-off run.
+
+The release 1.5 rows give the sign-off command's worst slacks like the other
+routed rows. The spare stage routes incrementally and reports no overflow.

@@ -268,3 +268,99 @@ check, the hold share and the skew schedule report.
    * - scan chains
      - 811, 824, 814, 817, 811, 811, 810, 457 flops
      - 814 on chains 0 to 6, 457 on chain 7
+
+Sign-off
+--------
+
+Whole runs, ``signoff run signoff/mce_release_1_5.toml -j 4`` and
+``signoff run signoff/mce_133_release_1_5.toml -j 4``, folders
+``build/signoff/mce_release_1_5`` and ``build/signoff/mce_133_release_1_5``,
+side by side on the main build with the kept layouts, took 54 and 53 minutes.
+Each passed 31 checks and failed only the record, since ``runs/signoff.csv``
+had no row for the new configurations yet:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 235 s
+           note: logic: frozen.except allows 129 changes
+           note: clock_tree: frozen.except allows 129 changes
+   PASS  equiv        6 of 6 items passed, 274 s
+   PASS  slack        39 of 39 items passed, 1694 s
+   PASS  lvs          11 of 11 items passed, 2463 s
+   PASS  drc          3 of 3 items passed, 2556 s
+   PASS  ir           2 of 2 items passed, 2841 s
+   PASS  gatesim      24 of 24 items passed, 2986 s
+   PASS  rtl          6 of 6 items passed, 3038 s
+   PASS  goals        11 of 11 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mce-release-1-5: run once with --record, and commit it
+   SIGNOFF FAIL mce-release-1-5 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+The 133 MHz run's lines are the same but for their times. The frozen check
+found no change in logic, pins, pin order, outline, placement or clock tree
+once the ``spare_*`` exception is taken, and that the exception matches
+changes. The equivalence check with the synthesized netlist and the RTL check
+passed with the spares in, and no entry was needed under ``[[allow]]``: the
+structure check found no constant output or unread input to list.
+
+.. list-table:: The whole runs' figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.5, 120 MHz
+     - Release 1.4
+     - Release 1.5, 133 MHz
+   * - setup slack, ``func``, slow corner
+     - +0.292 ns
+     - +0.292 ns
+     - +0.309 ns
+     - +0.298 ns
+   * - hold slack, fast corner, ``func`` and ``shift``
+     - +0.065 and +0.061 ns
+     - +0.066 and +0.060 ns
+     - +0.072 and +0.072 ns
+     - +0.072 and +0.072 ns
+   * - setup slack, ``shift``, slow corner
+     - +2.061 ns
+     - +2.061 ns
+     - +3.942 ns
+     - +3.942 ns
+   * - power of the workload, typical corner
+     - 48.4 mW
+     - 48.4 mW
+     - 50.9 mW
+     - 50.9 mW
+   * - static IR drop, VDD and VSS
+     - 0.064% and 0.056%
+     - 0.064% and 0.056%
+     - 0.068% and 0.074%
+     - 0.068% and 0.074%
+   * - placed cells and their area, fill left out
+     - 39,967, 691,940 um2
+     - 42,289, 722,599 um2
+     - 38,909, 682,699 um2
+     - 41,231, 713,360 um2
+   * - utilization, cells and macros over the core
+     -
+     - 58.98%
+     -
+     - 58.70%
+   * - frozen check: cells added, moved, resized, removed
+     -
+     - 2,193, 0, 0, 0
+     -
+     - 2,193, 0, 0, 0
+   * - nets rerouted, with the 516 new nets, against the goal
+     -
+     - 891, at most 1,539
+     -
+     - 863, at most 1,389
+   * - coverage, lines and branches; mutants caught, all and control
+     - 98.9%, 97.9%; 27 of 30, 19 of 20
+     - 98.9%, 97.9%; 27 of 30, 19 of 20
+     - 98.9%, 97.9%; 27 of 30, 19 of 20
+     - 98.9%, 97.9%; 27 of 30, 19 of 20
+
+Sign-off counts 2,193 of the 2,322 spares as added cells, 129 fewer than the
+stage, one for each group; which kind it leaves out was not looked up.
