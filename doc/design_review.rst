@@ -750,7 +750,8 @@ and no leaf over eight sinks were found to hold.
      - A flop clocked L later loses L of hold on the paths into it and L of
        setup on the paths out of it. The section gives the leaf's added
        delay at both corners.
-     - the section Spare cells, Using a spare
+     - the section Spare cells, Using a spare, and the trial fix of
+       ``make release-1-5-trial-fix``
    * - P10
      - The ceiling on ``nets_rerouted`` was not a number, and the stage set it
        for itself. The router can also move wires along the hold nets outside

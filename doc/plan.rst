@@ -1395,6 +1395,17 @@ full reach within the margin (0.481 less 0.306 ns for an ``inv_2`` leaves
 0.175 ns): there a fix needs a spare within about 80 um (0.210 ns for an
 ``inv_2``) or slack taken from elsewhere, and a larger one new base layers.
 
+A trial fix on the 133 MHz grade's release 1.5 database (``make
+release-1-5-trial-fix``, outside the release) drove the data pins of
+``u_merge.crc_q[14]`` and ``u_bank0.read_entry_q[0]`` each through the nearest
+spare ``buf_4``, 32.9 and 97.6 um away, by rewiring alone. Sign-off's frozen
+check with ``base_layers`` found every cell and the fill in place, so only metal
+changed. On sign-off's extraction the CRC register lost 0.192 ns of setup and
+the read register 0.179 ns, each gained 0.05 ns of hold at the fast corner, and
+the block's worst setup slack fell from +0.297 to +0.288 ns (run record Spare
+cells of release 1.5). A buffer is the cheapest kind; a gate of the fix's own
+logic costs what the table above gives.
+
 Routing and sign-off
 ~~~~~~~~~~~~~~~~~~~~
 

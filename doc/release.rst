@@ -89,9 +89,11 @@ Open and not run
 Release 1.5 changes no RTL, and each grade keeps the open items of its
 release above. These are its own:
 
-- A fix that uses the spares was not tried on either database, so the plan's
-  figures for what a fix adds come from OpenSTA on one cell with a lumped wire
-  load, not from a routed trial.
+- The only fix tried with the spares is a trial on the 133 MHz database that
+  drives two data pins through spare buffers, metal only by sign-off's
+  base-layer check, for 0.18 to 0.19 ns of setup each. No fix that changes the
+  logic was tried, so the plan's figures for its gates come from OpenSTA on one
+  cell with a lumped wire load.
 - At 133 MHz the merge's CRC update takes no spare at the full reach within the
   margin, and a 10-bit compare such as the status-word check of row D1 finds
   too few XOR2 and XNOR2 within reach of the merge (Plan of the media-cache

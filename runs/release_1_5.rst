@@ -269,6 +269,34 @@ check, the hold share and the skew schedule report.
      - 811, 824, 814, 817, 811, 811, 810, 457 flops
      - 814 on chains 0 to 6, 457 on chain 7
 
+Trial fix
+---------
+
+``make release-1-5-trial-fix`` (``tests/cases/spare_trial_fix.tcl``) rewired,
+on a copy of the 133 MHz grade's release 1.5 database in the variant
+``trial_1_5_133``, the data pin of two registers at the plan's worst points
+through the nearest spare ``buf_4``. The buffer's input left its hold net for
+the pin's old net, so the function stays. The router took the changed nets with
+no violation or antenna fault, and
+``signoff run signoff/mce_133_trial_fix.toml --only frozen`` held the trial's DEF
+to the start's base layers:
+
+.. code-block:: text
+
+   trial: u_merge.crc_q[14]$_DFFE_PP1P_/D now through spare_g080_buf_4_0, 32.9 um away
+   trial: u_bank0.read_entry_q[0]$_DFF_PP0_/D now through spare_g099_buf_4_0, 97.6 um away
+   trial: pin                                   check  before    after
+   trial: u_merge.crc_q[14]$_DFFE_PP1P_/D        setup  +0.480   +0.288
+   trial: u_merge.crc_q[14]$_DFFE_PP1P_/D        hold   +0.322   +0.377
+   trial: u_bank0.read_entry_q[0]$_DFF_PP0_/D    setup  +0.651   +0.472
+   trial: u_bank0.read_entry_q[0]$_DFF_PP0_/D    hold   +1.976   +2.029
+   trial: worst func  slow setup  +0.297   +0.288
+   PASS  frozen       4 of 4 items passed, 131 s
+
+Setup is read at the slow corner and hold at the fast one, in ``func``, on
+sign-off's extraction. The first run of the trial read the block's worst slacks
+from one path group only, and was run again.
+
 Sign-off
 --------
 

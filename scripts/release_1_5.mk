@@ -142,3 +142,21 @@ signoff:
 		"check-faults=$(STEP) release-1-5-check-faults" \
 		"views-1-5=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_5_VARIANT) VIEWS_DIR=build/mce/views_1_5" \
 		"views-1-5-133=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_5_133_VARIANT) VIEWS_DIR=build/mce/views_1_5_133"
+
+# A trial metal-only fix on the 133 MHz grade's release 1.5 database, outside the release:
+# the data pins of two registers at the plan's worst points, a CRC register of the merge and a
+# read register of bank 0, each driven through the nearest spare buf_4. The trial's DEF is
+# then held to the start's base layers by sign-off's frozen check.
+TRIAL_VARIANT = trial_1_5_133
+TRIAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(TRIAL_VARIANT)
+TRIAL_CELLS = u_merge.crc_q?14?* u_bank0.read_entry_q?0?*
+
+.PHONY: release-1-5-trial-fix
+
+release-1-5-trial-fix:
+	@test -f $(RELEASE_1_5_133_FINAL).odb || { echo "release-1-5-trial-fix: FAIL no $(RELEASE_1_5_133_FINAL).odb"; exit 1; }
+	mkdir -p $(TRIAL_RESULTS)
+	$(SPARE_SETTINGS) TRIAL_START=$(abspath $(RELEASE_1_5_133_FINAL)).odb TRIAL_CELLS='$(TRIAL_CELLS)' TRIAL_KIND=buf_4 \
+		$(FLOW_MAKE) FLOW_VARIANT=$(TRIAL_VARIANT) NUM_CORES=4 SDC_FILE=$(abspath $(RELEASE_1_5_133_SDC)) run \
+		RUN_SCRIPT=$(abspath tests/cases/spare_trial_fix.tcl) RUN_LOG_NAME_STEM=6_1_trial
+	signoff run signoff/mce_133_trial_fix.toml -j 4 --only frozen --out build/signoff/trial_1_5_133

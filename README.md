@@ -116,12 +116,15 @@ Closed in release 1.5:
 
 Open, and not run, in release 1.5:
 
-- No metal-only fix was tried with the spares, so what a fix adds comes from
-  OpenSTA on one cell with a lumped wire (Plan of the media-cache engine,
-  section Spare cells), not from a routed trial.
+- The only fix tried with the spares is a trial that drives two data pins
+  through spare buffers (`make release-1-5-trial-fix`, metal only by
+  sign-off's base-layer check, 0.18 to 0.19 ns of setup each). No fix that
+  changes the logic was tried, so what its gates add comes from OpenSTA on one
+  cell with a lumped wire (Plan of the media-cache engine, section Spare cells).
 - At 133 MHz the merge's CRC update takes no spare at the full reach within
-  the margin, and a 10-bit compare such as row D1's status check finds too few
-  XOR2 and XNOR2 within reach of the merge, so such fixes need new base layers.
+  the margin, only a near one (the trial's buffer at 33 um kept +0.288 ns), and
+  a 10-bit compare such as row D1's status check finds too few XOR2 and XNOR2
+  within reach of the merge, so such fixes need new base layers.
 - At 120 MHz the stage reads `shift` hold at `fmt_wr_data[25]` as +0.047 ns,
   under its 0.05 ns margin, before and after the spares alike, where sign-off
   reads +0.060 ns. The stage times the port with the SDC's output delay, and
