@@ -324,7 +324,11 @@ had no row for the new configurations yet:
            error run: runs/signoff.csv has no row for mce-release-1-5: run once with --record, and commit it
    SIGNOFF FAIL mce-release-1-5 (not signed off): 31 passed; failed: record; not applicable: levels, faults
 
-The 133 MHz run's lines are the same but for their times. The frozen check
+The 133 MHz run's lines are the same but for their times. The fill cells that
+the spares replace take no exception: a probe of the 133 MHz configuration with
+``FILLER_*`` listed as well, ``--only frozen``, failed with ``fail listed: 1
+frozen.except names that match no change: FILLER_*``, since sign-off does not
+compare fill cells. The frozen check
 found no change in logic, pins, pin order, outline, placement or clock tree
 once the ``spare_*`` exception is taken, and that the exception matches
 changes. The equivalence check with the synthesized netlist and the RTL check

@@ -140,6 +140,7 @@ signoff:
 		"checks-1-5-133=$(STEP) release-1-5-133-checks" \
 		"stage-faults=$(STEP) release-1-5-faults" \
 		"check-faults=$(STEP) release-1-5-check-faults" \
+		"trial-fix=$(STEP) release-1-5-trial-fix" \
 		"views-1-5=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_5_VARIANT) VIEWS_DIR=build/mce/views_1_5" \
 		"views-1-5-133=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_5_133_VARIANT) VIEWS_DIR=build/mce/views_1_5_133"
 

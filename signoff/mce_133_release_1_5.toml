@@ -19,7 +19,8 @@ start = "build/mce/flow/results/ihp-sg13g2/mce/grade_133/6_final.def"
 # placement: the spares take only sites where fill stood, and no start cell moves
 keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The spares and their holding ties are cells that the start does not have. Sign-off does not
-# compare fill cells, so the fill that the spares replace takes no entry.
+# compare fill cells, so the fill that the spares replace takes no entry: with FILLER_* listed
+# too, the frozen check fails on an exception that matches no change.
 except = ["spare_*"]
 reason = "the spare cells of release 1.5 and the tie cells that hold their inputs, new cells on sites where only fill stood, with new nets of their own"
 
