@@ -108,7 +108,8 @@ release-1-5-check-faults: $(RELEASE_1_5_FINAL).def
 
 # Sign-off of release 1.5: every earlier release rebuilt and held to its recorded checksum, the
 # spare stage on both grades, the release runs of both configurations side by side, the
-# project's checks and failure runs, and both grades' views. make signoff-earlier signs off
+# project's checks and failure runs, the trial fix, and both grades' views with their
+# read-backs' failure runs. make signoff-earlier signs off
 # releases 1.0 to 1.4 again.
 RELEASE_CHECKSUMS = flow/release_checksums.txt
 RELEASE_1_5_SIGNOFF = signoff run $(RELEASE_1_5_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/mce_release_1_5 \
@@ -142,7 +143,9 @@ signoff:
 		"check-faults=$(STEP) release-1-5-check-faults" \
 		"trial-fix=$(STEP) release-1-5-trial-fix" \
 		"views-1-5=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_5_VARIANT) VIEWS_DIR=build/mce/views_1_5" \
-		"views-1-5-133=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_5_133_VARIANT) VIEWS_DIR=build/mce/views_1_5_133"
+		"views-1-5-133=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_5_133_VARIANT) VIEWS_DIR=build/mce/views_1_5_133" \
+		"views-faults-1-5=$(STEP) views-faults VIEWS_VARIANT=$(RELEASE_1_5_VARIANT) VIEWS_DIR=build/mce/views_1_5" \
+		"views-faults-1-5-133=$(STEP) views-faults VIEWS_VARIANT=$(RELEASE_1_5_133_VARIANT) VIEWS_DIR=build/mce/views_1_5_133"
 
 # A trial metal-only fix on the 133 MHz grade's release 1.5 database, outside the release:
 # the data pins of two registers at the plan's worst points, a CRC register of the merge and a
