@@ -37,6 +37,25 @@ mce-133,setup_slack_ns,0.30923
 mce-133,synth_cells,31113
 mce-133,timed_endpoints,37872
 mce-133,wire_length_um,2.99143e+06
+mce-133-release-1-5,bench_bubble_sector_chan_cycles,1025
+mce-133-release-1-5,bench_commit_contended_cycles,354
+mce-133-release-1-5,bench_commit_pair_cycles,6
+mce-133-release-1-5,bench_commit_visible_cycles,5
+mce-133-release-1-5,bench_sector_chan_cycles,1024
+mce-133-release-1-5,bench_sector_chan_cycles_60mhz,1024
+mce-133-release-1-5,cell_area_um2,713360
+mce-133-release-1-5,core_area_um2,3.26489e+06
+mce-133-release-1-5,die_area_um2,3.36552e+06
+mce-133-release-1-5,excepted_endpoints,12426
+mce-133-release-1-5,exceptions,12
+mce-133-release-1-5,hold_slack_ns,0.071649
+mce-133-release-1-5,max_delays_ns,15
+mce-133-release-1-5,period_ns,7.5
+mce-133-release-1-5,power_mw,50.9484
+mce-133-release-1-5,setup_slack_ns,0.297747
+mce-133-release-1-5,synth_cells,31113
+mce-133-release-1-5,timed_endpoints,37872
+mce-133-release-1-5,wire_length_um,3.00679e+06
 mce-diodes,bench_bubble_sector_chan_cycles,1025
 mce-diodes,bench_commit_contended_cycles,500
 mce-diodes,bench_commit_pair_cycles,6
@@ -94,3 +113,22 @@ mce-release-1-3,setup_slack_ns,0.291844
 mce-release-1-3,synth_cells,31399
 mce-release-1-3,timed_endpoints,37872
 mce-release-1-3,wire_length_um,3.28042e+06
+mce-release-1-5,bench_bubble_sector_chan_cycles,1025
+mce-release-1-5,bench_commit_contended_cycles,500
+mce-release-1-5,bench_commit_pair_cycles,6
+mce-release-1-5,bench_commit_visible_cycles,5
+mce-release-1-5,bench_sector_chan_cycles,1024
+mce-release-1-5,bench_sector_chan_cycles_60mhz,1024
+mce-release-1-5,cell_area_um2,722599
+mce-release-1-5,core_area_um2,3.26489e+06
+mce-release-1-5,die_area_um2,3.36552e+06
+mce-release-1-5,excepted_endpoints,12426
+mce-release-1-5,exceptions,12
+mce-release-1-5,hold_slack_ns,0.060488
+mce-release-1-5,max_delays_ns,15
+mce-release-1-5,period_ns,8.333
+mce-release-1-5,power_mw,48.3947
+mce-release-1-5,setup_slack_ns,0.291636
+mce-release-1-5,synth_cells,31399
+mce-release-1-5,timed_endpoints,37872
+mce-release-1-5,wire_length_um,3.29647e+06
