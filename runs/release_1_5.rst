@@ -216,9 +216,11 @@ Failure runs
 ------------
 
 ``make release-1-5-faults`` ran the stage on three bad places files from
-``tests/cases/spare_places_faults.py``, each in a variant of its own, and the
-checksum comparison on a table with one wrong checksum. Each failed on its own
-check:
+``tests/cases/spare_places_faults.py``, each in a variant of its own, the 133
+MHz grade's stage with a setup margin of 0.3 ns, which its start meets and the
+spares take it under, and the checksum comparison on a table with one wrong
+checksum. Each failed on its own check (the margin run was added after commit
+``8983ca9`` and ran on the main build):
 
 .. code-block:: text
 
@@ -226,6 +228,7 @@ check:
    spares: FAIL the site at (809.28, 442.26) um for spare_g000_sdfrbpq_1_0 is taken by u_bank0.access_entry_q\[0\]$_DFFE_PP0P_
    spares: FAIL the spare input spare_g064_a22oi_1_0/A2 is floating: no tie cell holds it
    spares: FAIL out of reach: u_bank0.read_entry_q\[0\]$_DFF_PP0_ (u_bank0) 442.7 um from a sg13g2_sdfrbpq_1, over 160 um
+   spares: FAIL func slow setup slack 0.297747 under 0.3; wrote .../fault_spares_margin/6_1_spares_failed.odb
 
 ``make release-1-5-check-faults`` put a spare flop's clock on a leaf of
 ``core_clk`` and took a spare input off its hold net, on copies of the 120 MHz
@@ -236,9 +239,8 @@ database:
    check_clocks: FAIL func slow: 1 spare flops on a clock {spare_g040_sdfrbpq_1_0/CLK (core_clk)}
    check_floorplan: FAIL spares: 1 spare inputs that no tie cell holds spare_g040_nand2_2_0/B
 
-The stage's other failure paths (a start cell changed, a slack lost under its
-margin, rerouted nets over the ceiling, antenna and router violations) were
-not given a bad input.
+The stage's other failure paths (a start cell changed, rerouted nets over the
+ceiling, antenna and router violations) were not given a bad input.
 
 Project checks
 --------------
@@ -393,6 +395,18 @@ structure check found no constant output or unread input to list.
      - 98.9%, 97.9%; 27 of 30, 19 of 20
      - 98.9%, 97.9%; 27 of 30, 19 of 20
      - 98.9%, 97.9%; 27 of 30, 19 of 20
+
+Record runs, ``signoff run ... -j 4 --record``, folders
+``build/signoff/mce_release_1_5_record`` and
+``build/signoff/mce_133_release_1_5_record``, on the same layouts side by side,
+took 55 and 54 minutes and wrote each configuration's 19 figures to
+``runs/signoff.csv`` (commit ``8983ca9``):
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mce-release-1-5: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS mce-133-release-1-5: 31 passed; not applicable: levels, faults, record
 
 Sign-off counts 2,193 of the 2,322 spares as added cells, 129 fewer than the
 stage, one for each group; which kind it leaves out was not looked up.

@@ -66,7 +66,8 @@ release-1-5-133-checks:
 # wrong, and of the spare stage on the 120 MHz grade. Each bad places file, from
 # tests/cases/spare_places_faults.py, runs the stage in a flow variant of its own, which must
 # stop on its own check: a spare on a register's site, a spare input without a tie line, and the
-# west strip's groups left out.
+# west strip's groups left out. The 133 MHz grade's stage with a setup margin of 0.3 ns, which
+# its start meets (+0.309 ns) and the spares' coupling takes it under, must stop on the margin.
 SPARE_FAULT_DIR = $(CHECK_DIR)/spare_faults
 
 define spare_fault
@@ -85,7 +86,10 @@ release-1-5-faults:
 			> $(SPARE_FAULT_DIR)/checksums.log 2>&1 && grep -m1 'FAIL release .* recorded 000000000000' $(SPARE_FAULT_DIR)/checksums.log" \
 		$(call spare_fault,site-taken,site_taken,is taken by u_bank0) \
 		$(call spare_fault,floating-input,floating_input,is floating) \
-		$(call spare_fault,out-of-reach,out_of_reach,out of reach)
+		$(call spare_fault,out-of-reach,out_of_reach,out of reach) \
+		"margin=! $(STEP) $(FLOW_WORK)/results/ihp-sg13g2/mce/fault_spares_margin/6_1_fill.odb \
+			RELEASE_1_5_133_VARIANT=fault_spares_margin SPARE_SETUP_MARGIN=0.3 > $(SPARE_FAULT_DIR)/margin.log 2>&1 \
+			&& grep -m1 -E 'spares: FAIL .*func slow setup slack 0.29' $(SPARE_FAULT_DIR)/margin.log"
 
 # Failure runs of the clock and floorplan checks' spare parts, on changed copies of the 120 MHz
 # grade's release 1.5 database: a spare flop on a leaf of core_clk, and a spare input that no
