@@ -228,7 +228,7 @@ checksum. Each failed on its own check (the margin run was added after commit
    spares: FAIL the site at (809.28, 442.26) um for spare_g000_sdfrbpq_1_0 is taken by u_bank0.access_entry_q\[0\]$_DFFE_PP0P_
    spares: FAIL the spare input spare_g064_a22oi_1_0/A2 is floating: no tie cell holds it
    spares: FAIL out of reach: u_bank0.read_entry_q\[0\]$_DFF_PP0_ (u_bank0) 442.7 um from a sg13g2_sdfrbpq_1, over 160 um
-   spares: FAIL func slow setup slack 0.297747 under 0.3; wrote .../fault_spares_margin/6_1_spares_failed.odb
+   spares: FAIL func slow setup slack 0.297133 under 0.3; wrote .../fault_spares_margin/6_1_spares_failed.odb
 
 ``make release-1-5-check-faults`` put a spare flop's clock on a leaf of
 ``core_clk`` and took a spare input off its hold net, on copies of the 120 MHz
