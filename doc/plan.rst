@@ -1085,9 +1085,9 @@ The mix follows the cells that the block's own changes have used, and the fixes
 that each unit is likely to need.
 
 - Release 1.2's patch (run record Functional ECO of release 1.2) added 1,233
-  cells: 374 inverters in four sizes, 216 buffers (150 ``buf_1``, 49 ``buf_2``,
-  12 ``buf_4``), 156 ``a22oi_1``, 132 ``o21ai_1``, 58 ``a21oi``, 71 NOR2 and
-  49 NAND2 of both sizes, 29 ``xnor2_1`` and 18 ``xor2_1`` of the CRC and
+  cells: 374 inverters in five sizes, 216 buffers (150 ``buf_1``, 49 ``buf_2``,
+  12 ``buf_4``, 5 ``buf_8``), 156 ``a22oi_1``, 132 ``o21ai_1``, 58 ``a21oi``,
+  71 NOR2 and 49 NAND2 with their B-input kinds, 29 ``xnor2_1`` and 18 ``xor2_1`` of the CRC and
   compare logic, 22 ``sdfrbpq_1`` registers and 22 delay cells for their scan
   inputs.
 - Release 1.3's repair sized 12 of those cells one step up: five NOR2 from
@@ -1112,8 +1112,8 @@ that each unit is likely to need.
    * - ``sg13g2_inv_2``
      - 2
      - 14.52
-     - the most used kind in every change; the second size, since a spare
-       drives a wire to its group
+     - the most used kind of the patch and of the repair; the second size,
+       since a spare drives a wire to its group
    * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
      - 1 each
      - 21.77
@@ -1121,11 +1121,11 @@ that each unit is likely to need.
    * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
      - 1 each
      - 19.92
-     - AND-OR gates, the patch's second and sixth kind
+     - AND-OR gates, the patch's second and seventh kinds
    * - ``sg13g2_o21ai_1``
      - 1
      - 9.07
-     - the OR-AND gate, the patch's third kind
+     - the OR-AND gate, the patch's fourth kind
    * - ``sg13g2_mux2_2``
      - 1
      - 19.96
