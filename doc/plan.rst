@@ -1248,8 +1248,8 @@ The flop's ``CLK``, ``RESET_B``, ``SCE``, ``SCD`` and ``D`` are all held at 0:
 with ``RESET_B`` low it is held in reset, so its ``Q`` is 0 from power-up on,
 with or without the block's reset, and its clock pin never toggles. The flop is
 on no scan chain, so every chain keeps its length. The spare ``sg13g2_tiehi``
-has its output open. The hold nets are a group's only new nets: 516 nets of up
-to 9 pins, each driven by a tie cell's diffusion. The generator holds a group's
+has its output open. The hold nets are the only new nets, four a group and 516
+in all, of up to 9 pins, each driven by a tie cell's diffusion. The generator holds a group's
 inputs in bands from west to east and puts each tie nearest the middle of its
 band, so the farthest input stands 45.7 um from its tie at 120 MHz and 38.9 um
 at 133 MHz.
