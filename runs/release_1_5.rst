@@ -410,3 +410,27 @@ took 55 and 54 minutes and wrote each configuration's 19 figures to
 
 Sign-off counts 2,193 of the 2,322 spares as added cells, 129 fewer than the
 stage, one for each group; which kind it leaves out was not looked up.
+
+Hand-off views
+--------------
+
+``make views VIEWS_VARIANT=release_1_5 VIEWS_DIR=build/mce/views_1_5`` and the
+133 MHz grade's into ``build/mce/views_1_5_133``, on the main build against the
+record runs' reports (``VIEWS_SIGNOFF`` set to their folders), read every view
+back. The netlist lists the 2,322 spares and the 516 hold nets and leaves out
+fill only. Every worst slack of each mode and corner is within 0.1 ps of
+sign-off with the block's constraints, and within 2.1 ps (120 MHz) and 2.3 ps
+(133 MHz) with the hand-off constraints:
+
+.. code-block:: text
+
+   views: sign-off mce-133-release-1-5 (PASS) judged build/mce/flow/results/ihp-sg13g2/mce/release_1_5_133/6_final.def, sha256 be4b19da1093
+   views: mode   corner           check   sign-off      block   hand-off     diff
+   views: func   slow_1p08V_125C  setup     0.2977     0.2977     0.2977    +0.0 ps
+   views: func   fast_1p32V_m40C  hold      0.0716     0.0716     0.0716    +0.0 ps
+   views: shift  fast_1p32V_m40C  hold      0.0719     0.0719     0.0742    +0.0 ps
+   views: PASS every worst slack of the views is met and within 10.0 ps of sign-off
+
+Before the views, make ran the 133 MHz stage again in the main build, since its
+script had changed after the kept run, and wrote the same final DEF
+(``be4b19da1093``).

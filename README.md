@@ -62,7 +62,7 @@ the whole sign-off runs of `signoff/mce_release_1_5.toml` and
 | cells moved, resized or removed by the stage | 0 | | 0 | | 0 | sign-off's frozen check |
 | nets rerouted, the new hold nets among them | at most the plan's ceiling | | 891 of 1,539 | | 863 of 1,389 | sign-off's frozen check |
 | register and logic cells within reach of a spare of each kind | 160 um in the band, 250 um in the channels | | every cell, worst 144.8 um in the band | | every cell, worst 157.3 um in the band | the spare stage, the floorplan check |
-| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps | @V120@ | within 0.1 ps with the block's constraints, 2.4 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.3 ps with the hand-off constraints | `make views` |
+| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps | within 0.1 ps with the block's constraints, 2.1 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.4 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.3 ps with the hand-off constraints | `make views` |
 | antenna diode on every signal input's net | every input | 151 of 151 | 151 of 151 | 151 of 151 | 151 of 151 | the diode stage, `make views` |
 | power of the workload, typical corner | | 48.4 mW | 48.4 mW | 50.9 mW | 50.9 mW | sign-off |
 | stray `fmt_rd` word 1 to 20 `chan_clk` edges before a `BAND_READ`, at 100 and 60 MHz | dropped | dropped, every pass | dropped, every pass | dropped, every pass | dropped, every pass | bench `+test=stray` |
