@@ -431,6 +431,6 @@ sign-off with the block's constraints, and within 2.1 ps (120 MHz) and 2.3 ps
    views: shift  fast_1p32V_m40C  hold      0.0719     0.0719     0.0742    +0.0 ps
    views: PASS every worst slack of the views is met and within 10.0 ps of sign-off
 
-Before the views, make ran the 133 MHz stage again in the main build, since its
-script had changed after the kept run, and wrote the same final DEF
-(``be4b19da1093``).
+Before the views, make ran both stages again in the main build, since their
+script had changed after the kept runs, and they wrote the same final DEFs
+(``075a967a7c84`` and ``be4b19da1093``).
