@@ -434,3 +434,34 @@ sign-off with the block's constraints, and within 2.1 ps (120 MHz) and 2.3 ps
 Before the views, make ran both stages again in the main build, since their
 script had changed after the kept runs, and they wrote the same final DEFs
 (``075a967a7c84`` and ``be4b19da1093``).
+
+Clean builds
+------------
+
+``make signoff`` ran in a clean clone of commit ``8983ca9``, with ``build/`` a
+link to an empty folder. It rebuilt releases 1.0 to 1.4 and both grades'
+release 1.5 layouts, and every one of the seven layouts had its recorded
+checksum (``flow/release_checksums.txt``):
+
+.. code-block:: text
+
+   signoff: PASS layout-1-0 in 189 s
+   signoff: PASS layout-1-2 in 210 s
+   signoff: PASS layout-1-3 in 78 s
+   signoff: PASS layout-1-4 in 382 s
+   signoff: PASS layout-1-5 in 155 s
+   signoff: PASS layout-1-5-133 in 162 s
+   release_checksums: PASS release 1.5: release_1_5/6_final.def is 075a967a7c84
+   release_checksums: PASS release 1.5: release_1_5_133/6_final.def is be4b19da1093
+   release_checksums: 7 layouts, 0 failed
+   signoff: PASS checksums in 2 s
+
+Its release runs of both configurations ran side by side. The 120 MHz run gave
+SIGNOFF PASS (32 checks, the eight bench faults and the record among them; the
+lock not applicable, since a clone has no locked copies beside it). The 133 MHz
+run passed 31 checks and failed four of its eight bench faults, whose bench
+builds stopped with ``No space left on device``: the machine's disk had filled
+with both runs' copies of the project and older build folders. The step failed
+after 68 minutes, and this clean build does not count as one piece. The disk
+was cleared of old clones and build folders, and ``make signoff`` ran again in a
+fresh clone.
