@@ -491,6 +491,46 @@ something is named in the second column.
      - 0
      - 41,231
      - 713,360
+   * - release 1.5 at 120 MHz, record run
+     - release_1_5.rst
+     - GDS and sign-off, SIGNOFF PASS, figures written to runs/signoff.csv
+     - +0.292
+     - 0.00
+     - +0.060
+     - -
+     - 0
+     - 42,289
+     - 722,599
+   * - release 1.5 at 133 MHz, record run
+     - release_1_5.rst
+     - GDS and sign-off, SIGNOFF PASS, figures written to runs/signoff.csv
+     - +0.298
+     - 0.00
+     - +0.072
+     - -
+     - 0
+     - 41,231
+     - 713,360
+   * - release 1.5 at 133 MHz, trial fix through two spare buffers, not a release
+     - release_1_5.rst
+     - routed, sign-off's frozen check of the base layers passed
+     - +0.288
+     - 0.00
+     - +0.072
+     - -
+     - 0
+     - 41,231
+     - 713,360
+   * - release 1.5, clean build of 8983ca9, release runs side by side
+     - release_1_5.rst
+     - 120 MHz SIGNOFF PASS; 133 MHz failed four bench faults on a full disk, not kept
+     - +0.292, +0.298
+     - 0.00
+     - +0.060, +0.072
+     - -
+     - 0
+     - 42,289, 41,231
+     - 722,599, 713,360
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
@@ -520,4 +560,6 @@ sign-off's figures. Its budget row times release 1.3's final layout with the
 parasitics of release 1.3's sign-off run.
 
 The release 1.5 rows give the sign-off command's worst slacks like the other
-routed rows. The spare stage routes incrementally and reports no overflow.
+routed rows. The spare stage routes incrementally and reports no overflow. The
+trial fix's row gives its own timing on sign-off's extraction, and its cells
+and area are those of the database it rewired.
