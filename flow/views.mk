@@ -302,6 +302,15 @@ views-faults: $(VIEWS_LOGS)/read_back.passed tests/cases/handoff_views.py
 		VIEWS_DATABASE_HASH=unknown $(VIEWS_SESSION) flow/views_sdc.tcl)
 	$(call views_fault,signoff_moved,$(VIEWS_SIGNOFF)/report.json,json,$(call views_fault_signoff,signoff_moved))
 	$(call views_fault,signoff_missing,$(VIEWS_SIGNOFF)/report.json,json,$(call views_fault_signoff,signoff_missing))
+	@echo "views-faults: slack_negative"
+	mkdir -p $(VIEWS_FAULTS)/slack_negative
+	cp $(VIEWS_LOGS)/worst_*.tsv $(VIEWS_FAULTS)/slack_negative/
+	python3 tests/cases/handoff_views.py slack_negative $(VIEWS_LOGS)/worst_handoff_func_fast_1p32V_m40C.tsv \
+		$(VIEWS_FAULTS)/slack_negative/worst_handoff_func_fast_1p32V_m40C.tsv
+	! { VIEWS_LOGS=$(VIEWS_FAULTS)/slack_negative VIEWS_RUNS="$(VIEWS_RUNS)" VIEWS_DEF=$(VIEWS_FINAL).def \
+		VIEWS_SIGNOFF_REPORT=$(VIEWS_SIGNOFF)/report.json VIEWS_SIGNOFF_TOLERANCE=$(VIEWS_SIGNOFF_TOLERANCE) \
+		tclsh flow/views_signoff.tcl; } > $(VIEWS_FAULTS)/slack_negative.log 2>&1
+	grep 'FAIL' $(VIEWS_FAULTS)/slack_negative.log | head -4
 	@echo "views-faults: liberty_missing"
 	! { $(VIEWS_ENVIRONMENT) VIEWS_LIBRARIES="$(VIEWS_LIBRARIES_MISSING)" VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=func \
 		VIEWS_HANDOFF_SDC=$(VIEWS_DIR)/mce_func.sdc VIEWS_PORTS=$(VIEWS_FAULTS)/liberty_missing.tsv \

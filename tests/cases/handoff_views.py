@@ -12,6 +12,8 @@
 #   signoff_moved        sign-off's report with the setup slack of func at the slow corner
 #                        11 ps higher, just beyond the read-back's tolerance
 #   signoff_missing      sign-off's report without the hold slack of shift at the fast corner
+#   slack_negative       a read-back's worst paths with the hold slack of the hand-off
+#                        constraints at -0.005 ns
 
 import re
 import sys
@@ -70,6 +72,10 @@ elif kind == "signoff_missing":
     text, count = re.subn(r'\s*"hold_slack_shift_fast_1p32V_m40C_ns": [-0-9.eE]+,', "", text, count=1)
     if not count:
         sys.exit(f"handoff_views: no hold slack of shift at the fast corner in {source}")
+elif kind == "slack_negative":
+    text, count = re.subn(r"^hold\t[-0-9.eE]+\t", "hold\t-0.005000\t", text, count=1, flags=re.M)
+    if not count:
+        sys.exit(f"handoff_views: no hold path in {source}")
 else:
     sys.exit(f"handoff_views: unknown kind {kind}")
 
