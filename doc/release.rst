@@ -18,7 +18,7 @@ alone. Release 1.5 at 120 MHz is release 1.3's final layout with the spares,
 and release 1.5 at 133 MHz is release 1.4's. The RTL, the bench, the function,
 every existing cell's place and size, the clock tree, the pins and their order,
 the outline, the power grid and feed points, and every target stay as they
-were. The layouts were built from commit ``@LAYOUT@``, and their sign-off
+were. The layouts come from the scripts of commit ``7c9741b``, and their sign-off
 configurations are ``signoff/mce_release_1_5.toml`` and
 ``signoff/mce_133_release_1_5.toml``, with each grade's locked limits.
 
@@ -81,7 +81,17 @@ its GDS. The LEF, the timing models and the constraints keep release 1.3's and
 Sign-off
 ~~~~~~~~
 
-@SIGNOFF@
+The whole and record runs of both configurations, on the main build, gave
+SIGNOFF PASS with 31 checks each: the frozen check found no change in logic,
+pins, pin order, outline, placement or clock tree once the spares are excepted,
+and no start cell moved, changed size or went; equivalence and the RTL check
+passed with the spares in; DRC, LVS, antennas and routing are clean. The release
+run of the 120 MHz configuration in a clean build gave SIGNOFF PASS with 32
+checks, the eight bench faults and the record among them. The 133 MHz release
+run of that build passed every check but its bench faults, four of which
+stopped on a full disk, and is not counted (run record Spare cells of release
+1.5). Both grades' views read back within 0.1 ps of sign-off with the block's
+constraints, and within 2.1 and 2.3 ps with the hand-off constraints.
 
 Open and not run
 ~~~~~~~~~~~~~~~~

@@ -431,6 +431,21 @@ sign-off with the block's constraints, and within 2.1 ps (120 MHz) and 2.3 ps
    views: shift  fast_1p32V_m40C  hold      0.0719     0.0719     0.0742    +0.0 ps
    views: PASS every worst slack of the views is met and within 10.0 ps of sign-off
 
+``make views-faults`` of both grades passed in the clean build of ``8983ca9``:
+each check of the read-back failed on its bad copy (a moved pin, changed and
+stripped antenna areas, a missing diode, stale and changed constraints, a
+helper line, sign-off's figure moved by 11 ps or missing, a missing Liberty).
+A case with the hand-off constraints' worst hold slack at -0.005 ns was added
+after that build and, on the main build's 133 MHz views, failed as it should:
+
+.. code-block:: text
+
+   views: FAIL func fast_1p32V_m40C: worst hold slack -0.0050 ns with the hand-off constraints
+
+The read-back's check that every copy in the folder comes from its own
+variant was seen to fail on a copy from another variant in release 1.4 (run
+record 133 MHz grade), and runs in every read-back.
+
 Before the views, make ran both stages again in the main build, since their
 script had changed after the kept runs, and they wrote the same final DEFs
 (``075a967a7c84`` and ``be4b19da1093``).

@@ -25,7 +25,8 @@ with every input tied and every output open. Release 1.5 at 120 MHz is release
 133 MHz is release 1.4's (`release_1_5_133`). Nothing else changes: no cell
 moves or changes size, and the clock tree, pins, outline, grid and targets are
 those of releases 1.3 and 1.4. Release 1.5's figures below come from commit
-`@RELEASE@`. The release note for the chip's top-level owner is
+`7c9741b`, whose scripts built the layouts that the main build signed off and
+that clean builds reproduced byte for byte. The release note for the chip's top-level owner is
 [doc/release.rst](doc/release.rst), the integration notes say where the spares
 are and how a fix uses them, and the runs are in the run records 133 MHz grade
 (`runs/grade_133.rst`) and Spare cells of release 1.5 (`runs/release_1_5.rst`).
@@ -101,7 +102,9 @@ Closed in release 1.5:
   order, outline, placement and clock tree with the spares as the only
   exception, equivalence and the RTL check with the spares in, and the goals
   (cells moved, resized and removed 0, nets rerouted 891 and 863 under 1,539
-  and 1,389, setup and hold over 0.2 and 0.05 ns). @SIGNOFF_STATUS@
+  and 1,389, setup and hold over 0.2 and 0.05 ns). The record runs then gave
+  SIGNOFF PASS (31 checks) on both grades, and wrote their figures to
+  `runs/signoff.csv`.
 - The project's checks pass on both grades' release 1.5 databases: the places
   written again, the floorplan check with its new spare part (now run on the
   routed DEF), placed equivalence, scan shift through eight chains of
@@ -112,7 +115,16 @@ Closed in release 1.5:
 - `make signoff` now rebuilds releases 1.0 to 1.4 and fails on any layout off
   its recorded checksum (`flow/release_checksums.txt`), and signs off release
   1.5. `make signoff-earlier` signs off releases 1.0 to 1.4 again, which took
-  over three and a half hours in one piece. @CLEAN_STATUS@
+  over three and a half hours in one piece. In a clean clone of commit
+  `8983ca9` it rebuilt all seven layouts of releases 1.0 to 1.5 to their
+  recorded checksums, the 120 MHz release run gave SIGNOFF PASS (32 checks,
+  the eight bench faults and the record among them), and every later step
+  passed: the project's checks of both grades, the stage and check failure
+  runs, the trial fix and the views. Its 133 MHz release run failed four of
+  its bench faults when the machine's disk filled (`No space left on
+  device`), so that build is not a pass in one piece. A second clean build, of
+  commit `7c9741b`, was started with the disk cleared (run record Spare cells
+  of release 1.5).
 
 Open, and not run, in release 1.5:
 
