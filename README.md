@@ -339,6 +339,10 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make views VIEWS_VARIANT=grade_133 VIEWS_DIR=build/mce/views_133` | the grade's hand-off views, read back against the grade's sign-off run |
 
 Make `build/` a link to a folder outside the checkout before the first build.
+`make signoff` runs release 1.5's two release runs side by side, and each
+copies the project for its bench faults: leave 40 GB or more free on the disk.
+A clean build of commit `8983ca9` lost four of its bench faults when the disk
+filled with 2.5 GB left.
 `make views` compares its slacks with the sign-off run of the same final DEF,
 which `make signoff` writes, so run it after `make signoff`.
 
