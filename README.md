@@ -26,7 +26,7 @@ with every input tied and every output open. Release 1.5 at 120 MHz is release
 moves or changes size, and the clock tree, pins, outline, grid and targets are
 those of releases 1.3 and 1.4. Release 1.5's figures below come from commit
 `7c9741b`, whose scripts built the layouts that the main build signed off and
-that clean builds reproduced byte for byte. The release note for the chip's top-level owner is
+that clean builds of `8983ca9` and `7c9741b` reproduced byte for byte. The release note for the chip's top-level owner is
 [doc/release.rst](doc/release.rst), the integration notes say where the spares
 are and how a fix uses them, and the runs are in the run records 133 MHz grade
 (`runs/grade_133.rst`) and Spare cells of release 1.5 (`runs/release_1_5.rst`).
@@ -95,8 +95,8 @@ Closed in release 1.5:
   1.4's final databases from the committed places files, moved, resized and
   removed no cell, took out only the fill under the spares, and passed its own
   checks of places, ties, reach, routing and timing on sign-off's extraction.
-  Its site, floating-input and reach failure paths each failed on a bad
-  places file (`make release-1-5-faults`).
+  Its site, floating-input, reach and margin failure paths each failed on a
+  bad input (`make release-1-5-faults`).
 - Whole sign-off runs of both configurations passed every check but the
   record, which needs the figures of a `--record` run: frozen logic, pins, pin
   order, outline, placement and clock tree with the spares as the only
@@ -127,6 +127,11 @@ Closed in release 1.5:
   of release 1.5).
 
 Open, and not run, in release 1.5:
+
+- `make signoff` has not passed in one piece yet: the clean build of
+  `8983ca9` failed one step on a full disk, and the clean build of `7c9741b`
+  had rebuilt every layout to its checksum and was in its release runs when
+  this was written.
 
 - The only fix tried with the spares is a trial that drives two data pins
   through spare buffers (`make release-1-5-trial-fix`, metal only by
