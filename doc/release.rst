@@ -113,8 +113,8 @@ release above. These are its own:
   same database at +0.060 ns. The stage times that port with the SDC's output
   delay and sign-off with its own port budgets.
 - The stage's failure paths for a changed start cell, rerouted nets over the
-  ceiling, and antenna or router violations were not given a bad input. The
-  site, floating-input, reach and margin paths were.
+  ceiling and antenna violations were not given a bad input. The site,
+  floating-input, reach, margin and blocked-route paths were.
 - The kit's extra DRC rules and density rules were not run on release 1.5.
 
 

@@ -219,8 +219,11 @@ Failure runs
 ``tests/cases/spare_places_faults.py``, each in a variant of its own, the 133
 MHz grade's stage with a setup margin of 0.3 ns, which its start meets and the
 spares take it under, and the checksum comparison on a table with one wrong
-checksum. Each failed on its own check (the margin run was added after commit
-``8983ca9`` and ran on the main build):
+checksum, and the 120 MHz stage on a start database with Metal2 to Metal5
+blocked over group g040 (``tests/cases/spare_blocked_route.tcl``) beside the real
+DEF that the checksum reads. Each failed on its own check (the margin and
+blocked-route runs were added after commit ``8983ca9`` and ran on the main
+build):
 
 .. code-block:: text
 
@@ -229,6 +232,8 @@ checksum. Each failed on its own check (the margin run was added after commit
    spares: FAIL the spare input spare_g064_a22oi_1_0/A2 is floating: no tie cell holds it
    spares: FAIL out of reach: u_bank0.read_entry_q\[0\]$_DFF_PP0_ (u_bank0) 442.7 um from a sg13g2_sdfrbpq_1, over 160 um
    spares: FAIL func slow setup slack 0.297133 under 0.3; wrote .../fault_spares_margin/6_1_spares_failed.odb
+   spares: FAIL the design has unrouted or open nets after detailed routing
+   spares: FAIL 1681 design rule violations after routing, see .../fault_spares_blocked_route/6_1_spares_drc_check.rpt
 
 ``make release-1-5-check-faults`` put a spare flop's clock on a leaf of
 ``core_clk`` and took a spare input off its hold net, on copies of the 120 MHz
@@ -240,7 +245,7 @@ database:
    check_floorplan: FAIL spares: 1 spare inputs that no tie cell holds spare_g040_nand2_2_0/B
 
 The stage's other failure paths (a start cell changed, rerouted nets over the
-ceiling, antenna and router violations) were not given a bad input.
+ceiling, antenna violations) were not given a bad input.
 
 Project checks
 --------------

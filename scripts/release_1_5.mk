@@ -66,9 +66,12 @@ release-1-5-133-checks:
 # wrong, and of the spare stage on the 120 MHz grade. Each bad places file, from
 # tests/cases/spare_places_faults.py, runs the stage in a flow variant of its own, which must
 # stop on its own check: a spare on a register's site, a spare input without a tie line, and the
-# west strip's groups left out. The 133 MHz grade's stage with a setup margin of 0.3 ns, which
-# its start meets (+0.309 ns) and the spares' coupling takes it under, must stop on the margin.
+# west strip's groups left out. A start folder whose database has Metal2 to Metal5 blocked
+# over one group, beside the real DEF that the start's checksum reads, must stop the route. The
+# 133 MHz grade's stage with a setup margin of 0.3 ns, which its start meets (+0.309 ns) and
+# the spares' coupling takes it under, must stop on the margin.
 SPARE_FAULT_DIR = $(CHECK_DIR)/spare_faults
+SPARE_FAULT_START = $(FLOW_WORK)/results/ihp-sg13g2/mce/fault_spare_start
 
 define spare_fault
 "$(1)=! $(STEP) $(FLOW_WORK)/results/ihp-sg13g2/mce/fault_spares_$(2)/6_1_fill.odb \
@@ -81,12 +84,22 @@ release-1-5-faults:
 	mkdir -p $(SPARE_FAULT_DIR)
 	python3 tests/cases/spare_places_faults.py $(RELEASE_1_5_PLACES) $(RELEASE_1_5_START_DIR)/6_final.def $(SPARE_FAULT_DIR)
 	sed '$$ s/[0-9a-f]\{12\}$$/000000000000/' $(RELEASE_CHECKSUMS) > $(SPARE_FAULT_DIR)/checksums.txt
+	rm -rf $(SPARE_FAULT_START) $(FLOW_WORK)/reports/ihp-sg13g2/mce/fault_spare_start
+	$(STEP) $(CHECK_DIR)/faults/spare_blocked_route.odb FAULT_DATABASE=$(RELEASE_1_5_START_DIR)/6_final.odb
+	mkdir -p $(SPARE_FAULT_START) $(FLOW_WORK)/reports/ihp-sg13g2/mce/fault_spare_start
+	mv $(CHECK_DIR)/faults/spare_blocked_route.odb $(SPARE_FAULT_START)/6_final.odb
+	cp $(RELEASE_1_5_START_DIR)/6_final.def $(RELEASE_1_5_START_DIR)/6_final.sdc $(SPARE_FAULT_START)/
+	cp $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(RELEASE_1_5_START)/scan_chains.txt $(FLOW_WORK)/reports/ihp-sg13g2/mce/fault_spare_start/
 	tclsh scripts/run_steps.tcl release_1_5_faults \
 		"checksums=! tclsh scripts/release_checksums.tcl $(SPARE_FAULT_DIR)/checksums.txt $(FLOW_WORK)/results/ihp-sg13g2/mce \
 			> $(SPARE_FAULT_DIR)/checksums.log 2>&1 && grep -m1 'FAIL release .* recorded 000000000000' $(SPARE_FAULT_DIR)/checksums.log" \
 		$(call spare_fault,site-taken,site_taken,is taken by u_bank0) \
 		$(call spare_fault,floating-input,floating_input,is floating) \
 		$(call spare_fault,out-of-reach,out_of_reach,out of reach) \
+		"blocked-route=! $(STEP) $(FLOW_WORK)/results/ihp-sg13g2/mce/fault_spares_blocked_route/6_1_fill.odb \
+			RELEASE_1_5_VARIANT=fault_spares_blocked_route RELEASE_1_5_START=fault_spare_start \
+			> $(SPARE_FAULT_DIR)/blocked_route.log 2>&1 \
+			&& grep -m1 -E 'spares: FAIL .*(design rule violations|unrouted|antenna)' $(SPARE_FAULT_DIR)/blocked_route.log" \
 		"margin=! $(STEP) $(FLOW_WORK)/results/ihp-sg13g2/mce/fault_spares_margin/6_1_fill.odb \
 			RELEASE_1_5_133_VARIANT=fault_spares_margin SPARE_SETUP_MARGIN=0.3 > $(SPARE_FAULT_DIR)/margin.log 2>&1 \
 			&& grep -m1 -E 'spares: FAIL .*func slow setup slack 0.29' $(SPARE_FAULT_DIR)/margin.log"

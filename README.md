@@ -95,8 +95,8 @@ Closed in release 1.5:
   1.4's final databases from the committed places files, moved, resized and
   removed no cell, took out only the fill under the spares, and passed its own
   checks of places, ties, reach, routing and timing on sign-off's extraction.
-  Its site, floating-input, reach and margin failure paths each failed on a
-  bad input (`make release-1-5-faults`).
+  Its site, floating-input, reach, margin and blocked-route failure paths each
+  failed on a bad input (`make release-1-5-faults`).
 - Whole sign-off runs of both configurations passed every check but the
   record, which needs the figures of a `--record` run: frozen logic, pins, pin
   order, outline, placement and clock tree with the spares as the only
@@ -146,8 +146,8 @@ Open, and not run, in release 1.5:
   under its 0.05 ns margin, before and after the spares alike, where sign-off
   reads +0.060 ns. The stage times the port with the SDC's output delay, and
   sign-off with its own port budgets.
-- The stage's failure paths for a changed start cell, nets over the ceiling,
-  and antenna or router violations were not given a bad input.
+- The stage's failure paths for a changed start cell, nets over the ceiling
+  and antenna violations were not given a bad input.
 - The kit's extra DRC rules and density rules were not run on release 1.5, as
   on releases 1.2 to 1.4.
 
