@@ -1,4 +1,4 @@
-# Spare cells: places file, units and reach
+# Places, units and reach of the spare cells
 
 # Read a places file into ::spare_regions, ::spare_groups, ::spare_cells and ::spare_ties.
 # Each line that is not a comment must be one of the four kinds, or the read fails.

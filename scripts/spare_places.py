@@ -1,17 +1,5 @@
-"""Places of the spare cells of release 1.5 on a grade's final DEF.
-
-Usage: spare_places.py PLAN DEF OUTPUT TITLE LEF...
-
-Reads the plan's mix, grid and reach (flow/spare_plan.toml) and the final DEF of a grade,
-and writes the places file that the spare stage (flow/spare_cells.tcl) reads: a region line
-for each region of groups, a group line for each group point, a cell line for each spare
-with its master, place and orientation, and a tie line for each spare input with the tie
-cell that holds it. Each cell goes on the free sites nearest its group's point, fill being
-free, in the order of the mix with the widest first, and no existing cell moves. The inputs are
-held in bands from west to east, and each tie cell stands nearest the middle of its band. The script
-fails where a cell finds no free place within the group's spread. The output is committed;
-make release-1-5-places writes it again and compares.
-"""
+#!/usr/bin/env python3
+# Places of the spare cells on a final DEF
 
 import hashlib
 import math

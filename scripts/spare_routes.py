@@ -1,13 +1,5 @@
-"""Nets that the spare stage may reroute, and the nets that it did.
-
-Usage: spare_routes.py PLACES LEF START_DEF [AFTER_DEF]
-
-With the start DEF alone, prints the ceiling of the plan (Plan of the media-cache engine,
-section Spare cells): the existing nets whose Metal1 or Metal2 wires, or vias onto either,
-cross a spare's box. With the DEF after the stage as well, prints the existing nets whose
-routing differs between the two, and fails where one of them is missing from the second.
-Each net is listed on a line of its own after the count.
-"""
+#!/usr/bin/env python3
+# Nets that the spare stage may reroute, and those it did
 
 import re
 import sys

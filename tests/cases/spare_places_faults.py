@@ -1,12 +1,5 @@
-"""Bad copies of a spare places file, for the spare stage's failure runs.
-
-Usage: spare_places_faults.py PLACES START_DEF FOLDER
-
-Writes three copies into FOLDER: site_taken.txt puts the first spare on the place of a
-register of the start DEF, in the row's orientation, floating_input.txt drops the tie line of one spare input, and
-out_of_reach.txt drops every group of the west strip, so that bank 0's read registers have
-no spare within the band's reach.
-"""
+#!/usr/bin/env python3
+# Bad copies of a spare places file
 
 import re
 import sys
