@@ -89,8 +89,10 @@ passed with the spares in; DRC, LVS, antennas and routing are clean. The release
 run of the 120 MHz configuration in a clean build gave SIGNOFF PASS with 32
 checks, the eight bench faults and the record among them. The 133 MHz release
 run of that build passed every check but its bench faults, four of which
-stopped on a full disk, and is not counted (run record Spare cells of release
-1.5). Both grades' views read back within 0.1 ps of sign-off with the block's
+stopped on a full disk. A second clean build, of commit ``7c9741b``, gave
+SIGNOFF PASS in the release runs of both configurations, with 32 checks each,
+the eight bench faults and the record among them (run record Spare cells of
+release 1.5). Both grades' views read back within 0.1 ps of sign-off with the block's
 constraints, and within 2.1 and 2.3 ps with the hand-off constraints.
 
 Open and not run

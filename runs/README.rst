@@ -531,6 +531,16 @@ something is named in the second column.
      - 0
      - 42,289, 41,231
      - 722,599, 713,360
+   * - release 1.5, clean build of 7c9741b, release runs side by side
+     - release_1_5.rst
+     - GDS and sign-off, SIGNOFF PASS in both, with the faults and the record
+     - +0.292, +0.298
+     - 0.00
+     - +0.060, +0.072
+     - -
+     - 0
+     - 42,289, 41,231
+     - 722,599, 713,360
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

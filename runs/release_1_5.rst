@@ -485,3 +485,40 @@ with both runs' copies of the project and older build folders. The step failed
 after 68 minutes, and this clean build does not count as one piece. The disk
 was cleared of old clones and build folders, and ``make signoff`` ran again in a
 fresh clone.
+
+The second clean build, ``make signoff`` in a fresh clone of commit
+``7c9741b`` with 76 GB free, rebuilt the seven layouts to their checksums
+again, and both release runs, side by side, gave SIGNOFF PASS with 32 checks
+each, the eight bench faults and the record among them, in 74 minutes:
+
+.. code-block:: text
+
+   signoff: PASS layout-1-0 in 157 s
+   signoff: PASS layout-1-2 in 207 s
+   signoff: PASS layout-1-3 in 68 s
+   signoff: PASS layout-1-4 in 419 s
+   signoff: PASS layout-1-5 in 185 s
+   signoff: PASS layout-1-5-133 in 180 s
+   signoff: PASS checksums in 3 s
+   signoff: PASS signoff-1-5 in 4446 s
+   signoff: PASS checks-1-5 in 65 s
+   signoff: PASS checks-1-5-133 in 59 s
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 978 s
+   PASS  slack        39 of 39 items passed, 1248 s
+   PASS  lvs          11 of 11 items passed, 1540 s
+   PASS  drc          3 of 3 items passed, 2274 s
+   PASS  gatesim      24 of 24 items passed, 3164 s
+   PASS  faults       8 of 8 items passed, 1042 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mce-133-release-1-5: 32 passed; not applicable: lock, levels
+   SIGNOFF PASS mce-release-1-5: 32 passed; not applicable: lock, levels
+
+The lock is not applicable in a clone, which has no locked copies beside it;
+the whole runs on the main checkout compared it and passed. The build's later
+steps (the stage and check failure runs, the trial fix, both grades' views
+and their failure runs) were still running when this record was written, and
+their result is not given here. Those steps passed in the first clean build.
+
