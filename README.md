@@ -26,7 +26,8 @@ with every input tied and every output open. Release 1.5 at 120 MHz is release
 moves or changes size, and the clock tree, pins, outline, grid and targets are
 those of releases 1.3 and 1.4. Release 1.5's figures below come from commit
 `7c9741b`, whose scripts built the layouts that the main build signed off and
-that clean builds of `8983ca9` and `7c9741b` reproduced byte for byte. The release note for the chip's top-level owner is
+that clean builds of `8983ca9` and `7c9741b` reproduced byte for byte;
+`7c9741b` carries the tag `v1.5`. The release note for the chip's top-level owner is
 [doc/release.rst](doc/release.rst), the integration notes say where the spares
 are and how a fix uses them, and the runs are in the run records 133 MHz grade
 (`runs/grade_133.rst`) and Spare cells of release 1.5 (`runs/release_1_5.rst`).
