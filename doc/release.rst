@@ -91,8 +91,8 @@ checks, the eight bench faults and the record among them. The 133 MHz release
 run of that build passed every check but its bench faults, four of which
 stopped on a full disk. A second clean build, of commit ``7c9741b``, gave
 SIGNOFF PASS in the release runs of both configurations, with 32 checks each,
-the eight bench faults and the record among them (run record Spare cells of
-release 1.5). Both grades' views read back within 0.1 ps of sign-off with the block's
+the eight bench faults and the record among them, and its ``make signoff``
+passed all 17 steps in one piece (run record Spare cells of release 1.5). Both grades' views read back within 0.1 ps of sign-off with the block's
 constraints, and within 2.1 and 2.3 ps with the hand-off constraints.
 
 Open and not run

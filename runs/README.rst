@@ -533,7 +533,7 @@ something is named in the second column.
      - 722,599, 713,360
    * - release 1.5, clean build of 7c9741b, release runs side by side
      - release_1_5.rst
-     - GDS and sign-off, SIGNOFF PASS in both, with the faults and the record
+     - GDS and sign-off, SIGNOFF PASS in both, with the faults and the record; make signoff passed in one piece
      - +0.292, +0.298
      - 0.00
      - +0.060, +0.072

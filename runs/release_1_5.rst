@@ -518,7 +518,20 @@ each, the eight bench faults and the record among them, in 74 minutes:
 
 The lock is not applicable in a clone, which has no locked copies beside it;
 the whole runs on the main checkout compared it and passed. The build's later
-steps (the stage and check failure runs, the trial fix, both grades' views
-and their failure runs) were still running when this record was written, and
-their result is not given here. Those steps passed in the first clean build.
+steps passed too, and the whole ``make signoff`` passed in one piece, 17 steps
+in 2 hours 15 minutes 16 s:
+
+.. code-block:: text
+
+   signoff: PASS stage-faults in 344 s
+   signoff: PASS check-faults in 18 s
+   signoff: PASS trial-fix in 247 s
+   signoff: PASS views-1-5 in 868 s
+   signoff: PASS views-faults-1-5 in 45 s
+   signoff: PASS views-faults-1-5-133 in 42 s
+   signoff: 8115 s; failed: none
+   17 passed, 0 failed
+
+The margin and blocked-route failure runs and the views' negative-slack case
+came after ``7c9741b`` and are not among these steps.
 

@@ -127,15 +127,12 @@ Closed in release 1.5:
   commit `7c9741b` with the disk cleared, rebuilt the seven layouts to their
   checksums again, and both release runs gave SIGNOFF PASS (32 checks each,
   the eight bench faults and the record among them) in 74 minutes, followed by
-  both grades' project checks (run record Spare cells of release 1.5).
+  both grades' project checks, failure runs, trial fix, views and views'
+  failure runs: all 17 steps passed in one piece in 2 hours 15 minutes (run
+  record Spare cells of release 1.5).
 
 Open, and not run, in release 1.5:
 
-- `make signoff` has not been seen to pass in one piece yet. The clean build
-  of `8983ca9` failed one step on a full disk. The clean build of `7c9741b`
-  rebuilt every layout to its checksum, gave SIGNOFF PASS in both release runs
-  (32 checks each) and passed both grades' checks, and was still running its
-  failure runs, trial fix and views when this was written.
 
 - The only fix tried with the spares is a trial that drives two data pins
   through spare buffers (`make release-1-5-trial-fix`, metal only by
