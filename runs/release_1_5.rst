@@ -527,6 +527,7 @@ in 2 hours 15 minutes 16 s:
    signoff: PASS check-faults in 18 s
    signoff: PASS trial-fix in 247 s
    signoff: PASS views-1-5 in 868 s
+   signoff: PASS views-1-5-133 in 762 s
    signoff: PASS views-faults-1-5 in 45 s
    signoff: PASS views-faults-1-5-133 in 42 s
    signoff: 8115 s; failed: none
