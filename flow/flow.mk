@@ -497,3 +497,100 @@ $(eval $(call spare_grade,RELEASE_1_5_133,release-1-5-133))
 .PHONY: release-1-5-places-all
 
 release-1-5-places-all: release-1-5-places release-1-5-133-places
+
+# Release 1.6: a metal-only functional fix on each grade's release 1.5 final database. The stage
+# rewires spares and existing input pins only, routes the touched nets again and times both
+# modes at both corners on sign-off's extraction, before and after (flow/metal_fix.tcl).
+FIX_SETUP_MARGIN = 0.2
+FIX_HOLD_MARGIN = 0.05
+FIX_LEAF_SINKS = 8
+FIX_CORES = 4
+FIX_SETTINGS = FIX_SETUP_MARGIN=$(FIX_SETUP_MARGIN) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) \
+	FIX_LEAF_SINKS=$(FIX_LEAF_SINKS) FIX_ROUTES_SCRIPT=$(abspath scripts/fix_routes.py) $(GRADE_133_STAGE_SETTINGS)
+FIX_SCRIPTS = flow/metal_fix.tcl flow/spare_reach.tcl flow/signoff_parasitics.tcl flow/views_parasitics.tcl \
+	scripts/fix_routes.py tools/layout.mk constraints/mce_shift.sdc
+
+# The two grades: start variant, its final DEF's checksum, fix file, places file, ceiling on
+# rerouted nets, and functional constraints
+RELEASE_1_6_VARIANT = release_1_6
+RELEASE_1_6_START = release_1_5
+RELEASE_1_6_CHECKSUM = 075a967a7c84
+RELEASE_1_6_FIX = flow/fix_1_6_120.txt
+RELEASE_1_6_PLACES = $(RELEASE_1_5_PLACES)
+RELEASE_1_6_CEILING = 40
+RELEASE_1_6_SDC = constraints/mce_func.sdc
+RELEASE_1_6_SYNTH = base
+RELEASE_1_6_IMAGE = $(RELEASE_1_6_REPORTS)/fix_marked.png
+RELEASE_1_6_133_VARIANT = release_1_6_133
+RELEASE_1_6_133_START = release_1_5_133
+RELEASE_1_6_133_CHECKSUM = be4b19da1093
+RELEASE_1_6_133_FIX = flow/fix_1_6_133.txt
+RELEASE_1_6_133_PLACES = $(RELEASE_1_5_133_PLACES)
+RELEASE_1_6_133_CEILING = 42
+RELEASE_1_6_133_SDC = constraints/mce_133_func.sdc
+RELEASE_1_6_133_SYNTH = grade_133
+RELEASE_1_6_133_IMAGE = runs/mce_1_6_133_fix.png
+
+# Write a grade's rules: $(1) is its prefix, $(2) the make target stem
+define fix_grade
+$(1)_RESULTS = $$(FLOW_WORK)/results/ihp-sg13g2/mce/$$($(1)_VARIANT)
+$(1)_REPORTS = $$(FLOW_WORK)/reports/ihp-sg13g2/mce/$$($(1)_VARIANT)
+$(1)_START_DIR = $$(FLOW_WORK)/results/ihp-sg13g2/mce/$$($(1)_START)
+$(1)_MAKE = $$(FLOW_MAKE) FLOW_VARIANT=$$($(1)_VARIANT) NUM_CORES=$$(FIX_CORES) SDC_FILE=$$(abspath $$($(1)_SDC))
+$(1)_STAGE = $$(FIX_SETTINGS) FIX_START=$$(abspath $$($(1)_START_DIR))/6_final.odb \
+	FIX_START_DEF=$$(abspath $$($(1)_START_DIR))/6_final.def \
+	FIX_START_SHA256=$$$$(sha256sum $$($(1)_START_DIR)/6_final.def | cut -c1-12) \
+	FIX_START_CHECKSUM=$$($(1)_CHECKSUM) FIX_FILE=$$(abspath $$($(1)_FIX)) FIX_PLACES=$$(abspath $$($(1)_PLACES)) \
+	FIX_CEILING=$$($(1)_CEILING)
+
+.PHONY: $(2) $(2)-final $(2)-schedule-report $(2)-ceiling $(2)-image
+
+$(2): $$($(1)_RESULTS)/6_final.gds
+
+$(2)-final: $$($(1)_RESULTS)/6_final.def
+
+# Stamp the stage's settings by content, so that a changed margin redoes the stage
+$$($(1)_RESULTS)/6_1_fix.settings: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$(FIX_SETTINGS) FIX_CORES=$$(FIX_CORES) $$($(1)_CHECKSUM) $$($(1)_CEILING)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: fix stage settings changed"; fi
+
+$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_FIX) $$($(1)_PLACES) $$($(1)_RESULTS)/6_1_fix.settings $$(FIX_SCRIPTS) $$($(1)_SDC)
+	@test -f $$($(1)_START_DIR)/6_final.def || { echo "fix: FAIL no $$($(1)_START_DIR)/6_final.def, build release 1.5 first"; exit 1; }
+	mkdir -p $$($(1)_REPORTS)
+	cp $$($(1)_START_DIR)/6_final.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	cp $$(FLOW_WORK)/results/ihp-sg13g2/mce/$$($(1)_SYNTH)/1_2_yosys.v $$(FLOW_WORK)/results/ihp-sg13g2/mce/$$($(1)_SYNTH)/1_2_yosys.sdc \
+		$$($(1)_RESULTS)/
+	cp $$(FLOW_WORK)/reports/ihp-sg13g2/mce/$$($(1)_START)/scan_chains.txt $$($(1)_REPORTS)/scan_chains.txt
+	$$($(1)_STAGE) $$($(1)_MAKE) run RUN_SCRIPT=$$(abspath flow/metal_fix.tcl) RUN_LOG_NAME_STEM=6_1_fix
+
+# Final database, its DEF, netlist, parasitics and report, and the GDS of the variant
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_1_fill.odb flow/clock_report.tcl
+	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_RESULTS)/6_final.sdc
+	$$($(1)_MAKE) do-6_report
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+	$$($(1)_MAKE) do-gds
+
+# Report the scheduled clock offsets of the variant's final database
+$(2)-schedule-report: $$($(1)_RESULTS)/6_final.def
+	$$($(1)_MAKE) run RUN_SCRIPT=$$(abspath flow/schedule_report.tcl) RUN_LOG_NAME_STEM=schedule_report
+
+# Draw the variant's layout with a red box on each taken spare and the new nets' wires in
+# blue, in eight colours for the documents
+$(2)-image: $$($(1)_RESULTS)/6_final.def flow/fix_image.tcl scripts/fix_marks.py
+	DEF_FILE=$$(abspath $$<) IMAGE_FILE=$$(abspath $$($(1)_REPORTS))/fix.png IMAGE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen $$($(1)_MAKE) run \
+		OPENROAD_EXE=$$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$$(abspath flow/fix_image.tcl) RUN_LOG_NAME_STEM=fix_image
+	python3 scripts/fix_marks.py $$< $$($(1)_FIX) 1200 $$($(1)_REPORTS)/fix_marks.txt
+	$$(FLOW_IMAGE_CONVERT) $$($(1)_REPORTS)/fix.png -fill none -stroke '#2060ff' -strokewidth 2 \
+		-draw "$$$$(grep '^line' $$($(1)_REPORTS)/fix_marks.txt | tr '\n' ' ')" -stroke '#ff2020' -strokewidth 2 \
+		-draw "$$$$(grep '^rectangle' $$($(1)_REPORTS)/fix_marks.txt | tr '\n' ' ')" -colors 8 PNG8:$$($(1)_IMAGE)
+
+# Count the plan's ceiling on rerouted nets from the fix file and the start DEF
+$(2)-ceiling:
+	python3 scripts/fix_routes.py --ceiling $$($(1)_FIX) $$($(1)_START_DIR)/6_final.def
+endef
+
+$(eval $(call fix_grade,RELEASE_1_6,release-1-6))
+$(eval $(call fix_grade,RELEASE_1_6_133,release-1-6-133))

@@ -41,6 +41,26 @@ foreach argument $arguments {
   set sdc_file($mode) $sdc
 }
 
+# Read the spares that a metal-only fix takes, from the fix file that CHECK_FIX names
+set taken {}
+if { [info exists ::env(CHECK_FIX)] && $::env(CHECK_FIX) ne "" } {
+  if { ![file readable $::env(CHECK_FIX)] } {
+    refuse "cannot read the fix file $::env(CHECK_FIX)"
+  }
+  set channel [open $::env(CHECK_FIX)]
+  foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if { [lindex $words 0] eq "spare" } {
+      lappend taken [lindex $words 1]
+    }
+  }
+  close $channel
+  if { $taken == {} } {
+    refuse "the fix file $::env(CHECK_FIX) names no spare"
+  }
+}
+set taken_flops [lsearch -all -inline $taken *_sdf*]
+
 # Read the committed schedule
 if { ![file readable $schedule_file] } {
   refuse "cannot read the skew schedule $schedule_file"
@@ -170,10 +190,14 @@ foreach mode $modes {
     set unclocked {}
     set spares {}
     set clocked_spares {}
+    set taken_sinks {}
     foreach sink [dict get $data sinks] {
       lassign $sink clock pin type value slew
-      # Set the spare flops apart: each holds its clock pin at 0 and is on no clock
-      if { [string match spare_* $pin] } {
+      # Count a spare flop that a fix takes as a register like any other
+      if { [lindex [split $pin /] 0] in $taken } {
+        lappend taken_sinks $pin
+      } elseif { [string match spare_* $pin] } {
+        # Set the other spare flops apart: each holds its clock pin at 0 and is on no clock
         if { $clock == "-" } {
           lappend spares $pin
         } else {
@@ -201,6 +225,9 @@ foreach mode $modes {
       [llength $unclocked] others without exactly one clock [lrange $unclocked 0 4]"
     verdict [expr {$clocked_spares == {}}] \
       "$where: [llength $clocked_spares] spare flops on a clock [lrange $clocked_spares 0 4]"
+    verdict [expr {[llength $taken_sinks] == [llength $taken_flops]}] \
+      "$where: [llength $taken_sinks] of the fix's [llength $taken_flops] taken spare flops clocked as registers\
+      [lrange $taken_sinks 0 4]"
     set index 0
     foreach row $rows {
       set hits 0

@@ -558,6 +558,20 @@ check spares {
   } else {
     source [file join [file dirname [info script]] .. flow spare_reach.tcl]
     read_spare_places $::env(CHECK_SPARES)
+
+    # Read the spares that a metal-only fix takes, from the fix file that CHECK_FIX names
+    set taken {}
+    if { [info exists ::env(CHECK_FIX)] && $::env(CHECK_FIX) ne "" } {
+      set channel [open $::env(CHECK_FIX)]
+      foreach line [split [read $channel] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if { [lindex $words 0] eq "spare" } {
+          lappend taken [lindex $words 1]
+        }
+      }
+      close $channel
+      verdict spares [expr {$taken != {}}] "the fix file $::env(CHECK_FIX) takes [llength $taken] spares"
+    }
     set missing {}
     set misplaced {}
     set counts [dict create]
@@ -581,7 +595,22 @@ check spares {
     set floating {}
     set driven {}
     set chained {}
+    set wired {}
     foreach inst $found {
+      # Check a taken spare's inputs for a driver, and leave its outputs to the fix
+      if { [$inst getName] in $taken } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal] } {
+            set net [$iterm getNet]
+            if { $net == "NULL" || [net_driver $net] == "" } {
+              lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+            } else {
+              lappend wired "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+          }
+        }
+        continue
+      }
       set holder [string match sg13g2_tie* [[$inst getMaster] getName]]
       foreach iterm [$inst getITerms] {
         if { [$iterm getSigType] in {POWER GROUND} } {
@@ -606,6 +635,10 @@ check spares {
       }
     }
     verdict spares [expr {$floating == {}}] "[llength $floating] spare inputs that no tie cell holds [lrange $floating 0 4]"
+    if { $taken != {} } {
+      verdict spares [expr {[llength [lsort -unique [lmap pin $wired { lindex [split $pin /] 0 }]]] == [llength $taken]}] \
+        "[llength $taken] spares taken by the fix, [llength $wired] of their inputs on a driven net"
+    }
     verdict spares [expr {$driven == {} && $chained == {}}] \
       "[llength $driven] spare outputs that reach a start cell or port [lrange $driven 0 4],\
       [llength $chained] spare flops whose output is on a net [lrange $chained 0 4]"
@@ -625,15 +658,25 @@ check spares {
     set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
     verdict spares [expr {$spare_area > 0}] [format "%.0f um2 of spares; final utilization %.2f%% with them, %.2f%% without" \
       $spare_area [expr {100.0 * $placed / $core_area}] [expr {100.0 * ($placed - $spare_area) / $core_area}]]
+    foreach name $taken {
+      dict unset ::spare_cells $name
+    }
     set reach [spare_reach $block [spare_units $block]]
     dict for {unit entry} $reach {
       lassign $entry count worst kind over
       puts [format "check_floorplan: spares: %-12s %6d cells, worst reach %6.1f um to a %s, %d over" $unit $count \
         [expr {double($worst) / $units}] $kind $over]
     }
-    verdict spares [expr {$::spare_over == {}}] \
-      "[llength $::spare_over] register and logic cells farther than their region's reach from a spare of a kind\
-      [lrange $::spare_over 0 2]"
+    if { $taken == {} } {
+      verdict spares [expr {$::spare_over == {}}] \
+        "[llength $::spare_over] register and logic cells farther than their region's reach from a spare of a kind\
+        [lrange $::spare_over 0 2]"
+    } else {
+      # The reach is release 1.5's bound on the whole set, so with a fix's spares taken it is
+      # given, not judged
+      puts "check_floorplan: spares: with the [llength $taken] taken spares out, [llength $::spare_over] register and\
+        logic cells are farther than their region's reach from a remaining spare of a kind [lrange $::spare_over 0 2]"
+    }
   }
 }
 
