@@ -788,3 +788,97 @@ and no leaf over eight sinks were found to hold.
      - The check leaves the spares out of the area and prints the share with
        them in as well.
      - the hold-share checks of both grades' release 1.5 databases
+
+Review of the metal-only fix
+----------------------------
+
+The section Metal-only fix of release 1.6 of the Plan of the media-cache engine
+was reviewed against the requirements and the Interface of the media-cache
+engine after the first RTL patch and the first runs of the stage, and before
+the release's sign-off runs. The review worked each case by the cycle counts of
+the RTL and simulated the patched RTL with the bench's rule-break case at 8.333
+and 7.5 ns, and with copies of the bench that throttle or hold ``bm_img``. Rows
+F1 to F7 hold the faults that it showed. The fix was changed for row F1, and
+the section, the fix files and the stage's runs are those of the changed fix.
+The window edges that the drop window takes, the edges next to the window, the
+margin of a legal status word at both grades (with the status word at the same
+edge as the last ``fmt_wr`` transfer, ``fmt_wr`` stalls, and passes of 1 and
+65,536 sectors), the write pointer on a multiple of 1,024 at every status word,
+resets alone and together in mid-pass, the flag read only where the status word
+was seen and not good, the fix's paths at the 133 MHz grade's slow corner, and
+the wiring of both fix files were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The first fix sampled the check as the merge took the status word, and
+       that take waits for the last sector's CRC beat to leave on ``bm_img``
+       (for a cached last sector, also for its CRC beat on ``bm_fetch``). The
+       transmit FIFO drains meanwhile. With a word taken at the window's last
+       edge and a last band word of 0, the pass completed with status 0 and
+       retired its extent when the buffer manager took one image beat in 5
+       ``core_clk`` cycles at 100 and 120 MHz, or held ``bm_img_tready`` low
+       for 120 ns from the last rewrite word.
+     - major
+     - The flag is set in any cycle of the status state in which a word waits
+       with the pointer tops apart, and holds until the next pass's drop
+       state. The status word is good only with the flag clear. The spares
+       take it with three more cells (a ``nand2``, a ``nor2`` and an
+       ``a21oi``), and the mux that forces the zero term moves onto the
+       flag's next state.
+     - the bench's rule-break case with ``bm_img`` throttled and held at the
+       end of the pass (run record Metal-only fix of release 1.6)
+   * - F2
+     - The interface still gave the ``CLEAN`` statuses as 0 to 4 and the old
+       outcome of a pass taken one word early, while the bench's model
+       expects status 5.
+     - major
+     - The interface gives status 5 in the header fields of ``CLEAN``, in
+       step 6 of a pass and in Data outside a pass, with the case that is not
+       caught.
+     - the bench's rule-break case and ``+test=random +seed=2 +then=stray``
+   * - F3
+     - A channel reset in the 100 ns after the status word's transfer resets
+       the transmit FIFO's read pointer at once, and the pointer can reach the
+       core one edge before the flush, so a legal pass can end with status 5.
+     - minor
+     - Nothing is retired. The interface states status 5 as a third outcome
+       of a channel reset in those 100 ns.
+     - not simulated: a simulation without delays never splits the two
+       synchronizers
+   * - F4
+     - The section cited a title that no document has.
+     - minor
+     - It cites the Interface of the media-cache engine.
+     - the section
+   * - F5
+     - The slack table left out three new nets, and the drain times and the
+       legal margin were the 120 MHz grade's alone.
+     - minor
+     - The table gives every new net, and the section gives both grades'
+       figures.
+     - the stage's slack table of both grades
+   * - F6
+     - The floorplan check's scan part counted every ``spare_*`` flop apart,
+       so the fix's flop, a register on no chain, was named by no check.
+     - minor
+     - The scan part reads the fix file and names the fix's flops as
+       registers that no chain reaches. The flop stays unscanned, an open
+       item of the release.
+     - the floorplan checks of both grades' release 1.6 databases
+   * - F7
+     - The first stage runs had ceilings of 7,692 and 6,522 nets, from a
+       count that took every net near a touched net's pins, so the stage's
+       ceiling check could not fail. No failure run covered that check.
+     - minor
+     - The ceiling counts the touched nets twice, 48 and 54 for the changed
+       fix, and a failure run at a ceiling of 20 on the 120 MHz grade must
+       fail.
+     - ``make release-1-6-faults``

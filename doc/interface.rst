@@ -292,7 +292,7 @@ beat apart.
      - 21:12 the extent's sequence tag when one follows, else zero
      - the slot's extent for status 1 and 2
    * - ``CLEAN``
-     - 0 done, 1 aborted, 2 busy, 3 done with CRC errors, 4 rewrite failed
+     - 0 done, 1 aborted, 2 busy, 3 done with CRC errors, 4 rewrite failed, 5 band read out of step
      - 21:16 extents in the window, 15:10 extents retired, 9:3 extents left
        in the map, 2:0 zero
      - none
@@ -472,7 +472,8 @@ A pass goes through these steps:
    error. Any other value means that the rewrite failed.
 6. If the status word is 0, every window extent whose fetched sectors all
    passed their CRC check and whose slot still holds exactly the entry that the
-   scan read is retired: its slot is cleared. A failed rewrite retires nothing.
+   scan read is retired: its slot is cleared. A failed rewrite retires nothing, and
+   neither does a pass whose band read was out of step (Data outside a pass).
 7. The pass completes. Commits and lookups to every bank continue through
    steps 3 to 6.
 
@@ -572,9 +573,15 @@ formatter must send words only in answer to a band read. A word that breaks
 the rule is either dropped or taken as the first word of the band read. In
 the second case every later word moves by one, the last band word is taken as
 the status word, and the non-cached sectors of the band are rewritten and
-imaged one word late, each with a good CRC. The pass then completes with
-status 0 and retires its extents if that band word is 0, and with status 4
-otherwise.
+imaged one word late, each with a good CRC. The engine sees that the pass is
+out of step when a word waits to be taken as the status word while the
+transmit FIFO still holds rewrite words, since a formatter sends the status
+word only after it has written the whole rewrite. The pass then completes with
+status 5 (band read out of step) and retires nothing, whatever that band word
+is. Run the pass again to retire the extents. A formatter that holds back its
+last band word until the rewrite has left the engine, about three ``chan_clk``
+cycles and one ``core_clk`` cycle after the engine's last rewrite word, can let
+such a pass complete as a legal one.
 
 The boundary on ``bm_fetch`` needs no gap, since ``bm_fetch`` and ``bm_req``
 are both in the ``core_clk`` domain. A beat that the buffer manager sends in
@@ -625,7 +632,8 @@ channel reset during the scan aborts the pass as in mid-sector. A channel reset
 asserted more than 100 ns after the status word's transfer on ``fmt_rd``
 aborts nothing, since the rewrite is on the disk, and the retirement goes
 ahead. One asserted before that transfer aborts the pass, and one asserted in
-the 100 ns between may do either. No pass starts while the formatter side
+the 100 ns between may do either, or end the pass with status 5 and retire
+nothing. No pass starts while the formatter side
 is in reset or flushing. A ``CLEAN`` accepted then waits in the pending
 register until the flush has ended.
 

@@ -1449,34 +1449,38 @@ Metal-only fix of release 1.6
 Release 1.6 closes the data hazard of row D1 of the design review. A word that
 the formatter sends on ``fmt_rd`` in the 50 ns after a ``BAND_READ`` can be
 taken as the first band word, so the band moves by one word and its last word
-is taken as the status word (Media-cache engine interface, section Data outside
-a pass). The fix makes such a pass fail, and it is wired on release 1.5's
-spares of both grades with no change to any base layer.
+is taken as the status word (Interface of the media-cache engine, section Data
+outside a pass). The fix makes such a pass fail, and it is wired on release
+1.5's spares of both grades with no change to any base layer.
 
 The check
 ~~~~~~~~~
 
 The formatter sends the status word only after it has written the whole
 rewrite. The read side of the transmit FIFO takes each word from the macro
-before the formatter can have it, so at a legal status word the transmit FIFO
-is empty as the core side sees it. A pass taken one word early ends instead on
-its last band word, one word after the merge wrote its last rewrite word, while
-that word is still in the FIFO.
+before the formatter can have it, so while a legal status word waits at the
+merge the transmit FIFO is empty as the core side sees it. A pass taken one
+word early ends instead on its last band word, one word after the merge wrote
+its last rewrite word, while that word is still in the FIFO.
 
 Every pass writes whole sectors of 1,024 words, both FIFOs start at 0 after a
-reset or a flush, and an aborted pass flushes them. At the status word the
-write pointer therefore stands on a multiple of 1,024, and the FIFO holds a
-word exactly when the top bits of the write pointer and of the synchronized
-read pointer differ. The top bit of a Gray code is the binary one, so the check
-is one XOR of two existing registers, ``u_tx_fifo.write_binary_q[10]`` and
+reset or a flush, and an aborted pass flushes them. Once the merge is in its
+status state, after the last sector's CRC beat, the write pointer therefore
+stands on a multiple of 1,024, and the FIFO holds a word exactly when the top
+bits of the write pointer and of the synchronized read pointer differ. The top
+bit of a Gray code is the binary one, so the check is one XOR of two existing
+registers, ``u_tx_fifo.write_binary_q[10]`` and
 ``u_tx_fifo.u_read_pointer_sync.stage2_q[10]``, both in the ``core_clk``
 domain.
 
-At the status word the merge takes the word as good only if it is 0 and the
-tops are together, and it loads a new flag, ``u_merge.status_step_q``, with
-the check. A pass whose status word is not good retires nothing, as before.
-Where the flag is set, the sequencer reports status 5, band read out of step,
-in place of 4. Status 5 is new, and no other status changes.
+A new flag, ``u_merge.status_step_q``, is set in any cycle of the status state
+in which a word waits on the receive side with the tops apart. It holds until
+the merge's drop state at the start of the next pass, so a stall on
+``bm_img``, which can hold the status word back until the FIFO has drained,
+does not hide it. The merge takes the status word as good only if it is 0 and
+the flag is clear, and a pass whose status word is not good retires nothing, as
+before. Where the flag is set, the sequencer reports status 5, band read out of
+step, in place of 4. Status 5 is new, and no other status changes.
 
 .. list-table:: What the fix gives, by case
    :header-rows: 1
@@ -1508,41 +1512,55 @@ in place of 4. Status 5 is new, and no other status changes.
      - the same
 
 A legal pass keeps its outcome because the read pointer comes back well before
-its status word. The last rewrite word leaves the macro at a ``chan_clk``
-edge, and the core sees that within three ``core_clk`` edges. The formatter
-receives that word at least four ``chan_clk`` edges later, sends the status
-word after it, and that word needs another ``chan_clk`` edge and at least five
-``core_clk`` edges to reach the merge. The margin is at least five
-``chan_clk`` and two ``core_clk`` cycles, 67 ns at 100 MHz and 120 MHz. An
-aborted pass never reaches its status word, and a pass with an empty window
-has none, so the flag, which keeps its value between status words, is read
-only where the status word was seen and not good. A core reset clears the
-flag and the sequencer's record of the status word, and the start of each pass
-clears that record.
+its status word can wait at the merge. The last rewrite word leaves the macro
+at a ``chan_clk`` edge, and the core sees that within three ``core_clk``
+edges. The formatter receives that word at least four ``chan_clk`` edges
+later, sends the status word after it, and that word needs another
+``chan_clk`` edge and at least five ``core_clk`` edges to reach the merge. The
+margin is at least five ``chan_clk`` and two ``core_clk`` cycles: 67 ns at
+120 MHz and 65 ns at 133 MHz, with ``chan_clk`` at 100 MHz. A stall of
+``fmt_wr`` or of ``bm_img`` only delays the status word further. An aborted
+pass never reaches its status state, and a pass with an empty window has none,
+so the flag is read only where the status word was seen and not good. A core
+reset clears the flag and the sequencer's record of the status word, and the
+start of each pass clears that record.
+
+A channel reset asserted in the 100 ns after the status word's transfer may
+abort the pass or let it retire (Interface of the media-cache engine, section
+Resets, abort and cancel). The reset empties the transmit FIFO's read side at
+once, and its pointer can reach the core one edge before the flush does, so
+such a reset can also end the pass with status 5. Nothing is then retired.
 
 Which stray words it catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window holds the ``chan_clk`` edges 1 to 5 after the ``BAND_READ``'s edge
 at 100 MHz, 1 to 4 at 80 MHz and 1 to 3 at 60 MHz. A word at one of them is
-either counted by the drop window and dropped, or taken as the first band
-word, depending on the phase of the two clocks and on where it lands against
-the drop window's count 8 ``core_clk`` cycles after the ``BAND_READ``. The check
-does not depend on the edge or the frequency. It catches every pass taken one
-or more words early, at every edge of the window and in every zone, wherever
-the formatter sends its last band word within three ``chan_clk`` cycles of
-the one before, as a formatter that streams does, or stalls ``fmt_wr`` then.
-The words next to the window keep release 1.5's outcome: one before the
-``BAND_READ``'s edge is dropped, and one at the first legal edge is the first
-band word.
+either counted by the drop window, which loads its count 8 ``core_clk`` cycles
+after the ``BAND_READ``, and dropped, or taken as the first band word. At 120
+MHz the drop window takes the words at edges 1 to 4 at 100 MHz and 1 and 2 at
+60 MHz, and the last edge of the window is taken. At 133 MHz the drop window is
+shorter, 60 ns, and edge 4 at 100 MHz and edge 2 at 60 MHz are taken or dropped
+with the clocks' phase.
+
+The check does not depend on the edge or the frequency. It catches every pass
+taken one or more words early, at every edge of the window and in every zone,
+wherever the formatter sends its last band word within three ``chan_clk``
+cycles of the one before, as a formatter that streams does. A stall of
+``fmt_wr`` keeps the FIFO full and only helps, and a stall of ``bm_img`` or of
+a cached last sector's CRC beat on ``bm_fetch`` no longer matters, since the
+flag is set as soon as the last band word waits. The words next to the window
+keep release 1.5's outcome: one before the ``BAND_READ``'s edge is dropped, and
+one at the first legal edge is the first band word.
 
 These cases are not caught:
 
 * A formatter that holds back its last band word until the rewrite has
   drained. The read pointer comes back no sooner than three ``chan_clk`` and
-  one ``core_clk`` cycles after the merge writes its last rewrite word, 38 ns at
-  100 MHz and 58 ns at 60 MHz. A pass whose last band word reaches the merge
-  later than that completes as release 1.5's did.
+  one ``core_clk`` cycles after the merge writes its last rewrite word: 38 ns
+  at 100 MHz and 58 ns at 60 MHz at 120 MHz, 37.5 ns and 57.5 ns at 133 MHz. A
+  pass whose last band word reaches the merge later than that completes as
+  release 1.5's did.
 * A formatter that sends other words between its band and its status word,
   which breaks the rule that it sends words only in answer to a band read.
   Such a pass is out of step the other way, and the check does not see it.
@@ -1550,9 +1568,10 @@ These cases are not caught:
 The logic on the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The fix takes seven spares in three groups of each grade, every one a kind that
+The fix takes nine spares in three groups of each grade, every one a kind that
 each group holds. Their other inputs stay on their hold nets, and the flop's
-``SCE`` and ``SCD`` stay at 0, so it is on no chain.
+``SCE`` and ``SCD`` stay at 0, so it is on no chain. The mux's ``A1`` stays on
+its hold net too, which makes it an AND with an inverted input.
 
 .. list-table:: Spares that the fix takes (``flow/fix_1_6_120.txt``, ``flow/fix_1_6_133.txt``)
    :header-rows: 1
@@ -1566,22 +1585,30 @@ each group holds. Their other inputs stay on their hold nets, and the flop's
      - ``spare_g076_xor2_1_0``
      - ``spare_g076_xor2_1_0``
      - the two pointer tops, beside the FIFO's write side, into ``fix_tx_top_apart``
-   * - ``inv_2``
-     - ``spare_g052_inv_2_0``
-     - ``spare_g056_inv_2_0``
-     - the inverse of the merge's zero term of the status word
+   * - ``nand2_2``
+     - ``spare_g052_nand2_2_0``
+     - ``spare_g056_nand2_2_0``
+     - a word waiting on the receive side with the tops apart
    * - ``nor2_2``
      - ``spare_g052_nor2_2_0``
      - ``spare_g056_nor2_2_0``
-     - the zero term with the tops together, onto the ``a22oi`` that loads ``status_ok_q``
-   * - ``mux2_2``
-     - ``spare_g052_mux2_2_0``
-     - ``spare_g056_mux2_2_0``
-     - the flag's next state: the check at the status word, else the flag
+     - that, in the status state: the flag's set term
+   * - ``a21oi_1``
+     - ``spare_g052_a21oi_1_0``
+     - ``spare_g056_a21oi_1_0``
+     - the flag held outside the drop state, or set, inverted
+   * - ``inv_2``
+     - ``spare_g052_inv_2_0``
+     - ``spare_g056_inv_2_0``
+     - the flag's next state
    * - ``sdfrbpq_1``
      - ``spare_g052_sdfrbpq_1_0``
      - ``spare_g056_sdfrbpq_1_0``
      - the flag, clocked from the merge's gated leaf beside ``status_ok_q`` and reset from that register's reset net
+   * - ``mux2_2``
+     - ``spare_g052_mux2_2_0``
+     - ``spare_g056_mux2_2_0``
+     - the merge's zero term of the status word, forced to 0 by the flag's next state, onto the ``a22oi`` that loads ``status_ok_q``
    * - ``a21oi_1``
      - ``spare_g038_a21oi_1_0``
      - ``spare_g070_a21oi_1_0``
@@ -1591,16 +1618,18 @@ each group holds. Their other inputs stay on their hold nets, and the flop's
      - ``spare_g070_inv_2_0``
      - its inverse, onto the completion mux's status bit 0
 
-The fix cuts 15 spare inputs from their hold nets on each grade and rewires two
+The fix cuts the spares' used inputs from their hold nets and rewires two
 existing input pins, the ``a22oi`` of ``status_ok_q`` and the completion mux's
-bit 54. It makes seven new nets, ``fix_*``. Two are long: the check runs from
-the FIFO's write side to the merge, 734 um at 120 MHz and 619 um at 133 MHz,
-and the flag from the merge to the completion mux, 698 um and 605 um (half
-perimeters of their pins). The other five run within their group or to the
+bit 54. It makes nine new nets, ``fix_*``. Two are long: the check runs from
+the FIFO's write side to the merge, about 730 um at 120 MHz and 620 um at 133
+MHz, and the flag from the merge to the completion mux, about 700 um and 600 um
+(half perimeters of their pins). The others run within their group or to the
 pin that they drive, under 64 um. The clock leaf takes its 7th sink at 120 MHz
 (``clknet_leaf_0__00560_``) and its 5th at 133 MHz
-(``clknet_leaf_16__00560_``), and the reset nets take their 8th and 7th load,
-within the library's fanout limit of 8.
+(``clknet_leaf_16__00560_``), and the reset nets take their 8th and 7th load.
+Every existing net that the fix adds a load to stays within the library's
+fanout limit of 8, which is why the 120 MHz grade takes the drop state from
+``eco_n223``, a buffered copy of a net that already has eight loads.
 
 The fix adds no crossing. Both pointer tops are registers of the ``core_clk``
 domain, the read pointer's through the synchronizer that release 1.1 already
@@ -1611,11 +1640,10 @@ Timing
 ~~~~~~
 
 Every new path runs from a register to a register in one ``core_clk`` cycle
-through at most three of the fix's cells and keeps over 1 ns of setup, so no
-path needs a register stage.
-The stage times both modes at both corners on sign-off's extraction. Its
-figures, the worst of the two modes, are these (the stage's runs in the run
-record Metal-only fix of release 1.6):
+through at most six of the fix's cells and keeps over 1 ns of setup, so no
+path needs a register stage. The stage times both modes at both corners on
+sign-off's extraction. Its figures, the worst of the two modes, are these (the
+stage's runs in the run record Metal-only fix of release 1.6):
 
 .. list-table:: Slack through the new nets, slow corner setup and fast corner hold (ns)
    :header-rows: 1
@@ -1626,33 +1654,59 @@ record Metal-only fix of release 1.6):
      - 133 MHz setup
      - 133 MHz hold
    * - ``fix_tx_top_apart``
-     - +4.731
-     - +0.587
-     - +4.717
-     - +0.452
-   * - ``fix_status_zero``
-     - +1.516
-     - +0.568
-     - +1.410
-     - +0.475
+     - +4.526
+     - +0.536
+     - +4.155
+     - +0.458
+   * - ``fix_status_step_set_n``
+     - +4.526
+     - +0.280
+     - +4.155
+     - +0.458
+   * - ``fix_status_step_set``
+     - +4.526
+     - +0.280
+     - +3.925
+     - +0.458
+   * - ``fix_status_step_next_n``
+     - +3.173
+     - +0.280
+     - +3.925
+     - +0.395
+   * - ``fix_status_step_next``
+     - +3.173
+     - +0.280
+     - +3.925
+     - +0.395
    * - ``fix_status_step``
-     - +5.510
-     - +0.442
-     - +4.847
-     - +0.391
+     - +5.506
+     - +0.425
+     - +4.824
+     - +0.395
+   * - ``fix_status_zero``
+     - +1.575
+     - +0.417
+     - +1.393
+     - +0.529
+   * - ``fix_status_bit0_n``
+     - +4.869
+     - +0.600
+     - +2.291
+     - +0.543
    * - ``fix_status_bit0``
      - +4.869
      - +0.600
-     - +2.369
-     - +0.536
+     - +2.291
+     - +0.543
 
-The worst slack of each grade stays as release 1.5 has it but for 8 ps of setup
-at 133 MHz, +0.289 ns at a completion register near the rerouted nets. Each
-grade keeps 0.2 ns of setup and 0.05 ns of hold. Shift hold at 120 MHz reads
-+0.047 ns in the stage, before and after alike, where sign-off reads +0.060 ns
-(release 1.5's open item). The fix adds no hold buffer and takes seven of the
-spares that the hold-share check leaves out of the standard-cell area, so the
-hold share does not move by more than the seven cells' area.
+The worst slack of each grade moves by a few picoseconds of setup, from +0.295
+to +0.291 ns at 120 MHz and from +0.297 to +0.289 ns at 133 MHz, at registers
+near the rerouted nets. Each grade keeps 0.2 ns of setup and 0.05 ns of hold.
+Shift hold at 120 MHz reads +0.047 ns in the stage, before and after alike,
+where sign-off reads +0.060 ns (release 1.5's open item). The fix adds no hold
+buffer. The hold-share check counts every cell named ``spare_*`` apart, taken
+or not, so the nine taken cells stay out of its standard-cell area, a change of
+under 0.01% of that area.
 
 Testing the fix's flop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1661,8 +1715,9 @@ The flag's flop is on no chain, and the chains keep release 1.5's lengths. Its
 data path is tested by function: the bench's rule-break case sets it and the
 following legal pass clears it, on the RTL, on the synthesized and on the
 final netlist in sign-off's gate-level runs, and the four-state run starts the
-final netlist from X with it in. A manufacturing test cannot scan it, so a
-stuck-at fault on its data or its output is seen only by a functional test.
+final netlist from X with it in. The floorplan check names it as a register
+that no chain reaches. A manufacturing test cannot scan it, so a stuck-at fault
+on its data or its output is seen only by a functional test.
 
 Rerouting
 ~~~~~~~~~
@@ -1670,8 +1725,8 @@ Rerouting
 The stage takes the wires off every net that it touches and routes them
 again, so it reroutes every touched net in full. The router may also move
 neighbours where the touched nets' wires pass. The ceiling on
-``nets_rerouted`` allows as many neighbours as touched nets: 20 touched nets
-(13 existing, 7 new) give 40 at 120 MHz, and 21 (14 and 7) give 42 at 133 MHz,
+``nets_rerouted`` allows as many neighbours as touched nets: 24 touched nets
+(15 existing, 9 new) give 48 at 120 MHz, and 27 (18 and 9) give 54 at 133 MHz,
 as ``scripts/fix_routes.py --ceiling`` counts from the fix file and the start
 DEF. Release 1.5's stage moved at most 0.73 existing nets for each new one.
 

@@ -517,7 +517,7 @@ RELEASE_1_6_START = release_1_5
 RELEASE_1_6_CHECKSUM = 075a967a7c84
 RELEASE_1_6_FIX = flow/fix_1_6_120.txt
 RELEASE_1_6_PLACES = $(RELEASE_1_5_PLACES)
-RELEASE_1_6_CEILING = 40
+RELEASE_1_6_CEILING = 48
 RELEASE_1_6_SDC = constraints/mce_func.sdc
 RELEASE_1_6_SYNTH = base
 RELEASE_1_6_IMAGE = $(RELEASE_1_6_REPORTS)/fix_marked.png
@@ -526,7 +526,7 @@ RELEASE_1_6_133_START = release_1_5_133
 RELEASE_1_6_133_CHECKSUM = be4b19da1093
 RELEASE_1_6_133_FIX = flow/fix_1_6_133.txt
 RELEASE_1_6_133_PLACES = $(RELEASE_1_5_133_PLACES)
-RELEASE_1_6_133_CEILING = 42
+RELEASE_1_6_133_CEILING = 54
 RELEASE_1_6_133_SDC = constraints/mce_133_func.sdc
 RELEASE_1_6_133_SYNTH = grade_133
 RELEASE_1_6_133_IMAGE = runs/mce_1_6_133_fix.png
@@ -583,9 +583,9 @@ $(2)-image: $$($(1)_RESULTS)/6_final.def flow/fix_image.tcl scripts/fix_marks.py
 		QT_QPA_PLATFORM=offscreen $$($(1)_MAKE) run \
 		OPENROAD_EXE=$$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$$(abspath flow/fix_image.tcl) RUN_LOG_NAME_STEM=fix_image
 	python3 scripts/fix_marks.py $$< $$($(1)_FIX) 1200 $$($(1)_REPORTS)/fix_marks.txt
-	$$(FLOW_IMAGE_CONVERT) $$($(1)_REPORTS)/fix.png -fill none -stroke '#2060ff' -strokewidth 2 \
+	$$(FLOW_IMAGE_CONVERT) $$($(1)_REPORTS)/fix.png -colors 6 -fill none -stroke '#2060ff' -strokewidth 3 \
 		-draw "$$$$(grep '^line' $$($(1)_REPORTS)/fix_marks.txt | tr '\n' ' ')" -stroke '#ff2020' -strokewidth 2 \
-		-draw "$$$$(grep '^rectangle' $$($(1)_REPORTS)/fix_marks.txt | tr '\n' ' ')" -colors 8 PNG8:$$($(1)_IMAGE)
+		-draw "$$$$(grep '^rectangle' $$($(1)_REPORTS)/fix_marks.txt | tr '\n' ' ')" PNG8:$$($(1)_IMAGE)
 
 # Count the plan's ceiling on rerouted nets from the fix file and the start DEF
 $(2)-ceiling:

@@ -490,6 +490,23 @@ dict for {mode sdc} $modes {
 }
 report_scenes after
 stop_on_failures
+
+# List the nets that the extraction leaves without parasitics, and fail where one is touched
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+foreach line [split $annotation \n] {
+  if { [string match "Found *" [string trim $line]] } {
+    puts "fix: after, [string trim $line]"
+  }
+  foreach net_name [dict keys $touched_nets] {
+    if { [lsearch -exact [regexp -all -inline {\S+} $line] [string map {\\ {}} $net_name]] >= 0 } {
+      puts "fix: FAIL the touched net $net_name has no parasitics"
+      lappend failures "touched net $net_name without parasitics"
+    }
+  }
+}
+stop_on_failures
 report_checks -path_delay max -scenes func_slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 3 -format end
 

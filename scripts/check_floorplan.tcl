@@ -385,6 +385,22 @@ proc clock_root { iterm } {
   return ""
 }
 
+# Read the spares that a metal-only fix takes, from the fix file that CHECK_FIX names
+proc fix_taken {} {
+  set taken {}
+  if { [info exists ::env(CHECK_FIX)] && $::env(CHECK_FIX) ne "" } {
+    set channel [open $::env(CHECK_FIX)]
+    foreach line [split [read $channel] \n] {
+      set words [regexp -all -inline {\S+} $line]
+      if { [lindex $words 0] eq "spare" } {
+        lappend taken [lindex $words 1]
+      }
+    }
+    close $channel
+  }
+  return $taken
+}
+
 # Check the scan chains: every flop a scan flop on one of eight chains, one
 # clock domain a chain, none ending on a synchronizer's first stage, and
 # scan_en on every scan enable
@@ -392,12 +408,19 @@ check scan {
   set flops {}
   set plain 0
   set spare_flops 0
+  set fix_flops {}
+  set taken [fix_taken]
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    # Leave the spare flops to the spare check: they are on no chain
+    # Leave the spare flops to the spare check: they are on no chain. Name those that a fix
+    # takes, which are registers that no chain reaches.
     if { [string match spare_* [$inst getName]] } {
       if { [regexp {^sg13g2_s?df} $name] } {
-        incr spare_flops
+        if { [$inst getName] in $taken } {
+          lappend fix_flops [$inst getName]
+        } else {
+          incr spare_flops
+        }
       }
       continue
     }
@@ -410,6 +433,9 @@ check scan {
   }
   verdict scan [expr {$plain == 0 && [llength $flops] > 0}] \
     "[llength $flops] scan flops, $plain flops without scan, $spare_flops spare flops apart"
+  if { $taken != {} } {
+    puts "check_floorplan: scan: [llength $fix_flops] flops of the fix on no chain, which a scan test does not reach: $fix_flops"
+  }
 
   set enable [[$block findBTerm scan_en] getNet]
   lassign [reached $enable] pins ports
@@ -559,17 +585,9 @@ check spares {
     source [file join [file dirname [info script]] .. flow spare_reach.tcl]
     read_spare_places $::env(CHECK_SPARES)
 
-    # Read the spares that a metal-only fix takes, from the fix file that CHECK_FIX names
-    set taken {}
+    # Take the fix's spares as logic
+    set taken [fix_taken]
     if { [info exists ::env(CHECK_FIX)] && $::env(CHECK_FIX) ne "" } {
-      set channel [open $::env(CHECK_FIX)]
-      foreach line [split [read $channel] \n] {
-        set words [regexp -all -inline {\S+} $line]
-        if { [lindex $words 0] eq "spare" } {
-          lappend taken [lindex $words 1]
-        }
-      }
-      close $channel
       verdict spares [expr {$taken != {}}] "the fix file $::env(CHECK_FIX) takes [llength $taken] spares"
     }
     set missing {}
