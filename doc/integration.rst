@@ -477,6 +477,58 @@ Using a spare in a metal-only fix
   figures for every kind at both corners, and where each grade has room: at
   133 MHz the merge's CRC update takes no spare at the full reach.
 
+Metal-only fix of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 fixes the data hazard of a word that the formatter sends in the
+50 ns after a ``BAND_READ`` (Interface of the media-cache engine, section Data
+outside a pass). A pass whose band read was taken one word early now completes
+with the new ``CLEAN`` status 5, band read out of step, and retires nothing,
+where release 1.5 could complete it with status 0 and retire its extents.
+Firmware that sees status 5 runs the pass again; every other status keeps its
+meaning. A channel reset in the 100 ns after a status word's transfer can also
+give status 5, with nothing retired.
+
+Only the metal layers and the netlist change from release 1.5. Every cell,
+spare or not, keeps its master and place, fill included, and the pins, their
+order, the outline, the grid, the feed points, the ports and every budget stay
+as they were. ``make views`` builds each grade's views:
+
+.. code-block:: text
+
+   make views VIEWS_VARIANT=release_1_6 VIEWS_DIR=build/mce/views_1_6
+   make views VIEWS_VARIANT=release_1_6_133 VIEWS_DIR=build/mce/views_1_6_133
+
+Your LVS of the chip must take release 1.6's netlist with release 1.6's GDS.
+
+The fix takes nine spares of each grade, in three groups, and makes nine new
+nets named ``fix_*``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Group
+     - 120 MHz
+     - 133 MHz
+   * - beside the transmit FIFO's write side
+     - ``g076``: ``xor2_1``
+     - ``g076``: ``xor2_1``
+   * - beside the merge's status register
+     - ``g052``: ``nand2_2``, ``nor2_2``, ``a21oi_1``, ``inv_2_0``, ``mux2_2``, ``sdfrbpq_1``
+     - ``g056``: the same kinds
+   * - beside the completion mux
+     - ``g038``: ``a21oi_1``, ``inv_2_0``
+     - ``g070``: ``a21oi_1``, ``inv_2_0``
+
+The files ``flow/fix_1_6_120.txt`` and ``flow/fix_1_6_133.txt`` list every pin
+that the fix wires. The other 2,313 spares of each grade stay as release 1.5
+holds them, 128 or 129 of each kind, with 256 ``inv_2`` and 127 ``a21oi_1``;
+the groups that the fix used keep their other cells. The fix's flop is a
+register that no scan chain reaches, so a manufacturing scan test does not
+cover it, and the chains keep release 1.5's lengths. ``runs/mce_1_6_133_fix.png``
+marks the taken spares and the new wires of the 133 MHz grade.
+
 Loading the views
 ~~~~~~~~~~~~~~~~~
 

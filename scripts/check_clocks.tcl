@@ -195,7 +195,9 @@ foreach mode $modes {
       lassign $sink clock pin type value slew
       # Count a spare flop that a fix takes as a register like any other
       if { [lindex [split $pin /] 0] in $taken } {
-        lappend taken_sinks $pin
+        if { $clock != "-" && [string first , $clock] < 0 } {
+          lappend taken_sinks $pin
+        }
       } elseif { [string match spare_* $pin] } {
         # Set the other spare flops apart: each holds its clock pin at 0 and is on no clock
         if { $clock == "-" } {

@@ -5,9 +5,11 @@
 # is not clocked as a register.
 set flop ""
 foreach inst [$block getInsts] {
-  if { [regexp {^spare_g[0-9]+_sdfrbpq_1_0$} [$inst getName]] && [[[$inst findITerm CLK] getNet] getName] ne "" \
-         && [string match clknet_* [[[$inst findITerm CLK] getNet] getName]] } {
-    set flop $inst
+  if { [regexp {^spare_g[0-9]+_sdfrbpq_1_0$} [$inst getName]] } {
+    set net [[$inst findITerm CLK] getNet]
+    if { $net ne "NULL" && [string match clknet_* [$net getName]] } {
+      set flop $inst
+    }
   }
 }
 if { $flop eq "" } {

@@ -5,9 +5,11 @@
 # fix file, which must fail on a taken spare's input that nothing drives.
 set spare ""
 foreach inst [$block getInsts] {
-  if { [regexp {^spare_g[0-9]+_xor2_1_0$} [$inst getName]] \
-         && [string match fix_* [[[$inst findITerm X] getNet] getName]] } {
-    set spare $inst
+  if { [regexp {^spare_g[0-9]+_xor2_1_0$} [$inst getName]] } {
+    set net [[$inst findITerm X] getNet]
+    if { $net ne "NULL" && [string match fix_* [$net getName]] } {
+      set spare $inst
+    }
   }
 }
 if { $spare eq "" } {
