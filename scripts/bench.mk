@@ -47,7 +47,10 @@ bench-band: $(BENCH_DIR)/cells.v
 # Offer stray words on fmt_rd near the end of a scan. Release 1.1's RTL takes such a word as band
 # data, and the case fails there. make function-eco-stray runs release 1.2's case on the patched copy,
 # where it passes; with FUNCTION_ECO_PATCHES=eco/tb.patch it runs that case on release 1.1's RTL.
-STRAY_DIR = $(BENCH_DIR)/stray
+# STRAY_TEST picks another test of the same kind, and STRAY_LINES the log lines that it shows.
+STRAY_TEST ?= stray
+STRAY_LINES ?= stray word|Error|BENCH
+STRAY_DIR = $(BENCH_DIR)/$(STRAY_TEST)
 STRAY_SOURCES = $(BENCH_DIR)/cells.v tests/clock_gate_model.v $(BENCH_MACRO_MODELS) $(RTL) $(BENCH_FILES)
 
 bench-stray: $(BENCH_DIR)/cells.v
@@ -56,8 +59,8 @@ bench-stray: $(BENCH_DIR)/cells.v
 	@echo "bench-stray: building $(STRAY_DIR)/obj from the RTL and bench of $(DESIGN_JSON)"
 	$(call bench_build,$(STRAY_DIR)/obj) $(STRAY_SOURCES) > $(STRAY_DIR)/build.log 2>&1 \
 		|| { tail -20 $(STRAY_DIR)/build.log; exit 1; }
-	@echo "bench-stray: running +test=stray, log $(STRAY_DIR)/stray.log"
-	$(STRAY_DIR)/obj/$(BENCH_PROGRAM) +test=stray +seed=1 > $(STRAY_DIR)/stray.log 2>&1; \
-		status=$$?; grep -E 'stray word|Error|BENCH' $(STRAY_DIR)/stray.log | tail -12; \
-		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(STRAY_DIR)/stray.log; then \
+	@echo "bench-stray: running +test=$(STRAY_TEST), log $(STRAY_DIR)/$(STRAY_TEST).log"
+	$(STRAY_DIR)/obj/$(BENCH_PROGRAM) +test=$(STRAY_TEST) +seed=1 > $(STRAY_DIR)/$(STRAY_TEST).log 2>&1; \
+		status=$$?; grep -E '$(STRAY_LINES)' $(STRAY_DIR)/$(STRAY_TEST).log | tail -12; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(STRAY_DIR)/$(STRAY_TEST).log; then \
 			echo "bench-stray: FAIL, exit $$status"; exit 1; fi
