@@ -28,6 +28,9 @@ include scripts/grade_133.mk
 # Release 1.5, spare cells on both grades' final databases, after the flow's rules that it reads
 include scripts/release_1_5.mk
 
+# Release 1.6, a metal-only functional fix on release 1.5's spares
+include scripts/release_1_6.mk
+
 .PHONY: all synth sizing equivalence bench early ci FORCE
 
 all: synth equivalence

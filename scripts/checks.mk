@@ -216,6 +216,7 @@ ci-steps:
 		"bench=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
 		"release-1-3-bench=$(STEP) release-1-3-sources && signoff run signoff/mce_release_1_3.toml -j $(SIGNOFF_CORES) \
 			--only lock,design,bench --out build/signoff/ci_release_1_3" \
+		"release-1-6-early-word=$(STEP) release-1-6-early-word" \
 		"equivalence=$(STEP) equivalence" \
 		"place=$(STEP) place" \
 		"floorplan=$(STEP) place-check" \

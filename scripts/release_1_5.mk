@@ -126,21 +126,21 @@ release-1-5-check-faults: $(RELEASE_1_5_FINAL).def
 # Sign-off of release 1.5: every earlier release rebuilt and held to its recorded checksum, the
 # spare stage on both grades, the release runs of both configurations side by side, the
 # project's checks and failure runs, the trial fix, and both grades' views with their
-# read-backs' failure runs. make signoff-earlier signs off
-# releases 1.0 to 1.4 again.
+# read-backs' failure runs. make signoff-earlier signs off releases 1.0 to 1.4 again, and
+# make signoff (scripts/release_1_6.mk) signs off release 1.6.
 RELEASE_CHECKSUMS = flow/release_checksums.txt
 RELEASE_1_5_SIGNOFF = signoff run $(RELEASE_1_5_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/mce_release_1_5 \
 	> build/signoff/mce_release_1_5.log 2>&1
 RELEASE_1_5_133_SIGNOFF = signoff run $(RELEASE_1_5_133_CONFIG) -j $(SIGNOFF_CORES) --release \
 	--out build/signoff/mce_133_release_1_5 > build/signoff/mce_133_release_1_5.log 2>&1
 
-.PHONY: signoff release-checksums
+.PHONY: signoff-1-5 release-checksums
 
 release-checksums:
 	tclsh scripts/release_checksums.tcl $(RELEASE_CHECKSUMS) $(FLOW_WORK)/results/ihp-sg13g2/mce
 
-signoff:
-	tclsh scripts/run_steps.tcl signoff \
+signoff-1-5:
+	tclsh scripts/run_steps.tcl signoff_1_5 \
 		"layout-1-0=$(STEP) synth place cts grt route final gds" \
 		"layout-1-2=$(STEP) function-eco" \
 		"layout-1-3=$(STEP) release-1-3" \
