@@ -56,6 +56,25 @@ mce-133-release-1-5,setup_slack_ns,0.297747
 mce-133-release-1-5,synth_cells,31113
 mce-133-release-1-5,timed_endpoints,37872
 mce-133-release-1-5,wire_length_um,3.00679e+06
+mce-133-release-1-6,bench_bubble_sector_chan_cycles,1025
+mce-133-release-1-6,bench_commit_contended_cycles,354
+mce-133-release-1-6,bench_commit_pair_cycles,6
+mce-133-release-1-6,bench_commit_visible_cycles,5
+mce-133-release-1-6,bench_sector_chan_cycles,1024
+mce-133-release-1-6,bench_sector_chan_cycles_60mhz,1024
+mce-133-release-1-6,cell_area_um2,713360
+mce-133-release-1-6,core_area_um2,3.26489e+06
+mce-133-release-1-6,die_area_um2,3.36552e+06
+mce-133-release-1-6,excepted_endpoints,12428
+mce-133-release-1-6,exceptions,12
+mce-133-release-1-6,hold_slack_ns,0.071649
+mce-133-release-1-6,max_delays_ns,15
+mce-133-release-1-6,period_ns,7.5
+mce-133-release-1-6,power_mw,50.963
+mce-133-release-1-6,setup_slack_ns,0.289555
+mce-133-release-1-6,synth_cells,31160
+mce-133-release-1-6,timed_endpoints,37876
+mce-133-release-1-6,wire_length_um,3.01045e+06
 mce-diodes,bench_bubble_sector_chan_cycles,1025
 mce-diodes,bench_commit_contended_cycles,500
 mce-diodes,bench_commit_pair_cycles,6
@@ -132,3 +151,22 @@ mce-release-1-5,setup_slack_ns,0.291636
 mce-release-1-5,synth_cells,31399
 mce-release-1-5,timed_endpoints,37872
 mce-release-1-5,wire_length_um,3.29647e+06
+mce-release-1-6,bench_bubble_sector_chan_cycles,1025
+mce-release-1-6,bench_commit_contended_cycles,500
+mce-release-1-6,bench_commit_pair_cycles,6
+mce-release-1-6,bench_commit_visible_cycles,5
+mce-release-1-6,bench_sector_chan_cycles,1024
+mce-release-1-6,bench_sector_chan_cycles_60mhz,1024
+mce-release-1-6,cell_area_um2,722599
+mce-release-1-6,core_area_um2,3.26489e+06
+mce-release-1-6,die_area_um2,3.36552e+06
+mce-release-1-6,excepted_endpoints,12428
+mce-release-1-6,exceptions,12
+mce-release-1-6,hold_slack_ns,0.060534
+mce-release-1-6,max_delays_ns,15
+mce-release-1-6,period_ns,8.333
+mce-release-1-6,power_mw,48.4026
+mce-release-1-6,setup_slack_ns,0.291728
+mce-release-1-6,synth_cells,31620
+mce-release-1-6,timed_endpoints,37876
+mce-release-1-6,wire_length_um,3.29899e+06
