@@ -455,12 +455,16 @@ figures. These rows are the faults that it showed.
      - major
      - The interface states that the rule binds every word, that the
        formatter sends words only for a band read, and the exact outcome of a
-       word that breaks the rule. A check of the status word against the
-       transmit FIFO's state, which would report such a pass as failed, was
-       not added, and the case stays a weakness of the port rule.
-     - ``+test=stray`` sends no word in the 50 ns and fails the bench if any
-       run does, and merges the earliest legal first word in every pass. The
-       outcome of a word that breaks the rule is not simulated.
+       word that breaks the rule. Release 1.6 adds the check of the transmit
+       FIFO's state while the status word waits, on the spares of both grades:
+       such a pass completes with status 5 and retires nothing (Plan of the
+       media-cache engine, section Metal-only fix of release 1.6, which lists
+       the cases that stay uncaught).
+     - ``+test=stray`` sends no word in the 50 ns of its own passes and
+       merges the earliest legal first word in every pass. From release 1.6,
+       the early-word case of ``+test=random +seed=2 +then=stray`` breaks the
+       rule at every edge of the window at 100 and 60 MHz, with ``bm_img``
+       ready and stalled, and fails the bench on a taken word that retires.
    * - D2
      - Read as written, the plan's drop count also counts the word that the
        drop state pops at the 8th edge, so a legal stray word then costs the

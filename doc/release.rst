@@ -5,9 +5,116 @@ The media-cache engine ``mce`` is handed to the controller's top-level owner as
 one hardened block in IHP SG13G2: 3,634.08 x 926.10 um, eight SRAM macros and
 about 31,000 standard cells, with its supply on TopMetal1 and its signal pins
 on the north and south edges. It comes in two grades with one footprint.
-Release 1.3 is the 120 MHz grade and release 1.4 the 133 MHz grade, and
-release 1.5 adds spare cells to both. Releases 1.2, 1.1 and 1.0 stay described
-below by their own commits.
+Release 1.3 is the 120 MHz grade and release 1.4 the 133 MHz grade, release
+1.5 adds spare cells to both, and release 1.6 fixes a data hazard of the band
+read on those spares, in the metal layers alone. Releases 1.2, 1.1 and 1.0 stay
+described below by their own commits.
+
+Release 1.6 of the media-cache engine, a metal-only fix in both grades
+----------------------------------------------------------------------
+
+Release 1.6 makes a pass whose band read was taken one word early fail instead
+of retiring its extents. A word that the formatter sends in the 50 ns after a
+``BAND_READ`` can be taken as the first band word. Release 1.5 then rewrote
+the band one word late and, if the last band word was 0, completed the pass
+with status 0 and retired its extents, so the host's data in that band was
+lost without an error. Release 1.6 completes such a pass with the new
+``CLEAN`` status 5, band read out of step, and retires nothing; the firmware
+runs the pass again. Every other outcome stays release 1.5's, but for a channel
+reset in the 100 ns after a status word, which may now also give status 5 with
+nothing retired (Interface of the media-cache engine, sections Data outside a
+pass and Resets, abort and cancel).
+
+Release 1.6 at 120 MHz is release 1.5's 120 MHz layout with the fix, and
+release 1.6 at 133 MHz is release 1.5's 133 MHz layout with it. Only the metal
+layers and the netlist change: every cell, spare or not, keeps its master and
+place, fill included, and the pins, their order, the outline, the grid, the
+feed points, the ports and every budget stay as they were. The layouts come
+from the scripts of commit ``f7d8cd5``, and their sign-off configurations are
+``signoff/mce_release_1_6.toml`` and ``signoff/mce_133_release_1_6.toml``,
+with each grade's locked limits. The RTL and bench changes are the patches
+``eco/1_6/rtl.patch`` and ``eco/1_6/tb.patch``.
+
+The fix takes nine spares of each grade, in three groups: an XOR of the
+transmit FIFO's pointer tops beside its write side, a flag and its logic
+beside the merge's status register, and the status bit beside the completion
+mux. The Integration notes of the media-cache engine, section Metal-only fix of
+release 1.6, name them and the spares that remain, and the Plan of the
+media-cache engine, section Metal-only fix of release 1.6, gives the check,
+the cases that it catches and those that it cannot.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz, release 1.5 to 1.6
+     - 133 MHz, release 1.5 to 1.6
+   * - spares taken, and left
+     - 9, 2,313
+     - 9, 2,313
+   * - cells added, removed, moved or resized
+     - 0
+     - 0
+   * - nets rerouted, new nets among them, against the ceiling
+     - 25 of 48
+     - 27 of 54
+   * - setup slack, ``func``, slow corner (sign-off)
+     - +0.292 ns, as release 1.5
+     - +0.290 ns, from +0.298 ns
+   * - hold slack, fast corner (sign-off)
+     - +0.066 ns in ``func`` and +0.061 ns in ``shift``
+     - +0.072 ns in both modes, as release 1.5
+   * - power of the workload, typical corner
+     - 48.4 mW, as release 1.5
+     - 51.0 mW, from 50.9 mW
+   * - static IR drop, VDD and VSS
+     - 0.064% and 0.056%, as release 1.5
+     - 0.068% and 0.074%, as release 1.5
+   * - final DEF
+     - ``79e8a332d4d6``
+     - ``8c87638d31cc``
+
+The views change in their netlist and GDS. ``mce.v`` carries the fix's nine
+new nets, so the chip's LVS must take release 1.6's netlist with its GDS. The
+LEF, the timing models and the constraints keep release 1.5's pins and
+budgets, and the fix reaches no port but through the completion's status.
+
+Sign-off
+~~~~~~~~
+
+Whole runs of both configurations with ``--record``, on the main build, gave
+SIGNOFF PASS with 31 checks each. The frozen check found no change in base
+layers, pins, pin order or outline against release 1.5's final DEF, with no
+exception; equivalence with the synthesis of the patched RTL at each grade's
+period and the RTL check passed; DRC, LVS, antennas and routing are clean; and
+the goals held (cells added, removed, moved and resized 0, rerouted nets under
+the plan's ceiling, setup over 0.2 ns and hold over 0.05 ns). The bench's
+early-word case breaks the 50 ns rule at every edge of the window at 100 and
+60 MHz, with ``bm_img`` ready and stalled: every word taken ends with status 5
+and nothing retired, and the next pass of the band retires its extent (run
+record Metal-only fix of release 1.6).
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+Each grade keeps the open items of releases 1.5 and before. These are release
+1.6's own:
+
+- A formatter that holds back its last band word until the rewrite has left the
+  engine, about three ``chan_clk`` cycles and one ``core_clk`` cycle after the
+  last rewrite word, and one that sends other words between its band and its
+  status word, are not caught.
+- The fix's flop is on no scan chain, so a manufacturing scan test does not
+  reach it; its stuck-at faults are seen only by a functional test.
+- The status 5 that a channel reset in the 100 ns after the status word can
+  give was found by reasoning and is not simulated, and the bench's model does
+  not allow it.
+- The stage's failure paths for antenna and router violations had no bad input.
+- The kit's extra DRC rules and density rules were not run on release 1.6.
 
 Release 1.5 of the media-cache engine, spare cells in both grades
 -----------------------------------------------------------------

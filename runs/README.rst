@@ -541,6 +541,66 @@ something is named in the second column.
      - 0
      - 42,289, 41,231
      - 722,599, 713,360
+   * - release 1.6 at 120 MHz, fix stage, first form of the check, not kept
+     - release_1_6.rst
+     - routed, the stage's own timing on sign-off's extraction
+     - +0.295
+     - 0.00
+     - +0.047
+     - -
+     - 0
+     - 42,289
+     - 722,599
+   * - release 1.6 at 133 MHz, fix stage, first form of the check, not kept
+     - release_1_6.rst
+     - routed, the stage's own timing on sign-off's extraction
+     - +0.289
+     - 0.00
+     - +0.072
+     - -
+     - 0
+     - 41,231
+     - 713,360
+   * - release 1.6 at 120 MHz, fix stage with the sticky flag, kept
+     - release_1_6.rst
+     - routed, the stage's own timing on sign-off's extraction
+     - +0.291
+     - 0.00
+     - +0.047
+     - -
+     - 0
+     - 42,289
+     - 722,599
+   * - release 1.6 at 133 MHz, fix stage with the sticky flag, kept
+     - release_1_6.rst
+     - routed, the stage's own timing on sign-off's extraction
+     - +0.289
+     - 0.00
+     - +0.072
+     - -
+     - 0
+     - 41,231
+     - 713,360
+   * - release 1.6 at 120 MHz, whole sign-off with the record
+     - release_1_6.rst
+     - GDS and sign-off, SIGNOFF PASS, figures written to runs/signoff.csv
+     - +0.292
+     - 0.00
+     - +0.061
+     - -
+     - 0
+     - 42,289
+     - 722,599
+   * - release 1.6 at 133 MHz, whole sign-off with the record
+     - release_1_6.rst
+     - GDS and sign-off, SIGNOFF PASS, figures written to runs/signoff.csv
+     - +0.290
+     - 0.00
+     - +0.072
+     - -
+     - 0
+     - 41,231
+     - 713,360
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

@@ -20,54 +20,67 @@ flow variant `grade_133`, built from commit `7d4b506` and tagged `v1.4`.
 Release 1.5 adds spare cells to the base layers of both grades, so that a
 later functional fix can be made on the metal layers alone: 129 groups of 18
 cells on each grade's final database, placed on sites where only fill stood,
-with every input tied and every output open. Release 1.5 at 120 MHz is release
-1.3's layout with the spares (flow variant `release_1_5`), and release 1.5 at
-133 MHz is release 1.4's (`release_1_5_133`). Nothing else changes: no cell
-moves or changes size, and the clock tree, pins, outline, grid and targets are
-those of releases 1.3 and 1.4. Release 1.5's figures below come from commit
-`7c9741b`, whose scripts built the layouts that the main build signed off and
-that clean builds of `8983ca9` and `7c9741b` reproduced byte for byte;
-`7c9741b` carries the tag `v1.5`. The release note for the chip's top-level owner is
-[doc/release.rst](doc/release.rst), the integration notes say where the spares
-are and how a fix uses them, and the runs are in the run records 133 MHz grade
-(`runs/grade_133.rst`) and Spare cells of release 1.5 (`runs/release_1_5.rst`).
+with every input tied and every output open (flow variants `release_1_5` and
+`release_1_5_133`, built from commit `7c9741b`, tagged `v1.5`).
 
-![Routed layout of release 1.5 at 133 MHz with its 129 spare groups boxed in red: map banks along the north edge, crossing macros along the south edge](runs/mce_1_5_133_spares.png)
+Release 1.6 is the first such fix, on both grades. A word that the formatter
+sends on `fmt_rd` in the 50 ns after a `BAND_READ` can be taken as the first
+band word, and release 1.5 could then rewrite the band one word late and
+retire its extents with status 0, losing the host's data without an error
+(row D1 of the design review). Release 1.6 completes such a pass with the new
+`CLEAN` status 5, band read out of step, and retires nothing. The fix takes
+nine spares of each grade and rewires two existing input pins, and it changes
+only the metal layers and the netlist: every cell, spare or not, keeps its
+master and place, fill included (flow variants `release_1_6` and
+`release_1_6_133`). The RTL and bench changes are the patches
+`eco/1_6/rtl.patch` and `eco/1_6/tb.patch`, which make applies to a copy.
+Release 1.6's figures below come from commit `f7d8cd5`, whose scripts built
+the layouts that the main build signed off. The release note for the chip's
+top-level owner is [doc/release.rst](doc/release.rst), the integration notes
+give the new status and the spares that the fix takes and leaves, and the runs
+are in the run records Spare cells of release 1.5 (`runs/release_1_5.rst`) and
+Metal-only fix of release 1.6 (`runs/release_1_6.rst`).
+
+![Routed layout of release 1.6 at 133 MHz: the nine spares that the fix takes boxed in red and its new wires in blue, map banks along the north edge, crossing macros along the south edge](runs/mce_1_6_133_fix.png)
 
 ## Targets and results
 
 Setup is read at the slow corner (1.08 V, 125 C) and hold at the fast corner,
-each in the configuration's own sign-off run. Release 1.5's columns come from
-the whole sign-off runs of `signoff/mce_release_1_5.toml` and
-`signoff/mce_133_release_1_5.toml` and from `make release-1-5-checks` and
-`make release-1-5-133-checks`, the earlier columns from their releases' runs.
+each in the configuration's own sign-off run. Release 1.6's columns come from
+the whole sign-off runs with `--record` of `signoff/mce_release_1_6.toml` and
+`signoff/mce_133_release_1_6.toml` and from `make release-1-6-checks` and
+`make release-1-6-133-checks`, all on the layouts of commit `f7d8cd5`, and
+release 1.5's columns from its own runs.
 
-| Target | Limit | Release 1.3, 120 MHz | Release 1.5, 120 MHz | Release 1.4, 133 MHz | Release 1.5, 133 MHz | Run |
+| Target | Limit | Release 1.5, 120 MHz | Release 1.6, 120 MHz | Release 1.5, 133 MHz | Release 1.6, 133 MHz | Run |
 |---|---|---|---|---|---|---|
 | `core_clk` period | 8.333 ns, 7.5 ns | 8.333 ns | 8.333 ns | 7.5 ns | 7.5 ns | sign-off |
-| setup slack, `func` | at least 0 (the stages keep 0.2) | +0.292 ns | +0.292 ns | +0.309 ns | +0.298 ns | sign-off |
-| hold slack, `func` | at least 0 (the stages keep 0.05) | +0.065 ns | +0.066 ns | +0.072 ns | +0.072 ns | sign-off |
-| setup and hold slack, `shift` | at least 0 | +2.061 and +0.061 ns | +2.061 and +0.060 ns | +3.942 and +0.072 ns | +3.942 and +0.072 ns | sign-off |
-| insertion delay | at most 2.7 ns | 2.159 ns func, 2.218 ns shift | 2.159 and 2.218 ns | 1.867 ns func, 1.938 ns shift | 1.867 and 1.938 ns | the clock check of each release's checks |
-| skew outside the schedule, port registers included | at most 0.6 ns | 0.421 ns func, 0.554 ns shift | 0.421 and 0.554 ns | 0.273 ns func, 0.345 ns shift | 0.273 and 0.345 ns | as above |
-| scheduled offsets on the six SRAM read clocks | within 1.2 ns of nominal | -0.55 to -0.69 ns slow, -0.20 to -0.28 ns fast | within tolerance, -0.23 to -0.70 ns | -0.53 to -0.70 ns slow, -0.23 to -0.28 ns fast | within tolerance, -0.22 to -0.70 ns | `doc/skew_schedule.rst`, checked by the same targets |
-| hold buffers and delay cells | under 8% of cell area | 0.49%, 368 cells | 0.49%, 0.47% with the spares | 0.52%, 325 cells | 0.52%, 0.50% with the spares | the hold-share check of each release's checks |
+| setup slack, `func` | at least 0 (the stages keep 0.2) | +0.292 ns | +0.292 ns | +0.298 ns | +0.290 ns | sign-off |
+| hold slack, `func` | at least 0 (the stages keep 0.05) | +0.066 ns | +0.066 ns | +0.072 ns | +0.072 ns | sign-off |
+| setup and hold slack, `shift` | at least 0 | +2.061 and +0.060 ns | +2.061 and +0.061 ns | +3.942 and +0.072 ns | +3.940 and +0.072 ns | sign-off |
+| insertion delay | at most 2.7 ns | 2.159 ns func, 2.218 ns shift | 2.161 and 2.219 ns | 1.867 ns func, 1.938 ns shift | 1.867 and 1.938 ns | the clock check of each release's checks |
+| skew outside the schedule, port registers included | at most 0.6 ns | 0.421 ns func, 0.554 ns shift | 0.422 and 0.556 ns | 0.273 ns func, 0.345 ns shift | 0.273 and 0.345 ns | as above |
+| scheduled offsets on the six SRAM read clocks | within 1.2 ns of nominal | within tolerance, -0.23 to -0.70 ns | within tolerance, -0.23 to -0.70 ns | within tolerance, -0.22 to -0.70 ns | within tolerance, -0.22 to -0.70 ns | `doc/skew_schedule.rst`, checked by the same targets |
+| hold buffers and delay cells | under 8% of cell area | 0.49%, 0.47% with the spares | 0.49%, 0.47% with the spares | 0.52%, 0.50% with the spares | 0.52%, 0.50% with the spares | the hold-share check of each release's checks |
 | starting utilization | 53% | 53.00% | 53.00% | 53.01% | 53.01% | floorplan check |
-| final utilization, cells and macros over the core | | 58.04% | 58.98% | 57.76% | 58.70% | floorplan check, sign-off |
+| final utilization, cells and macros over the core | | 58.98% | 58.98% | 58.70% | 58.70% | floorplan check, sign-off |
 | die area, the outline frozen at the RTL freeze | 3,365,000 to 3,366,000 um2 | 3,365,521 um2 | 3,365,521 um2 | 3,365,521 um2 | 3,365,521 um2 | sign-off |
 | static IR drop per rail, from the chip's feed points | at most 3% | 0.064% VDD, 0.056% VSS | 0.064% VDD, 0.056% VSS | 0.068% VDD, 0.074% VSS | 0.068% VDD, 0.074% VSS | sign-off |
+| power of the workload, typical corner | | 48.4 mW | 48.4 mW | 50.9 mW | 51.0 mW | sign-off |
 | sector interval at 100 MHz and at 60 MHz | at most 1,024 cycles | 1,024 and 1,024 | 1,024 and 1,024 | 1,024 and 1,024 | 1,024 and 1,024 | bench `+test=workload`, `+test=chan60`, at the grade's `core_clk` |
-| sector interval over a whole 65,536-sector band | at most 1,024 cycles | 1,024 mean and worst | the same RTL, not run again | 1,024 mean and worst | the same RTL, not run again | `make release-1-3-band`, `make grade-133-band` |
+| sector interval over a whole 65,536-sector band | at most 1,024 cycles | release 1.3's RTL, 1,024 mean and worst | not run on release 1.6's RTL | release 1.3's RTL, 1,024 mean and worst | not run on release 1.6's RTL | `make release-1-3-band`, `make grade-133-band` |
 | commit visibility | at most 5 cycles | 5 | 5 | 5 | 5 | bench, every run |
-| standard cells (an estimate) | about 31,000 | 31,399 synthesized | 31,399 synthesized, 2,322 spares added | 31,113 synthesized | 31,113 synthesized, 2,322 spares added | synthesis, the spare stage |
+| standard cells (an estimate) | about 31,000 | 31,399 synthesized, 2,322 spares added | the same cells; 31,620 in the synthesis that equivalence compares | 31,113 synthesized, 2,322 spares added | the same cells; 31,160 in that synthesis | synthesis, sign-off |
 | DRC, LVS, antennas, router violations | none | none | none | none | none | sign-off |
-| cells moved, resized or removed by the stage | 0 | | 0 | | 0 | sign-off's frozen check |
-| nets rerouted, the new hold nets among them | at most the plan's ceiling | | 891 of 1,539 | | 863 of 1,389 | sign-off's frozen check |
-| register and logic cells within reach of a spare of each kind | 160 um in the band, 250 um in the channels | | every cell, worst 144.8 um in the band | | every cell, worst 157.3 um in the band | the spare stage, the floorplan check |
-| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps | within 0.1 ps with the block's constraints, 2.1 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.4 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.3 ps with the hand-off constraints | `make views` |
+| cells added, moved, resized or removed by the stage | 0 | 0 moved, resized or removed | 0 | 0 moved, resized or removed | 0 | sign-off's frozen check |
+| base layers, pins, pin order and outline against release 1.5 | unchanged | | unchanged | | unchanged | sign-off's frozen check |
+| nets rerouted, the new nets among them | at most the plan's ceiling | 891 of 1,539 | 25 of 48 | 863 of 1,389 | 27 of 54 | sign-off's frozen check |
+| spares taken by a fix | | none | 9 of 1,806, in 3 groups | none | 9 of 1,806, in 3 groups | the fix stage, the floorplan check |
+| register and logic cells within reach of a spare of each kind | 160 um in the band, 250 um in the channels | every cell, worst 144.8 um in the band | every cell, with the taken spares out | every cell, worst 157.3 um in the band | every cell, with the taken spares out | the spare and fix stages, the floorplan check |
+| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps with the block's constraints, 2.1 ps with the hand-off constraints | see the views row of the status | within 0.1 ps with the block's constraints, 2.3 ps with the hand-off constraints | see the views row of the status | `make views` |
 | antenna diode on every signal input's net | every input | 151 of 151 | 151 of 151 | 151 of 151 | 151 of 151 | the diode stage, `make views` |
-| power of the workload, typical corner | | 48.4 mW | 48.4 mW | 50.9 mW | 50.9 mW | sign-off |
 | stray `fmt_rd` word 1 to 20 `chan_clk` edges before a `BAND_READ`, at 100 and 60 MHz | dropped | dropped, every pass | dropped, every pass | dropped, every pass | dropped, every pass | bench `+test=stray` |
+| word inside the 50 ns after a `BAND_READ`, which breaks the port rule | dropped, or the pass fails and retires nothing | not run on release 1.5's RTL; with the fix taken out (a bench fault of release 1.6), the taken word ends with status 0 and its extent retired | dropped at edges 1 to 4 (100 MHz) and 1 and 2 (60 MHz), status 5 and nothing retired at the last edge, with `bm_img` ready or stalled | not run | dropped at edges 1 to 3 (100 MHz) and 1 or 1 and 2 (60 MHz), status 5 and nothing retired at every later edge | bench's early-word case in `+test=random +seed=2 +then=stray` |
 
 The block is one flat level, so the sign-off timing above is already flat
 timing across the whole design. The size check of the sign-off command is the
@@ -79,8 +92,73 @@ synthesis settings alone move the count by half.
 The RTL is frozen at commit `4eb4547`, and the outline at commit `ffc2f5c`:
 the die is 3,634.08 x 926.10 um and the core 3,613.92 x 903.42 um. Release 1.2
 changes the RTL only through `eco/rtl.patch`, which make applies to a copy,
-release 1.3 adds only the bench patch `eco/1_3/tb.patch`, and releases 1.4
-and 1.5 keep release 1.3's RTL and bench.
+release 1.3 adds only the bench patch `eco/1_3/tb.patch`, releases 1.4
+and 1.5 keep release 1.3's RTL and bench, and release 1.6 changes the RTL and
+bench only through `eco/1_6/rtl.patch` and `eco/1_6/tb.patch`.
+
+Closed in release 1.6:
+
+- Row D1 of the design review, for the cases that the bench's early-word case
+  shows caught: a word inside the 50 ns after a `BAND_READ`, at every
+  `chan_clk` edge of the window at 100 and 60 MHz on both grades, with
+  `bm_img` ready or stalled in 80% of its cycles, is either dropped or ends
+  the pass with status 5 and nothing retired, and the next pass of the band
+  retires its extents. The edges next to the window keep release 1.5's
+  outcome. The cases listed under Open stay open.
+- The plan came first (Plan of the media-cache engine, section Metal-only fix
+  of release 1.6): the check, the cases that it catches and those that it
+  cannot, the logic on the spares by instance and group, the nets cut and
+  made, the timing of every new net at both corners, and the ceiling on
+  rerouted nets. A review against concrete cases found seven faults, rows F1
+  to F7 of the design review; row F1 (a stall on `bm_img` hid the first form
+  of the check) changed the fix before the release's runs.
+- The fix stage (`flow/metal_fix.tcl`) rewires only, from the committed fix
+  files `flow/fix_1_6_120.txt` and `flow/fix_1_6_133.txt`. On both grades it
+  added, removed, moved and changed no cell, fill included, and its setup,
+  hold and slew figures on sign-off's extraction kept the margins. Its
+  failure paths for a spare outside its stated group, a floating input, a
+  leaf over eight sinks, a cell added, a cell moved, a lost margin and nets
+  over the ceiling each failed on a bad input (`make release-1-6-faults`).
+- The patched RTL synthesized at each grade's period is proved equal to the
+  RTL, and each grade's fixed layout is proved equal to the patched RTL by the
+  project's placed equivalence.
+- Whole sign-off runs of both configurations with `--record` gave SIGNOFF
+  PASS (31 checks each): base layers, pins, pin order and outline unchanged
+  against release 1.5's final DEF with no exception, equivalence with the
+  resynthesized patched RTL, cells added, removed, moved and resized 0, nets
+  rerouted 25 and 27 under the plan's 48 and 54, setup over 0.2 ns and hold
+  over 0.05 ns.
+- The project's checks pass on both grades' release 1.6 databases: the
+  floorplan check with the fix's spares as logic and the rest held, placed
+  equivalence, scan shift through eight chains of release 1.5's lengths, the
+  four-state run of the final netlist with the fix's flop, the clock check
+  with that flop on one leaf, the hold share and the schedule. The fix's
+  parts of the clock and floorplan checks each failed once on a bad copy of
+  the database (`make release-1-6-check-faults`).
+- The bench on the patched copy passes every run, with the 5-cycle commit
+  bound and the 1,024-cycle sector interval, coverage is 99.1% of lines and
+  98.1% of branches, the mutants' survivors are release 1.5's four with none
+  in the new logic, and a bench fault in each configuration that takes the
+  fix out fails the early-word case. `make ci` runs that case alone.
+
+Open, and not run, in release 1.6:
+
+- A formatter that holds back its last band word until the rewrite has left
+  the engine, about three `chan_clk` cycles and one `core_clk` cycle after the
+  last rewrite word, and one that sends other words between its band and its
+  status word, are not caught, and such a pass completes as in release 1.5.
+- The fix's flop is on no scan chain, so a manufacturing scan test does not
+  reach it; its stuck-at faults are seen only by a functional test.
+- A channel reset in the 100 ns after a status word can give status 5 with
+  nothing retired (row F3). That was found by reasoning, is not simulated, and
+  the bench's model does not allow it.
+- No run breaks the port rule at 80 MHz.
+- The stage's failure paths for antenna and router violations had no bad
+  input.
+- The whole-band run was not run on release 1.6's RTL, and the kit's extra DRC
+  and density rules were not run on release 1.6.
+- `make signoff` in a clean clone of the release commit and the views of
+  release 1.6: see the last item of this list, which gives their state.
 
 Closed in release 1.5:
 
@@ -238,8 +316,9 @@ Open from earlier releases, and still open:
   check what follows a decrement, and no unbounded proof finished.
 - The mutant of row S7 still counts as a survivor of the mutant check, since
   its proof is outside that check.
-- A word that breaks the 50 ns rule on `fmt_rd` can still be merged, with the
-  outcome that the interface gives (row D1). Release 1.2's patch copies each
+- Up to release 1.5, a word that breaks the 50 ns rule on `fmt_rd` can be
+  merged, with the outcome that the interface gave then (row D1); release 1.6
+  closes that for the cases above. Release 1.2's patch copies each
   cone behind a changed select, 848 cells where synthesis of the change added
   390, and its generator proves reused nets with ABC's SAT sweep rather than
   the project's equivalence tool, which proves the result. Release 1.3 repairs
@@ -313,10 +392,18 @@ and equivalence tools, their versions and the step each one runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the lock, design, bench, coverage and mutant checks, the bench on release 1.3's patched copy, synthesis and its equivalence, the flow through global placement with its floorplan check, equivalence of the placed scan netlist, the early sign-off, the scan shift and the four-state run, and the 133 MHz grade's synthesis, equivalence, placement and early sign-off |
+| `make ci` | the test command, which `.ci/run` calls: the lock, design, bench, coverage and mutant checks, the bench on release 1.3's patched copy, release 1.6's early-word case, synthesis and its equivalence, the flow through global placement with its floorplan check, equivalence of the placed scan netlist, the early sign-off, the scan shift and the four-state run, and the 133 MHz grade's synthesis, equivalence, placement and early sign-off |
 | `make synth`, `make place`, `make gds` | synthesis, the flow through placement, the flow to GDS |
 | `make check-scan`, `make check-four-state`, `make check-clocks`, `make check-hold-share` | the project's own checks of the targets that the sign-off command does not measure |
-| `make signoff` | from a clean checkout, rebuilds releases 1.0 to 1.4 to GDS and fails on a layout off its recorded checksum, builds release 1.5 on both grades, and runs release 1.5's two release sign-off runs, its project checks, failure runs and views |
+| `make signoff` | from a clean checkout, rebuilds releases 1.0 to 1.5 to GDS and fails on a layout off its recorded checksum, builds release 1.6 on both grades and holds it to its checksum, and runs release 1.6's two release sign-off runs, its project checks, failure runs and views |
+| `make signoff-1-5` | signs off release 1.5 again, as `make signoff` did up to release 1.5 |
+| `make release-1-6-sources`, `make release-1-6-synth`, `make release-1-6-equivalence`, and the same with `-133` | release 1.6's patched copy of the RTL and bench, its synthesis at each grade's period, and its equivalence |
+| `make release-1-6`, `make release-1-6-133` | the metal-only fix on release 1.5's final database of each grade, and the variant's final database and GDS |
+| `make release-1-6-checks`, `make release-1-6-133-checks` | the project's checks on each grade's release 1.6 database |
+| `make release-1-6-faults`, `make release-1-6-check-faults` | the fix stage's failure runs, and the failure runs of the clock and floorplan checks' parts for the fix |
+| `make release-1-6-bench`, `make release-1-6-coverage`, `make release-1-6-early-word` | the sign-off bench, coverage and mutant checks on release 1.6's patched copy, and the early-word case alone |
+| `make release-1-6-ceiling`, `make release-1-6-133-image` | the plan's ceiling on rerouted nets from the fix file, and the 133 MHz grade's layout with the fix marked |
+| `make views VIEWS_VARIANT=release_1_6 VIEWS_DIR=build/mce/views_1_6`, and `release_1_6_133` into `build/mce/views_1_6_133` | release 1.6's hand-off views of each grade, read back against its sign-off run |
 | `make signoff-earlier` | signs off releases 1.0 to 1.4 again: their sign-off runs and every project check, as `make signoff` did up to release 1.4 |
 | `make release-1-5`, `make release-1-5-133` | the spare stage on release 1.3's or release 1.4's final database, and the variant's final database and GDS |
 | `make release-1-5-places`, `make release-1-5-133-places` | writes the grade's places again from its final DEF and `flow/spare_plan.toml`, and fails where the committed places file differs |
@@ -345,7 +432,7 @@ and equivalence tools, their versions and the step each one runs are listed in
 | `make views VIEWS_VARIANT=grade_133 VIEWS_DIR=build/mce/views_133` | the grade's hand-off views, read back against the grade's sign-off run |
 
 Make `build/` a link to a folder outside the checkout before the first build.
-`make signoff` runs release 1.5's two release runs side by side, and each
+`make signoff` runs release 1.6's two release runs side by side, and each
 copies the project for its bench faults: leave 40 GB or more free on the disk.
 A clean build of commit `8983ca9` lost four of its bench faults when the disk
 filled with 2.5 GB left.
@@ -359,5 +446,5 @@ which `make signoff` writes, so run it after `make signoff`.
 - [doc/design_review.rst](doc/design_review.rst): the review table and the test of each finding
 - [doc/skew_schedule.rst](doc/skew_schedule.rst): the skew schedule of both grades
 - [doc/integration.rst](doc/integration.rst): notes for the chip's top-level owner
-- [doc/release.rst](doc/release.rst): the release notes of releases 1.5 (spare cells in both grades) to 1.0
+- [doc/release.rst](doc/release.rst): the release notes of releases 1.6 (a metal-only fix in both grades) to 1.0
 - [runs/README.rst](runs/README.rst): the table of runs and a record of each run that decided something
