@@ -1624,7 +1624,7 @@ bit 54. It makes nine new nets, ``fix_*``. Two are long: the check runs from
 the FIFO's write side to the merge, about 730 um at 120 MHz and 620 um at 133
 MHz, and the flag from the merge to the completion mux, about 700 um and 600 um
 (half perimeters of their pins). The others run within their group or to the
-pin that they drive, under 64 um. The clock leaf takes its 7th sink at 120 MHz
+pin that they drive, under 70 um. The clock leaf takes its 7th sink at 120 MHz
 (``clknet_leaf_0__00560_``) and its 5th at 133 MHz
 (``clknet_leaf_16__00560_``), and the reset nets take their 8th and 7th load.
 Every existing net that the fix adds a load to stays within the library's

@@ -335,3 +335,28 @@ added, removed, moved and resized 0, nets rerouted 25 of 48 and 27 of 54.
 Power moves by under 0.1 mW: the fix's nine cells switch only at a pass's
 status word. The release runs, with the nine bench faults and the record, ran
 in the clean build below.
+
+Hand-off views
+--------------
+
+``make views VIEWS_VARIANT=release_1_6 VIEWS_DIR=build/mce/views_1_6`` and the
+133 MHz grade's, on the main build, read each view back against the record
+runs' folders (``VIEWS_SIGNOFF_release_1_6`` and ``VIEWS_SIGNOFF_release_1_6_133``
+set to them), since the release runs' folders that they read by default are
+written by ``make signoff``. Each corner's timing model is written in a session
+of its own. Every worst slack of each mode and corner met and read back within
+0.1 ps of sign-off with the block's constraints, and within 2.0 ps (120 MHz,
+setup in ``func`` at the typical corner) and 2.2 ps (133 MHz, hold in ``shift``
+at the fast corner) with the hand-off constraints:
+
+.. code-block:: text
+
+   views: sign-off mce-release-1-6 (PASS) judged .../release_1_6/6_final.def, sha256 79e8a332d4d6
+   views: func   slow_1p08V_125C  setup     0.2917     0.2917     0.2917    +0.0 ps
+   views: shift  fast_1p32V_m40C  hold      0.0605     0.0605     0.0605    -0.0 ps
+   views: PASS every worst slack of the views is met and within 10.0 ps of sign-off
+   views: sign-off mce-133-release-1-6 (PASS) judged .../release_1_6_133/6_final.def, sha256 8c87638d31cc
+   views: func   slow_1p08V_125C  setup     0.2896     0.2896     0.2896    -0.0 ps
+   views: shift  fast_1p32V_m40C  hold      0.0719     0.0719     0.0741    -0.0 ps
+   views: PASS every worst slack of the views is met and within 10.0 ps of sign-off
+
