@@ -96,7 +96,13 @@ the plan's ceiling, setup over 0.2 ns and hold over 0.05 ns). The bench's
 early-word case breaks the 50 ns rule at every edge of the window at 100 and
 60 MHz, with ``bm_img`` ready and stalled: every word taken ends with status 5
 and nothing retired, and the next pass of the band retires its extent (run
-record Metal-only fix of release 1.6).
+record Metal-only fix of release 1.6). A clean build of commit ``f7d8cd5``
+passed ``make signoff`` in one piece, 19 steps in 2 hours 19 minutes: every
+layout of releases 1.0 to 1.6 at its recorded checksum, release 1.6's release
+runs SIGNOFF PASS with 32 checks each (the nine bench faults and the record
+among them), the project's checks, the failure runs, and both grades' views,
+which read back within 0.1 ps of sign-off with the block's constraints and
+within 2.0 and 2.2 ps with the hand-off constraints.
 
 Open and not run
 ~~~~~~~~~~~~~~~~

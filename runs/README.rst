@@ -601,6 +601,16 @@ something is named in the second column.
      - 0
      - 41,231
      - 713,360
+   * - release 1.6, clean build of f7d8cd5, release runs side by side
+     - release_1_6.rst
+     - GDS and sign-off, SIGNOFF PASS in both, with the faults and the record; make signoff passed in one piece
+     - +0.292, +0.290
+     - 0.00
+     - +0.061, +0.072
+     - -
+     - 0
+     - 42,289, 41,231
+     - 722,599, 713,360
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

@@ -336,6 +336,44 @@ Power moves by under 0.1 mW: the fix's nine cells switch only at a pass's
 status word. The release runs, with the nine bench faults and the record, ran
 in the clean build below.
 
+Clean build
+-----------
+
+``make signoff`` in a clean clone of commit ``f7d8cd5``, its ``build`` a link
+to an empty folder, passed all 19 steps in one piece in 8,362 s (2 hours 19
+minutes), beside a CI run for part of the time:
+
+.. code-block:: text
+
+   signoff: PASS layout-1-0 in 144 s
+   signoff: PASS layout-1-5 in 305 s
+   signoff: PASS layout-1-6 in 140 s
+   signoff: PASS layout-1-6-133 in 139 s
+   release_checksums: 9 layouts, 0 failed
+   signoff: PASS signoff-1-6 in 4713 s
+   SIGNOFF PASS mce-release-1-6: 32 passed; not applicable: lock, levels
+   SIGNOFF PASS mce-133-release-1-6: 32 passed; not applicable: lock, levels
+   signoff: PASS stage-faults in 524 s
+   signoff: PASS views-1-6 in 811 s
+   signoff: PASS views-1-6-133 in 827 s
+   signoff: 8362 s; failed: none
+
+Both release runs passed their nine bench faults (``PASS faults 9 of 9``),
+release 1.6's fix taken out among them, and the record (21 of 21 figures
+within 2% of ``runs/signoff.csv``). The lock is not applicable in a clone,
+which has no locked files beside it. An earlier clean build, of commit
+``8347e9d``, rebuilt the same nine layouts to their checksums and was stopped
+in its release runs, whose record had no row yet; the rows were committed
+(``f7d8cd5``) and the build started again.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit ``c64c0d6`` with an empty ``HOME``
+passed its 13 steps in 13 minutes 38 s, the early-word case in 6 s among them,
+beside the clean build's release runs.
+
+
 Hand-off views
 --------------
 

@@ -35,7 +35,8 @@ master and place, fill included (flow variants `release_1_6` and
 `release_1_6_133`). The RTL and bench changes are the patches
 `eco/1_6/rtl.patch` and `eco/1_6/tb.patch`, which make applies to a copy.
 Release 1.6's figures below come from commit `f7d8cd5`, whose scripts built
-the layouts that the main build signed off. The release note for the chip's
+the layouts that the main build signed off and that a clean build of the same
+commit reproduced byte for byte and signed off in one piece. The release note for the chip's
 top-level owner is [doc/release.rst](doc/release.rst), the integration notes
 give the new status and the spares that the fix takes and leaves, and the runs
 are in the run records Spare cells of release 1.5 (`runs/release_1_5.rst`) and
@@ -77,7 +78,7 @@ release 1.5's columns from its own runs.
 | nets rerouted, the new nets among them | at most the plan's ceiling | 891 of 1,539 | 25 of 48 | 863 of 1,389 | 27 of 54 | sign-off's frozen check |
 | spares taken by a fix | | none | 9 of 1,806, in 3 groups | none | 9 of 1,806, in 3 groups | the fix stage, the floorplan check |
 | register and logic cells within reach of a spare of each kind | 160 um in the band, 250 um in the channels | every cell, worst 144.8 um in the band | every cell, with the taken spares out | every cell, worst 157.3 um in the band | every cell, with the taken spares out | the spare and fix stages, the floorplan check |
-| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps with the block's constraints, 2.1 ps with the hand-off constraints | see the views row of the status | within 0.1 ps with the block's constraints, 2.3 ps with the hand-off constraints | see the views row of the status | `make views` |
+| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps with the block's constraints, 2.1 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.0 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.3 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.2 ps with the hand-off constraints | `make views` |
 | antenna diode on every signal input's net | every input | 151 of 151 | 151 of 151 | 151 of 151 | 151 of 151 | the diode stage, `make views` |
 | stray `fmt_rd` word 1 to 20 `chan_clk` edges before a `BAND_READ`, at 100 and 60 MHz | dropped | dropped, every pass | dropped, every pass | dropped, every pass | dropped, every pass | bench `+test=stray` |
 | word inside the 50 ns after a `BAND_READ`, which breaks the port rule | dropped, or the pass fails and retires nothing | not run on release 1.5's RTL; with the fix taken out (a bench fault of release 1.6), the taken word ends with status 0 and its extent retired | dropped at edges 1 to 4 (100 MHz) and 1 and 2 (60 MHz), status 5 and nothing retired at the last edge, with `bm_img` ready or stalled | not run | dropped at edges 1 to 3 (100 MHz) and 1 or 1 and 2 (60 MHz), status 5 and nothing retired at every later edge | bench's early-word case in `+test=random +seed=2 +then=stray` |
@@ -105,13 +106,14 @@ Closed in release 1.6:
   the pass with status 5 and nothing retired, and the next pass of the band
   retires its extents. The edges next to the window keep release 1.5's
   outcome. The cases listed under Open stay open.
-- The plan came first (Plan of the media-cache engine, section Metal-only fix
-  of release 1.6): the check, the cases that it catches and those that it
-  cannot, the logic on the spares by instance and group, the nets cut and
-  made, the timing of every new net at both corners, and the ceiling on
-  rerouted nets. A review against concrete cases found seven faults, rows F1
-  to F7 of the design review; row F1 (a stall on `bm_img` hid the first form
-  of the check) changed the fix before the release's runs.
+- The plan (Plan of the media-cache engine, section Metal-only fix of release
+  1.6) gives the check, the cases that it catches and those that it cannot,
+  the logic on the spares by instance and group, the nets cut and made, the
+  timing of every new net at both corners, and the ceiling on rerouted nets.
+  It was written with the first RTL patch and the stage's first runs, not
+  before them. A review against concrete cases then found seven faults, rows
+  F1 to F7 of the design review; row F1 (a stall on `bm_img` hid the first
+  form of the check) changed the fix before the release's runs.
 - The fix stage (`flow/metal_fix.tcl`) rewires only, from the committed fix
   files `flow/fix_1_6_120.txt` and `flow/fix_1_6_133.txt`. On both grades it
   added, removed, moved and changed no cell, fill included, and its setup,
@@ -139,7 +141,22 @@ Closed in release 1.6:
   bound and the 1,024-cycle sector interval, coverage is 99.1% of lines and
   98.1% of branches, the mutants' survivors are release 1.5's four with none
   in the new logic, and a bench fault in each configuration that takes the
-  fix out fails the early-word case. `make ci` runs that case alone.
+  fix out fails the early-word case. `make ci` runs that case alone; in a
+  clean clone of commit `c64c0d6` with an empty `HOME` it passed 13 steps in
+  13 minutes 38 s.
+- `make signoff` passed in one piece in a clean clone of commit `f7d8cd5`: all
+  19 steps in 2 hours 19 minutes. It rebuilt the nine layouts of releases 1.0
+  to 1.6 to their recorded checksums, release 1.6's two release runs gave
+  SIGNOFF PASS (32 checks each, the nine bench faults and the record among
+  them; the lock is not applicable in a clone), and both grades' project
+  checks, the early-word case, the stage's and the checks' failure runs, and
+  both grades' views with their failure runs passed (run record Metal-only fix
+  of release 1.6).
+- `make views` of both grades, on the main build against the record runs'
+  folders (`VIEWS_SIGNOFF_release_1_6=build/signoff/mce_release_1_6_record`
+  and the 133 MHz grade's), read every view back within 0.1 ps of sign-off
+  with the block's constraints and within 2.0 and 2.2 ps with the hand-off
+  constraints, each timing model written in a session of its own.
 
 Open, and not run, in release 1.6:
 
@@ -157,8 +174,6 @@ Open, and not run, in release 1.6:
   input.
 - The whole-band run was not run on release 1.6's RTL, and the kit's extra DRC
   and density rules were not run on release 1.6.
-- `make signoff` in a clean clone of the release commit and the views of
-  release 1.6: see the last item of this list, which gives their state.
 
 Closed in release 1.5:
 
