@@ -31,6 +31,8 @@ include scripts/release_1_5.mk
 # Release 1.6, a metal-only functional fix on release 1.5's spares
 include scripts/release_1_6.mk
 
+include scripts/power.mk
+
 .PHONY: all synth sizing equivalence bench early ci FORCE
 
 all: synth equivalence
