@@ -1730,6 +1730,259 @@ neighbours where the touched nets' wires pass. The ceiling on
 as ``scripts/fix_routes.py --ceiling`` counts from the fix file and the start
 DEF. Release 1.5's stage moved at most 0.73 existing nets for each new one.
 
+Power recovery of release 1.7
+-----------------------------
+
+Release 1.7 is a new build of the 120 MHz grade's base layers with the function
+of release 1.6 and less power on the bench's sustained workload. Its RTL is
+release 1.2's and release 1.6's patched RTL with clock gates added by the patch
+``eco/1_7/rtl.patch``. Outline, pins, pin order, macro places and orientations
+and the power grid stay as release 1.3's. The 133 MHz grade stays at release
+1.6.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown-1-6`` splits sign-off's power of release 1.6 at 120 MHz
+(48.4 mW, typical corner, on the workload's activity of the sign-off run with
+``--record``) by group and by unit. The macros take 17.0 mW and the standard
+cells 31.4 mW, of which the registers take 19.9 mW and the clock network 7.8
+mW.
+
+.. list-table:: Release 1.6 at 120 MHz by group, typical corner (mW)
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Group
+     - Power
+   * - clock network: tree buffers, clock gates, clock muxes
+     - 7.84
+   * - registers
+     - 19.88
+   * - combinational logic
+     - 3.69
+   * - eight SRAM macros
+     - 16.99
+   * - leakage, in the lines above
+     - 0.012
+   * - total
+     - 48.40
+
+
+Four facts decide the plan.
+
+* A register whose clock runs costs about 5.1 uW at 120 MHz, whether it loads
+  or not, and its share of a leaf buffer about 0.8 uW more. A register behind a
+  closed gate costs almost nothing. The 2,556 registers of the four map banks
+  are gated and together take 0.75 mW; the 1,540 of the sort window are not,
+  and take 7.8 mW while they load in 0.01% of the workload's cycles.
+* Of the 6,284 registers, 2,864 (45.6%) sit behind one of the five clock
+  gates. The merge's gate is open in 95% of the cycles, since the merge works
+  through the whole band.
+* The macros' power is their accesses. A write of a receive or transmit macro
+  costs 42.3 pJ and a read 36.0 pJ, a clock edge with the port's enable low
+  0.3 to 0.5 pJ. Each crossing macro takes 3.9 mW for about 50 million writes
+  and 50 million reads a second, the words of the band. The wrappers already
+  enable only the macro half that holds the word, and no port is enabled
+  without an access.
+* Leakage is 0.012 mW at typical, and the breakdown gives it at the slow corner too.
+
+Changes
+~~~~~~~
+
+Each new gate is the project's wrapper ``mce_clock_gate`` (``sg13g2_slgcp_1``,
+test enable on ``scan_en``), on ``core_clk`` or ``chan_clk`` after its mux.
+Its enable is the OR of the load conditions of the registers behind it, so
+every such register still loads exactly when it did: the gate adds no cycle
+and drops none. The registers keep their own load conditions where these are
+narrower than the gate's. Registers that load in every cycle stay on the
+ungated clock, and where one shares a process with gated registers it moves to
+a process of its own. No synchronizer, Gray pointer, reset synchronizer, clock
+mux, SRAM clock pin or register on an SRAM's data pins moves behind a gate.
+
+.. list-table:: Clock gates of release 1.7
+   :header-rows: 1
+   :widths: 20 30 26 8 16
+
+   * - Gate
+     - Registers behind it
+     - Enable
+     - Registers
+     - Estimated saving
+   * - ``u_sequencer.u_window.u_clock_gate``
+     - every register of the sort window: the 26 entries, ``occupied_q``,
+       ``count_q``
+     - ``clear | insert_valid``
+     - 1,540
+     - 9.0 mW
+   * - ``u_sequencer.u_pass_gate``
+     - ``pending_valid_q``, ``pending_band_q``, ``pending_band_size_q``,
+       ``band_q``, ``band_size_q``, ``first_sector_q``, ``sector_count_q``,
+       ``crc_failed_q``, ``crc_error_q``
+     - ``clean_valid | start | (state_q == SCAN_END) | crc_fail_valid``
+     - 127
+     - 0.75 mW
+   * - ``u_sequencer.u_scan_gate``
+     - ``scan_entry_q``, ``insert_first_q``, ``insert_last_q``,
+       ``insert_address_q``, ``insert_sequence_q``
+     - ``map_scan_valid[bank] | scan_valid_q``
+     - 122
+     - 0.7 mW
+   * - ``u_sequencer.u_retire_gate``
+     - ``retire_slot_q``, ``retire_entry_q``
+     - ``state_q == RETIRE``
+     - 73
+     - 0.4 mW
+   * - ``u_ingress.u_local_gate``
+     - ``local_head_q``, ``local_tail_q``, ``local_count_q``
+     - ``local_go | local_pop``
+     - 118
+     - 0.6 mW
+   * - ``u_rx_fifo.u_buffer_gate[0..3]``, ``u_tx_fifo.u_buffer_gate[0..3]``
+     - each entry of the read side's output buffer, ``buffer_q[i]``
+     - ``load_valid_q & (buffer_write_index_q == i)``
+     - 8 x 32
+     - 1.25 mW
+
+The gates put 2,234 more registers behind a gate, 81% of all, and the
+estimate of the saving is 12.7 mW: each register's measured power times the
+share of cycles with its gate closed, with its share of the leaf buffers. The
+gates themselves and their enable logic add about 0.1 mW. The estimate for
+release 1.7 is therefore about 35.8 mW, and the plan's figure, which sign-off's
+goal holds, is 40.0 mW: 17% under release 1.6, with 4 mW of the estimate left
+for a new tree and placement. Slow-corner leakage must not rise above release
+1.6's. The 14 gates add about 0.03 uW of it at the slow corner
+against the block's total, so the figure rests on the new build's
+buffer count.
+
+Costs
+~~~~~
+
+.. list-table:: Cost of each change
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Change
+     - Area
+     - Timing and clock
+   * - sort window gate
+     - 31 um2
+     - The enable comes from ``insert_valid_q`` and from ``start``, a decode of
+       ``state_q``, ``pending_valid_q``, ``resume_wait_q`` and the flush, a few
+       gates deep, against a gate whose clock arrives about 0.3 to 0.5 ns ahead
+       of its 1,540 registers: several ns of setup slack at the slow corner.
+       Hold at the enable is the launch flop's clock-to-Q and logic against a
+       gate clock that is early, so it only gains. The gated branch needs a
+       tree of about 200 leaf buffers below the gate, which the tree builder
+       balances against the free branches.
+   * - three sequencer gates
+     - 92 um2
+     - ``clean_valid`` comes from the ingress's command decode and
+       ``map_scan_valid`` from a bank's scan register through a 4-way select.
+       These are the deepest enables of the plan; placement reports their
+       slack before the tree.
+   * - ingress gate
+     - 31 um2
+     - ``local_go`` decodes the command skid's output and ``local_pop`` the
+       completion arbiter, both within the ingress.
+   * - FIFO output buffer gates
+     - 247 um2
+     - Registers alone drive the enables. In the transmit FIFO the gates are on
+       ``chan_clk``, on chain 7's tree.
+   * - all
+     - 401 um2, 0.02% of the core
+     - Insertion delay rises by the gate's delay on the gated branches, about
+       0.15 to 0.25 ns, against release 1.6's 2.16 ns and the limit of 2.7 ns.
+       Skew outside the schedule, 0.42 ns in func and 0.56 ns in shift in
+       release 1.6, is the risk: the tree builder balances gated against free
+       branches coarsely, and the limit is 0.6 ns. The hold share does not
+       change, since no gate moves a hold path. The scheduled SRAM clocks stay
+       on the free tree.
+
+Weighed and not taken
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Idea
+     - Saving
+     - Why not in release 1.7
+   * - Gates on the skids' parked registers (``spare_data_q`` of the seven
+       skids, 353 registers)
+     - 2.0 mW
+     - The load condition ``accept & ~main_free`` holds ``out_ready``, which
+       in the merge and the ingress is deep logic of the next stage, and the
+       skid has no ``scan_en``: seven gates and a port in four modules for a
+       sixth of the saving. Listed for a later release.
+   * - Stricter enables on the skids' output registers and the FIFOs' read
+       data registers (``main_data_q``, ``low_data_q``, ``high_data_q``)
+     - 2 to 3 mW, with the data toggles that follow
+     - These load in every free cycle, valid or not, and follow the bus while
+       no beat is there. An enable that loads only valid beats changes what
+       they hold between beats, so the equivalence check cannot prove it, and
+       the locked bench does not look at data outside a beat. Listed for a
+       later release with a test that reads it.
+   * - SRAM accesses that the function does not use
+     - none found
+     - Each crossing macro is enabled only for the half that holds the word,
+       and each bank macro only for its sweep, scan and pipeline accesses. The
+       words of a substituted sector still pass the receive FIFO, since the
+       engine checks every sector's CRC.
+   * - A gate on a macro's clock pin
+     - at most 0.07 mW a macro
+     - An idle edge costs 0.3 to 0.5 pJ against 36 to 42 pJ for an access, and
+       a gate between the schedule's clock buffer and the macro would add its
+       delay to a scheduled offset.
+   * - Clock tree: smaller leaf buffers, larger leaf fanout
+     - up to about 1.5 mW
+     - Liberty's fanout limit of 8 already binds the leaves, and the 806 leaf
+       buffers of release 1.6 (``sg13g2_buf_4``) drive about 7.8 registers
+       each. After the gates about two thirds of the leaves are gated, so a
+       smaller leaf buffer saves on a third of what it would today, and it
+       costs slew and skew on a tree whose shift skew is within 0.05 ns of its
+       limit. The macros' six schedule buffers take 0.04 mW. Kept as release
+       1.6's settings.
+   * - Sizing recovery on paths with slack beyond the stages' margins
+     - under 0.5 mW
+     - Combinational logic takes 3.7 mW and leakage is negligible at the
+       typical corner. Downsizing would move the slow-corner setup figures
+       that the stages hold at 0.2 ns for little saving.
+   * - Nested gates in the merge (word and CRC registers)
+     - about 0.2 mW
+     - The merge's gate is open in 95% of the cycles and its word and CRC
+       registers load in 42% of them.
+
+Tests and proofs
+~~~~~~~~~~~~~~~~
+
+Every change is a clock gate alone. The project's equivalence check compares
+release 1.7's RTL with release 1.6's patched RTL, with each library clock
+gate taken as an enable and ``scan_en`` held at 0. Every point that it cannot
+prove is listed with the change that moved it and the bench run that covers
+it. The locked bench runs unchanged on release 1.7's RTL and on its netlists
+in sign-off's gate-level runs, with the 5-cycle commit bound and the 1,024-cycle
+sector interval. Coverage and mutants are measured on release 1.7's sources,
+and release 1.6's bench faults must still fail. In shift every gate is open,
+so the scan chains see a free clock, and the chains are stitched again by the
+flow, release 1.6's flag flop among them.
+
+Layout
+~~~~~~
+
+The flow variant ``release_1_7`` runs the whole flow on release 1.7's RTL,
+synthesized at 8.333 ns, in release 1.3's floorplan: its outline, macros and
+grid, and its pins from ``flow/pins_release_1_3.tcl``. The stages are release
+1.4's at 120 MHz: scan, placement, the tree with the skew schedule, routing,
+the timing ECO at 0.2 ns setup and 0.05 ns hold on sign-off's extraction, the
+diode stage on every signal input, and the spare stage with release 1.5's
+plan, 129 groups of 18 cells. Each offset of the schedule is derived again on
+the new layout and written to release 1.7's schedule file,
+``flow/skew_schedule_1_7.csv``. Each run is judged at placement and at global
+route, with the estimate of the power beside the timing, the gates' enable
+slack and the tree's skew, and a run that does not converge is stopped.
+
 Crossing FIFOs and throughput
 -----------------------------
 
