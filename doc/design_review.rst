@@ -886,3 +886,102 @@ the wiring of both fix files were found to hold.
        fix, and a failure run at a ceiling of 20 on the 120 MHz grade must
        fail.
      - ``make release-1-6-faults``
+
+Review of the power recovery
+----------------------------
+
+The section Power recovery of release 1.7 of the Plan of the media-cache engine
+was reviewed against the requirements and the Interface of the media-cache
+engine before any RTL or flow change of the release. The review worked each
+gate through release 1.6's patched RTL and read release 1.6's sign-off reports
+of the run with ``--record`` (power by instance, slack by endpoint, the bank
+gate's clock arrival) and the kit's Liberty. It ran no design tool. Rows P1 to
+P7 hold the faults that it showed; the plan was changed for each before the
+RTL was written. It found these cases to hold: no gate sits between the
+schedule's clock buffer and an SRAM clock pin or on a register of an SRAM's
+data pins; every gate opens in shift, and no chain has a fixed length; every
+gated register resets asynchronously and none is cleared by a flush; no Gray
+pointer or synchronizer is gated and every enable is of its own domain; the
+gates add and drop no cycle, so the commit bound and the sector interval
+cannot move; the gates' enables have margin for hold at the fast corner; the
+savings hold in the workload's back-to-back passes; and each enable covers
+every load condition of its registers, with the registers that load in every
+cycle left ungated in processes of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The plan gave a gate's clock 0.3 to 0.5 ns ahead of its registers. In
+       release 1.6 the bank gate's clock leads its mean register arrival by
+       1.08 ns at the slow corner, and the window's gate will lead by about
+       1 ns. The plan also put ``local_pop`` inside the ingress, where it
+       reads the banks' gated completion registers. A missed enable corrupts
+       data without a sign.
+     - minor
+     - The plan gives the lead and the sources of the enables, and the
+       endpoints' slack in release 1.6 (2.2 ns or more). Enable slack is
+       judged after the tree, where the lead is real.
+     - slack at the gates' enable pins in the flow's reports after the tree
+       and in sign-off
+   * - P2
+     - One scan gate with the enable ``map_scan_valid[bank] | scan_valid_q``
+       over ``scan_entry_q`` and ``insert_*``: a mutant that holds one term at
+       0 keeps a slot's stale fields only at slot 0 or slot 511 of a scan, and
+       the locked bench's bands do not use slot 511, so the mutant can
+       survive and release 1.7 changes no test.
+     - serious
+     - The gate is split in two, ``scan_entry_q`` behind
+       ``map_scan_valid[bank]`` and ``insert_*`` behind ``scan_valid_q``, so
+       that each enable equals its registers' load condition and a mutant
+       shows at every slot. The plan has 14 gates.
+     - sign-off's mutants on release 1.7's sources; the gated equivalence
+       proof
+   * - P3
+     - The plan let the equivalence check leave points unproven if they were
+       listed. That check is the only proof that no cycle is added or
+       dropped, and the locked bench misses cases such as P2's.
+     - serious
+     - The proof must pass in full. It is seen to fail once on a netlist
+       whose pass gate lacks its ``crc_fail_valid`` term.
+     - ``make release-1-7-gated-equivalence`` and its failure run
+   * - P4
+     - The leakage target gave no figure for release 1.6 at the slow corner
+       and no check, and the gates' share of it is far inside what a new
+       tree and hold repair move.
+     - minor
+     - The plan gives release 1.6's figure from the breakdown, and
+       ``make power-breakdown`` fails where the new build's slow-corner
+       leakage is higher.
+     - ``make power-breakdown`` on release 1.7, with its bound
+   * - P5
+     - The FIFO buffer gates' saving was given as 1.25 mW, where the
+       measured power and the entries' load rate give at most 1.05 mW, and
+       the ingress gate's as 0.6 mW, where it is about 0.7 mW.
+     - minor
+     - The plan's table has the corrected figures; the total stands.
+     - the breakdown of release 1.7 beside release 1.6's
+   * - P6
+     - The plan said that no gate moves a hold path. The gated registers no
+       longer share leaves with free ones, so paths such as the FIFO read
+       data into the output buffer and scan hops between gated and free flops
+       now cross between branches, and shift hold at the fast corner was
+       0.061 ns in release 1.6.
+     - minor
+     - The claim is gone; hold, shift hold and the hold share are measured
+       again at the first tree.
+     - the hold-share check and sign-off's hold in both modes
+   * - P7
+     - The counts disagreed: 14 gates in the text and 13 in the table, 2,234
+       registers against the table's 2,236, and the 6,284 registers counted
+       the 129 spare flops.
+     - minor
+     - The counts are corrected (14 gates, 2,236 registers, of 6,155 logic
+       registers).
+     - the plan's tables

@@ -1823,11 +1823,16 @@ mux, SRAM clock pin or register on an SRAM's data pins moves behind a gate.
      - 127
      - 0.75 mW
    * - ``u_sequencer.u_scan_gate``
-     - ``scan_entry_q``, ``insert_first_q``, ``insert_last_q``,
-       ``insert_address_q``, ``insert_sequence_q``
-     - ``map_scan_valid[bank] | scan_valid_q``
-     - 122
-     - 0.7 mW
+     - ``scan_entry_q``
+     - ``map_scan_valid[bank]``
+     - 64
+     - 0.38 mW
+   * - ``u_sequencer.u_insert_gate``
+     - ``insert_first_q``, ``insert_last_q``, ``insert_address_q``,
+       ``insert_sequence_q``
+     - ``scan_valid_q``
+     - 58
+     - 0.34 mW
    * - ``u_sequencer.u_retire_gate``
      - ``retire_slot_q``, ``retire_entry_q``
      - ``state_q == RETIRE``
@@ -1837,23 +1842,28 @@ mux, SRAM clock pin or register on an SRAM's data pins moves behind a gate.
      - ``local_head_q``, ``local_tail_q``, ``local_count_q``
      - ``local_go | local_pop``
      - 118
-     - 0.6 mW
+     - 0.7 mW
    * - ``u_rx_fifo.u_buffer_gate[0..3]``, ``u_tx_fifo.u_buffer_gate[0..3]``
      - each entry of the read side's output buffer, ``buffer_q[i]``
      - ``load_valid_q & (buffer_write_index_q == i)``
      - 8 x 32
-     - 1.25 mW
+     - 1.05 mW
 
-The gates put 2,234 more registers behind a gate, 81% of all, and the
-estimate of the saving is 12.7 mW: each register's measured power times the
-share of cycles with its gate closed, with its share of the leaf buffers. The
-gates themselves and their enable logic add about 0.1 mW. The estimate for
-release 1.7 is therefore about 35.8 mW, and the plan's figure, which sign-off's
-goal holds, is 40.0 mW: 17% under release 1.6, with 4 mW of the estimate left
-for a new tree and placement. Slow-corner leakage must not rise above release
-1.6's. The 14 gates add about 0.03 uW of it at the slow corner
-against the block's total, so the figure rests on the new build's
-buffer count.
+The 14 gates put 2,236 more registers behind a gate, 81% of the 6,155 logic
+registers (the 129 spare flops aside), and the estimate of the saving is 12.6
+mW: each register's measured power times the share of cycles with its gate
+closed, with its share of the leaf buffers. The gates themselves and their
+enable logic add about 0.1 mW. The estimate for release 1.7 is therefore about
+35.9 mW, and the plan's figure, which sign-off's goal holds, is 40.0 mW: 17%
+under release 1.6, with 4 mW of the estimate left for a new tree and placement.
+The savings do not rest on idle time: the workload runs three passes back to
+back with commit traffic, the sequencer's and the window's gates open only for
+the scan of each pass, and each FIFO buffer gate at most one cycle in four.
+
+Slow-corner leakage must not rise above release 1.6's 55.6 uW (0.0556 mW). The 14
+gates add about 0.03 uW of it and their leaf buffers and enable logic a little
+more, well inside what a new tree and hold repair move, so the new build's
+figure is read by ``make power-breakdown``, which fails where it is higher.
 
 Costs
 ~~~~~
@@ -1869,35 +1879,49 @@ Costs
      - 31 um2
      - The enable comes from ``insert_valid_q`` and from ``start``, a decode of
        ``state_q``, ``pending_valid_q``, ``resume_wait_q`` and the flush, a few
-       gates deep, against a gate whose clock arrives about 0.3 to 0.5 ns ahead
-       of its 1,540 registers: several ns of setup slack at the slow corner.
+       gates deep. A gate's clock arrives ahead of its registers by the delay
+       of the tree below it: release 1.6's bank gate, with about 640
+       registers, leads its mean register arrival by 1.08 ns at the slow
+       corner, and the window's gate, with 1,540, will lead by about 0.9 to
+       1.1 ns. The endpoints that these enables reach in release 1.6 have 2.2
+       ns or more of setup slack, so about 1.2 ns is left after the lead and
+       the gate's setup. An ideal clock hides the lead, so enable slack is
+       judged after the tree.
        Hold at the enable is the launch flop's clock-to-Q and logic against a
        gate clock that is early, so it only gains. The gated branch needs a
        tree of about 200 leaf buffers below the gate, which the tree builder
        balances against the free branches.
-   * - three sequencer gates
-     - 92 um2
-     - ``clean_valid`` comes from the ingress's command decode and
-       ``map_scan_valid`` from a bank's scan register through a 4-way select.
-       These are the deepest enables of the plan; placement reports their
-       slack before the tree.
+   * - four sequencer gates
+     - 123 um2
+     - ``clean_valid`` comes from the ingress's command decode,
+       ``map_scan_valid`` from a bank's gated scan register through a 4-way
+       select on ``band_q``, which moves behind the pass gate, and
+       ``crc_fail_valid`` from the merge's gated register. Release 1.6's
+       slack at the registers that these enables load is 2.2 to 2.7 ns.
    * - ingress gate
      - 31 um2
-     - ``local_go`` decodes the command skid's output and ``local_pop`` the
-       completion arbiter, both within the ingress.
+     - ``local_go`` decodes the command skid's output. ``local_pop`` is the
+       completion arbiter's grant, which reads the four banks' gated
+       completion registers at both ends of the die and the sequencer's pass
+       completion: 2.3 ns of slack at ``local_head_q`` in release 1.6.
    * - FIFO output buffer gates
      - 247 um2
      - Registers alone drive the enables. In the transmit FIFO the gates are on
        ``chan_clk``, on chain 7's tree.
    * - all
-     - 401 um2, 0.02% of the core
+     - 432 um2, 0.02% of the core
      - Insertion delay rises by the gate's delay on the gated branches, about
        0.15 to 0.25 ns, against release 1.6's 2.16 ns and the limit of 2.7 ns.
        Skew outside the schedule, 0.42 ns in func and 0.56 ns in shift in
        release 1.6, is the risk: the tree builder balances gated against free
-       branches coarsely, and the limit is 0.6 ns. The hold share does not
-       change, since no gate moves a hold path. The scheduled SRAM clocks stay
-       on the free tree.
+       branches coarsely, and the limit is 0.6 ns. The gated registers no
+       longer share leaves with free ones, so paths such as the FIFO read data
+       into the output buffer, ``insert_*`` into the window, and every scan hop
+       between a gated and a free flop now cross between branches; hold and
+       the hold share are measured again at the first tree, and shift hold at
+       the fast corner (0.061 ns in release 1.6) is the one to watch. The
+       scheduled SRAM clocks stay on the free tree, whose taps the schedule
+       script takes only from buffer nets.
 
 Weighed and not taken
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1957,11 +1981,17 @@ Weighed and not taken
 Tests and proofs
 ~~~~~~~~~~~~~~~~
 
-Every change is a clock gate alone. The project's equivalence check compares
-release 1.7's RTL with release 1.6's patched RTL, with each library clock
-gate taken as an enable and ``scan_en`` held at 0. Every point that it cannot
-prove is listed with the change that moved it and the bench run that covers
-it. The locked bench runs unchanged on release 1.7's RTL and on its netlists
+Every change is a clock gate alone, and each enable is exactly the OR of the
+load conditions of its registers, so the proof must pass in full with no
+point left open. Equivalence is shown in two steps, since the equivalence
+checker takes word-level cells on its golden side only: release 1.7's
+synthesized netlist is proved equal to release 1.7's RTL with the gates as
+cells, and the same netlist equal to release 1.6's patched RTL with each
+library clock gate taken as an enable and ``scan_en`` and ``scan_mode`` held
+at 0. The second proof is seen to fail once on a netlist whose pass gate
+lacks its ``crc_fail_valid`` term. A missed enable corrupts data silently, for instance
+the window taking a slot's stale fields, and the locked bench does not reach
+every slot, so this proof is the check that no cycle is added or dropped. The locked bench runs unchanged on release 1.7's RTL and on its netlists
 in sign-off's gate-level runs, with the 5-cycle commit bound and the 1,024-cycle
 sector interval. Coverage and mutants are measured on release 1.7's sources,
 and release 1.6's bench faults must still fail. In shift every gate is open,
