@@ -24,6 +24,13 @@ EQUIVALENCE_JOB = sed -e 's|@KIT_REF@|$(KIT_REF)|g' $(EQUIVALENCE_TEMPLATE)
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_SUMMARY = grep -E 'Verdict'
 
+# Equivalence of a synthesized netlist with another release's RTL, written as a reference, library
+# clock gates taken as enables
+gated_reference = gatesyn ref --top mce $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) --findings $(1)/findings.txt \
+	-o $(1)/inputs/golden.v
+GATED_EQUIVALENCE_TEMPLATE = tools/eqcheck/gated_job.yaml
+GATED_EQUIVALENCE_JOB = sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@THREADS@|4|' $(GATED_EQUIVALENCE_TEMPLATE)
+
 # Place and route, through the stock flow
 PNR_EXE := $(shell command -v laypnr)
 PNR_ARGS =
