@@ -31,6 +31,9 @@ include scripts/release_1_5.mk
 # Release 1.6, a metal-only functional fix on release 1.5's spares
 include scripts/release_1_6.mk
 
+# Release 1.7, power recovery on the 120 MHz grade, a new build of its base layers
+include scripts/release_1_7.mk
+
 include scripts/power.mk
 
 .PHONY: all synth sizing equivalence bench early ci FORCE

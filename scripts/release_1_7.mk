@@ -1,0 +1,115 @@
+# Release 1.7
+
+# Power recovery on the 120 MHz grade: release 1.6's function with clock gates added by the patch
+# in eco/1_7/, over release 1.2's, release 1.3's and release 1.6's patches. The earlier copies take
+# only their own patches, so they do not change.
+RELEASE_1_7_DIR = build/mce/release_1_7
+RELEASE_1_7_SOURCES = $(RELEASE_1_7_DIR)/src
+RELEASE_1_7_DESIGN = $(RELEASE_1_7_DIR)/design.json
+RELEASE_1_7_CONFIG = signoff/mce_release_1_7.toml
+RELEASE_1_7_NETLIST = $(RELEASE_1_7_DIR)/synth/mce.v
+
+.PHONY: release-1-7-sources release-1-7-synth release-1-7-equivalence release-1-7-gated-equivalence
+
+# Copy the frozen sources and apply the patches of releases 1.2, 1.3, 1.6 and 1.7 in that order. A
+# patch must apply without fuzz, since a hunk placed by fuzz can land on the wrong line.
+RELEASE_1_7_TREES = rtl tb
+RELEASE_1_7_PATCHES = $(RELEASE_1_6_PATCHES) $(sort $(wildcard eco/1_7/*.patch))
+RELEASE_1_7_INPUTS = design.json $(sort $(shell find $(RELEASE_1_7_TREES) -type f)) $(RELEASE_1_7_PATCHES) \
+	scripts/eco_design.py
+RELEASE_1_7_APPLY = patch -d $(RELEASE_1_7_SOURCES) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch
+
+define release_1_7_patch
+	@echo "release-1-7-sources: applying $(1)"
+	$(RELEASE_1_7_APPLY) < $(1)
+
+endef
+
+release-1-7-sources: $(RELEASE_1_7_DESIGN)
+
+$(RELEASE_1_7_DIR)/sources.sha256: FORCE
+	$(call stamp,$(RELEASE_1_7_INPUTS),$(RELEASE_1_7_APPLY) $(RELEASE_1_7_PATCHES))
+
+$(RELEASE_1_7_DESIGN): $(RELEASE_1_7_DIR)/sources.sha256
+	@echo "release-1-7-sources: $(RELEASE_1_7_TREES) and design.json into $(RELEASE_1_7_SOURCES)"
+	rm -rf $(RELEASE_1_7_SOURCES) $@
+	mkdir -p $(RELEASE_1_7_SOURCES)
+	cp -r design.json $(RELEASE_1_7_TREES) $(RELEASE_1_7_SOURCES)
+	$(foreach patch,$(RELEASE_1_7_PATCHES),$(call release_1_7_patch,$(patch)))
+	python3 scripts/eco_design.py design.json $(RELEASE_1_7_SOURCES) $@
+
+# Run a target of the frozen design's rules on the patched copy, with its own folders
+RELEASE_1_7_STEP = $(MAKE) --no-print-directory release-1-7-sources && \
+	$(MAKE) --no-print-directory DESIGN_JSON=$(RELEASE_1_7_DESIGN) SYNTH_DIR=$(RELEASE_1_7_DIR)/synth \
+	EQUIVALENCE_DIR=$(RELEASE_1_7_DIR)/equivalence CHECK_DIR=$(RELEASE_1_7_DIR)/checks \
+	BENCH_DIR=$(RELEASE_1_7_DIR)/bench
+
+# Synthesis of the patched RTL at 8.333 ns, the netlist of the layout flow and of sign-off's
+# equivalence
+release-1-7-synth: $(RELEASE_1_7_NETLIST)
+
+ifeq ($(DESIGN_JSON),design.json)
+$(RELEASE_1_7_NETLIST): FORCE
+	$(RELEASE_1_7_STEP) synth
+endif
+
+release-1-7-equivalence:
+	$(RELEASE_1_7_STEP) equivalence
+
+# Equivalence of release 1.7's synthesized netlist with release 1.6's patched RTL, each library clock
+# gate taken as an enable, with scan_en and scan_mode held at 0. With release-1-7-equivalence, which
+# proves the netlist equal to release 1.7's RTL with the gates as cells, it shows that release 1.7's
+# RTL is release 1.6's with gates alone. The check runs in the real folder behind the build link, with
+# its inputs one folder below it. GATED_GOLDEN names another design for the check's failure run.
+GATED_DIR ?= $(RELEASE_1_7_DIR)/gated_equivalence
+GATED_GOLDEN ?= $(RELEASE_1_6_DESIGN)
+GATED_NETLIST ?= $(RELEASE_1_7_NETLIST)
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+release-1-7-gated-equivalence: release-1-6-sources $(GATED_NETLIST)
+	@echo "equivalence: $(GATED_NETLIST) against the RTL of $(GATED_GOLDEN), clock gates as enables"
+	rm -rf $(GATED_DIR)
+	mkdir -p $(GATED_DIR)/inputs
+	cp $(GATED_NETLIST) $(GATED_DIR)/inputs/mce.v
+	cp -r $(dir $(GATED_NETLIST))stages $(GATED_DIR)/inputs/stages
+	$(call gated_reference,$(GATED_DIR)) $(call design_files,$(GATED_GOLDEN)) > $(GATED_DIR)/reference.log 2>&1 \
+		|| { tail -40 $(GATED_DIR)/reference.log; exit 1; }
+	$(GATED_EQUIVALENCE_JOB) > $(GATED_DIR)/job.yaml
+	cd "$$(realpath $(GATED_DIR))" && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	$(EQUIVALENCE_SUMMARY) $(GATED_DIR)/run.log
+
+.PHONY: release-1-7-bench release-1-7-coverage release-1-7-early-word release-1-7-stray
+
+# Sign-off runs on the patched copy, each with its own report folder
+release-1-7-bench: release-1-7-sources
+	signoff run $(RELEASE_1_7_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/release_1_7_bench
+
+release-1-7-coverage: release-1-7-sources
+	signoff run $(RELEASE_1_7_CONFIG) -j $(SIGNOFF_CORES) --only design,bench,coverage,mutants \
+		--out build/signoff/release_1_7_coverage
+
+# The long bench runs of release 1.6 on the patched copy: the stray words and the early-word cases
+release-1-7-stray:
+	$(RELEASE_1_7_STEP) bench-stray
+
+release-1-7-early-word:
+	$(RELEASE_1_7_STEP) bench-stray STRAY_TEST=early_word 'STRAY_LINES=early word|ERROR|BENCH'
+
+# Failure run of the gated equivalence: a copy of release 1.7's sources whose pass gate lacks its
+# crc_fail_valid term, synthesized and compared with release 1.6's RTL, must fail with a verdict of
+# not equivalent
+GATED_FAULT_DIR = $(RELEASE_1_7_DIR)/gated_fault
+GATED_FAULT_PATCH = tests/cases/release_1_7_pass_gate_short.patch
+
+.PHONY: release-1-7-gated-fault
+
+release-1-7-gated-fault: release-1-7-sources
+	rm -rf $(GATED_FAULT_DIR)
+	mkdir -p $(GATED_FAULT_DIR)
+	cp -r $(RELEASE_1_7_SOURCES) $(GATED_FAULT_DIR)/src
+	patch -d $(GATED_FAULT_DIR)/src -p1 --fuzz=0 --forward --batch < $(GATED_FAULT_PATCH)
+	python3 scripts/eco_design.py design.json $(GATED_FAULT_DIR)/src $(GATED_FAULT_DIR)/design.json
+	$(MAKE) --no-print-directory DESIGN_JSON=$(GATED_FAULT_DIR)/design.json SYNTH_DIR=$(GATED_FAULT_DIR)/synth synth
+	! $(MAKE) --no-print-directory release-1-7-gated-equivalence GATED_NETLIST=$(GATED_FAULT_DIR)/synth/mce.v \
+		GATED_DIR=$(GATED_FAULT_DIR)/equivalence > $(GATED_FAULT_DIR)/equivalence.log 2>&1
+	grep -m1 'Verdict: NOT EQUIVALENT' $(GATED_FAULT_DIR)/equivalence/run.log
