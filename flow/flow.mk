@@ -594,3 +594,71 @@ endef
 
 $(eval $(call fix_grade,RELEASE_1_6,release-1-6))
 $(eval $(call fix_grade,RELEASE_1_6_133,release-1-6-133))
+
+# Release 1.7: release 1.7's RTL synthesized at 8.333 ns and laid out again by the grades' stages in
+# the flow variant release_1_7_base, in release 1.3's floorplan with its macros, grid and pins, then
+# release 1.5's spare plan on that variant's final database as the flow variant release_1_7. The
+# post-route stages time with the parasitics that sign-off extracts, as the 133 MHz grade's do, and
+# the schedule's offsets are derived again on the new tree. The scan clock's balance may size its
+# halfway repeater too, since the gated branches left the trees 0.1 ns apart in shift with a buf_8
+# and the shift skew over its limit.
+RELEASE_1_7_BASE_VARIANT = release_1_7_base
+RELEASE_1_7_SCAN_CLOCK_REPEATERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+RELEASE_1_7_FLOW = FLOW_VARIANT=$(RELEASE_1_7_BASE_VARIANT) FLOW_NETLIST=$(RELEASE_1_7_NETLIST) \
+	FLOW_SDC=constraints/mce_func.sdc PINS_FILE=$(GRADE_133_PINS) FLOW_SETTINGS_FILES=flow/pins_release_1_3.tcl \
+	SCAN_CLOCK_REPEATERS='$(RELEASE_1_7_SCAN_CLOCK_REPEATERS)' \
+	FLOW_SETTINGS='PINS_FILE=$(GRADE_133_PINS) SCAN_CLOCK_REPEATERS=$(RELEASE_1_7_SCAN_CLOCK_REPEATERS)' \
+	FLOW_STAGE_SETTINGS='$(GRADE_133_STAGE_SETTINGS)' \
+	FLOW_STAGE_SCRIPTS='flow/signoff_parasitics.tcl flow/views_parasitics.tcl'
+RELEASE_1_7_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(RELEASE_1_7_BASE_VARIANT)
+RELEASE_1_7_BASE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(RELEASE_1_7_BASE_VARIANT)
+
+.PHONY: release-1-7-base release-1-7-base-place release-1-7-base-cts release-1-7-base-grt release-1-7-base-route \
+	release-1-7-base-final release-1-7-base-place-report release-1-7-base-schedule-report \
+	release-1-7-base-place-image release-1-7-base-image
+
+# Run a layout target of the block on release 1.7's netlist
+release-1-7-base: release-1-7-base-gds
+release-1-7-base-place release-1-7-base-cts release-1-7-base-grt release-1-7-base-route release-1-7-base-final \
+		release-1-7-base-gds release-1-7-base-place-report release-1-7-base-schedule-report release-1-7-base-place-def \
+		release-1-7-base-place-check: release-1-7-base-%:
+	$(MAKE) --no-print-directory $(RELEASE_1_7_FLOW) $*
+
+release-1-7-base-place-image:
+	$(MAKE) --no-print-directory $(RELEASE_1_7_FLOW) place-image PLACE_IMAGE_COPY=$(RELEASE_1_7_BASE_REPORTS)/place8.png
+
+release-1-7-base-image:
+	$(MAKE) --no-print-directory $(RELEASE_1_7_FLOW) layout-image LAYOUT_IMAGE_COPY=$(RELEASE_1_7_BASE_REPORTS)/layout8.png
+
+# Spare cells of release 1.5's plan on release 1.7's final database
+RELEASE_1_7_VARIANT = release_1_7
+RELEASE_1_7_START = $(RELEASE_1_7_BASE_VARIANT)
+RELEASE_1_7_CHECKSUM = 56bc1e5850dd
+RELEASE_1_7_PLACES = flow/spares_1_7.txt
+RELEASE_1_7_SDC = constraints/mce_func.sdc
+RELEASE_1_7_SYNTH = $(RELEASE_1_7_BASE_VARIANT)
+RELEASE_1_7_TITLE = Spare cells of release 1.5 on release 1.7, the 120 MHz grade
+RELEASE_1_7_IMAGE = $(RELEASE_1_7_REPORTS)/spares_marked.png
+
+$(eval $(call spare_grade,RELEASE_1_7,release-1-7))
+
+# Draw the middle of release 1.7's layout, where its standard cells can be told apart, with a red
+# box round each new clock gate and a yellow one round each older gate, in a few colours for the
+# documents. The area, in um, holds the sequencer's pass, scan and retire gates, bank 1's and the
+# merge's gates and the receive FIFO's buffer gates.
+RELEASE_1_7_OLD_GATES = u_bank[0-3]\.u_clock_gate|u_merge\.u_clock_gate
+RELEASE_1_7_IMAGE_AREA = 1450 230 2300 640
+
+.PHONY: release-1-7-image
+
+release-1-7-image: $(RELEASE_1_7_RESULTS)/6_final.def flow/fix_image.tcl scripts/gate_marks.py
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(RELEASE_1_7_REPORTS))/gates.png IMAGE_WIDTH=1200 \
+		IMAGE_AREA='$(RELEASE_1_7_IMAGE_AREA)' \
+		QT_QPA_PLATFORM=offscreen $(RELEASE_1_7_MAKE) run \
+		OPENROAD_EXE=$(FLOW_VIEWER) OR_ARGS= RUN_SCRIPT=$(abspath flow/fix_image.tcl) RUN_LOG_NAME_STEM=gate_image
+	python3 scripts/gate_marks.py $< sg13g2_slgcp_1 1200 '$(RELEASE_1_7_IMAGE_AREA)' '$(RELEASE_1_7_OLD_GATES)' \
+		$(RELEASE_1_7_REPORTS)/gate_marks.txt
+	$(FLOW_IMAGE_CONVERT) $(RELEASE_1_7_REPORTS)/gates.png -colors 8 -fill none -strokewidth 3 \
+		-stroke '#ffd000' -draw "$$(sed -n 's/^old //p' $(RELEASE_1_7_REPORTS)/gate_marks.txt | tr '\n' ' ')" \
+		-stroke '#ff0000' -draw "$$(sed -n 's/^new //p' $(RELEASE_1_7_REPORTS)/gate_marks.txt | tr '\n' ' ')" \
+		PNG8:runs/mce_1_7_gates.png

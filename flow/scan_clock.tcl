@@ -82,14 +82,27 @@ set delayed [odb::dbNet_create $block scan_clock_delayed]
 $chan_input connect $delayed
 $port_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
 
-# Choose the cell beside the mux whose delay brings the two trees level
+# Choose the cell beside the mux whose delay brings the two trees level. SCAN_CLOCK_REPEATERS may
+# name sizes of the halfway repeater to try with each, for a finer step; by default it stays a buf_8.
+set repeaters sg13g2_buf_8
+if { [info exists ::env(SCAN_CLOCK_REPEATERS)] && $::env(SCAN_CLOCK_REPEATERS) ne "" } {
+  set repeaters $::env(SCAN_CLOCK_REPEATERS)
+}
 set best ""
-foreach master {sg13g2_buf_8 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-  $delay swapMaster [[ord::get_db] findMaster $master]
-  set error [expr {[scan_input_gap $muxes] - $needed}]
-  if { $best == "" || abs($error) < abs([lindex $best 1]) } {
-    set best [list $master $error]
+foreach size $repeaters {
+  if { [llength $repeaters] > 1 } {
+    $repeater swapMaster [[ord::get_db] findMaster $size]
   }
+  foreach master {sg13g2_buf_8 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    $delay swapMaster [[ord::get_db] findMaster $master]
+    set error [expr {[scan_input_gap $muxes] - $needed}]
+    if { $best == "" || abs($error) < abs([lindex $best 1]) } {
+      set best [list $master $error $size]
+    }
+  }
+}
+if { [llength $repeaters] > 1 } {
+  $repeater swapMaster [[ord::get_db] findMaster [lindex $best 2]]
 }
 $delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 foreach inst [list $port_buffer $repeater $delay] {
@@ -100,4 +113,7 @@ foreach net [list $driver_net $branch $delayed] {
 }
 puts [format "Scan clock: %s beside the chan_clk mux, the trees %+.3f ns apart in shift" \
   [lindex $best 0] [lindex $best 1]]
+if { [llength $repeaters] > 1 } {
+  puts "Scan clock: the halfway repeater is a [lindex $best 2]"
+}
 estimate_parasitics -placement

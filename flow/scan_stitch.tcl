@@ -137,6 +137,18 @@ foreach inst $flops {
 puts "Scan stitch: $first_stages synchronizer first stages, each chained ahead of its second stage"
 puts "Scan stitch: [array size no_end] other flops fed from the other domain, kept off the chain ends"
 
+# Keep off the chain ends the flops on a macro's data pins, which hold the macro's read data, unknown
+# until a word is written, so that scan_out stays known after reset in functional mode
+set macro_fed 0
+foreach inst $flops {
+  set source [driver_of [$inst findITerm D]]
+  if { $source != "" && [[$source getMaster] isBlock] && ![info exists no_end($inst)] } {
+    set no_end($inst) 1
+    incr macro_fed
+  }
+}
+puts "Scan stitch: $macro_fed flops on a macro's data pins, kept off the chain ends"
+
 # Order flops in a loop from the anchor, out along one half and back along the
 # other, column by column
 proc loop_order { items anchor outward } {
@@ -192,8 +204,13 @@ proc chain_order { items } {
       lappend order $inst
     }
   }
-  if { [info exists no_end([lindex $order end])] } {
+  set turns 0
+  while { [info exists no_end([lindex $order end])] && $turns < [llength $order] } {
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    incr turns
+  }
+  if { [info exists no_end([lindex $order end])] } {
+    utl::error FLW 135 "Every flop of a chain is kept off its end."
   }
   return $order
 }

@@ -18,6 +18,9 @@ endif
 # Release 1.6's views of both grades, with the metal-only fix, come from their variants:
 #   make views VIEWS_VARIANT=release_1_6 VIEWS_DIR=build/mce/views_1_6
 #   make views VIEWS_VARIANT=release_1_6_133 VIEWS_DIR=build/mce/views_1_6_133
+# Release 1.7's views at 120 MHz, a new build of the base layers, come from its variant, with the
+# skew schedule derived again on its tree:
+#   make views VIEWS_VARIANT=release_1_7 VIEWS_DIR=build/mce/views_1_7
 VIEWS_VARIANT = release_1_3
 VIEWS_DIR = build/mce/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
@@ -45,6 +48,7 @@ VIEWS_SDC_func_release_1_5_133 = constraints/mce_133_func.sdc
 VIEWS_SCHEDULE_release_1_5_133 = flow/skew_schedule_133.csv
 VIEWS_SDC_func_release_1_6_133 = constraints/mce_133_func.sdc
 VIEWS_SCHEDULE_release_1_6_133 = flow/skew_schedule_133.csv
+VIEWS_SCHEDULE_release_1_7 = flow/skew_schedule_1_7.csv
 VIEWS_SDC_func = $(or $(VIEWS_SDC_func_$(VIEWS_VARIANT)),constraints/mce_func.sdc)
 VIEWS_SDC_shift = $(or $(VIEWS_SDC_shift_$(VIEWS_VARIANT)),constraints/mce_shift.sdc)
 VIEWS_SCHEDULE = $(or $(VIEWS_SCHEDULE_$(VIEWS_VARIANT)),flow/skew_schedule.csv)
@@ -204,6 +208,7 @@ VIEWS_SIGNOFF_release_1_5 = build/signoff/mce_release_1_5
 VIEWS_SIGNOFF_release_1_5_133 = build/signoff/mce_133_release_1_5
 VIEWS_SIGNOFF_release_1_6 = build/signoff/mce_release_1_6
 VIEWS_SIGNOFF_release_1_6_133 = build/signoff/mce_133_release_1_6
+VIEWS_SIGNOFF_release_1_7 = build/signoff/mce_release_1_7
 VIEWS_SIGNOFF = $(VIEWS_SIGNOFF_$(VIEWS_VARIANT))
 VIEWS_SIGNOFF_TOLERANCE = 0.010
 
