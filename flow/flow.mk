@@ -649,9 +649,9 @@ $(eval $(call spare_grade,RELEASE_1_7,release-1-7))
 RELEASE_1_7_OLD_GATES = u_bank[0-3]\.u_clock_gate|u_merge\.u_clock_gate
 RELEASE_1_7_IMAGE_AREA = 1450 230 2300 640
 
-.PHONY: release-1-7-image
+.PHONY: release-1-7-gates-image
 
-release-1-7-image: $(RELEASE_1_7_RESULTS)/6_final.def flow/fix_image.tcl scripts/gate_marks.py
+release-1-7-gates-image: $(RELEASE_1_7_RESULTS)/6_final.def flow/fix_image.tcl scripts/gate_marks.py
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(RELEASE_1_7_REPORTS))/gates.png IMAGE_WIDTH=1200 \
 		IMAGE_AREA='$(RELEASE_1_7_IMAGE_AREA)' \
 		QT_QPA_PLATFORM=offscreen $(RELEASE_1_7_MAKE) run \

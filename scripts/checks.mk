@@ -217,6 +217,13 @@ ci-steps:
 		"release-1-3-bench=$(STEP) release-1-3-sources && signoff run signoff/mce_release_1_3.toml -j $(SIGNOFF_CORES) \
 			--only lock,design,bench --out build/signoff/ci_release_1_3" \
 		"release-1-6-early-word=$(STEP) release-1-6-early-word" \
+		"release-1-7-bench=$(STEP) release-1-7-sources && signoff run $(RELEASE_1_7_CONFIG) -j $(SIGNOFF_CORES) \
+			--only lock,design,bench --out build/signoff/ci_release_1_7" \
+		"release-1-7-early-word=$(STEP) release-1-7-early-word" \
+		"release-1-7-equivalence=$(STEP) release-1-7-equivalence && $(STEP) release-1-7-gated-equivalence" \
+		"release-1-7-place=$(STEP) release-1-7-base-place" \
+		"release-1-7-equivalence-placed=$(RELEASE_1_7_STEP) equivalence-placed \
+			PLACED_DATABASE=$(RELEASE_1_7_BASE_RESULTS)/3_place.odb" \
 		"equivalence=$(STEP) equivalence" \
 		"place=$(STEP) place" \
 		"floorplan=$(STEP) place-check" \

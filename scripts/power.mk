@@ -49,15 +49,19 @@ power-breakdown-1-6-133:
 		POWER_DEF=$(FLOW_WORK)/results/ihp-sg13g2/mce/release_1_6_133/6_final.def \
 		POWER_SIGNOFF=build/signoff/mce_133_release_1_6_record POWER_SDC=constraints/mce_133_func.sdc POWER_PERIOD=7.5
 
-# Run the breakdown on a copy of the sign-off folder without its activity, which must fail
+# Run the breakdown on a copy of a sign-off folder without its activity, which must fail. The
+# folder and its final DEF are release 1.6's record run by default, and make signoff names release
+# 1.7's release run.
 POWER_FAULT_DIR = build/mce/power/fault
+POWER_FAULT_SIGNOFF ?= build/signoff/mce_release_1_6_record
+POWER_FAULT_DEF ?= $(FLOW_WORK)/results/ihp-sg13g2/mce/release_1_6/6_final.def
 power-breakdown-fault:
 	rm -rf $(POWER_FAULT_DIR)
 	mkdir -p $(POWER_FAULT_DIR)/signoff/parasitics
-	cp build/signoff/mce_release_1_6_record/report.json $(POWER_FAULT_DIR)/signoff/
-	ln -s $(abspath build/signoff/mce_release_1_6_record/parasitics/typ_1p20V_25C.spef) $(POWER_FAULT_DIR)/signoff/parasitics/
+	cp $(POWER_FAULT_SIGNOFF)/report.json $(POWER_FAULT_DIR)/signoff/
+	ln -s $(abspath $(POWER_FAULT_SIGNOFF)/parasitics/typ_1p20V_25C.spef) $(POWER_FAULT_DIR)/signoff/parasitics/
 	if $(MAKE) --no-print-directory power-breakdown POWER_NAME=fault/run \
-		POWER_DEF=$(FLOW_WORK)/results/ihp-sg13g2/mce/release_1_6/6_final.def \
+		POWER_DEF=$(POWER_FAULT_DEF) \
 		POWER_SIGNOFF=$(POWER_FAULT_DIR)/signoff POWER_SDC=constraints/mce_func.sdc > $(POWER_FAULT_DIR)/run.log 2>&1; then \
 		echo "power-breakdown-fault: FAIL the breakdown passed without an activity file"; exit 1; fi
 	@grep -m1 '^power-breakdown: FAIL' $(POWER_FAULT_DIR)/run.log || { \

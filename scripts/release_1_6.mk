@@ -217,17 +217,18 @@ release-1-6-check-faults:
 # Sign-off of release 1.6: releases 1.0 to 1.5 rebuilt and every layout, release 1.6's on both
 # grades too, held to its recorded checksum, the release runs of both configurations side by
 # side, the synthesized netlists' equivalence, the project's checks and failure runs, and both
-# grades' views with their read-backs' failure runs. make signoff-1-5 signs off release 1.5
-# again, and make signoff-earlier releases 1.0 to 1.4.
+# grades' views with their read-backs' failure runs. make signoff-1-6 signs off release 1.6
+# again, make signoff (scripts/release_1_7.mk) signs off release 1.7, make signoff-1-5 release
+# 1.5, and make signoff-earlier releases 1.0 to 1.4.
 RELEASE_1_6_SIGNOFF = signoff run $(RELEASE_1_6_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/mce_release_1_6 \
 	> build/signoff/mce_release_1_6.log 2>&1
 RELEASE_1_6_133_SIGNOFF = signoff run $(RELEASE_1_6_133_CONFIG) -j $(SIGNOFF_CORES) --release \
 	--out build/signoff/mce_133_release_1_6 > build/signoff/mce_133_release_1_6.log 2>&1
 
-.PHONY: signoff
+.PHONY: signoff-1-6
 
-signoff:
-	tclsh scripts/run_steps.tcl signoff \
+signoff-1-6:
+	tclsh scripts/run_steps.tcl signoff_1_6 \
 		"layout-1-0=$(STEP) synth place cts grt route final gds" \
 		"layout-1-2=$(STEP) function-eco" \
 		"layout-1-3=$(STEP) release-1-3" \

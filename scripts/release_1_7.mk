@@ -159,3 +159,45 @@ power-breakdown-1-7:
 	$(MAKE) --no-print-directory power-breakdown POWER_NAME=release_1_7 POWER_DEF=$(RELEASE_1_7_FINAL).def \
 		POWER_SIGNOFF=$(RELEASE_1_7_SIGNOFF_RUN) POWER_SDC=constraints/mce_func.sdc \
 		POWER_SLOW_LEAKAGE_MAX=$(RELEASE_1_6_SLOW_LEAKAGE_MW)
+
+# Sign-off of release 1.7: releases 1.0 to 1.6 rebuilt and every layout, release 1.7's too, held to
+# its recorded checksum; release 1.7's release run beside the 133 MHz grade's release 1.6 run; the
+# synthesized netlists' equivalence, the gated equivalence and its failure run; the project's checks
+# on release 1.7 and on the 133 MHz grade's release 1.6; release 1.7's power breakdown and its
+# failure run; and both grades' views with their read-backs' failure runs. make signoff-1-6 signs
+# off release 1.6 again, make signoff-1-5 release 1.5, and make signoff-earlier releases 1.0 to 1.4.
+RELEASE_1_7_SIGNOFF = signoff run $(RELEASE_1_7_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/mce_release_1_7 \
+	> build/signoff/mce_release_1_7.log 2>&1
+
+.PHONY: signoff
+
+signoff:
+	tclsh scripts/run_steps.tcl signoff \
+		"layout-1-0=$(STEP) synth place cts grt route final gds" \
+		"layout-1-2=$(STEP) function-eco" \
+		"layout-1-3=$(STEP) release-1-3" \
+		"layout-1-4=$(STEP) grade-133-pins && $(STEP) grade-133" \
+		"layout-1-5=$(STEP) release-1-5 release-1-5-133" \
+		"layout-1-6=$(STEP) release-1-6" \
+		"layout-1-6-133=$(STEP) release-1-6-133 build/mce/views_1_6_133/mce_feed_points.toml \
+			VIEWS_VARIANT=$(RELEASE_1_6_133_VARIANT) VIEWS_DIR=build/mce/views_1_6_133" \
+		"layout-1-7=$(STEP) release-1-7-synth && $(STEP) release-1-7 build/mce/views_1_7/mce_feed_points.toml \
+			VIEWS_VARIANT=$(RELEASE_1_7_VARIANT) VIEWS_DIR=build/mce/views_1_7" \
+		"checksums=$(STEP) release-checksums" \
+		"synthesis=$(STEP) release-1-7-equivalence && $(STEP) release-1-7-gated-equivalence && \
+			$(STEP) release-1-6-133-equivalence" \
+		"signoff-1-7=$(STEP) release-1-7-sources release-1-7-synth release-1-6-133-sources release-1-6-133-synth && \
+			mkdir -p build/signoff && \
+			{ $(RELEASE_1_7_SIGNOFF) & first=\$$!; $(RELEASE_1_6_133_SIGNOFF); second=\$$?; wait \$$first; first=\$$?; \
+			tail -n 4 build/signoff/mce_release_1_7.log build/signoff/mce_133_release_1_6.log; \
+			test \$$first -eq 0 -a \$$second -eq 0; }" \
+		"checks-1-7=$(STEP) release-1-7-checks" \
+		"checks-1-6-133=$(STEP) release-1-6-133-checks" \
+		"early-word=$(STEP) release-1-7-early-word" \
+		"gated-fault=$(STEP) release-1-7-gated-fault" \
+		"power=$(STEP) power-breakdown-1-7 && $(STEP) power-breakdown-fault POWER_FAULT_SIGNOFF=build/signoff/mce_release_1_7 \
+			POWER_FAULT_DEF=$(RELEASE_1_7_FINAL).def" \
+		"views-1-7=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_7_VARIANT) VIEWS_DIR=build/mce/views_1_7" \
+		"views-1-6-133=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_6_133_VARIANT) VIEWS_DIR=build/mce/views_1_6_133" \
+		"views-faults-1-7=$(STEP) views-faults VIEWS_VARIANT=$(RELEASE_1_7_VARIANT) VIEWS_DIR=build/mce/views_1_7" \
+		"views-faults-1-6-133=$(STEP) views-faults VIEWS_VARIANT=$(RELEASE_1_6_133_VARIANT) VIEWS_DIR=build/mce/views_1_6_133"
