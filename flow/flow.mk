@@ -662,3 +662,10 @@ release-1-7-gates-image: $(RELEASE_1_7_RESULTS)/6_final.def flow/fix_image.tcl s
 		-stroke '#ffd000' -draw "$$(sed -n 's/^old //p' $(RELEASE_1_7_REPORTS)/gate_marks.txt | tr '\n' ' ')" \
 		-stroke '#ff0000' -draw "$$(sed -n 's/^new //p' $(RELEASE_1_7_REPORTS)/gate_marks.txt | tr '\n' ' ')" \
 		PNG8:runs/mce_1_7_gates.png
+
+# Report each clock gate's enable slack and its lead over its registers on release 1.7's final
+# database, from its extraction or, with GATE_SPEF_DIR set, a sign-off run's parasitics
+.PHONY: release-1-7-gate-report
+
+release-1-7-gate-report: $(RELEASE_1_7_RESULTS)/6_final.def
+	$(RELEASE_1_7_MAKE) run RUN_SCRIPT=$(abspath flow/gate_report.tcl) RUN_LOG_NAME_STEM=gate_report
