@@ -170,3 +170,22 @@ mce-release-1-6,setup_slack_ns,0.291728
 mce-release-1-6,synth_cells,31620
 mce-release-1-6,timed_endpoints,37876
 mce-release-1-6,wire_length_um,3.29899e+06
+mce-release-1-7,bench_bubble_sector_chan_cycles,1025
+mce-release-1-7,bench_commit_contended_cycles,500
+mce-release-1-7,bench_commit_pair_cycles,6
+mce-release-1-7,bench_commit_visible_cycles,5
+mce-release-1-7,bench_sector_chan_cycles,1024
+mce-release-1-7,bench_sector_chan_cycles_60mhz,1024
+mce-release-1-7,cell_area_um2,716429
+mce-release-1-7,core_area_um2,3.26489e+06
+mce-release-1-7,die_area_um2,3.36552e+06
+mce-release-1-7,excepted_endpoints,12428
+mce-release-1-7,exceptions,12
+mce-release-1-7,hold_slack_ns,0.070823
+mce-release-1-7,max_delays_ns,15
+mce-release-1-7,period_ns,8.333
+mce-release-1-7,power_mw,33.4871
+mce-release-1-7,setup_slack_ns,0.840137
+mce-release-1-7,synth_cells,31096
+mce-release-1-7,timed_endpoints,37906
+mce-release-1-7,wire_length_um,3.13551e+06
