@@ -372,8 +372,8 @@ if abs(difference) > tolerance:
 # Hold slow-corner leakage to its bound, where one is given
 if arguments.slow_leakage_max is not None:
     if block["slow_leakage"] > arguments.slow_leakage_max:
-        fail(f"slow-corner leakage {block['slow_leakage']:.4f} mW is over the bound of "
-             f"{arguments.slow_leakage_max:.4f} mW")
-    print(f"power-breakdown: slow-corner leakage {block['slow_leakage']:.4f} mW, "
-          f"within the bound of {arguments.slow_leakage_max:.4f} mW")
+        fail(f"slow-corner leakage {block['slow_leakage'] * 1e3:.3f} uW is over the bound of "
+             f"{arguments.slow_leakage_max * 1e3:.3f} uW")
+    print(f"power-breakdown: slow-corner leakage {block['slow_leakage'] * 1e3:.3f} uW, "
+          f"within the bound of {arguments.slow_leakage_max * 1e3:.3f} uW")
 print(f"power-breakdown: PASS {arguments.name}, written to {arguments.out}")

@@ -149,9 +149,9 @@ release-1-7-checks:
 		"schedule=$(STEP) release-1-7-schedule-report"
 
 # The power breakdown of release 1.7's final database on its sign-off run's activity and
-# parasitics, with slow-corner leakage held to release 1.6's
+# parasitics, with slow-corner leakage held to release 1.6's 55.591 uW (make power-breakdown-1-6)
 RELEASE_1_7_SIGNOFF_RUN ?= build/signoff/mce_release_1_7
-RELEASE_1_6_SLOW_LEAKAGE_MW = 0.0556
+RELEASE_1_6_SLOW_LEAKAGE_MW = 0.055591
 
 .PHONY: power-breakdown-1-7
 
@@ -195,7 +195,8 @@ signoff:
 		"checks-1-6-133=$(STEP) release-1-6-133-checks" \
 		"early-word=$(STEP) release-1-7-early-word" \
 		"gated-fault=$(STEP) release-1-7-gated-fault" \
-		"power=$(STEP) power-breakdown-1-7 && $(STEP) power-breakdown-fault POWER_FAULT_SIGNOFF=build/signoff/mce_release_1_7 \
+		"power=$(STEP) power-breakdown-1-7" \
+		"power-fault=$(STEP) power-breakdown-fault POWER_FAULT_SIGNOFF=build/signoff/mce_release_1_7 \
 			POWER_FAULT_DEF=$(RELEASE_1_7_FINAL).def" \
 		"views-1-7=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_7_VARIANT) VIEWS_DIR=build/mce/views_1_7" \
 		"views-1-6-133=$(STEP) views VIEWS_VARIANT=$(RELEASE_1_6_133_VARIANT) VIEWS_DIR=build/mce/views_1_6_133" \
