@@ -982,6 +982,6 @@ cycle left ungated in processes of their own.
        registers against the table's 2,236, and the 6,284 registers counted
        the 129 spare flops.
      - minor
-     - The counts are corrected (14 gates, 2,236 registers, of 6,155 logic
-       registers).
+     - The counts are corrected (14 gates, 2,236 more registers behind a
+       gate, 5,100 of the 6,156 logic registers, the 128 spare flops aside).
      - the plan's tables

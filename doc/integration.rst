@@ -529,6 +529,86 @@ register that no scan chain reaches, so a manufacturing scan test does not
 cover it, and the chains keep release 1.5's lengths. ``runs/mce_1_6_133_fix.png``
 marks the taken spares and the new wires of the 133 MHz grade.
 
+Release 1.7 at 120 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is a new build of the 120 MHz grade with 14 more clock gates for
+lower power. It keeps release 1.6's footprint, pins, pin order, outline,
+macro places, grid, feed points, ports, budgets and function, ``CLEAN``
+status 5 included, and changes every mask layer: every standard cell, the
+clock tree and the wires are new. The 133 MHz grade stays at release 1.6.
+``make views`` builds release 1.7's views:
+
+.. code-block:: text
+
+   make views VIEWS_VARIANT=release_1_7 VIEWS_DIR=build/mce/views_1_7
+
+Take all of them together: the netlist for your LVS, the GDS, the LEF, the
+Liberty at three corners, the SPEF and the hand-off constraints. The mean clock
+arrival that the port budgets count from moves, to 1.762 ns for ``core_clk``
+at the slow corner in sign-off's reading (release 1.6: 1.970 ns), so balance
+your clocks to release 1.7's hand-off constraints, not to earlier figures.
+
+The power of each grade on the bench's sustained workload, at the typical
+corner, with leakage at the slow corner (1.08 V, 125 C), from ``make
+power-breakdown-1-7`` and ``make power-breakdown-1-6-133`` on the activity and
+parasitics of each release's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - 120 MHz, release 1.7 (mW)
+     - 133 MHz, release 1.6 (mW)
+     - 120 MHz, release 1.6 (mW)
+   * - clock network
+     - 4.480
+     - 8.858
+     - 7.843
+   * - registers
+     - 9.080
+     - 21.754
+     - 19.783
+   * - combinational logic
+     - 2.839
+     - 3.067
+     - 3.688
+   * - eight SRAM macros
+     - 16.977
+     - 17.171
+     - 16.977
+   * - total
+     - 33.376
+     - 50.851
+     - 48.292
+   * - sign-off's ``power_mw``
+     - 33.49
+     - 50.96
+     - 48.40
+   * - leakage, typical
+     - 0.0116
+     - 0.0115
+     - 0.0116
+   * - leakage, slow corner
+     - 0.0557
+     - 0.0549
+     - 0.0556
+
+The breakdown reads the kit's SRAM Liberty, whose read-data arcs keep 896 pins
+from their workload activity, so its totals lie 0.2 to 0.3% under sign-off's.
+Each map bank macro leaks 2.6 uW and each crossing macro 1.9 uW at the slow
+corner.
+
+Release 1.7 carries release 1.5's spare plan on its own layout: 2,322 cells in
+129 groups, 129 each of ``a21oi_1``, ``a22oi_1``, ``buf_2``, ``buf_4``,
+``mux2_2``, ``nand2_2``, ``nor2_2``, ``o21ai_1``, ``sdfrbpq_1``, ``xnor2_1``
+and ``xor2_1``, 258 ``inv_2``, and the 129 ``tiehi`` and 516 ``tielo`` cells
+that hold their inputs. None is taken. Their places are new
+(``flow/spares_1_7.txt``), and every register and logic cell is within reach of
+a spare of each kind. Release 1.6's fix is in the RTL, so its flop
+``u_merge.status_step_q`` is an ordinary register on a scan chain.
+
 Loading the views
 ~~~~~~~~~~~~~~~~~
 

@@ -1776,8 +1776,8 @@ Four facts decide the plan.
   closed gate costs almost nothing. The 2,556 registers of the four map banks
   are gated and together take 0.75 mW; the 1,540 of the sort window are not,
   and take 7.8 mW while they load in 0.01% of the workload's cycles.
-* Of the 6,284 registers, 2,864 (45.6%) sit behind one of the five clock
-  gates. The merge's gate is open in 95% of the cycles, since the merge works
+* Of the 6,156 logic registers (the 128 spare flops aside), 2,864 (46.5%) sit
+  behind one of the five clock gates. The merge's gate is open in 95% of the cycles, since the merge works
   through the whole band.
 * The macros' power is their accesses. A write of a receive or transmit macro
   costs 42.3 pJ and a read 36.0 pJ, a clock edge with the port's enable low
@@ -1849,8 +1849,8 @@ mux, SRAM clock pin or register on an SRAM's data pins moves behind a gate.
      - 8 x 32
      - 1.05 mW
 
-The 14 gates put 2,236 more registers behind a gate, 81% of the 6,155 logic
-registers (the 129 spare flops aside), and the estimate of the saving is 12.6
+The 14 gates put 2,236 more registers behind a gate, 5,100 of the 6,156 logic
+registers (82.8%), and the estimate of the saving is 12.6
 mW: each register's measured power times the share of cycles with its gate
 closed, with its share of the leaf buffers. The gates themselves and their
 enable logic add about 0.1 mW. The estimate for release 1.7 is therefore about

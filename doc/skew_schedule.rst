@@ -353,6 +353,87 @@ clock pins are sinks of the balanced trees, from 0.12 to 0.21 ns ahead of the
 registers at the slow corner, with write setup of at least 3.10 ns and write
 hold of at least 0.07 ns at the fast corner.
 
+Release 1.7
+-----------
+
+Release 1.7 builds the 120 MHz grade's tree again, with 14 more clock gates,
+so each offset was derived again on its final layout and written to
+``flow/skew_schedule_1_7.csv``, which its clock check and its views read. The
+flow aims every pin 0.6 ns early as before; the schedule takes each offset as
+it landed, with a tolerance of 0.2 ns. The figures below come from ``make
+release-1-7-schedule-report`` with ``SCHEDULE_SPEF_DIR`` set to the
+parasitics of release 1.7's sign-off run with ``--record``. Offsets are taken
+midway between early and late arrival, so they differ from the clock check's
+by up to 0.03 ns. Setup is read at the slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - Clock pin
+     - Scheduled (ns)
+     - Offset, slow (ns)
+     - Offset, fast (ns)
+     - Read half, setup (ns)
+     - Write half, setup (ns)
+     - Read half, hold (ns)
+     - Write half, hold (ns)
+   * - ``u_bank0.u_sram.u_macro/A_CLK``
+     - -0.80
+     - -0.785
+     - -0.337
+     - +1.762
+     - +1.164
+     - +1.857
+     - +0.406
+   * - ``u_bank1.u_sram.u_macro/A_CLK``
+     - -0.55
+     - -0.540
+     - -0.227
+     - +1.458
+     - +0.873
+     - +1.998
+     - +0.126
+   * - ``u_bank2.u_sram.u_macro/A_CLK``
+     - -0.65
+     - -0.600
+     - -0.262
+     - +1.494
+     - +2.214
+     - +1.967
+     - +0.085
+   * - ``u_bank3.u_sram.u_macro/A_CLK``
+     - -0.60
+     - -0.550
+     - -0.217
+     - +1.419
+     - +1.528
+     - +1.990
+     - +0.108
+   * - ``u_rx_fifo.u_sram_low.u_macro/B_CLK``
+     - -0.55
+     - -0.525
+     - -0.227
+     - +1.357
+     - +4.477
+     - +2.036
+     - +0.441
+   * - ``u_rx_fifo.u_sram_high.u_macro/B_CLK``
+     - -0.65
+     - -0.615
+     - -0.252
+     - +1.317
+     - +4.241
+     - +2.034
+     - +0.237
+
+The paths of each pin are those of the release 1.3 table above. Every offset
+lies within 1.2 ns of the nominal latency with its tolerance, the least setup
+margin is bank 1's write half (+0.873 ns) and the least hold margin bank 2's
+write half (+0.085 ns), and the tree's mean register arrival is 1.760 ns at
+the slow corner and 0.757 ns at the fast one, where sign-off read release
+1.6's at 1.970 and 0.826 ns.
+
 What is not covered
 -------------------
 

@@ -611,6 +611,56 @@ something is named in the second column.
      - 0
      - 42,289, 41,231
      - 722,599, 713,360
+   * - release 1.7, placement of layout L1
+     - release_1_7.rst
+     - placement, ideal clocks
+     - +0.74
+     - 0.00
+     - -
+     - 1
+     - -
+     - -
+     - -
+   * - release 1.7, layout L1 to the spare stage, not kept (scan chain end, shift skew)
+     - release_1_7.rst
+     - routed, the stages' own timing on sign-off's extraction
+     - +0.394
+     - 0.00
+     - +0.070
+     - 1
+     - 0
+     - -
+     - -
+   * - release 1.7, placement of layout L2
+     - release_1_7.rst
+     - placement, ideal clocks
+     - +0.84
+     - 0.00
+     - -
+     - 1
+     - -
+     - -
+     - -
+   * - release 1.7, layout L2 to the spare stage, kept
+     - release_1_7.rst
+     - routed, the stages' own timing on sign-off's extraction
+     - +0.840
+     - 0.00
+     - +0.071
+     - 1
+     - 0
+     - 41,284
+     - 716,429
+   * - release 1.7, whole sign-off with the record
+     - release_1_7.rst
+     - GDS and sign-off, SIGNOFF PASS, figures written to runs/signoff.csv
+     - +0.840
+     - 0.00
+     - +0.071
+     - 1
+     - 0
+     - 41,284
+     - 716,429
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
