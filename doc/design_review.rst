@@ -928,8 +928,8 @@ cycle left ungated in processes of their own.
      - The plan gives the lead and the sources of the enables, and the
        endpoints' slack in release 1.6 (2.2 ns or more). Enable slack is
        judged after the tree, where the lead is real.
-     - slack at the gates' enable pins in the flow's reports after the tree
-       and in sign-off
+     - ``make release-1-7-gate-report`` (new gates' enables at +3.29 ns of
+       setup or more, leads of 0.49 to 0.93 ns) and sign-off's slack check
    * - P2
      - One scan gate with the enable ``map_scan_valid[bank] | scan_valid_q``
        over ``scan_entry_q`` and ``insert_*``: a mutant that holds one term at

@@ -40,7 +40,7 @@ each in the configuration's own sign-off run.
 | die area, the outline frozen at the RTL freeze | 3,365,000 to 3,366,000 um2 | 3,365,521 um2 | 3,365,521 um2 | sign-off |
 | static IR drop per rail, from the chip's feed points | at most 3% | 0.056% VDD, 0.064% VSS | 0.068% VDD, 0.074% VSS | sign-off |
 | power of the workload, typical corner | at most 43.5 mW at 120 MHz (10% under release 1.6), 40.0 mW by the plan | 33.5 mW (33.49), 30.8% under release 1.6 | 51.0 mW | sign-off |
-| slow-corner leakage | no higher than release 1.6's 55.6 uW at 120 MHz | 55.676 uW, 0.085 uW over: missed, open | 54.9 uW | the power breakdown |
+| slow-corner leakage | no higher than release 1.6's 55.591 uW at 120 MHz | 55.676 uW, 0.085 uW over: missed, open | 54.9 uW | the power breakdown |
 | clock gates | | 19: 14 new on the sort window, the sequencer, the ingress and both FIFOs' output buffers | 5, on the four map banks and the merge | the final database, the power breakdown |
 | registers behind a clock gate | | 5,100 of 6,156 | 2,864 of 6,156 | the power breakdown |
 | sector interval at 100 MHz and at 60 MHz | at most 1,024 cycles | 1,024 and 1,024 | 1,024 and 1,024 | bench `+test=workload`, `+test=chan60`, at the grade's `core_clk` |
