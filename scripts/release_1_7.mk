@@ -181,7 +181,7 @@ signoff:
 		"layout-1-6=$(STEP) release-1-6" \
 		"layout-1-6-133=$(STEP) release-1-6-133 build/mce/views_1_6_133/mce_feed_points.toml \
 			VIEWS_VARIANT=$(RELEASE_1_6_133_VARIANT) VIEWS_DIR=build/mce/views_1_6_133" \
-		"layout-1-7=$(STEP) release-1-7-synth && $(STEP) release-1-7 build/mce/views_1_7/mce_feed_points.toml \
+		"layout-1-7=$(STEP) release-1-7-synth && $(STEP) release-1-7-base && $(STEP) release-1-7 build/mce/views_1_7/mce_feed_points.toml \
 			VIEWS_VARIANT=$(RELEASE_1_7_VARIANT) VIEWS_DIR=build/mce/views_1_7" \
 		"checksums=$(STEP) release-checksums" \
 		"synthesis=$(STEP) release-1-7-equivalence && $(STEP) release-1-7-gated-equivalence && \
