@@ -112,9 +112,9 @@ Open in release 1.7
   55.591 uW, against the target of no rise. The clock network leaks 0.6 uW
   more (1,137 cells against 1,042: the 14 gates and their branches' buffers)
   and the logic 0.6 uW less. ``make power-breakdown-1-7`` fails on it, and so
-  does that step of ``make signoff``. Leakage recovery by sizing, which the
-  plan weighed and did not take, was not tried: the layout would have to be
-  built and signed off again.
+  does that step of ``make signoff``. One trial of leakage recovery by sizing
+  in the timing ECO, outside the repository, stopped on the ECO's own check
+  (a cell that it did not change moved) and was not pursued.
 * The gated equivalence's failure run, a pass gate without its
   ``crc_fail_valid`` term, ends with no answer (``INCONCLUSIVE``, exit 2), so
   the proof fails on it but names no counterexample. The difference shows only

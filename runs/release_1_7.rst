@@ -318,9 +318,13 @@ plan's bound of no rise. The clock network leaks 0.6 uW more (1,137 cells
 against 1,042: the 14 gates and the buffers of their branches), the registers
 0.1 uW more, and the logic 0.6 uW less. ``make power-breakdown-1-7`` fails on
 it (``slow-corner leakage 55.676 uW is over the bound of 55.591 uW``), and it
-is open. A leakage recovery by sizing on paths with slack beyond the stages'
-margins, which the plan weighed and did not take, was not tried; the layout
-would have to be built and signed off again.
+is open. Without the spares the base layout leaks 54.358 uW, so closing it
+takes 0.086 uW out of the base. A leakage recovery by sizing, which the plan
+weighed and did not take, was tried once outside the repository: the timing
+ECO with ``repair_timing -recover_power 100`` and 0.3 ns of setup kept, in a
+variant of its own. The ECO's own check stopped it, since the recovery moved a
+cell that it did not change (``eco: FAIL _36668_ moved``), and it was not
+pursued; the layout would have to be built and signed off again.
 
 Project checks
 --------------

@@ -107,7 +107,8 @@ Release 1.7 at 120 MHz:
   55.591 uW, against the target of no rise. The 14 gates and the buffers of
   their branches leak 0.6 uW more and the logic 0.6 uW less.
   `make power-breakdown-1-7` fails on it, and so does that step of
-  `make signoff`. A leakage recovery by sizing was not tried.
+  `make signoff`. One trial of a leakage recovery by sizing stopped on the
+  timing ECO's own check and was not pursued.
 - The gated equivalence's failure run ends with no answer (exit 2), not with a
   counterexample: the bad input differs only past a reset's sweep and a pass.
 - Gates on the skids' parked registers and stricter enables on the skids' and
