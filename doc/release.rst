@@ -31,7 +31,7 @@ more clock gates (``eco/1_7/rtl.patch``), laid out again in release 1.3's
 floorplan, with its macros, grid and feed points, as the flow variants
 ``release_1_7_base`` and ``release_1_7`` (release 1.5's spare plan on the
 former's final database). The 133 MHz grade stays at release 1.6. The figures
-below come from commit ``5d052bc``.
+below come from commit ``e7404de``.
 
 What changes
 ~~~~~~~~~~~~
@@ -71,6 +71,11 @@ outline kept, equivalence with release 1.7's synthesized netlist, the gate-level
 runs of both netlists, DRC, LVS, antennas and router violations clean, IR drop
 0.056% on ``VDD`` and 0.064% on ``VSS``, and the goals ``power_mw`` at most 40.0
 (33.49), setup at least 0.2 ns (+0.840) and hold at least 0.05 ns (+0.071).
+A clean build of commit ``e7404de`` rebuilt releases 1.0 to 1.7 to their
+recorded checksums, and its release runs of ``signoff/mce_release_1_7.toml``
+and ``signoff/mce_133_release_1_6.toml`` gave SIGNOFF PASS (32 checks each),
+release 1.6's nine bench faults failing their runs on release 1.7's sources and
+the record matching the whole run's figures.
 
 
 Closed in release 1.7

@@ -661,6 +661,16 @@ something is named in the second column.
      - 0
      - 41,284
      - 716,429
+   * - release 1.7 and the 133 MHz grade's release 1.6, clean build of e7404de, release runs side by side
+     - release_1_7.rst
+     - GDS and sign-off, SIGNOFF PASS in both, with the faults and the record
+     - +0.840, +0.290
+     - 0.00
+     - +0.071, +0.072
+     - -
+     - 0
+     - 41,284, 41,231
+     - 716,429, 713,360
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the

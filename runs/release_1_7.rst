@@ -5,7 +5,7 @@ Release 1.7 is a new build of the 120 MHz grade's base layers from release 1.6's
 patched RTL with 14 more clock gates (``eco/1_7/rtl.patch``), in release 1.3's
 floorplan. This record gives the runs that built and judged it, in order, with
 the ones that were not kept. The figures of the kept runs come from the
-scripts of commit ``5d052bc``.
+scripts of commit ``e7404de``, whose clean build rebuilt them.
 
 Order of work
 -------------
@@ -362,4 +362,26 @@ CI
 passed 18 steps in 19 minutes 52 s, release 1.7's bench, early-word case,
 synthesis with both proofs, placement and placed equivalence among them.
 
+Clean build
+-----------
+
+A clean clone of commit ``5d052bc`` stopped ``make signoff`` at its
+``layout-1-7`` step, since the spare stage found no base variant; commit
+``e7404de`` builds the base first. A clean clone of ``e7404de``, with an empty
+build folder, then rebuilt the eleven layouts of releases 1.0 to 1.7 to their
+recorded checksums in 53 minutes, release 1.7's two among them
+(``56bc1e5850dd`` and ``5a9bf2c2f456``, as the main build's), and both
+proofs passed. Its release runs, side by side in 96 minutes, gave:
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 1904 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mce-release-1-7: 32 passed; not applicable: lock, levels
+   SIGNOFF PASS mce-133-release-1-6: 32 passed; not applicable: lock, levels
+
+Release 1.6's nine bench faults, planted under release 1.7's patches, each
+failed their run. The later steps of this build, the project checks, the
+early-word case, the failure runs, the power breakdown and the views, had not
+ended when this was written.
 

@@ -55,11 +55,14 @@ each in the configuration's own sign-off run.
 | stray `fmt_rd` word 1 to 20 `chan_clk` edges before a `BAND_READ`, at 100 and 60 MHz | dropped | dropped, every pass | dropped, every pass | bench `+test=stray` |
 | word inside the 50 ns after a `BAND_READ`, which breaks the port rule | dropped, or the pass fails and retires nothing | dropped at edges 1 to 4 (100 MHz) and 1 and 2 (60 MHz), status 5 and nothing retired at the last edge, with `bm_img` ready or stalled, as release 1.6 at 120 MHz | dropped at edges 1 to 3 (100 MHz) and 1 or 1 and 2 (60 MHz), status 5 and nothing retired at every later edge | bench's early-word case in `+test=random +seed=2 +then=stray` |
 
-Release 1.7's figures come from the layout that the scripts of commit `5d052bc` build
+Release 1.7's figures come from the layout that the scripts of commit `e7404de` build
 (final DEF `5a9bf2c2f456`), read by the whole sign-off run with `--record` of
 `signoff/mce_release_1_7.toml`, by `make release-1-7-checks`, `make
 release-1-7-early-word`, `make power-breakdown-1-6` and `make power-breakdown-1-7`,
-and by `make views` (run record Power recovery of release 1.7). Release 1.6's come from
+and by `make views` (run record Power recovery of release 1.7). A clean build
+of that commit rebuilt every layout to its checksum, and its release runs of
+release 1.7 and of the 133 MHz grade's release 1.6 gave SIGNOFF PASS (32
+checks each, the nine bench faults and the record among them). Release 1.6's come from
 the layout of commit `f7d8cd5`, read by the whole sign-off run with `--record`
 of `signoff/mce_133_release_1_6.toml`, by `make release-1-6-133-checks` and by
 `make power-breakdown-1-6-133`. The release note holds the table of releases
