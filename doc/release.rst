@@ -75,7 +75,9 @@ A clean build of commit ``e7404de`` rebuilt releases 1.0 to 1.7 to their
 recorded checksums, and its release runs of ``signoff/mce_release_1_7.toml``
 and ``signoff/mce_133_release_1_6.toml`` gave SIGNOFF PASS (32 checks each),
 release 1.6's nine bench faults failing their runs on release 1.7's sources and
-the record matching the whole run's figures.
+the record matching the whole run's figures. The build's ``make signoff`` ran
+all 21 steps in one piece in 3 hours 9 minutes: 20 passed, and ``power`` failed
+on the open leakage item below.
 
 
 Closed in release 1.7

@@ -381,7 +381,16 @@ proofs passed. Its release runs, side by side in 96 minutes, gave:
    SIGNOFF PASS mce-133-release-1-6: 32 passed; not applicable: lock, levels
 
 Release 1.6's nine bench faults, planted under release 1.7's patches, each
-failed their run. The later steps of this build, the project checks, the
-early-word case, the failure runs, the power breakdown and the views, had not
-ended when this was written.
+failed their run. Then both grades' project checks, the early-word case, the
+gated proof's failure run (``INCONCLUSIVE``, as on the main build), the power
+breakdown's failure run, both grades' views and the views' failure runs
+passed. ``make signoff`` ran all 21 steps in one piece in 3 hours 9 minutes
+(11,314 s) and ended with one step failed, ``power``, on the open leakage
+item:
+
+.. code-block:: text
+
+   power-breakdown: FAIL slow-corner leakage 55.676 uW is over the bound of 55.591 uW
+   signoff: 11314 s; failed: power
+   20 passed, 1 failed
 

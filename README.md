@@ -62,7 +62,9 @@ release-1-7-early-word`, `make power-breakdown-1-6` and `make power-breakdown-1-
 and by `make views` (run record Power recovery of release 1.7). A clean build
 of that commit rebuilt every layout to its checksum, and its release runs of
 release 1.7 and of the 133 MHz grade's release 1.6 gave SIGNOFF PASS (32
-checks each, the nine bench faults and the record among them). Release 1.6's come from
+checks each, the nine bench faults and the record among them). Its `make
+signoff` ran all 21 steps in one piece in 3 hours 9 minutes; 20 passed, and
+`power` failed on the slow-corner leakage below. Release 1.6's come from
 the layout of commit `f7d8cd5`, read by the whole sign-off run with `--record`
 of `signoff/mce_133_release_1_6.toml`, by `make release-1-6-133-checks` and by
 `make power-breakdown-1-6-133`. The release note holds the table of releases
