@@ -147,12 +147,30 @@ foreach net [$block getNets] {
   }
 }
 
+# Lock every placed cell through the repair where ECO_LOCK_CELLS is set. Sizing a cell that
+# lacks room otherwise pushes a neighbour aside, which the check of moved cells below refuses.
+set repair_locked {}
+if { [info exists ::env(ECO_LOCK_CELLS)] && $::env(ECO_LOCK_CELLS) } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend repair_locked $inst
+    }
+  }
+  puts "eco: [llength $repair_locked] cells locked through the repair"
+}
+
 # Repair setup, then hold, against the margins. The clock tree stays as built, and the
 # options of ECO_SETUP_ARGS and ECO_HOLD_ARGS keep the repair from rebuilding logic or
 # moving cells, since the ECO keeps logic, placement and tree.
 global_route -start_incremental
 repair_timing -setup -setup_margin [dict get $margins setup] -skip_last_gasp {*}$::env(ECO_SETUP_ARGS) -verbose
 repair_timing -hold -hold_margin [dict get $margins hold] {*}$::env(ECO_HOLD_ARGS) -verbose
+foreach inst $repair_locked {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Legalize the new and resized cells while every other cell is locked in place
 set held {}

@@ -285,9 +285,27 @@ foreach bterm $inputs {
 }
 stop_on_failures
 
+# Lock every placed cell through the repair where ECO_LOCK_CELLS is set. Sizing a cell that
+# lacks room otherwise pushes a neighbour aside, which the check of moved cells below refuses.
+set repair_locked {}
+if { [info exists ::env(ECO_LOCK_CELLS)] && $::env(ECO_LOCK_CELLS) } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend repair_locked $inst
+    }
+  }
+  puts "diodes: [llength $repair_locked] cells locked through the repair"
+}
+
 # Repair setup, then hold, against the stage's margins, with the clock tree as built
 repair_timing -setup -setup_margin [dict get $margins setup] -skip_last_gasp {*}$::env(ECO_SETUP_ARGS) -verbose
 repair_timing -hold -hold_margin [dict get $margins hold] {*}$::env(ECO_HOLD_ARGS) -verbose
+foreach inst $repair_locked {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Legalize the diodes and the new and resized cells while every other cell is locked
 proc lock_start_cells {} {

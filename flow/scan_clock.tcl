@@ -8,6 +8,7 @@ set units [$block getDbUnitsPerMicron]
 set scan_net [[$block findBTerm scan_clk] getNet]
 set nets [list $scan_net]
 set muxes {}
+set mux_copies {}
 while { $nets != {} } {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
@@ -19,6 +20,7 @@ while { $nets != {} } {
     if { [[$iterm getMTerm] getName] == "A1" } {
       set functional [clock_source [[$inst findITerm A0] getNet]]
       dict set muxes $functional $inst
+      dict lappend mux_copies $functional $inst
     } elseif { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
       set port_buffer $inst
       lappend nets [[$inst findITerm X] getNet]
@@ -80,6 +82,16 @@ $delay setPlacementStatus PLACED
 set delayed [odb::dbNet_create $block scan_clock_delayed]
 [$delay findITerm X] connect $delayed
 $chan_input connect $delayed
+
+# Feed every copy of the chan_clk mux from the delayed branch too, since the tree builder
+# may have split the mux to share out its loads
+foreach copy [dict get $mux_copies chan_clk] {
+  if { $copy != $chan_mux } {
+    [$copy findITerm A1] disconnect
+    [$copy findITerm A1] connect $delayed
+    puts "Scan clock: [$copy getName] is a copy of the chan_clk mux and takes the delayed branch too"
+  }
+}
 $port_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
 
 # Choose the cell beside the mux whose delay brings the two trees level. SCAN_CLOCK_REPEATERS may
