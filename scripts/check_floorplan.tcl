@@ -535,7 +535,27 @@ check constraints {
   set file [open $report]
   set text [string trim [read $file]]
   close $file
-  verdict constraints [expr {$text == ""}] "unconstrained endpoints: [expr {$text == "" ? "none" : $text}]"
+
+  # Count an endpoint that only a set_max_delay from an unclocked port bounds, such as the
+  # first stage of a reset synchronizer, as constrained, since the timer times it against
+  # that bound. Every other line of the report fails.
+  set unbounded {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if { $name eq "" || [regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $name] } {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    set paths [expr {[llength $pins] == 1 ? [find_timing_paths -to $pins -path_delay max -group_path_count 1] : {}}]
+    if { [llength $paths] == 1 && [get_property [get_property [lindex $paths 0] startpoint] is_port] } {
+      puts [format "check_floorplan: note: %s is bounded only by a path delay from %s, slack %+.3f ns" $name \
+        [get_full_name [get_property [lindex $paths 0] startpoint]] [get_property [lindex $paths 0] slack]]
+    } else {
+      lappend unbounded $name
+    }
+  }
+  verdict constraints [expr {$unbounded == {}}] \
+    "unconstrained endpoints: [expr {$unbounded == {} ? "none" : [join $unbounded {, }]}]"
 }
 
 # Check legality: macros on the manufacturing grid, every cell legally placed
