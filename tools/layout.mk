@@ -1,9 +1,13 @@
 # Layout tool options
 
 # Build the clock trees with IHP's fanout limit on the leaves, and bound their
-# skew, which the tree builder otherwise spends on timing
+# skew, which the tree builder otherwise spends on timing. A variant that sets
+# CTS_KEEP_GATES=1 also keeps the gates of the clock network whole: the tree
+# builder split the 133 MHz grade's chan_clk mux in release 1.8, which left the
+# port on two cells with no buffer between.
 LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -max_skew 0.25
+	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -max_skew 0.25 \
+	$(if $(filter 1,$(CTS_KEEP_GATES)),-no_gate_clones)
 
 # Keep the timing ECO on the routed database from rebuilding logic and from moving the
 # cells that it does not change, and have its hold repair pad only the ends under the
