@@ -46,6 +46,17 @@ proc tree_taps { root } {
   return $taps
 }
 
+# Tell whether a macro clock pin's slew is within SRAM_CLOCK_MAX_SLEW, where that is set. A
+# small buffer that hits its arrival can drive the long wire to the macro too slowly.
+proc slew_allowed { macro_name pin_name } {
+  if { ![info exists ::env(SRAM_CLOCK_MAX_SLEW)] || $::env(SRAM_CLOCK_MAX_SLEW) eq "" } {
+    return 1
+  }
+  set pin [get_pins $macro_name/$pin_name]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  return [expr {$slew <= $::env(SRAM_CLOCK_MAX_SLEW)}]
+}
+
 # Find the late arrival that a macro clock pin is aimed at
 proc pin_target { entry } {
   lassign $entry macro_name pin_name buffer_name root_name clock offset
@@ -129,12 +140,17 @@ proc choose_tap { entry target } {
     set net [lindex $candidate 0]
     foreach size $::env(SRAM_CLOCK_BUFFER_SIZES) {
       set error [expr {abs([try_tap $entry $net $size] - $target)}]
-      if { $best == "" || $error < [lindex $best 2] } {
-        set best [list $net $size $error]
+      set allowed [slew_allowed $macro_name $pin_name]
+      if { $best == "" || ($allowed && ![lindex $best 3])
+           || ($allowed == [lindex $best 3] && $error < [lindex $best 2]) } {
+        set best [list $net $size $error $allowed]
       }
     }
   }
-  lassign $best net size error
+  lassign $best net size error allowed
+  if { !$allowed } {
+    puts "Skew schedule: no size on the best taps keeps $macro_name/$pin_name within a slew of $::env(SRAM_CLOCK_MAX_SLEW) ns"
+  }
   try_tap $entry $net $size
   set_dont_touch [get_cells $buffer_name]
   puts [format "Skew schedule: %s/%s on %s by %s, %+.3f ns from its aim of %.3f ns" \
@@ -155,8 +171,10 @@ proc size_schedule_buffers { } {
       $buffer swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
       set error [expr {[get_property [get_pins $macro_name/$pin_name] arrival_max_rise] - $target}]
-      if { $best == "" || abs($error) < abs([lindex $best 1]) } {
-        set best [list $size $error]
+      set allowed [slew_allowed $macro_name $pin_name]
+      if { $best == "" || ($allowed && ![lindex $best 2])
+           || ($allowed == [lindex $best 2] && abs($error) < abs([lindex $best 1])) } {
+        set best [list $size $error $allowed]
       }
     }
     $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
