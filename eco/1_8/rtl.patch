@@ -290,7 +290,7 @@
    // Report the end of the pass
 --- a/rtl/mce_reset_sync.sv
 +++ b/rtl/mce_reset_sync.sv
-@@ -4,25 +4,30 @@
+@@ -4,25 +4,31 @@
    input  logic clk,
    input  logic rst_n,
    input  logic scan_mode,
@@ -301,7 +301,7 @@
  
    logic stage1_q;
    logic stage2_q;
-+  logic stage3_q;
++  logic reset_q;
  
 -  // Assert at once, release after two edges
 -  always_ff @(posedge clk or negedge rst_n) begin
@@ -314,22 +314,23 @@
 -    end
 +  // Sample both edges of the reset
 +  //
-+  // The domain enters reset, as it leaves it, three or four edges after the
-+  // port changes. The port registers clear through their data inputs from the
-+  // second stage at the edge at which the third stage resets the logic behind
-+  // them, so a reset changes the ports only as an edge does, within their
-+  // budgets. The clock must run while the reset is low.
++  // The logic enters reset at the third edge after the port falls and leaves
++  // it at the second after the port rises (one more edge when the change
++  // comes within the first edge's setup and hold window). The port registers
++  // clear through their data inputs from the second stage at the same edges,
++  // so a reset changes the ports only as an edge does, within their budgets.
++  // The clock must run while the reset is low.
 +  always_ff @(posedge clk) begin
 +    stage1_q <= rst_n;
 +    stage2_q <= stage1_q;
-+    stage3_q <= stage2_q;
++    reset_q  <= stage1_q | stage2_q;
    end
  
    // The port drives the reset in scan mode, so that a 0 shifted through the
 -  // second stage never resets the domain.
 -  assign rst_n_sync = scan_mode ? rst_n : stage2_q;
 +  // stages never resets the domain, and the ports are never cleared.
-+  assign rst_n_sync = scan_mode ? rst_n : stage3_q;
++  assign rst_n_sync = scan_mode ? rst_n : reset_q;
 +  assign port_clear = ~stage2_q & ~scan_mode;
  
  endmodule
