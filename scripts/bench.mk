@@ -50,6 +50,8 @@ bench-band: $(BENCH_DIR)/cells.v
 # STRAY_TEST picks another test of the same kind, and STRAY_LINES the log lines that it shows.
 STRAY_TEST ?= stray
 STRAY_LINES ?= stray word|Error|BENCH
+# Plusargs of the run beyond the test and seed, such as a grade's +period_ns
+STRAY_PLUSARGS ?=
 STRAY_DIR = $(BENCH_DIR)/$(STRAY_TEST)
 STRAY_SOURCES = $(BENCH_DIR)/cells.v tests/clock_gate_model.v $(BENCH_MACRO_MODELS) $(RTL) $(BENCH_FILES)
 
@@ -60,7 +62,7 @@ bench-stray: $(BENCH_DIR)/cells.v
 	$(call bench_build,$(STRAY_DIR)/obj) $(STRAY_SOURCES) > $(STRAY_DIR)/build.log 2>&1 \
 		|| { tail -20 $(STRAY_DIR)/build.log; exit 1; }
 	@echo "bench-stray: running +test=$(STRAY_TEST), log $(STRAY_DIR)/$(STRAY_TEST).log"
-	$(STRAY_DIR)/obj/$(BENCH_PROGRAM) +test=$(STRAY_TEST) +seed=1 > $(STRAY_DIR)/$(STRAY_TEST).log 2>&1; \
+	$(STRAY_DIR)/obj/$(BENCH_PROGRAM) +test=$(STRAY_TEST) +seed=1 $(STRAY_PLUSARGS) > $(STRAY_DIR)/$(STRAY_TEST).log 2>&1; \
 		status=$$?; grep -E '$(STRAY_LINES)' $(STRAY_DIR)/$(STRAY_TEST).log | tail -12; \
 		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(STRAY_DIR)/$(STRAY_TEST).log; then \
 			echo "bench-stray: FAIL, exit $$status"; exit 1; fi
