@@ -34,6 +34,9 @@ include scripts/release_1_6.mk
 # Release 1.7, power recovery on the 120 MHz grade, a new build of its base layers
 include scripts/release_1_7.mk
 
+# Release 1.8, port repairs on both grades, a new build of each
+include scripts/release_1_8.mk
+
 include scripts/power.mk
 
 .PHONY: all synth sizing equivalence bench early ci FORCE

@@ -213,25 +213,25 @@ signoff-133:
 # Continuous integration, to be run by the Makefile's ci target
 ci-steps:
 	tclsh scripts/run_steps.tcl ci \
-		"bench=signoff run signoff/mce.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
-		"release-1-3-bench=$(STEP) release-1-3-sources && signoff run signoff/mce_release_1_3.toml -j $(SIGNOFF_CORES) \
-			--only lock,design,bench --out build/signoff/ci_release_1_3" \
-		"release-1-6-early-word=$(STEP) release-1-6-early-word" \
-		"release-1-7-bench=$(STEP) release-1-7-sources && signoff run $(RELEASE_1_7_CONFIG) -j $(SIGNOFF_CORES) \
-			--only lock,design,bench --out build/signoff/ci_release_1_7" \
-		"release-1-7-early-word=$(STEP) release-1-7-early-word" \
-		"release-1-7-equivalence=$(STEP) release-1-7-equivalence && $(STEP) release-1-7-gated-equivalence" \
-		"release-1-7-place=$(STEP) release-1-7-base-place" \
-		"release-1-7-equivalence-placed=$(RELEASE_1_7_STEP) equivalence-placed \
-			PLACED_DATABASE=$(RELEASE_1_7_BASE_RESULTS)/3_place.odb" \
-		"equivalence=$(STEP) equivalence" \
-		"place=$(STEP) place" \
-		"floorplan=$(STEP) place-check" \
-		"equivalence-placed=$(STEP) equivalence-placed" \
-		"early=$(STEP) early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def" \
-		"scan=$(STEP) check-scan" \
-		"four-state=$(STEP) check-four-state" \
-		"grade-133-equivalence=$(STEP) grade-133-equivalence" \
-		"grade-133-place=$(STEP) grade-133-place-def" \
-		"grade-133-early=$(STEP) grade-133-sources && signoff run $(GRADE_133_CONFIG) -j $(SIGNOFF_CORES) \
-			--early $(GRADE_133_RESULTS)/3_place.def --out build/signoff/early_133"
+		"bench=$(STEP) release-1-8-sources && signoff run $(RELEASE_1_8_CONFIG) -j $(SIGNOFF_CORES) \
+			--only lock,design,bench,coverage,mutants --out build/signoff/ci" \
+		"bench-133=$(STEP) release-1-8-133-sources && signoff run $(RELEASE_1_8_133_CONFIG) -j $(SIGNOFF_CORES) \
+			--only lock,design,bench --out build/signoff/ci_133" \
+		"repairs=$(STEP) release-1-8-repairs" \
+		"early-word=$(STEP) release-1-8-early-word" \
+		"equivalence=$(STEP) release-1-8-equivalence" \
+		"place=$(STEP) release-1-8-base-place-def" \
+		"floorplan=$(STEP) release-1-8-base-place-check" \
+		"equivalence-placed=$(RELEASE_1_8_STEP) equivalence-placed PLACED_DATABASE=$(RELEASE_1_8_BASE_RESULTS)/3_place.odb" \
+		"early=signoff run $(RELEASE_1_8_CONFIG) -j $(SIGNOFF_CORES) --early $(RELEASE_1_8_BASE_RESULTS)/3_place.def \
+			--out build/signoff/early" \
+		"scan=$(RELEASE_1_8_STEP) check-scan SCAN_DATABASE=$(RELEASE_1_8_BASE_RESULTS)/3_place.odb \
+			SCAN_CHAINS=$(RELEASE_1_8_BASE_REPORTS)/scan_chains.txt" \
+		"four-state=$(RELEASE_1_8_STEP) check-four-state" \
+		"equivalence-133=$(STEP) release-1-8-133-equivalence" \
+		"place-133=$(STEP) release-1-8-133-base-place-def" \
+		"floorplan-133=$(STEP) release-1-8-133-base-place-check" \
+		"equivalence-placed-133=$(RELEASE_1_8_133_STEP) equivalence-placed \
+			PLACED_DATABASE=$(RELEASE_1_8_133_BASE_RESULTS)/3_place.odb" \
+		"early-133=signoff run $(RELEASE_1_8_133_CONFIG) -j $(SIGNOFF_CORES) --early $(RELEASE_1_8_133_BASE_RESULTS)/3_place.def \
+			--out build/signoff/early_133"

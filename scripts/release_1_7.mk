@@ -169,10 +169,10 @@ power-breakdown-1-7:
 RELEASE_1_7_SIGNOFF = signoff run $(RELEASE_1_7_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/mce_release_1_7 \
 	> build/signoff/mce_release_1_7.log 2>&1
 
-.PHONY: signoff
+.PHONY: signoff-1-7
 
-signoff:
-	tclsh scripts/run_steps.tcl signoff \
+signoff-1-7:
+	tclsh scripts/run_steps.tcl signoff_1_7 \
 		"layout-1-0=$(STEP) synth place cts grt route final gds" \
 		"layout-1-2=$(STEP) function-eco" \
 		"layout-1-3=$(STEP) release-1-3" \
