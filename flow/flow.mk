@@ -669,3 +669,77 @@ release-1-7-gates-image: $(RELEASE_1_7_RESULTS)/6_final.def flow/fix_image.tcl s
 
 release-1-7-gate-report: $(RELEASE_1_7_RESULTS)/6_final.def
 	$(RELEASE_1_7_MAKE) run RUN_SCRIPT=$(abspath flow/gate_report.tcl) RUN_LOG_NAME_STEM=gate_report
+
+# Release 1.8: each grade's release 1.8 RTL synthesized at its period and laid out again by that
+# grade's stages, in release 1.3's floorplan with its macros, grid and pins, then release 1.5's
+# spare plan on the final database. The 120 MHz grade takes release 1.7's settings, the 133 MHz
+# grade the grade's own.
+RELEASE_1_8_BASE_VARIANT = release_1_8_base
+# Both grades' repairs after routing lock every placed cell, since on the 133 MHz grade the
+# sizing pushed neighbours of cells that lacked room aside, which the stages' own check refuses.
+RELEASE_1_8_STAGE_SETTINGS = $(GRADE_133_STAGE_SETTINGS) ECO_LOCK_CELLS=1
+# The clock tree keeps its gates whole, and the skew schedule picks no macro clock buffer whose
+# pin slew, estimated on the placement, is over 0.45 ns, so that the routed pin keeps under the
+# macros' 0.595 ns. On the 133 MHz grade the tree builder split the chan_clk mux, and a buf_1
+# that hit bank 1's aim gave its clock pin 0.613 ns at the slow corner.
+RELEASE_1_8_TREE_SETTINGS = CTS_KEEP_GATES=1 SRAM_CLOCK_MAX_SLEW=0.45
+RELEASE_1_8_FLOW = FLOW_VARIANT=$(RELEASE_1_8_BASE_VARIANT) FLOW_NETLIST=$(RELEASE_1_8_NETLIST) \
+	FLOW_SDC=constraints/mce_func.sdc PINS_FILE=$(GRADE_133_PINS) FLOW_SETTINGS_FILES=flow/pins_release_1_3.tcl \
+	SCAN_CLOCK_REPEATERS='$(RELEASE_1_7_SCAN_CLOCK_REPEATERS)' $(RELEASE_1_8_TREE_SETTINGS) \
+	FLOW_SETTINGS='PINS_FILE=$(GRADE_133_PINS) SCAN_CLOCK_REPEATERS=$(RELEASE_1_7_SCAN_CLOCK_REPEATERS) \
+	$(RELEASE_1_8_TREE_SETTINGS)' \
+	FLOW_STAGE_SETTINGS='$(RELEASE_1_8_STAGE_SETTINGS)' \
+	FLOW_STAGE_SCRIPTS='flow/signoff_parasitics.tcl flow/views_parasitics.tcl'
+RELEASE_1_8_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(RELEASE_1_8_BASE_VARIANT)
+RELEASE_1_8_BASE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(RELEASE_1_8_BASE_VARIANT)
+
+RELEASE_1_8_133_BASE_VARIANT = release_1_8_133_base
+RELEASE_1_8_133_FLOW = FLOW_VARIANT=$(RELEASE_1_8_133_BASE_VARIANT) FLOW_NETLIST=$(RELEASE_1_8_133_NETLIST) \
+	FLOW_SDC=$(GRADE_133_SDC) SRAM_CLOCK_EARLY_BY_MACRO='$(GRADE_133_CLOCK_EARLY)' SRAM_CLOCK_BUFFER_AT_TAP=1 \
+	PINS_FILE=$(GRADE_133_PINS) ECO_SETUP_MARGIN=$(GRADE_133_ECO_SETUP_MARGIN) FLOW_SETTINGS_FILES=flow/pins_release_1_3.tcl \
+	$(RELEASE_1_8_TREE_SETTINGS) \
+	FLOW_SETTINGS='SRAM_CLOCK_EARLY_BY_MACRO=$(GRADE_133_CLOCK_EARLY) SRAM_CLOCK_BUFFER_AT_TAP=1 PINS_FILE=$(GRADE_133_PINS) \
+	ECO_SETUP_MARGIN=$(GRADE_133_ECO_SETUP_MARGIN) $(RELEASE_1_8_TREE_SETTINGS)' \
+	FLOW_STAGE_SETTINGS='$(RELEASE_1_8_STAGE_SETTINGS)' \
+	FLOW_STAGE_SCRIPTS='flow/signoff_parasitics.tcl flow/views_parasitics.tcl'
+RELEASE_1_8_133_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mce/$(RELEASE_1_8_133_BASE_VARIANT)
+RELEASE_1_8_133_BASE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mce/$(RELEASE_1_8_133_BASE_VARIANT)
+
+.PHONY: release-1-8-base release-1-8-133-base
+
+# Run a layout target of the block on a grade's release 1.8 netlist
+release-1-8-base: release-1-8-base-gds
+release-1-8-133-base: release-1-8-133-base-gds
+
+release-1-8-base-place release-1-8-base-cts release-1-8-base-grt release-1-8-base-route release-1-8-base-final \
+		release-1-8-base-gds release-1-8-base-place-report release-1-8-base-schedule-report release-1-8-base-place-def \
+		release-1-8-base-place-check release-1-8-base-place-image release-1-8-base-layout-image: release-1-8-base-%:
+	$(MAKE) --no-print-directory $(RELEASE_1_8_FLOW) $*
+
+release-1-8-133-base-place release-1-8-133-base-cts release-1-8-133-base-grt release-1-8-133-base-route \
+		release-1-8-133-base-final release-1-8-133-base-gds release-1-8-133-base-place-report \
+		release-1-8-133-base-schedule-report release-1-8-133-base-place-def release-1-8-133-base-place-check \
+		release-1-8-133-base-place-image release-1-8-133-base-layout-image: release-1-8-133-base-%:
+	$(MAKE) --no-print-directory $(RELEASE_1_8_133_FLOW) $*
+
+# Spare cells of release 1.5's plan on each grade's release 1.8 final database
+RELEASE_1_8_VARIANT = release_1_8
+RELEASE_1_8_START = $(RELEASE_1_8_BASE_VARIANT)
+RELEASE_1_8_CHECKSUM = a1b192a08296
+RELEASE_1_8_PLACES = flow/spares_1_8.txt
+RELEASE_1_8_SDC = constraints/mce_func.sdc
+RELEASE_1_8_SYNTH = $(RELEASE_1_8_BASE_VARIANT)
+RELEASE_1_8_TITLE = Spare cells of release 1.5 on release 1.8, the 120 MHz grade
+RELEASE_1_8_IMAGE = $(RELEASE_1_8_REPORTS)/spares_marked.png
+
+RELEASE_1_8_133_VARIANT = release_1_8_133
+RELEASE_1_8_133_START = $(RELEASE_1_8_133_BASE_VARIANT)
+RELEASE_1_8_133_CHECKSUM = 6233c773fe06
+RELEASE_1_8_133_PLACES = flow/spares_1_8_133.txt
+RELEASE_1_8_133_SDC = constraints/mce_133_func.sdc
+RELEASE_1_8_133_SYNTH = $(RELEASE_1_8_133_BASE_VARIANT)
+RELEASE_1_8_133_TITLE = Spare cells of release 1.5 on release 1.8, the 133 MHz grade
+RELEASE_1_8_133_IMAGE = $(RELEASE_1_8_133_REPORTS)/spares_marked.png
+
+$(eval $(call spare_grade,RELEASE_1_8,release-1-8))
+$(eval $(call spare_grade,RELEASE_1_8_133,release-1-8-133))

@@ -21,6 +21,9 @@ endif
 # Release 1.7's views at 120 MHz, a new build of the base layers, come from its variant, with the
 # skew schedule derived again on its tree:
 #   make views VIEWS_VARIANT=release_1_7 VIEWS_DIR=build/mce/views_1_7
+# Release 1.8's views of both grades, new builds with the port repairs, come from their variants:
+#   make views VIEWS_VARIANT=release_1_8 VIEWS_DIR=build/mce/views_1_8
+#   make views VIEWS_VARIANT=release_1_8_133 VIEWS_DIR=build/mce/views_1_8_133
 VIEWS_VARIANT = release_1_3
 VIEWS_DIR = build/mce/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
@@ -49,6 +52,9 @@ VIEWS_SCHEDULE_release_1_5_133 = flow/skew_schedule_133.csv
 VIEWS_SDC_func_release_1_6_133 = constraints/mce_133_func.sdc
 VIEWS_SCHEDULE_release_1_6_133 = flow/skew_schedule_133.csv
 VIEWS_SCHEDULE_release_1_7 = flow/skew_schedule_1_7.csv
+VIEWS_SCHEDULE_release_1_8 = $(RELEASE_1_8_SCHEDULE)
+VIEWS_SDC_func_release_1_8_133 = constraints/mce_133_func.sdc
+VIEWS_SCHEDULE_release_1_8_133 = $(RELEASE_1_8_133_SCHEDULE)
 VIEWS_SDC_func = $(or $(VIEWS_SDC_func_$(VIEWS_VARIANT)),constraints/mce_func.sdc)
 VIEWS_SDC_shift = $(or $(VIEWS_SDC_shift_$(VIEWS_VARIANT)),constraints/mce_shift.sdc)
 VIEWS_SCHEDULE = $(or $(VIEWS_SCHEDULE_$(VIEWS_VARIANT)),flow/skew_schedule.csv)
@@ -209,6 +215,8 @@ VIEWS_SIGNOFF_release_1_5_133 = build/signoff/mce_133_release_1_5
 VIEWS_SIGNOFF_release_1_6 = build/signoff/mce_release_1_6
 VIEWS_SIGNOFF_release_1_6_133 = build/signoff/mce_133_release_1_6
 VIEWS_SIGNOFF_release_1_7 = build/signoff/mce_release_1_7
+VIEWS_SIGNOFF_release_1_8 = build/signoff/mce_release_1_8
+VIEWS_SIGNOFF_release_1_8_133 = build/signoff/mce_133_release_1_8
 VIEWS_SIGNOFF = $(VIEWS_SIGNOFF_$(VIEWS_VARIANT))
 VIEWS_SIGNOFF_TOLERANCE = 0.010
 
