@@ -82,9 +82,8 @@ set_false_path -hold -to $flush_stages
 
 # Reset ports
 set reset_ports [get_ports {core_rst_n chan_rst_n}]
-# Both resets assert asynchronously and in this mode reach only their own reset synchronizers.
-# Bound them from the ports.
+# The resets are asynchronous to both clocks and in this mode reach only the first stage of
+# their own synchronizer. Bound them from the ports as the pointers are bounded.
 set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
-# Release the resets without a removal check at the ports, since each synchronizer releases
-# its domain on its own clock.
+# Sample them without a hold check, since the clocks keep no phase with them.
 set_false_path -hold -from $reset_ports

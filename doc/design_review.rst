@@ -985,3 +985,186 @@ cycle left ungated in processes of their own.
      - The counts are corrected (14 gates, 2,236 more registers behind a
        gate, 5,100 of the 6,156 logic registers, the 128 spare flops aside).
      - the plan's tables
+
+Review of the port repairs of release 1.8
+-----------------------------------------
+
+Release 1.8 repairs three port faults of both grades with one RTL patch (rows
+E1 to E3). The review worked each repair through the patched RTL of both
+grades by its cycle counts, at every order of the events that meet in it, and
+reports the cases below. It ran the four-state run on the patched RTL and on
+the synthesized netlists of both grades (all four pass), the same bench with
+its first six edges printed, and a timing run of the synchronized resets'
+assertion with the preset and clear arcs enabled on release 1.3's routed
+database and on the 133 MHz grade's base layout. These runs used the form of
+the reset repair that row E4 describes, in which the port registers cleared
+through their clear pins. It ran no test of the release's bench patch, which
+did not exist yet.
+
+These cases were found to hold. A ``RESUME`` accepted before the edge at which
+the ``CANCEL`` enters the request skid, between that edge and its transfer, or
+at the transfer's own edge, does nothing in every order of its take from the
+command skid, including a take in the cycle before the transfer and at it, and
+one accepted after the transfer ends the wait. Back-pressure on ``bm_req`` or
+``bm_cpl`` only stretches those intervals. After a core reset the count, the
+command skid and the wait are cleared, and a ``RESUME`` accepted after the sweep
+while the ``CANCEL`` waits does nothing. An abort by a channel reset in every
+state of a pass, and a second abort, follow the same rules. One bit of count is
+enough, because a second ``CANCEL`` needs a pass that only a ``RESUME`` accepted
+after the first can start, and that ``RESUME`` waits in the in-order command
+skid behind every older one. Every register of the repair is on the free clock
+in the 120 MHz grade. The out-of-step flag is set at the first cycle after the
+last rewrite word has left for the transmit FIFO, with every sector cached and
+with an uncached sector ahead of a cached last one, with one fetched beat in
+five cycles, at 100 and 80 MHz. With a fast fetch or an uncached last sector
+the new term is never true and the check is release 1.6's. Back-pressure on
+``fmt_wr`` or ``bm_img`` only delays the term. A legal status word is never
+flagged, since the read pointer is back at least 67 ns (120 MHz) or 65 ns
+(133 MHz) before it can wait, whatever the merge's state, and in that state
+every band word of the last sector has been taken. A formatter that holds back
+its last band word until the rewrite has drained stays the one case that is not
+caught. With the final synchronizer a reset of either domain needs at
+most 96.7 ns (a core reset at 120 MHz with ``chan_clk`` at 60 MHz, see the
+section Resets of the Plan of the media-cache engine), inside the 150 ns
+minimum. A status word that the formatter side refuses in reset, or takes at
+the edge at which it enters reset, ends in an aborted pass. One taken at an
+earlier edge after the reset has fallen can let the pass retire when the
+synchronizer's first stage resolves late, so the Interface counts it among the
+cases that may end either way (section The check of the Plan of the
+media-cache engine). The reset bypass in scan mode is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - After an abort the ``CANCEL`` waited on ``bm_req`` with
+       ``bm_req_ready`` low while a ``RESUME`` was accepted. The sequencer
+       had started its wait when the ``CANCEL`` entered its request skid, so
+       the ``RESUME`` freed it, and the pending pass's ``BAND_READ`` followed
+       the ``CANCEL`` with no ``RESUME`` after it. The same happened after a
+       core reset, and to a ``RESUME`` accepted before the abort that waited
+       behind 15 ``LOOKUP`` descriptors while ``bm_cpl_ready`` was low.
+     - serious
+     - Each descriptor carries one bit of a count of ``CANCEL`` transfers from
+       its acceptance, and a ``RESUME`` acts only if no ``CANCEL`` has
+       transferred since. The sequencer ignores a ``RESUME`` while its
+       ``CANCEL`` waits in the request skid.
+     - ``+test=resume``, after ``+test=saturate``: both cases, a ``RESUME``
+       at the ``CANCEL``'s own edge and one edge after it, 13 to 16
+       ``LOOKUP`` descriptors ahead; fails on release 1.7's and 1.6's RTL.
+       Faults ``release_1_8_resume_epoch_ignored`` and
+       ``release_1_8_cancel_queue_ignored``
+   * - E2
+     - A band read taken one word early, with every sector cached and the
+       fetched beats one in five cycles, completed with status 0 and retired
+       its extent although the formatter reported a failed rewrite. The flag
+       was set only in the status state, which waits for the last fetched CRC
+       beat, and by then the transmit FIFO had drained.
+     - serious
+     - The flag is also set in the sector state at the last sector's CRC beat
+       once the word register is empty, which is when the last rewrite word
+       has been written.
+     - ``+test=early_cached``, after ``+test=bubble``: 24 passes, every
+       sector cached and an uncached sector first, at 100 and 80 MHz, last
+       band word 0 and not 0, CRC beat held 0 to 24 cycles; fails on release
+       1.7's and 1.6's RTL. Fault ``release_1_8_status_step_late``
+   * - E3
+     - ``core_rst_n`` fell a few hundred picoseconds before the buffer
+       manager's edge while a completion was on offer. The reset cleared
+       ``bm_cpl_valid`` and the data registers at once, each at its own time,
+       so the buffer manager could take a beat with some bits cleared. Every
+       output of both domains could change between edges in this way.
+     - serious
+     - Each reset synchronizer samples the reset at every rising edge of its
+       domain's clock in two stages with no asynchronous clear, and a third
+       register, the OR of the two, resets the domain's logic at the third
+       (fourth) edge after the reset falls and releases it at the second
+       (third) after it rises. The port registers clear through their data
+       inputs from the second stage at the edge at which the logic enters
+       reset, so a beat on offer then transfers whole and every output changes
+       only after an edge. The clock must run while the reset is low.
+     - ``+test=reset_ports``, after ``+test=window``: each domain's reset
+       0.3 ns, half a period and a period less 0.3 ns after an edge with
+       every output stream stalled; the bench's port rule at every edge of
+       every run; fails on release 1.7's and 1.6's RTL. Fault
+       ``release_1_8_reset_one_stage``. The four-state run on both grades
+   * - E4
+     - With the port registers cleared through their clear pins from a
+       two-stage synchronizer, the assertion ran from the second stage through
+       the reset tree and the clear arcs of the port registers to the outputs,
+       and no timing run timed it, since sign-off leaves preset and clear arcs
+       untimed. With the arcs enabled, release 1.3's database misses the
+       ``bm_*`` output budget by 1.699 ns at ``bm_req_data[22]`` (76 of 166
+       outputs) and the ``fmt_*`` budget by 1.497 ns (all 36), and the 133
+       MHz grade's base layout misses by 2.265 ns at ``bm_img_tdata[20]``
+       (165 of 166) and by 1.517 ns on ``fmt_*``. The reset tree takes 3.3 ns
+       and 4.2 ns from the second stage. A beat on offer could then still be
+       torn, at the edge after the domain enters reset. A core reset's flush
+       to the formatter side misses by 0.130 ns on release 1.3.
+     - serious
+     - The port registers have no asynchronous reset. They clear through
+       their data inputs from the inverse of the second stage, at the edge at
+       which the third register resets the logic behind them, and on the
+       formatter side also from the flush. No asynchronous clear reaches an
+       output, so a reset changes each output on its clock-to-output path,
+       which the output budgets time.
+     - ``make release-1-8-reset-ports``, which times preset and clear arcs on
+       each grade's final database and fails on any path from a reset or
+       flush synchronizer through an asynchronous clear to a ``bm_*`` or
+       ``fmt_*`` output. It finds none on either grade's release 1.8
+       database and all 202 outputs on release 1.7's (``make
+       release-1-8-reset-ports-fault``).
+   * - E5
+     - A channel reset asserted 500 ns after a legal status word's transfer
+       aborted the pass when the last sector was cached and its CRC beat came
+       1 us late on ``bm_fetch``, or when ``bm_img_tready`` was held low at
+       the end of the pass. The merge takes the status word only once the
+       last CRC beat has left its word register, against the rule that such a
+       reset aborts nothing.
+     - minor
+     - The rule counts the 100 ns from the later of the status word's
+       transfer and the transfer of the pass's last image beat on ``bm_img``.
+       Nothing is retired by such an abort, and the extents stay in the map.
+     - not simulated
+   * - E6
+     - With the clock running from power-up and the reset low, every control
+       output was unknown until the second rising edge of its clock, and
+       ``fmt_abort`` was low at the first ``chan_clk`` edge, while the
+       Interface had it high throughout a reset. With a stopped clock the
+       domain does not enter reset at all.
+     - minor
+     - The Interface gives the edges at which each port closes and opens,
+       states that the outputs are unknown until the third rising edge of
+       their clock with the reset low, and asks for both clocks to start with
+       both resets low and to run while a reset is low. The Integration notes
+       repeat the power-up rule.
+     - no test; seen in a copy of the four-state bench that prints its first
+       six edges
+   * - E7
+     - A first form that released each domain at the third edge after its
+       reset rose, one edge later than the earlier releases, moved every run
+       after a reset by a cycle. On the 120 MHz grade the locked bench's
+       ``+test=random +seed=1`` and ``+seed=2`` runs then met a scan whose
+       requests fit four map states with different extents. The model waits
+       to settle such a window before it sends the band data, so both runs
+       stopped on their watchdogs under the sign-off simulator.
+     - minor
+     - The release stays at the second edge, as in the earlier releases. The
+       model's wait on a window that the requests cannot settle stays in the
+       locked bench, listed as open.
+     - the sign-off bench of both grades, 16 of 16
+   * - E8
+     - A ``CLEAN`` accepted in the few edges between the fall of
+       ``chan_rst_n`` and the core's flush can start a pass, which the flush
+       then aborts with status 1 and a ``CANCEL``.
+     - minor
+     - None. No pass starts once the formatter side is in reset or flushing,
+       as the Interface states. The bench's long channel reset waits for
+       ``fmt_abort`` before it sends descriptors.
+     - ``+test=reset_chan`` at 133 MHz

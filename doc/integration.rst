@@ -14,15 +14,18 @@ of the media-cache engine.
 Ports
 -----
 
-Inputs are captured in a register at their port and outputs leave a
-register. The budgets are the share of the cycle that the chip's side may use.
-They count from the mean clock arrival at the block's registers, so the chip
-must balance each clock to that mean arrival (see the table at the end). The
-hand-off constraints name a register that stands for that mean. Ports
-are timed as driven by sg13g2_buf_4 and loaded by 20 fF, and the minimum delays
-are 0 ns. An input must therefore not change before the clock edge at the mean
-arrival, and a driver weaker than sg13g2_buf_4 or a load above 20 fF needs the
-budgets redone.
+Inputs are captured in a register at their port, and every output leaves a
+register except ``bm_cmd_ready``, which is the AND of two ``core_clk``
+registers. Both, like every other port register, are cleared by a reset at a
+clock edge, so every output changes only after an edge of its clock. The
+budgets are the share of the cycle that the chip's side may use. They count
+from the mean clock arrival at the block's registers, so the chip must balance
+each clock to that mean arrival (see the table at the end). The hand-off
+constraints name a register that stands for that mean. Ports are timed as
+driven by sg13g2_buf_4 and loaded by 20 fF, and the minimum delays are 0 ns. An
+input must therefore not change before the clock edge at the mean arrival, and
+a driver weaker than sg13g2_buf_4 or a load above 20 fF needs the budgets
+redone.
 
 .. list-table::
    :header-rows: 1
@@ -157,17 +160,25 @@ has transferred, counting a beat sent in the same cycle, and drops any other.
 Resets
 ------
 
-``core_rst_n`` and ``chan_rst_n`` are active low. They may be asserted at any
-time without regard to a clock, and each is released inside the block through a
-synchronizer in its own domain, so they have no timing budget. Each must stay
-low for at least 150 ns with both clocks running, as the section Resets, abort
-and cancel of the Interface of the media-cache engine requires. Keep
-``chan_clk`` running whenever either reset is low.
+``core_rst_n`` and ``chan_rst_n`` are active low and asynchronous to both
+clocks. In ``func`` each reaches only the first stage of its own synchronizer,
+so it has no setup or hold requirement. A reset takes effect only at the edges
+of its own domain's clock that the section Resets, abort and cancel of the
+Interface of the media-cache engine gives, from the third rising edge after it
+falls. The port registers are cleared at that edge through their data inputs,
+so a reset changes the outputs as an edge does, within their output budgets. A
+domain whose clock is stopped does not enter reset. Each reset must stay low
+for at least 150 ns with both clocks running. Keep ``chan_clk`` running
+whenever either reset is low. It may stop only while no pass runs and both
+resets are high. At power-up the ``bm_*`` and ``fmt_*`` outputs are unknown
+until the third rising edge of their clock with the reset low, so start both
+clocks with both resets low.
 
 A reset of either domain alone flushes both crossing FIFOs and aborts a running
 cleaning pass, and the formatter must then end its band read and rewrite while
 ``fmt_abort`` is high. A channel reset asserted more than 100 ns after the
-status word's transfer on ``fmt_rd`` aborts nothing, and the pass retires its
+later of the status word's transfer on ``fmt_rd`` and the transfer of the
+pass's last image beat on ``bm_img`` aborts nothing, and the pass retires its
 extents. After ``scan_mode`` returns low, apply both resets for their minimum
 length before any functional transfer. After a core reset the block clears its map, which takes
 512 ``core_clk`` cycles (4.27 us at 120 MHz, 3.84 us at 133 MHz) with

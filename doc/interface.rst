@@ -7,7 +7,11 @@ beat moves on the rising clock edge at which both valid and ready are high.
 You can hold ready low for any number of cycles on every stream that leaves the
 block, and the block never drops a beat or changes a beat's data while its valid
 is high and ready is low. The block registers every input at its port and drives
-every output from a register.
+every output from a register except ``bm_cmd_ready``. That output is the AND of
+two ``core_clk`` registers, the ready register of the descriptor port and the
+flag that marks the end of the map sweep. A core reset clears both together
+just after the edge at which the core enters reset, so ``bm_cmd_ready`` changes
+only after a rising ``core_clk`` edge.
 
 Ports
 -----
@@ -105,7 +109,7 @@ Ports
      - out
      - 1
      - ``chan_clk``
-     - high while the formatter side is in reset or flushing
+     - high while the formatter ports are closed by a reset or a flush
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_in`` are held low.
 While ``scan_mode`` is high both resets must be held high. Each reset is
@@ -164,7 +168,8 @@ A map entry is 64 bits:
      - sequence tag of the commit that wrote it
 
 Media-cache addresses count sectors. The address of sector ``s`` of an extent
-that starts at sector ``f`` with address ``a`` is ``a + (s - f)``.
+that starts at sector ``f`` with address ``a`` is ``a + (s - f)``, modulo
+2\ :sup:`22`.
 
 Descriptors
 -----------
@@ -285,21 +290,27 @@ beat apart.
      - Extent beats
    * - ``COMMIT``
      - 0 done, 1 crosses a group boundary (nothing changed)
-     - 21:12 the commit's sequence tag, 11:0 zero
+     - 21:12 the commit's sequence tag, 11:0 zero, all of 21:0 zero for
+       status 1
      - the evicted extents, in sector order
    * - ``LOOKUP``
      - 0 miss, 1 hit, 2 the slot holds another extent of this band and group
-     - 21:12 the extent's sequence tag when one follows, else zero
+     - 21:12 the extent's sequence tag when one follows, else zero, 11:0 zero
      - the slot's extent for status 1 and 2
    * - ``CLEAN``
      - 0 done, 1 aborted, 2 busy, 3 done with CRC errors, 4 rewrite failed, 5 band read out of step
      - 21:16 extents in the window, 15:10 extents retired, 9:3 extents left
-       in the map, 2:0 zero
+       in the map, 2:0 zero, all of 21:0 zero for status 2. An aborted pass
+       reports the window and left counts of its scan, which always ends, and
+       0 retired.
      - none
    * - ``CONFIG``
      - 0 done, 1 unknown register, 2 value out of range
      - 21:18 register, 17 zero, 16:0 value as written
      - none
+
+Where several ``CLEAN`` statuses apply, the status is the first of 1, 5, 4
+and 3.
 
 A ``LOOKUP`` hits when the slot of the band and group holds a valid extent with
 the same tag whose range contains the sector.
@@ -311,7 +322,8 @@ Completions of descriptors that go to one bank leave in descriptor order.
 Completions of descriptors to different banks, ``CLEAN`` completions, ``CONFIG``
 completions and the completion of a ``COMMIT`` that crosses a group may leave
 in any order relative to each other. The band and sector fields identify each
-one.
+one, but two ``CLEAN`` descriptors of one band that are outstanding together
+cannot be told apart by their completions.
 
 Commit
 ------
@@ -441,11 +453,16 @@ Cleaning pass
 -------------
 
 A ``CLEAN`` of band ``b`` starts a pass when no pass is running. It takes a copy
-of ``BAND_SIZE`` when it is accepted, and the pass uses that copy, so a later
-``CONFIG`` affects only later passes. One pass runs at a time. A ``CLEAN`` that
-arrives during a pass waits in a one-entry pending register and starts when the
-pass ends, and the descriptors behind it keep flowing. A ``CLEAN`` that finds
-the pending register full completes at once with status 2 (busy).
+of the ``BAND_SIZE`` that the descriptors accepted before it have left, and the
+pass uses that copy, so a ``CONFIG`` accepted after the ``CLEAN`` affects only
+later passes. One pass runs at a time. A ``CLEAN`` that arrives during a pass
+waits in a one-entry pending register. It starts once the running pass's
+completion has been queued for ``bm_cpl``, which back-pressure on ``bm_cpl``
+can delay. The descriptors behind a pending ``CLEAN`` wait neither for it nor
+for the running pass, except that commits and lookups wait while a pass scans
+or retires in their bank (Commit visibility). A ``CLEAN`` that finds the
+pending register full completes with status 2 (busy) without waiting for
+either pass.
 
 A pass goes through these steps:
 
@@ -590,11 +607,13 @@ the same cycle as the ``CACHE_FETCH`` transfers belongs to that fetch.
 Resets, abort and cancel
 ------------------------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Each must stay low for at least 150 ns, with
-both clocks running, so that the other domain sees it at its slowest clock
-(60 MHz for ``chan_clk``) and both sides of both crossing FIFOs are empty
-before either side leaves its flush.
+Each reset passes a synchronizer in its own domain, which samples it at every
+rising edge of that domain's clock, so it acts only at those edges, when it
+falls as when it rises. A domain whose clock is stopped does not enter
+reset. Each reset must stay low for at least 150 ns, with both clocks running,
+so that the other domain sees it at its slowest clock (60 MHz for ``chan_clk``)
+and both sides of both crossing FIFOs are empty before either side leaves its
+flush.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +629,8 @@ before either side leaves its flush.
        and the flush is done
    * - ``chan_rst_n`` low
      - flushes both FIFOs and aborts a running pass
-     - every channel register is reset; ``fmt_abort`` is high during the reset
-       and until the flush is done
+     - every channel register is reset; ``fmt_abort`` is high while the
+       formatter side is in reset and until the flush is done
    * - both low
      - as for each alone
      - as for each alone
@@ -626,16 +645,24 @@ answers ``CANCEL`` by ending any band read and cache fetch that the engine had
 requested. The firmware sends ``RESUME`` once no data of those requests can
 still arrive. Until then no pass starts, and a ``CLEAN`` waits in the pending
 register as during a pass. Data that arrives meanwhile is dropped, as above.
-A ``RESUME`` at any other time, including one that arrives before the
-``CANCEL`` has left ``bm_req``, completes with status 0 and does nothing. A
-channel reset during the scan aborts the pass as in mid-sector. A channel reset
-asserted more than 100 ns after the status word's transfer on ``fmt_rd``
-aborts nothing, since the rewrite is on the disk, and the retirement goes
-ahead. One asserted before that transfer aborts the pass, and one asserted in
-the 100 ns between may do either, or end the pass with status 5 and retire
-nothing. No pass starts while the formatter side
-is in reset or flushing. A ``CLEAN`` accepted then waits in the pending
-register until the flush has ended.
+A ``RESUME`` at any other time, including one accepted on ``bm_cmd`` at or
+before the ``core_clk`` edge at which the ``CANCEL`` transfers on ``bm_req``,
+completes with status 0 and does nothing. Back-pressure on ``bm_cpl`` can delay
+the effect of a ``RESUME``, as of any descriptor, because a descriptor waits in
+the port register until those ahead of it have been taken.
+
+A channel reset during the scan aborts the pass as in mid-sector. Once the
+formatter side is in reset, ``fmt_rd`` refuses the status word and the pass
+aborts. A status word on offer at the edge at which the formatter side enters
+reset is taken and discarded, and the pass aborts too. At the edges before, the
+status word can still transfer. A channel reset asserted more than 100 ns after
+the later of the status word's transfer on ``fmt_rd`` and the transfer of the
+pass's last image beat on ``bm_img`` aborts nothing, since the rewrite is on
+the disk, and the retirement goes ahead. In every case between the two,
+including a status word that transfers after the reset has fallen, the pass
+may abort or retire, or end with status 5 and retire nothing. No pass starts
+while the formatter side is in reset or flushing. A ``CLEAN`` accepted then
+waits in the pending register until the flush has ended.
 
 A core reset empties the map and discards every descriptor whose completion
 has not left ``bm_cpl`` in full, with no completion for it. The firmware drops
@@ -644,11 +671,60 @@ slot's extent from the ``COMMIT`` completions, and after the reset, once
 ``RESUME`` has completed, it commits those extents again, followed by the
 commits that had no completion.
 
-No port accepts a transfer while the logic behind it is in reset or flushing.
-During a core reset ``bm_cmd_ready`` and ``bm_fetch_tready`` are low and
-``bm_cpl_valid``, ``bm_req_valid`` and ``bm_img_tvalid`` are low. During a
-channel reset or flush ``fmt_rd_ready`` and ``fmt_wr_valid`` are low and
-``fmt_abort`` is high.
+No port accepts a transfer while the logic behind it is in reset, and the
+formatter ports accept none while the formatter side flushes. A domain enters
+reset at the third rising edge of its own clock after its reset falls. Its port
+registers are cleared at that edge through their data inputs, together with the
+logic behind them, so a reset changes the outputs only after a rising edge of
+their clock, as a transfer does. A beat on offer at that edge transfers whole.
+A descriptor, fetched beat or band word taken then is discarded by the reset,
+and a completion, request, image beat or rewrite word given then has left. From
+the next edge until the domain leaves reset, ``bm_cmd_ready``,
+``bm_fetch_tready``, ``bm_cpl_valid``, ``bm_req_valid`` and ``bm_img_tvalid``
+are low in the core, and ``fmt_rd_ready`` and ``fmt_wr_valid`` are low and
+``fmt_abort`` is high on the formatter side. A flush of the formatter side
+clears its port registers in the same way, at the edges at which it empties the
+crossing FIFOs.
+
+Each edge below is counted from the change, the first rising edge after it
+being the 1st, and the one in parentheses applies when the change falls within
+the setup and hold window of the 1st. A core reset reaches the formatter side
+as a flush request, which changes at most 5 ns after the edge at which the core
+enters or leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Change
+     - Logic
+     - Ports
+   * - ``core_rst_n`` falls
+     - the core enters reset at the 3rd (4th) ``core_clk`` edge
+     - ``bm_*`` closed from the 4th (5th) edge
+   * - ``core_rst_n`` rises
+     - the core leaves reset at the 2nd (3rd) ``core_clk`` edge
+     - ``bm_*`` open from the 4th (5th) edge, ``bm_cmd`` once the sweep has
+       ended
+   * - ``chan_rst_n`` falls
+     - the formatter side enters reset at the 3rd (4th) ``chan_clk`` edge
+     - ``fmt_*`` closed from the 4th (5th) edge
+   * - ``chan_rst_n`` rises
+     - the formatter side leaves reset at the 2nd (3rd) ``chan_clk`` edge and
+       flushes until the 4th (5th)
+     - ``fmt_*`` open from the 6th (7th) edge
+   * - the flush request rises
+     - the formatter side flushes from the 3rd (4th) ``chan_clk`` edge
+     - ``fmt_*`` closed from the 4th (5th) edge
+   * - the flush request falls
+     - the formatter side flushes until the 2nd (3rd) ``chan_clk`` edge
+     - ``fmt_*`` open from the 4th (5th) edge
+
+A core reset therefore clears the formatter ports at most four ``core_clk``
+cycles, 5 ns and four ``chan_clk`` cycles after ``core_rst_n`` falls. At
+power-up the ``bm_*`` and ``fmt_*`` outputs are unknown until the third rising
+edge of their clock with their reset low, so start both clocks with both resets
+low.
 
 Throughput
 ----------

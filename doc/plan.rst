@@ -128,12 +128,88 @@ them.
      - ``scan_clk``
      - yes, at the slow and fast corners
 
-Capture is not a timed mode. Both resets are active low, asserted
-asynchronously and released through a synchronizer in their own domain. While
+Capture is not a timed mode. Both resets are active low and pass a three-stage
+synchronizer in their own domain when they fall and when they rise. While
 ``scan_mode`` is high each reset synchronizer and flush request is bypassed by
 its input port, which the tester holds inactive, so that a shift cannot reset a
 register. What a reset of one domain does, and its minimum length, are given in
-the section Resets, abort and cancel of the Interface of the media-cache engine.
+the section Resets, abort and cancel of the Interface of the media-cache
+engine.
+
+Resets
+~~~~~~
+
+``mce_reset_sync`` has three registers and no reset of its own. The first two
+form a synchronizer that samples the reset port at every rising edge of its
+domain's clock. The third takes the OR of the first two and is the
+synchronized reset, which drives the asynchronous clears of the domain's logic,
+so it falls one edge after the second stage and rises with it. The port
+registers have no asynchronous reset. They are the registers of the seven skid
+buffers (``bm_cmd``, ``bm_cpl``, ``bm_req``, ``bm_fetch``, ``bm_img``,
+``fmt_rd`` and ``fmt_wr``), the sweep register that gates ``bm_cmd_ready``, and
+the ``fmt_abort`` register. They clear through their data inputs from the port
+clear, the inverse of the second stage. The port registers therefore clear at
+the edge at which the logic behind them enters reset, and both leave reset at
+the same edge. The release takes two edges, as in the earlier releases. In
+scan mode the port drives the synchronized reset and the port clear is held
+low.
+
+On the formatter side the port registers also clear while ``chan_flush`` is
+high, at the same edges as the crossing FIFOs, since both flushes are
+synchronous. The formatter port's counters reset asynchronously on the channel
+reset and clear synchronously on the flush. The merge's two skid buffers sit
+behind its clock gate, so the port clear is one of the gate's enable terms, and
+the gate passes the edges that clear them.
+
+A reset's assertion thus reaches the outputs only through the port registers'
+clock-to-output paths after an edge, which the output budgets time as they
+time every output. The port clear is a data path of a full cycle from the
+second stage to the port registers and the merge's gate, and the release of
+the synchronized reset is timed as recovery and removal. A timing run leaves
+preset and clear arcs untimed by default, so ``make release-1-8-reset-ports``
+loads each grade's final database at the slow corner with those arcs enabled
+and fails if any path runs from a reset or flush synchronizer to a ``bm_*`` or
+``fmt_*`` output. On release 1.7's final database, whose port registers clear
+asynchronously, it finds 202 such outputs (``make
+release-1-8-reset-ports-fault``). On release 1.8's final database of each
+grade it finds none.
+
+The edges at which each domain enters and leaves reset, and at which its ports
+close and open, are tabulated in the section Resets, abort and cancel of the
+Interface of the media-cache engine. A domain enters reset at most four of its
+periods after its reset falls and leaves it at least one period after the reset
+rises. The other domain sees a reset as a flush. Its request is the
+synchronized reset, bounded to 5.0 ns, and the flushing side raises the flush
+after its second or third edge and clears its FIFO pointers at the next, at
+most four of its periods after the request. A reset must last until the
+flushing side's pointers are zero, since the domain in reset samples them once
+it leaves reset. For a reset of length ``L``, with ``T`` the period of its own
+domain and ``U`` that of the other, 4 ``T`` + 5.0 ns + 4 ``U`` must not exceed
+``L`` + ``T``. With the core period ``Tc`` and the slowest ``chan_clk``
+period ``Tf`` (16.67 ns), the bounds are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 20 20
+
+   * - Reset
+     - Shortest length
+     - 120 MHz
+     - 133 MHz
+   * - ``core_rst_n``
+     - 3 ``Tc`` + 4 ``Tf`` + 5.0 ns
+     - 96.7 ns
+     - 94.2 ns
+   * - ``chan_rst_n``
+     - 3 ``Tf`` + 4 ``Tc`` + 5.0 ns
+     - 88.3 ns
+     - 85.0 ns
+
+Both stay inside the 150 ns minimum, the longer one by 53.3 ns. The minimum
+also covers the first stage's own sampling (one period and its setup and hold
+window). By the same count a core reset clears the formatter ports at most
+4 ``Tc`` + 5.0 ns + 4 ``Tf`` after ``core_rst_n`` falls, 105.0 ns at 120 MHz
+and 101.7 ns at 133 MHz.
 
 Floorplan
 ---------
@@ -1464,8 +1540,8 @@ word early ends instead on its last band word, one word after the merge wrote
 its last rewrite word, while that word is still in the FIFO.
 
 Every pass writes whole sectors of 1,024 words, both FIFOs start at 0 after a
-reset or a flush, and an aborted pass flushes them. Once the merge is in its
-status state, after the last sector's CRC beat, the write pointer therefore
+reset or a flush, and an aborted pass flushes them. Once the last rewrite word
+has left the merge's word register for the FIFO, the write pointer therefore
 stands on a multiple of 1,024, and the FIFO holds a word exactly when the top
 bits of the write pointer and of the synchronized read pointer differ. The top
 bit of a Gray code is the binary one, so the check is one XOR of two existing
@@ -1473,11 +1549,16 @@ registers, ``u_tx_fifo.write_binary_q[10]`` and
 ``u_tx_fifo.u_read_pointer_sync.stage2_q[10]``, both in the ``core_clk``
 domain.
 
-A new flag, ``u_merge.status_step_q``, is set in any cycle of the status state
-in which a word waits on the receive side with the tops apart. It holds until
-the merge's drop state at the start of the next pass, so a stall on
-``bm_img``, which can hold the status word back until the FIFO has drained,
-does not hide it. The merge takes the status word as good only if it is 0 and
+A new flag, ``u_merge.status_step_q``, is set in any cycle in which a word
+waits on the receive side with the tops apart, from the cycle in which the last
+rewrite word has left the word register on. That is the sector state at the
+last sector's CRC beat with the word register empty, where a cached last sector
+waits for its fetched CRC beat, and the status state. It holds until the
+merge's drop state at the start of the next pass, so a stall on ``bm_img`` or
+``bm_fetch``, which can hold the status word back until the FIFO has drained,
+does not hide it. Releases 1.6 and 1.7 set the flag in the status state alone,
+and row E2 of the Design review of the media-cache engine gives the pass that
+this misses. The merge takes the status word as good only if it is 0 and
 the flag is clear, and a pass whose status word is not good retires nothing, as
 before. Where the flag is set, the sequencer reports status 5, band read out of
 step, in place of 4. Status 5 is new, and no other status changes.
@@ -1519,17 +1600,47 @@ later, sends the status word after it, and that word needs another
 ``chan_clk`` edge and at least five ``core_clk`` edges to reach the merge. The
 margin is at least five ``chan_clk`` and two ``core_clk`` cycles: 67 ns at
 120 MHz and 65 ns at 133 MHz, with ``chan_clk`` at 100 MHz. A stall of
-``fmt_wr`` or of ``bm_img`` only delays the status word further. An aborted
+``fmt_wr`` or of ``bm_img`` only delays the status word further. The argument
+rests on the FIFO's two sides alone, so it holds in the sector state too, where
+every band word of the last sector has been taken and only the status word can
+wait. An aborted
 pass never reaches its status state, and a pass with an empty window has none,
 so the flag is read only where the status word was seen and not good. A core
 reset clears the flag and the sequencer's record of the status word, and the
 start of each pass clears that record.
 
-A channel reset asserted in the 100 ns after the status word's transfer may
-abort the pass or let it retire (Interface of the media-cache engine, section
-Resets, abort and cancel). The reset empties the transmit FIFO's read side at
-once, and its pointer can reach the core one edge before the flush does, so
+A channel reset asserted in the 100 ns after the later of the status word's
+transfer and the pass's last image beat may abort the pass or let it retire
+(Interface of the media-cache engine, section Resets, abort and cancel). The
+reset empties the transmit FIFO's read side when the formatter side enters
+reset, and that pointer can reach the core one edge before the flush does, so
 such a reset can also end the pass with status 5. Nothing is then retired.
+
+With ``Tf`` here the ``chan_clk`` period of the zone, the merge takes the
+status word at most ``Tf`` + 5.0 ns + 8 ``Tc`` after the later of the two
+transfers: the word reaches the receive FIFO at the next ``chan_clk`` edge, its
+pointer reaches the first stage within 5.0 ns, and the take comes at the
+seventh ``core_clk`` edge after the first that sees the pointer, or the eighth
+when that stage resolves late. A channel reset blocks the take no sooner than
+2 ``Tf`` + 2 ``Tc`` after it falls, so one later than 5.0 ns + 6 ``Tc`` -
+``Tf`` after the later transfer aborts nothing. That is 45.0 ns at 120 MHz and
+40.0 ns at 133 MHz, with ``chan_clk`` at 100 MHz, inside the rule's 100 ns.
+
+The formatter side keeps ``fmt_rd`` open at the edges before it enters reset,
+so a status word can still transfer after the reset has fallen. A word taken at
+the edge at which the side enters reset is lost in the port register. One taken
+at the edge before is written into the receive FIFO at that edge, and the reset
+clears its pointer at once. One taken two edges before the entry edge is
+written one edge before it, and its pointer leads the flush request to the core
+by at most ``Tf`` + 5.0 ns. A flush synchronizer that resolves late blocks the
+take from its fourth edge, so the merge can take the word only if that lead
+exceeds three ``core_clk`` cycles. At the slowest ``chan_clk``, 60 MHz, the
+lead is at most 21.7 ns, against 25.0 ns at 120 MHz and 22.5 ns at 133 MHz, and
+the pass aborts. When the channel reset's first stage resolves late, a word can
+also transfer three edges before the entry edge, its lead grows to 2 ``Tf`` +
+5.0 ns (38.3 ns), and the merge can take it. Such a pass retires its extents on
+a good status word, as the Interface allows for a status word that transfers
+after the reset has fallen.
 
 Which stray words it catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1548,10 +1659,11 @@ taken one or more words early, at every edge of the window and in every zone,
 wherever the formatter sends its last band word within three ``chan_clk``
 cycles of the one before, as a formatter that streams does. A stall of
 ``fmt_wr`` keeps the FIFO full and only helps, and a stall of ``bm_img`` or of
-a cached last sector's CRC beat on ``bm_fetch`` no longer matters, since the
-flag is set as soon as the last band word waits. The words next to the window
-keep release 1.5's outcome: one before the ``BAND_READ``'s edge is dropped, and
-one at the first legal edge is the first band word.
+a cached last sector's CRC beat on ``bm_fetch`` does not matter, since the
+flag is set as soon as the last band word waits after the last rewrite word.
+The words next to the window keep release 1.5's outcome: one before the
+``BAND_READ``'s edge is dropped, and one at the first legal edge is the first
+band word.
 
 These cases are not caught:
 
