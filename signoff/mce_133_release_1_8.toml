@@ -1,4 +1,4 @@
-include = ["signoff/mce_133.limits.toml", "signoff/mce_power.toml", "signoff/mce_133_block.toml"]
+include = ["signoff/mce_133.limits.toml", "signoff/mce_power.toml", "signoff/mce_133_block_1_8.toml"]
 name = "mce-133-release-1-8"
 
 # Release 1.8's patched copy of the RTL and testbench with core_clk at 7.5 ns, which

@@ -1,4 +1,4 @@
-include = ["signoff/mce.limits.toml", "signoff/mce_power.toml", "signoff/mce_block.toml"]
+include = ["signoff/mce.limits.toml", "signoff/mce_power.toml", "signoff/mce_block_1_8.toml"]
 name = "mce-release-1-8"
 
 # Release 1.8's patched copy of the RTL and testbench at 120 MHz, which make release-1-8-sources writes

@@ -290,7 +290,7 @@
    // Report the end of the pass
 --- a/rtl/mce_reset_sync.sv
 +++ b/rtl/mce_reset_sync.sv
-@@ -4,25 +4,31 @@
+@@ -4,25 +4,34 @@
    input  logic clk,
    input  logic rst_n,
    input  logic scan_mode,
@@ -301,7 +301,7 @@
  
    logic stage1_q;
    logic stage2_q;
-+  logic reset_q;
++  logic stage3_q;
  
 -  // Assert at once, release after two edges
 -  always_ff @(posedge clk or negedge rst_n) begin
@@ -314,23 +314,26 @@
 -    end
 +  // Sample both edges of the reset
 +  //
-+  // The logic enters reset at the third edge after the port falls and leaves
-+  // it at the second after the port rises (one more edge when the change
-+  // comes within the first edge's setup and hold window). The port registers
-+  // clear through their data inputs from the second stage at the same edges,
-+  // so a reset changes the ports only as an edge does, within their budgets.
-+  // The clock must run while the reset is low.
++  // The first two stages synchronize the port. The logic's reset is the OR of
++  // the second stage and a copy of it one edge later, so the logic enters
++  // reset at the third edge after the port falls and leaves it at the second
++  // after the port rises (one more edge when the change comes within the first
++  // edge's setup and hold window). The port registers clear through their data
++  // inputs from the second stage at the same edges, so a reset changes the
++  // ports only as an edge does, within their budgets. The two inputs of the OR
++  // change at one edge only for a reset shorter than two clock periods, far
++  // under the minimum. The clock must run while the reset is low.
 +  always_ff @(posedge clk) begin
 +    stage1_q <= rst_n;
 +    stage2_q <= stage1_q;
-+    reset_q  <= stage1_q | stage2_q;
++    stage3_q <= stage2_q;
    end
  
    // The port drives the reset in scan mode, so that a 0 shifted through the
 -  // second stage never resets the domain.
 -  assign rst_n_sync = scan_mode ? rst_n : stage2_q;
 +  // stages never resets the domain, and the ports are never cleared.
-+  assign rst_n_sync = scan_mode ? rst_n : reset_q;
++  assign rst_n_sync = scan_mode ? rst_n : (stage2_q | stage3_q);
 +  assign port_clear = ~stage2_q & ~scan_mode;
  
  endmodule
