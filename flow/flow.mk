@@ -725,21 +725,21 @@ release-1-8-133-base-place release-1-8-133-base-cts release-1-8-133-base-grt rel
 # Spare cells of release 1.5's plan on each grade's release 1.8 final database
 RELEASE_1_8_VARIANT = release_1_8
 RELEASE_1_8_START = $(RELEASE_1_8_BASE_VARIANT)
-RELEASE_1_8_CHECKSUM = a1b192a08296
+RELEASE_1_8_CHECKSUM = 5386904d95f3
 RELEASE_1_8_PLACES = flow/spares_1_8.txt
 RELEASE_1_8_SDC = constraints/mce_func.sdc
 RELEASE_1_8_SYNTH = $(RELEASE_1_8_BASE_VARIANT)
 RELEASE_1_8_TITLE = Spare cells of release 1.5 on release 1.8, the 120 MHz grade
-RELEASE_1_8_IMAGE = $(RELEASE_1_8_REPORTS)/spares_marked.png
+RELEASE_1_8_IMAGE = runs/mce_1_8_spares.png
 
 RELEASE_1_8_133_VARIANT = release_1_8_133
 RELEASE_1_8_133_START = $(RELEASE_1_8_133_BASE_VARIANT)
-RELEASE_1_8_133_CHECKSUM = 6233c773fe06
+RELEASE_1_8_133_CHECKSUM = 023ad7f4545b
 RELEASE_1_8_133_PLACES = flow/spares_1_8_133.txt
 RELEASE_1_8_133_SDC = constraints/mce_133_func.sdc
 RELEASE_1_8_133_SYNTH = $(RELEASE_1_8_133_BASE_VARIANT)
 RELEASE_1_8_133_TITLE = Spare cells of release 1.5 on release 1.8, the 133 MHz grade
-RELEASE_1_8_133_IMAGE = $(RELEASE_1_8_133_REPORTS)/spares_marked.png
+RELEASE_1_8_133_IMAGE = runs/mce_1_8_133_spares.png
 
 $(eval $(call spare_grade,RELEASE_1_8,release-1-8))
 $(eval $(call spare_grade,RELEASE_1_8_133,release-1-8-133))
