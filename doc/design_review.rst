@@ -1082,10 +1082,10 @@ media-cache engine). The reset bypass in scan mode is unchanged.
        output of both domains could change between edges in this way.
      - serious
      - Each reset synchronizer samples the reset at every rising edge of its
-       domain's clock in two stages with no asynchronous clear, and a third
-       register, the OR of the two, resets the domain's logic at the third
-       (fourth) edge after the reset falls and releases it at the second
-       (third) after it rises. The port registers clear through their data
+       domain's clock in two stages with no asynchronous clear. The OR of the
+       second stage and a copy of it one edge later resets the domain's logic
+       at the third (fourth) edge after the reset falls and releases it at the
+       second (third) after it rises. The port registers clear through their data
        inputs from the second stage at the edge at which the logic enters
        reset, so a beat on offer then transfers whole and every output changes
        only after an edge. The clock must run while the reset is low.
@@ -1110,7 +1110,7 @@ media-cache engine). The reset bypass in scan mode is unchanged.
      - serious
      - The port registers have no asynchronous reset. They clear through
        their data inputs from the inverse of the second stage, at the edge at
-       which the third register resets the logic behind them, and on the
+       which the synchronized reset takes the logic behind them, and on the
        formatter side also from the flush. No asynchronous clear reaches an
        output, so a reset changes each output on its clock-to-output path,
        which the output budgets time.

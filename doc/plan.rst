@@ -141,9 +141,11 @@ Resets
 
 ``mce_reset_sync`` has three registers and no reset of its own. The first two
 form a synchronizer that samples the reset port at every rising edge of its
-domain's clock. The third takes the OR of the first two and is the
-synchronized reset, which drives the asynchronous clears of the domain's logic,
-so it falls one edge after the second stage and rises with it. The port
+domain's clock, and the third is a copy of the second one edge later. The
+synchronized reset, which drives the asynchronous clears of the domain's
+logic, is the OR of the second and third, so it falls one edge after the
+second stage and rises with it. The two inputs of the OR change at one edge
+only for a reset shorter than two periods. The port
 registers have no asynchronous reset. They are the registers of the seven skid
 buffers (``bm_cmd``, ``bm_cpl``, ``bm_req``, ``bm_fetch``, ``bm_img``,
 ``fmt_rd`` and ``fmt_wr``), the sweep register that gates ``bm_cmd_ready``, and
