@@ -214,9 +214,10 @@ release-1-8-133-checks:
 # this target: make signoff at commit a60e614 rebuilds releases 1.0 to 1.7 and signs off release
 # 1.7, and its rules are make signoff-1-7 here.
 RELEASE_1_8_CHECKSUM_ROWS = $(RELEASE_1_8_DIR)/release_checksums.txt
-RELEASE_1_8_SIGNOFF = signoff run $(RELEASE_1_8_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/mce_release_1_8 \
+RELEASE_1_8_SIGNOFF = signoff run $(RELEASE_1_8_CONFIG) -j $(RELEASE_1_8_SIGNOFF_CORES) --release \
+	--out build/signoff/mce_release_1_8 \
 	> build/signoff/mce_release_1_8.log 2>&1
-RELEASE_1_8_133_SIGNOFF = signoff run $(RELEASE_1_8_133_CONFIG) -j $(SIGNOFF_CORES) --release \
+RELEASE_1_8_133_SIGNOFF = signoff run $(RELEASE_1_8_133_CONFIG) -j $(RELEASE_1_8_SIGNOFF_CORES) --release \
 	--out build/signoff/mce_133_release_1_8 > build/signoff/mce_133_release_1_8.log 2>&1
 
 .PHONY: release-1-8-checksums signoff
@@ -227,13 +228,22 @@ release-1-8-checksums:
 	grep -E '^#|^1\.[78] ' $(RELEASE_CHECKSUMS) > $(RELEASE_1_8_CHECKSUM_ROWS)
 	tclsh scripts/release_checksums.tcl $(RELEASE_1_8_CHECKSUM_ROWS) $(FLOW_WORK)/results/ihp-sg13g2/mce
 
+# The three layouts build side by side, each in its own log, and the two release runs take seven
+# threads each
+RELEASE_1_8_LAYOUT_LOGS = build/mce/release_1_8/layouts
+RELEASE_1_8_SIGNOFF_CORES = 7
+
 signoff:
+	mkdir -p $(RELEASE_1_8_LAYOUT_LOGS)
 	tclsh scripts/run_steps.tcl signoff \
-		"layout-1-7=$(STEP) release-1-7-synth && $(STEP) release-1-7-base && $(STEP) release-1-7" \
-		"layout-1-8=$(STEP) release-1-8-synth && $(STEP) release-1-8-base && $(STEP) release-1-8 \
-			build/mce/views_1_8/mce_feed_points.toml VIEWS_VARIANT=$(RELEASE_1_8_VARIANT) VIEWS_DIR=build/mce/views_1_8" \
-		"layout-1-8-133=$(STEP) release-1-8-133-synth && $(STEP) release-1-8-133-base && $(STEP) release-1-8-133 \
-			build/mce/views_1_8_133/mce_feed_points.toml VIEWS_VARIANT=$(RELEASE_1_8_133_VARIANT) VIEWS_DIR=build/mce/views_1_8_133" \
+		"sources=$(STEP) release-1-7-synth release-1-8-synth release-1-8-133-synth" \
+		"layouts={ $(STEP) release-1-7-base release-1-7 > $(RELEASE_1_8_LAYOUT_LOGS)/1_7.log 2>&1 & first=\$$!; \
+			$(STEP) release-1-8-base release-1-8 build/mce/views_1_8/mce_feed_points.toml \
+			VIEWS_VARIANT=$(RELEASE_1_8_VARIANT) VIEWS_DIR=build/mce/views_1_8 > $(RELEASE_1_8_LAYOUT_LOGS)/1_8.log 2>&1 & \
+			second=\$$!; $(STEP) release-1-8-133-base release-1-8-133 build/mce/views_1_8_133/mce_feed_points.toml \
+			VIEWS_VARIANT=$(RELEASE_1_8_133_VARIANT) VIEWS_DIR=build/mce/views_1_8_133 > $(RELEASE_1_8_LAYOUT_LOGS)/1_8_133.log 2>&1; \
+			third=\$$?; wait \$$first; first=\$$?; wait \$$second; second=\$$?; \
+			tail -n 2 $(RELEASE_1_8_LAYOUT_LOGS)/*.log; test \$$first -eq 0 -a \$$second -eq 0 -a \$$third -eq 0; }" \
 		"checksums=$(STEP) release-1-8-checksums" \
 		"synthesis=$(STEP) release-1-8-equivalence && $(STEP) release-1-8-133-equivalence" \
 		"signoff-1-8=$(STEP) release-1-8-sources release-1-8-synth release-1-8-133-sources release-1-8-133-synth && \
