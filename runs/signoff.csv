@@ -75,6 +75,25 @@ mce-133-release-1-6,setup_slack_ns,0.289555
 mce-133-release-1-6,synth_cells,31160
 mce-133-release-1-6,timed_endpoints,37876
 mce-133-release-1-6,wire_length_um,3.01045e+06
+mce-133-release-1-8,bench_bubble_sector_chan_cycles,1025
+mce-133-release-1-8,bench_commit_contended_cycles,354
+mce-133-release-1-8,bench_commit_pair_cycles,6
+mce-133-release-1-8,bench_commit_visible_cycles,5
+mce-133-release-1-8,bench_sector_chan_cycles,1024
+mce-133-release-1-8,bench_sector_chan_cycles_60mhz,1024
+mce-133-release-1-8,cell_area_um2,719836
+mce-133-release-1-8,core_area_um2,3.26489e+06
+mce-133-release-1-8,die_area_um2,3.36552e+06
+mce-133-release-1-8,excepted_endpoints,11086
+mce-133-release-1-8,exceptions,12
+mce-133-release-1-8,hold_slack_ns,0.07224
+mce-133-release-1-8,max_delays_ns,15
+mce-133-release-1-8,period_ns,7.5
+mce-133-release-1-8,power_mw,51.2094
+mce-133-release-1-8,setup_slack_ns,0.478015
+mce-133-release-1-8,synth_cells,31808
+mce-133-release-1-8,timed_endpoints,36565
+mce-133-release-1-8,wire_length_um,3.04703e+06
 mce-diodes,bench_bubble_sector_chan_cycles,1025
 mce-diodes,bench_commit_contended_cycles,500
 mce-diodes,bench_commit_pair_cycles,6
@@ -189,3 +208,22 @@ mce-release-1-7,setup_slack_ns,0.840137
 mce-release-1-7,synth_cells,31096
 mce-release-1-7,timed_endpoints,37906
 mce-release-1-7,wire_length_um,3.13551e+06
+mce-release-1-8,bench_bubble_sector_chan_cycles,1025
+mce-release-1-8,bench_commit_contended_cycles,500
+mce-release-1-8,bench_commit_pair_cycles,6
+mce-release-1-8,bench_commit_visible_cycles,5
+mce-release-1-8,bench_sector_chan_cycles,1024
+mce-release-1-8,bench_sector_chan_cycles_60mhz,1024
+mce-release-1-8,cell_area_um2,720847
+mce-release-1-8,core_area_um2,3.26489e+06
+mce-release-1-8,die_area_um2,3.36552e+06
+mce-release-1-8,excepted_endpoints,11086
+mce-release-1-8,exceptions,12
+mce-release-1-8,hold_slack_ns,0.071187
+mce-release-1-8,max_delays_ns,15
+mce-release-1-8,period_ns,8.333
+mce-release-1-8,power_mw,33.7336
+mce-release-1-8,setup_slack_ns,0.565993
+mce-release-1-8,synth_cells,31827
+mce-release-1-8,timed_endpoints,36593
+mce-release-1-8,wire_length_um,3.0344e+06
