@@ -620,6 +620,41 @@ that hold their inputs. None is taken. Their places are new
 a spare of each kind. Release 1.6's fix is in the RTL, so its flop
 ``u_merge.status_step_q`` is an ordinary register on a scan chain.
 
+Release 1.8 of both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 is a new build of both grades with three port repairs, and
+otherwise release 1.7's function at 120 MHz and release 1.6's at 133 MHz. It
+keeps the footprint, pins, pin order, outline, macro places, grid, feed points,
+ports and budgets, and changes every mask layer of both grades. ``make views``
+builds each grade's views:
+
+.. code-block:: text
+
+   make views VIEWS_VARIANT=release_1_8 VIEWS_DIR=build/mce/views_1_8
+   make views VIEWS_VARIANT=release_1_8_133 VIEWS_DIR=build/mce/views_1_8_133
+
+Take all of them together, and balance your clocks to release 1.8's hand-off
+constraints: in sign-off's reading ``core_clk`` reaches its registers at a mean
+of 1.856 ns at the slow corner at 120 MHz and 1.707 ns at 133 MHz. At
+120 MHz the six SRAM read clocks keep new offsets (``mce_skew_schedule.csv`` of
+the views, from ``flow/skew_schedule_1_8.csv``); the 133 MHz grade keeps its
+schedule.
+
+The resets act only at the edges of their own domain's clock. Check your reset
+sequencing against the table of edges in the section Resets, abort and cancel
+of the Interface of the media-cache engine: the ports close from the fourth
+rising edge after a reset falls, and a core reset reaches the formatter ports
+through the flush at most four ``core_clk`` cycles, 5 ns and four ``chan_clk``
+cycles after ``core_rst_n`` falls. Keep both clocks running while either reset
+is low, and hold each reset low for at least 150 ns.
+
+Each grade carries release 1.5's spare plan on its own layout, 2,322 cells in
+129 groups, none taken, with new places (``flow/spares_1_8.txt`` and
+``flow/spares_1_8_133.txt``). Power on the bench's sustained workload at the
+typical corner is 33.73 mW at 120 MHz and 51.21 mW at 133 MHz in sign-off's
+reading.
+
 Loading the views
 ~~~~~~~~~~~~~~~~~
 

@@ -9,7 +9,8 @@ Release 1.3 is the 120 MHz grade and release 1.4 the 133 MHz grade, release
 1.5 adds spare cells to both, and release 1.6 fixes a data hazard of the band
 read on those spares, in the metal layers alone. Release 1.7 builds the
 120 MHz grade's base layers again with clock gates for lower power, and the
-133 MHz grade stays at release 1.6. Releases 1.2, 1.1 and 1.0 stay described
+133 MHz grade stays at release 1.6. Release 1.8 repairs three port faults in
+both grades and builds both again. Releases 1.2, 1.1 and 1.0 stay described
 below by their own commits.
 
 The RTL is frozen at commit ``4eb4547``, and the outline at commit ``ffc2f5c``.
@@ -18,7 +19,131 @@ changes the RTL only through ``eco/rtl.patch``, which make applies to a copy,
 release 1.3 adds only the bench patch ``eco/1_3/tb.patch``, releases 1.4 and
 1.5 keep release 1.3's RTL and bench, and release 1.6 changes the RTL and bench
 only through ``eco/1_6/rtl.patch`` and ``eco/1_6/tb.patch``. Release 1.7 adds
-its clock gates through ``eco/1_7/rtl.patch`` and changes no test.
+its clock gates through ``eco/1_7/rtl.patch`` and changes no test. Release 1.8
+changes the RTL of both grades through ``eco/1_8/rtl.patch`` and the bench
+through ``eco/1_8/tb.patch``.
+
+Release 1.8 of the media-cache engine, port repairs in both grades
+------------------------------------------------------------------
+
+Release 1.8 repairs three faults at the ports of both grades and changes
+nothing else. A ``RESUME`` accepted on ``bm_cmd`` at or before the edge at
+which the ``CANCEL`` transfers on ``bm_req`` no longer starts the pending pass.
+A band read taken one word early fails with status 5 also when its cached last
+sector's fetched beats come slowly. A reset's assertion changes the ports only
+at a rising edge of their clock, so a beat on offer transfers whole or not at
+all. One RTL patch (``eco/1_8/rtl.patch``) carries the three repairs, over
+release 1.7's patched RTL at 120 MHz and over release 1.6's at 133 MHz, and the
+bench patch ``eco/1_8/tb.patch`` adds a test of each. Both grades are laid out
+again in release 1.3's floorplan, with its macros, grid, pins and feed points,
+as the flow variants ``release_1_8_base`` and ``release_1_8_133_base``, with
+release 1.5's spare plan on them as ``release_1_8`` and ``release_1_8_133``.
+The figures below come from commit ``1460ba6``.
+
+What changes
+~~~~~~~~~~~~
+
+* Function at the ports, as the Interface of the media-cache engine states it
+  in its sections Resets, abort and cancel and Data outside a pass: the
+  ``RESUME`` rule, status 5 for a band read taken one word early whatever the
+  fetch timing, and the reset edges. A domain enters reset at the third rising
+  edge of its clock after its reset falls (fourth when the fall comes within
+  the first edge's setup and hold window) and leaves it at the second after
+  the reset rises, and its ports close and open at the edges that the
+  Interface tabulates. The minimum reset length stays 150 ns, and both clocks
+  must run while a reset is low.
+* Every mask layer of both grades is new: every standard cell, the clock tree
+  and the wires. Outline, pins, pin order, macro places and orientations, grid
+  and feed points are release 1.7's. The hand-off views, the netlist for your
+  LVS and the timing models are new, and the mean clock arrivals that the port
+  budgets count from move: take them from release 1.8's hand-off constraints.
+* The 120 MHz grade's skew schedule is derived again on its tree
+  (``flow/skew_schedule_1_8.csv``, -0.55 to -0.65 ns); the 133 MHz grade keeps
+  its schedule.
+* The 133 MHz grade has release 1.6's fix in its RTL, so its flag flop
+  ``u_merge.status_step_q`` is an ordinary register on a scan chain, and no
+  spare is taken on either grade.
+* Timing and power in sign-off's reading: at 120 MHz setup +0.566 ns and hold
+  +0.071 ns (release 1.7: +0.840 and +0.071 ns) and 33.73 mW on the workload
+  (33.49 mW); at 133 MHz setup +0.478 ns and hold +0.072 ns (release 1.6:
+  +0.290 and +0.072 ns) and 51.21 mW (50.96 mW). The repairs add about 700
+  cells: 31,827 and 31,808 synthesized, against 31,096 and 31,160.
+
+Sign-off
+~~~~~~~~
+
+Whole runs of ``signoff/mce_release_1_8.toml`` and
+``signoff/mce_133_release_1_8.toml`` with ``--record`` on the main build gave
+SIGNOFF PASS (31 checks each): release 1.7's pins, pin order and outline kept,
+equivalence with each grade's synthesized netlist, the locked bench with the
+new tests on the RTL and in the gate-level runs of both netlists, coverage
+and mutants, crossings with the reset synchronizers' new form
+(``signoff/mce_block_1_8.toml``), DRC, LVS, antennas and router violations
+clean, and IR drop under 0.08% on both rails. A clean build of commit ``1460ba6`` runs ``make signoff``, with both
+release runs, at the time of writing.
+
+Closed in release 1.8
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``RESUME`` is judged against the ``CANCEL``'s transfer: each descriptor
+  carries one bit of a count of ``CANCEL`` transfers from its acceptance, and
+  the sequencer ignores a ``RESUME`` while its ``CANCEL`` waits in the request
+  skid. ``+test=resume`` covers both cases of the fault, a ``RESUME`` at the
+  ``CANCEL``'s own edge and one edge after it (row E1).
+* A band read taken one word early fails whatever the timing of the cached
+  last sector's beats: the out-of-step flag is set from the cycle in which the
+  last rewrite word has left the merge's word register. ``+test=early_cached``
+  covers every sector cached and an uncached sector ahead, at 100 and 80 MHz,
+  with a last band word of 0 and not 0 (row E2).
+* A reset changes the ports only at a clock edge: the port registers clear
+  through their data inputs at the edge at which the logic behind them enters
+  reset, no asynchronous clear reaches an output (``make
+  release-1-8-reset-ports``, which fails on all 202 outputs of release 1.7),
+  and the bench checks at every edge that no output changed between edges and
+  that the ports are closed in reset (rows E3 and E4). Release 1.3's bench
+  rule, which read the outputs 2 ns into a reset with no edge between, is
+  replaced by that rule.
+* Each new test fails on release 1.7's and release 1.6's RTL on its own check,
+  and each of the four planted faults of the repairs is caught by its test.
+* Every run of the locked bench passes on both grades' RTL and netlists: 16 of
+  16, commit visibility 5 cycles, sector interval 1,024 cycles at 100 and
+  60 MHz. Coverage is 99.1% of lines and 98.6% and 98.4% of branches, mutants
+  27 of 30 and 19 of 20 on each grade.
+* Release 1.6's early-word cases run at the 133 MHz grade's own period
+  (``make release-1-8-133-early-word``).
+* Both layouts pass every project check (``make release-1-8-checks``, ``make
+  release-1-8-133-checks``), and the 133 MHz grade's flag flop of release 1.6
+  is on a scan chain.
+* ``make ci`` covers release 1.8's RTL and flow through placement on both
+  grades: 16 steps in 24 minutes 32 s in a clean clone of commit ``08f32d4``
+  with an empty ``HOME``, beside two sign-off runs.
+
+Open in release 1.8
+~~~~~~~~~~~~~~~~~~~
+
+* The locked bench's model waits for a scan's window that its requests
+  cannot settle and withholds the band data meanwhile (row E7). A form of the
+  repair that released the resets one edge later than the earlier releases
+  moved every run after a reset, and two random runs met such a window and
+  stopped on their watchdogs. The release keeps the earlier reset release.
+* The reset's assertion into the logic behind the ports is an untimed path:
+  registers without a reset and the SRAM enables see the clears at the next
+  edge. The ports are unaffected; after a core reset the map is swept and
+  after either reset the FIFOs are flushed, so no run shows an effect.
+* A ``CLEAN`` accepted in the edges between the fall of ``chan_rst_n`` and the
+  core's flush can start a pass that the flush aborts (row E8), as the
+  Interface allows.
+* The later of the status word and the last image beat, from which the
+  Interface counts a channel reset's 100 ns, rests on the review's reasoning
+  and is not simulated (row E5); row F3 of release 1.6 stays open.
+* Power and slow-corner leakage were not broken down on release 1.8, which
+  changes no power feature; sign-off's figures are above.
+* Not run on release 1.8: the whole-band run, the kit's extra DRC rules and
+  its density rules, and a probe with the kit's newer cell Liberty.
+* Release 1.6's items on the formatter's words (a last band word held back,
+  other words between band and status) stay open. Its item on 80 MHz is
+  narrowed: ``+test=early_cached`` breaks the port rule at 80 MHz on both
+  grades.
 
 Release 1.7 of the media-cache engine, power recovery at 120 MHz
 ----------------------------------------------------------------
@@ -79,6 +204,158 @@ the record matching the whole run's figures. The build's ``make signoff`` ran
 all 21 steps in one piece in 3 hours 9 minutes: 20 passed, and ``power`` failed
 on the open leakage item below.
 
+
+Targets and results of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table that the README gave while release 1.7 was the current release of the
+120 MHz grade, beside release 1.6 of the 133 MHz grade, with the figures of
+commits ``e7404de`` and ``f7d8cd5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Target
+     - Limit
+     - Release 1.7, 120 MHz
+     - Release 1.6, 133 MHz
+     - Run
+   * - ``core_clk`` period
+     - 8.333 ns, 7.5 ns
+     - 8.333 ns
+     - 7.5 ns
+     - sign-off
+   * - setup slack, ``func``
+     - at least 0 (the stages keep 0.2)
+     - +0.840 ns
+     - +0.290 ns
+     - sign-off
+   * - hold slack, ``func``
+     - at least 0 (the stages keep 0.05)
+     - +0.071 ns
+     - +0.072 ns
+     - sign-off
+   * - setup and hold slack, ``shift``
+     - at least 0
+     - +3.113 and +0.074 ns
+     - +3.940 and +0.072 ns
+     - sign-off
+   * - insertion delay
+     - at most 2.7 ns
+     - 1.871 ns func, 2.018 ns shift
+     - 1.867 ns func, 1.938 ns shift
+     - the clock check of each release's checks
+   * - skew outside the schedule, port registers included
+     - at most 0.6 ns
+     - 0.258 ns func, 0.411 ns shift
+     - 0.273 ns func, 0.345 ns shift
+     - as above
+   * - scheduled offsets on the six SRAM read clocks
+     - within 1.2 ns of nominal
+     - within tolerance, derived again: -0.55 to -0.80 ns
+     - within tolerance, -0.22 to -0.70 ns
+     - ``doc/skew_schedule.rst``, checked by the same targets
+   * - hold buffers and delay cells
+     - under 8% of cell area
+     - 0.65%, 0.62% with the spares
+     - 0.52%, 0.50% with the spares
+     - the hold-share check of each release's checks
+   * - starting utilization
+     - 53%
+     - 53.01%
+     - 53.01%
+     - floorplan check
+   * - final utilization, cells and macros over the core
+     - 
+     - 58.79%
+     - 58.70%
+     - floorplan check, sign-off
+   * - die area, the outline frozen at the RTL freeze
+     - 3,365,000 to 3,366,000 um2
+     - 3,365,521 um2
+     - 3,365,521 um2
+     - sign-off
+   * - static IR drop per rail, from the chip's feed points
+     - at most 3%
+     - 0.056% VDD, 0.064% VSS
+     - 0.068% VDD, 0.074% VSS
+     - sign-off
+   * - power of the workload, typical corner
+     - at most 43.5 mW at 120 MHz (10% under release 1.6), 40.0 mW by the plan
+     - 33.5 mW (33.49), 30.8% under release 1.6
+     - 51.0 mW
+     - sign-off
+   * - slow-corner leakage
+     - no higher than release 1.6's 55.591 uW at 120 MHz
+     - 55.676 uW, 0.085 uW over: missed, open
+     - 54.9 uW
+     - the power breakdown
+   * - clock gates
+     - 
+     - 19: 14 new on the sort window, the sequencer, the ingress and both FIFOs' output buffers
+     - 5, on the four map banks and the merge
+     - the final database, the power breakdown
+   * - registers behind a clock gate
+     - 
+     - 5,100 of 6,156
+     - 2,864 of 6,156
+     - the power breakdown
+   * - sector interval at 100 MHz and at 60 MHz
+     - at most 1,024 cycles
+     - 1,024 and 1,024
+     - 1,024 and 1,024
+     - bench ``+test=workload``, ``+test=chan60``, at the grade's ``core_clk``
+   * - sector interval over a whole 65,536-sector band
+     - at most 1,024 cycles
+     - not run on release 1.7's RTL
+     - not run on release 1.6's RTL
+     - the bench's whole-band run
+   * - commit visibility
+     - at most 5 cycles
+     - 5
+     - 5
+     - bench, every run
+   * - standard cells (an estimate)
+     - about 31,000
+     - 31,096 synthesized and 2,322 spares; 41,284 placed
+     - 31,113 synthesized and 2,322 spares, as release 1.5, and 31,160 in the synthesis that equivalence compares
+     - synthesis, sign-off
+   * - spares
+     - release 1.5's plan, 129 groups of 18 cells
+     - 129 groups of 18 cells on release 1.7's own layout, none taken
+     - 129 groups of 18 cells, 9 taken by the fix
+     - the spare stage, the floorplan check
+   * - register and logic cells within reach of a spare of each kind
+     - 160 um in the band, 250 um in the channels
+     - every cell, worst 201.8 um in the channels
+     - every cell, with the taken spares out
+     - the spare and fix stages, the floorplan check
+   * - DRC, LVS, antennas, router violations
+     - none
+     - none
+     - none
+     - sign-off
+   * - hand-off netlist and parasitics against sign-off, worst slack of each mode and corner
+     - within 10 ps
+     - within 0.1 ps with the block's constraints, 2.6 ps with the hand-off constraints
+     - within 0.1 ps with the block's constraints, 2.2 ps with the hand-off constraints
+     - ``make views``
+   * - antenna diode on every signal input's net
+     - every input
+     - 151 of 151, 134 of them from the diode stage
+     - 151 of 151
+     - the diode stage, ``make views``
+   * - stray ``fmt_rd`` word 1 to 20 ``chan_clk`` edges before a ``BAND_READ``, at 100 and 60 MHz
+     - dropped
+     - dropped, every pass
+     - dropped, every pass
+     - bench ``+test=stray``
+   * - word inside the 50 ns after a ``BAND_READ``, which breaks the port rule
+     - dropped, or the pass fails and retires nothing
+     - dropped at edges 1 to 4 (100 MHz) and 1 and 2 (60 MHz), status 5 and nothing retired at the last edge, with ``bm_img`` ready or stalled, as release 1.6 at 120 MHz
+     - dropped at edges 1 to 3 (100 MHz) and 1 or 1 and 2 (60 MHz), status 5 and nothing retired at every later edge
+     - bench's early-word case in ``+test=random +seed=2 +then=stray``
 
 Closed in release 1.7
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1618,8 +1895,10 @@ Scan and resets
 Make targets of earlier releases
 --------------------------------
 
-The README lists the targets of the current releases. These are the targets of
-releases 1.0 to 1.5.
+The README lists the targets of the current release. These are the targets of
+releases 1.0 to 1.7, which run at commit ``a60e614``. Its ``make signoff``
+rebuilds releases 1.0 to 1.7 to their recorded checksums and signs off release
+1.7 and the 133 MHz grade's release 1.6; here it is ``make signoff-1-7``.
 
 .. list-table::
    :header-rows: 1
@@ -1627,6 +1906,38 @@ releases 1.0 to 1.5.
 
    * - Command
      - What it does
+   * - ``make signoff-1-6``
+     - signs off release 1.6 again on both grades, as ``make signoff`` did up to release 1.6
+   * - ``make release-1-7-sources``, ``make release-1-7-synth``, ``make release-1-7-equivalence``
+     - release 1.7's patched copy of the RTL and bench, its synthesis at 8.333 ns, and its equivalence
+   * - ``make release-1-7-gated-equivalence``, ``make release-1-7-gated-fault``
+     - release 1.7's netlist proved equal to release 1.6's patched RTL with the clock gates as enables, and that proof's failure run on a copy whose pass gate lacks one enable term
+   * - ``make release-1-7-bench``, ``make release-1-7-coverage``
+     - the sign-off bench, coverage and mutant checks on release 1.7's patched copy
+   * - ``make release-1-7-base``
+     - the whole flow to GDS on release 1.7's netlist, in release 1.3's floorplan with its macros, grid and pins (variant ``release_1_7_base``)
+   * - ``make release-1-7``
+     - release 1.5's spare plan on that final database, and the variant's final database and GDS (variant ``release_1_7``)
+   * - ``make release-1-7-checks``
+     - the project's checks on release 1.7's database
+   * - ``make views VIEWS_VARIANT=release_1_7 VIEWS_DIR=build/mce/views_1_7``
+     - release 1.7's hand-off views: GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF, stand-alone SDC and the skew schedule, each read back as the chip loads it and against its sign-off run
+   * - ``make release-1-6-sources``, ``make release-1-6-synth``, ``make release-1-6-equivalence``, and the same with ``-133``
+     - release 1.6's patched copy of the RTL and bench, its synthesis at each grade's period, and its equivalence
+   * - ``make release-1-6``, ``make release-1-6-133``
+     - the metal-only fix on release 1.5's final database of each grade, and the variant's final database and GDS
+   * - ``make release-1-6-checks``, ``make release-1-6-133-checks``
+     - the project's checks on each grade's release 1.6 database
+   * - ``make release-1-6-faults``, ``make release-1-6-check-faults``
+     - the fix stage's failure runs, and the failure runs of the clock and floorplan checks' parts for the fix
+   * - ``make release-1-6-bench``, ``make release-1-6-coverage``, ``make release-1-6-early-word``
+     - the sign-off bench, coverage and mutant checks on release 1.6's patched copy, and the early-word case alone
+   * - ``make release-1-6-ceiling``, ``make release-1-6-133-image``
+     - the plan's ceiling on rerouted nets from the fix file, and the 133 MHz grade's layout with the fix marked
+   * - ``make views VIEWS_VARIANT=release_1_6 VIEWS_DIR=build/mce/views_1_6``, and ``release_1_6_133`` into ``build/mce/views_1_6_133``
+     - release 1.6's hand-off views of each grade, read back against its sign-off run
+   * - ``make power-breakdown-1-7``, ``make power-breakdown-1-6``, ``make power-breakdown-1-6-133``
+     - sign-off's power of the release's final database by group and by unit at the typical corner, with leakage at the slow corner, on the workload of its sign-off run with ``--record``
    * - ``make signoff-1-5``
      - signs off release 1.5 again, as ``make signoff`` did up to release 1.5
    * - ``make signoff-earlier``

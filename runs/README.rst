@@ -672,6 +672,57 @@ something is named in the second column.
      - 41,284, 41,231
      - 716,429, 713,360
 
+   * - release 1.8, 133 MHz base with the first RTL form, not kept (the timing ECO moved four cells)
+     - release_1_8.rst
+     - routed, stopped at the timing ECO on its own check
+     - +0.056
+     - 0.00
+     - +0.012
+     - -
+     - 0
+     - -
+     - -
+   * - release 1.8, 120 MHz base with the first RTL form, not kept (no tap for the skew schedule)
+     - release_1_8.rst
+     - clock tree, stopped at the skew schedule
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 1.8, both grades with the second RTL form, not kept (shift skew 0.731 ns at 133 MHz, then the chan_clk mux copied, bank 1's clock slew)
+     - release_1_8.rst
+     - routed, the stages' own timing on sign-off's extraction
+     - +0.903, +0.478
+     - 0.00
+     - +0.078, +0.079
+     - -
+     - 0
+     - -
+     - -
+   * - release 1.8, both grades with the third RTL form, not kept (release one edge late, then a first stage feeding two registers)
+     - release_1_8.rst
+     - routed, the stages' own timing on sign-off's extraction
+     - +0.585, +0.492
+     - 0.00
+     - +0.072, +0.055
+     - -
+     - 0
+     - -
+     - -
+   * - release 1.8, both grades, kept, whole sign-off with the record
+     - release_1_8.rst
+     - GDS and sign-off, SIGNOFF PASS in both, figures written to runs/signoff.csv
+     - +0.566, +0.478
+     - 0.00
+     - +0.071, +0.072
+     - -
+     - 0
+     - 41,861, 41,989
+     - 720,847, 719,836
+
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
 sign-off command's worst setup and hold slack over both modes and the three
