@@ -353,6 +353,77 @@ clock pins are sinks of the balanced trees, from 0.12 to 0.21 ns ahead of the
 registers at the slow corner, with write setup of at least 3.10 ns and write
 hold of at least 0.07 ns at the fast corner.
 
+Release 1.8
+-----------
+
+Release 1.8 builds the trees of both grades again. At 120 MHz each offset was
+derived again on the final layout and written to ``flow/skew_schedule_1_8.csv``,
+which the grade's clock check and views read, as release 1.7 did. The figures
+below come from ``make release-1-8-schedule-report`` on the flow's extraction
+of the final database. The 133 MHz grade keeps ``flow/skew_schedule_133.csv``,
+and its pins land at -0.441 to -0.671 ns, inside the tolerances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - Clock pin
+     - Scheduled (ns)
+     - Offset, slow (ns)
+     - Offset, fast (ns)
+     - Read half, setup (ns)
+     - Write half, setup (ns)
+     - Read half, hold (ns)
+     - Write half, hold (ns)
+   * - ``u_bank0.u_sram.u_macro/A_CLK``
+     - -0.55
+     - -0.556
+     - -0.235
+     - +1.437
+     - +1.642
+     - +1.990
+     - +0.306
+   * - ``u_bank1.u_sram.u_macro/A_CLK``
+     - -0.55
+     - -0.556
+     - -0.250
+     - +1.493
+     - +1.282
+     - +1.954
+     - +0.149
+   * - ``u_bank2.u_sram.u_macro/A_CLK``
+     - -0.60
+     - -0.581
+     - -0.240
+     - +1.435
+     - +1.900
+     - +1.988
+     - +0.085
+   * - ``u_bank3.u_sram.u_macro/A_CLK``
+     - -0.60
+     - -0.576
+     - -0.240
+     - +1.613
+     - +2.012
+     - +1.944
+     - +0.117
+   * - ``u_rx_fifo.u_sram_low.u_macro/B_CLK``
+     - -0.65
+     - -0.661
+     - -0.250
+     - +1.398
+     - +3.996
+     - +2.009
+     - +0.448
+   * - ``u_rx_fifo.u_sram_high.u_macro/B_CLK``
+     - -0.60
+     - -0.581
+     - -0.250
+     - +1.337
+     - +5.119
+     - +2.023
+     - +0.131
+
 Release 1.7
 -----------
 

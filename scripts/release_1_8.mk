@@ -146,8 +146,8 @@ release-1-8-reset-ports-fault:
 # The project's checks on each grade's release 1.8 final database. The floorplan check reads the
 # grade's spare places, the clock check the grade's skew schedule, and the checks that read the RTL
 # run on the grade's patched copy.
-RELEASE_1_8_SCHEDULE = flow/skew_schedule_1_8.csv
-RELEASE_1_8_133_SCHEDULE = $(GRADE_133_SCHEDULE)
+RELEASE_1_8_SCHEDULE = $(VIEWS_SCHEDULE_release_1_8)
+RELEASE_1_8_133_SCHEDULE = $(VIEWS_SCHEDULE_release_1_8_133)
 RELEASE_1_8_FOUR_STATE = $(RELEASE_1_8_RESULTS)/four_state/mce.v
 RELEASE_1_8_133_FOUR_STATE = $(RELEASE_1_8_133_RESULTS)/four_state/mce.v
 
