@@ -54,6 +54,7 @@ each in the configuration's own sign-off run.
 | `RESUME` accepted at or before the `CANCEL`'s transfer | does nothing | does nothing in every case of the test | as at 120 MHz | bench `+test=resume` |
 | word inside the 50 ns after a `BAND_READ` with a cached last sector and slow fetched beats, at 100 and 80 MHz | dropped, or the pass fails and retires nothing | every taken word gives status 5 or 4 and retires nothing | as at 120 MHz | bench `+test=early_cached` |
 | a reset between two clock edges with beats stalled on every output stream | no output changes between edges, no port transfers while in reset | entered at edge 3, no transfer after it | as at 120 MHz | bench `+test=reset_ports` and the port rule in every run |
+| hand-off netlist and parasitics against sign-off, worst slack of each mode and corner | within 10 ps | within 0.1 ps with the block's constraints, 2.4 ps with the hand-off constraints | within 0.1 ps with the block's constraints, 2.2 ps with the hand-off constraints | `make views`, against the runs with `--record` |
 | line and branch coverage, mutants caught | at least 90%, 90%, 85% and 70% | 99.1%, 98.6%, 27 of 30 and 19 of 20 | 99.1%, 98.4%, 27 of 30 and 19 of 20 | sign-off |
 
 Release 1.8's figures come from the layouts that the scripts of commit `1460ba6`
@@ -61,8 +62,9 @@ build (final DEFs `16249cf3cade` at 120 MHz and `6a53cba3ad5c` at 133 MHz),
 read by the whole sign-off runs with `--record` of
 `signoff/mce_release_1_8.toml` and `signoff/mce_133_release_1_8.toml` (SIGNOFF
 PASS, 31 checks each), by `make release-1-8-checks` and `make
-release-1-8-133-checks`, and by `make release-1-8-repairs` and its failure
-runs (run record Port repairs of release 1.8). A clean build of that commit
+release-1-8-133-checks`, by `make release-1-8-repairs` and its failure runs,
+and by `make views` against those runs (run record Port repairs of release
+1.8). A clean build of that commit
 runs `make signoff` at the time of writing, and the run record gives its
 result when it ends. The release note holds the tables of releases 1.7 and
 1.6.
