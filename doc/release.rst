@@ -111,6 +111,8 @@ Closed in release 1.8
   27 of 30 and 19 of 20 on each grade.
 * Release 1.6's early-word cases run at the 133 MHz grade's own period
   (``make release-1-8-133-early-word``).
+* The drop count's decrement (row S9), which no simulation of earlier
+  releases reached, is covered by release 1.8's bench runs on both grades.
 * Both layouts pass every project check (``make release-1-8-checks``, ``make
   release-1-8-133-checks``), and the 133 MHz grade's flag flop of release 1.6
   is on a scan chain.

@@ -87,7 +87,7 @@ stay open, and the release note gives each one in full.
 - A channel reset in the 100 ns after the later of the status word and the
   pass's last image beat can give status 5 with nothing retired. This is not
   simulated (release 1.6, row F3), and the later of the two, which the
-  Interface now counts from, rests on the review's reasoning (row E5).
+  Interface counts from, rests on the review's reasoning (row E5).
 - The locked bench's model waits for a scan's window that the requests cannot
   settle, and withholds the band data meanwhile, so a run that meets one stops
   on its watchdog (row E7). The release keeps the earlier releases' reset
@@ -99,8 +99,7 @@ stay open, and the release note gives each one in full.
 - The whole-band run, the kit's extra DRC rules and its density rules were not
   run on release 1.8.
 - Four mutants survive on each grade, the four of earlier releases, none in
-  the logic that release 1.8 changes; the drop count's decrement (row S9) is
-  reached by no simulation (releases 1.5 to 1.7).
+  the logic that release 1.8 changes (releases 1.5 to 1.7).
 - Some failure paths of the spare stage and the grade's macro clock taps had
   no bad input (releases 1.4 and 1.5).
 - Power and slow-corner leakage were not measured by the breakdown on release
