@@ -12,9 +12,10 @@ synth = "build/mce/release_1_8_133/synth/mce.v"
 def = "build/mce/flow/results/ihp-sg13g2/mce/release_1_8_133/6_final.def"
 gds = "build/mce/flow/results/ihp-sg13g2/mce/release_1_8_133/6_final.gds"
 
-# The chip's floorplan holds the outline, the pins and their order of release 1.6 at 133 MHz
+# The chip's floorplan holds the outline, the pins and their order of release 1.7, which both
+# grades keep from release 1.3
 [frozen]
-start = "build/mce/flow/results/ihp-sg13g2/mce/release_1_6_133/6_final.def"
+start = "build/mce/flow/results/ihp-sg13g2/mce/release_1_7/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 
 # Setup and hold keep the margins of the post-route stages
