@@ -38,7 +38,8 @@ bench patch ``eco/1_8/tb.patch`` adds a test of each. Both grades are laid out
 again in release 1.3's floorplan, with its macros, grid, pins and feed points,
 as the flow variants ``release_1_8_base`` and ``release_1_8_133_base``, with
 release 1.5's spare plan on them as ``release_1_8`` and ``release_1_8_133``.
-The figures below come from commit ``1460ba6``.
+The figures below come from the layouts of commit ``1460ba6``, which the
+later commits build unchanged.
 
 What changes
 ~~~~~~~~~~~~
@@ -79,8 +80,18 @@ equivalence with each grade's synthesized netlist, the locked bench with the
 new tests on the RTL and in the gate-level runs of both netlists, coverage
 and mutants, crossings with the reset synchronizers' new form
 (``signoff/mce_block_1_8.toml``), DRC, LVS, antennas and router violations
-clean, and IR drop under 0.08% on both rails. A clean build of commit ``1460ba6`` runs ``make signoff``, with both
-release runs, at the time of writing.
+clean, and IR drop under 0.08% on both rails. A clean build of commit ``fbf427a`` rebuilt release 1.7 and both grades of
+release 1.8 to their recorded checksums in 6 minutes 17 s, side by side, and
+ran every step of ``make signoff``. Its 120 MHz release run gave SIGNOFF PASS
+(32 checks), with the 13 bench faults failing their runs and the record
+matching. Its 133 MHz release run passed 31 checks, the 13 faults and the
+record among them, and failed the frozen check, whose start, release 1.6's
+133 MHz DEF, the build no longer makes; commit ``3abd867`` freezes the grade
+against release 1.7's final DEF, against which the check passes on the main
+build. The project's checks, the reset check's failure run, the repairs' tests
+and their failure runs, and the early-word cases passed; the views' steps were
+not reached before the build was stopped. A clean build of ``3abd867`` runs
+``make signoff`` at the time of writing.
 
 Closed in release 1.8
 ~~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ Release 1.8 repairs three port faults of both grades with one RTL patch
 whole flow in release 1.3's floorplan, with release 1.5's spare plan on the
 result. This record gives the runs that decided the repair and the layouts, in
 order, with the ones that were not kept. The kept figures come from the scripts
-of commit ``1460ba6``.
+of commit ``1460ba6``, which the later commits build unchanged.
 
 The three faults
 ----------------
@@ -191,8 +191,34 @@ never reset, ``~scan_mode`` stuck at 1 in ``core_flush``, a bit of
 ``u_merge.window_index_q``, ``u_sequencer.retire_received_q`` never reset),
 none in the logic that release 1.8 changes; the mutant that holds the
 sequencer's new wait condition at 0 hangs ``+test=pressure`` and counts as
-caught. A clean build of commit ``1460ba6`` runs ``make signoff`` at the time of
-writing.
+caught. A first clean build, of commit ``1460ba6``, was stopped when the views' rule
+was found to copy the default schedule (below). A clean build of ``fbf427a``
+rebuilt every layout to its checksum in 377 s and ran each step of ``make
+signoff``:
+
+.. code-block:: text
+
+   signoff: PASS layouts in 377 s
+   signoff: PASS checksums in 2 s
+   signoff: PASS synthesis in 18 s
+   signoff: FAIL signoff-1-8, exit 1, in 2889 s
+   signoff: PASS checks-1-8 in 35 s
+   signoff: PASS checks-1-8-133 in 36 s
+   signoff: PASS reset-ports-fault in 1 s
+   signoff: PASS repairs in 8 s
+   signoff: PASS repairs-old-rtl in 6 s
+   signoff: PASS repairs-faults in 8 s
+   signoff: PASS early-word in 8 s
+   SIGNOFF PASS mce-release-1-8: 32 passed; not applicable: lock, levels
+   SIGNOFF FAIL mce-133-release-1-8 (not signed off): 31 passed; failed: frozen; not applicable: lock, levels
+   error run: frozen.start: there is no file build/mce/flow/results/ihp-sg13g2/mce/release_1_6_133/6_final.def
+
+Both release runs' faults (13 of 13) and records (21 of 21) passed. The 133 MHz
+configuration froze against release 1.6's 133 MHz DEF, which only the main
+build had; commit ``3abd867`` freezes it against release 1.7's final DEF, as
+the 120 MHz grade is, and the check passes there on the main build (3 of 3
+items). The build was stopped before its views, and a clean build of
+``3abd867`` runs ``make signoff`` at the time of writing.
 
 What was not run or stays open
 ------------------------------

@@ -64,10 +64,15 @@ read by the whole sign-off runs with `--record` of
 PASS, 31 checks each), by `make release-1-8-checks` and `make
 release-1-8-133-checks`, by `make release-1-8-repairs` and its failure runs,
 and by `make views` against those runs (run record Port repairs of release
-1.8). A clean build of that commit
-runs `make signoff` at the time of writing, and the run record gives its
-result when it ends. The release note holds the tables of releases 1.7 and
-1.6.
+1.8). A clean build of commit `fbf427a` rebuilt release 1.7 and both grades
+of release 1.8 to their recorded checksums, and every step of its
+`make signoff` passed but one: the 120 MHz release run gave SIGNOFF PASS (32
+checks, its 13 bench faults and the record among them), and the 133 MHz
+release run passed 31 checks and failed its frozen check, whose start file,
+release 1.6's 133 MHz DEF, that build no longer makes. Commit `3abd867`
+freezes that grade against release 1.7's DEF (the check passes on the main
+build), and a clean build of it runs `make signoff` at the time of writing.
+The release note holds the tables of releases 1.7 and 1.6.
 
 The block is one flat level, so the sign-off timing above is already flat
 timing across the whole design. The size check of the sign-off command is the
@@ -77,9 +82,11 @@ synthesis settings alone move the count by half.
 ## Open now
 
 Release 1.8 of both grades gave SIGNOFF PASS in the whole sign-off runs with
-`--record`. The release runs of a clean build's `make signoff`, with the bench
-faults and the record, were not finished at the time of writing. These items
-stay open, and the release note gives each one in full.
+`--record`, and at 120 MHz in a clean build's release run. The 133 MHz grade's
+release run in a clean build of `make signoff` is not yet seen to pass: the
+first stopped on a missing frozen start, and the second, of commit `3abd867`,
+had not ended at the time of writing. These items also stay open, and the
+release note gives each one in full.
 
 - A formatter that holds back its last band word until the rewrite has left
   the engine, or sends other words between its band and its status word, is
