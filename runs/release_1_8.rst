@@ -217,8 +217,26 @@ Both release runs' faults (13 of 13) and records (21 of 21) passed. The 133 MHz
 configuration froze against release 1.6's 133 MHz DEF, which only the main
 build had; commit ``3abd867`` freezes it against release 1.7's final DEF, as
 the 120 MHz grade is, and the check passes there on the main build (3 of 3
-items). The build was stopped before its views, and a clean build of
-``3abd867`` runs ``make signoff`` at the time of writing.
+items). The build was stopped before its views. A clean build of ``3abd867``
+then ran:
+
+.. code-block:: text
+
+   signoff: PASS layouts in 292 s
+   signoff: PASS checksums in 1 s
+   signoff: PASS synthesis in 11 s
+   signoff: PASS signoff-1-8 in 2525 s
+   signoff: PASS checks-1-8 in 31 s
+   signoff: PASS checks-1-8-133 in 31 s
+   signoff: PASS reset-ports-fault in 2 s
+   signoff: PASS repairs in 7 s
+   signoff: PASS repairs-old-rtl in 6 s
+   signoff: PASS repairs-faults in 8 s
+   signoff: PASS early-word in 7 s
+   SIGNOFF PASS mce-release-1-8: 32 passed; not applicable: lock, levels
+   SIGNOFF PASS mce-133-release-1-8: 32 passed; not applicable: lock, levels
+
+Its views' steps were still running at the time of writing.
 
 What was not run or stays open
 ------------------------------
