@@ -722,6 +722,16 @@ something is named in the second column.
      - 0
      - 41,861, 41,989
      - 720,847, 719,836
+   * - release 1.8, both grades, clean build of 3abd867, release runs side by side
+     - release_1_8.rst
+     - GDS and sign-off, SIGNOFF PASS in both, with the faults and the record
+     - +0.566, +0.478
+     - 0.00
+     - +0.071, +0.072
+     - -
+     - 0
+     - 41,861, 41,989
+     - 720,847, 719,836
 
 Placement rows are timed by ideal clocks with placement parasitics at the slow
 corner, and their overflow comes from a trial global route. Routed rows give the
