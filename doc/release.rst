@@ -91,10 +91,10 @@ against release 1.7's final DEF, against which the check passes on the main
 build. The project's checks, the reset check's failure run, the repairs' tests
 and their failure runs, and the early-word cases passed; the views' steps were
 not reached before the build was stopped. A clean build of ``3abd867``
-rebuilt every layout to its checksum (4 minutes 52 s) and passed every step
-of ``make signoff`` up to the views: both release runs gave SIGNOFF PASS (32
-checks each, the 13 faults and the record among them). Its views' steps were
-still running at the time of writing.
+rebuilt every layout to its checksum (4 minutes 52 s), and its ``make
+signoff`` passed all 16 steps in one piece in 63 minutes: both release runs
+gave SIGNOFF PASS (32 checks each, the 13 faults and the record among them),
+and both grades' views read back, with their failure runs.
 
 Closed in release 1.8
 ~~~~~~~~~~~~~~~~~~~~~

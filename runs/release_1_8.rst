@@ -236,7 +236,16 @@ then ran:
    SIGNOFF PASS mce-release-1-8: 32 passed; not applicable: lock, levels
    SIGNOFF PASS mce-133-release-1-8: 32 passed; not applicable: lock, levels
 
-Its views' steps were still running at the time of writing.
+.. code-block:: text
+
+   signoff: PASS views-1-8 in 389 s
+   signoff: PASS views-1-8-133 in 410 s
+   signoff: PASS views-faults-1-8 in 23 s
+   signoff: PASS views-faults-1-8-133 in 24 s
+   16 passed, 0 failed
+   real	63m4.416s
+
+``make signoff`` passed in one piece.
 
 What was not run or stays open
 ------------------------------

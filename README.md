@@ -71,13 +71,13 @@ checks, its 13 bench faults and the record among them), and the 133 MHz
 release run passed 31 checks and failed its frozen check, whose start file,
 release 1.6's 133 MHz DEF, that build no longer makes. Commit `3abd867`
 freezes that grade against release 1.7's DEF (the check passes on the main
-build). A clean build of `3abd867` rebuilt every layout to its checksum and
-its `make signoff` passed every step up to the views: both release runs gave
-SIGNOFF PASS (32 checks each, the 13 bench faults of each failing their runs
-and the record matching), with both grades' checks, the reset check's failure
-run, the repairs' tests and their failure runs and the early-word cases. Its
-views' steps were still running at the time of writing. The release note
-holds the tables of releases 1.7 and 1.6.
+build). A clean build of `3abd867` rebuilt every layout to its checksum, and
+its `make signoff` passed all 16 steps in one piece in 63 minutes: both
+release runs gave SIGNOFF PASS (32 checks each, the 13 bench faults of each
+failing their runs and the record matching), with both grades' checks, the
+reset check's failure run, the repairs' tests and their failure runs, the
+early-word cases, and both grades' views with their failure runs. The release
+note holds the tables of releases 1.7 and 1.6.
 
 The block is one flat level, so the sign-off timing above is already flat
 timing across the whole design. The size check of the sign-off command is the
@@ -86,12 +86,9 @@ synthesis settings alone move the count by half.
 
 ## Open now
 
-Release 1.8 of both grades gave SIGNOFF PASS in the whole sign-off runs with
-`--record` and in the release runs of a clean build of commit `3abd867`. That
-build's `make signoff` had passed every step up to the hand-off views, which
-were still running at the time of writing, so `make signoff` is not yet seen
-to pass in one piece. These items also stay open, and the release note gives
-each one in full.
+Release 1.8 of both grades is signed off: SIGNOFF PASS in the release runs of
+a clean build of commit `3abd867`, whose `make signoff` passed in one piece.
+These items stay open, and the release note gives each one in full.
 
 - A formatter that holds back its last band word until the rewrite has left
   the engine, or sends other words between its band and its status word, is
