@@ -497,8 +497,9 @@ outside a pass). A pass whose band read was taken one word early now completes
 with the new ``CLEAN`` status 5, band read out of step, and retires nothing,
 where release 1.5 could complete it with status 0 and retire its extents.
 Firmware that sees status 5 runs the pass again; every other status keeps its
-meaning. A channel reset in the 100 ns after a status word's transfer can also
-give status 5, with nothing retired.
+meaning. A channel reset in the 100 ns after the later of a status word's
+transfer and the pass's last image beat can also give status 5, with nothing
+retired.
 
 Only the metal layers and the netlist change from release 1.5. Every cell,
 spare or not, keeps its master and place, fill included, and the pins, their
@@ -624,10 +625,13 @@ Release 1.8 of both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.8 is a new build of both grades with three port repairs, and
-otherwise release 1.7's function at 120 MHz and release 1.6's at 133 MHz. It
-keeps the footprint, pins, pin order, outline, macro places, grid, feed points,
-ports and budgets, and changes every mask layer of both grades. ``make views``
-builds each grade's views:
+otherwise release 1.7's function at 120 MHz and release 1.6's at 133 MHz. A
+channel reset aborts nothing only when asserted more than 100 ns after the
+later of the status word's transfer and the pass's last image beat; earlier
+releases behave the same, and their notes counted from the status word alone.
+It keeps the footprint, pins, pin order, outline, macro places, grid, feed
+points, ports and budgets, and changes every mask layer of both grades.
+``make views`` builds each grade's views:
 
 .. code-block:: text
 

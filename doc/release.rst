@@ -52,7 +52,10 @@ What changes
   the first edge's setup and hold window) and leaves it at the second after
   the reset rises, and its ports close and open at the edges that the
   Interface tabulates. The minimum reset length stays 150 ns, and both clocks
-  must run while a reset is low.
+  must run while a reset is low. A channel reset aborts nothing only when
+  asserted more than 100 ns after the later of the status word's transfer and
+  the pass's last image beat; earlier releases behave the same, and their
+  notes counted from the status word alone.
 * Every mask layer of both grades is new: every standard cell, the clock tree
   and the wires. Outline, pins, pin order, macro places and orientations, grid
   and feed points are release 1.7's. The hand-off views, the netlist for your
@@ -80,21 +83,14 @@ equivalence with each grade's synthesized netlist, the locked bench with the
 new tests on the RTL and in the gate-level runs of both netlists, coverage
 and mutants, crossings with the reset synchronizers' new form
 (``signoff/mce_block_1_8.toml``), DRC, LVS, antennas and router violations
-clean, and IR drop under 0.08% on both rails. A clean build of commit ``fbf427a`` rebuilt release 1.7 and both grades of
-release 1.8 to their recorded checksums in 6 minutes 17 s, side by side, and
-ran every step of ``make signoff``. Its 120 MHz release run gave SIGNOFF PASS
-(32 checks), with the 13 bench faults failing their runs and the record
-matching. Its 133 MHz release run passed 31 checks, the 13 faults and the
-record among them, and failed the frozen check, whose start, release 1.6's
-133 MHz DEF, the build no longer makes; commit ``3abd867`` freezes the grade
-against release 1.7's final DEF, against which the check passes on the main
-build. The project's checks, the reset check's failure run, the repairs' tests
-and their failure runs, and the early-word cases passed; the views' steps were
-not reached before the build was stopped. A clean build of ``3abd867``
-rebuilt every layout to its checksum (4 minutes 52 s), and its ``make
-signoff`` passed all 16 steps in one piece in 63 minutes: both release runs
-gave SIGNOFF PASS (32 checks each, the 13 faults and the record among them),
-and both grades' views read back, with their failure runs.
+clean, and IR drop under 0.08% on both rails. A clean build of commit
+``3abd867`` rebuilt release 1.7 and both grades of release 1.8 to their
+recorded checksums (4 minutes 52 s), and its ``make signoff`` passed all 16
+steps in one piece in 63 minutes: both release runs gave SIGNOFF PASS (32
+checks each, the 13 bench faults failing their runs and the record matching),
+with both grades' project checks, the reset check's failure run, the repairs'
+tests and their failure runs, the early-word cases, and both grades' views
+read back, with their failure runs (run record Port repairs of release 1.8).
 
 Closed in release 1.8
 ~~~~~~~~~~~~~~~~~~~~~
