@@ -152,9 +152,8 @@ buffers (``bm_cmd``, ``bm_cpl``, ``bm_req``, ``bm_fetch``, ``bm_img``,
 the ``fmt_abort`` register. They clear through their data inputs from the port
 clear, the inverse of the second stage. The port registers therefore clear at
 the edge at which the logic behind them enters reset, and both leave reset at
-the same edge. The release takes two edges, as in the earlier releases. In
-scan mode the port drives the synchronized reset and the port clear is held
-low.
+the same edge. The release takes two edges. In scan mode the port drives the
+synchronized reset and the port clear is held low.
 
 On the formatter side the port registers also clear while ``chan_flush`` is
 high, at the same edges as the crossing FIFOs, since both flushes are
@@ -171,10 +170,9 @@ the synchronized reset is timed as recovery and removal. A timing run leaves
 preset and clear arcs untimed by default, so ``make release-1-8-reset-ports``
 loads each grade's final database at the slow corner with those arcs enabled
 and fails if any path runs from a reset or flush synchronizer to a ``bm_*`` or
-``fmt_*`` output. On release 1.7's final database, whose port registers clear
-asynchronously, it finds 202 such outputs (``make
-release-1-8-reset-ports-fault``). On release 1.8's final database of each
-grade it finds none.
+``fmt_*`` output. ``make release-1-8-reset-ports-fault`` runs the same check
+on release 1.7's final database, whose port registers clear asynchronously,
+and passes only if the check fails there.
 
 The edges at which each domain enters and leaves reset, and at which its ports
 close and open, are tabulated in the section Resets, abort and cancel of the
@@ -1558,11 +1556,9 @@ last sector's CRC beat with the word register empty, where a cached last sector
 waits for its fetched CRC beat, and the status state. It holds until the
 merge's drop state at the start of the next pass, so a stall on ``bm_img`` or
 ``bm_fetch``, which can hold the status word back until the FIFO has drained,
-does not hide it. Releases 1.6 and 1.7 set the flag in the status state alone,
-and row E2 of the Design review of the media-cache engine gives the pass that
-this misses. The merge takes the status word as good only if it is 0 and
-the flag is clear, and a pass whose status word is not good retires nothing, as
-before. Where the flag is set, the sequencer reports status 5, band read out of
+does not hide it. The merge takes the status word as good only if it is 0 and
+the flag is clear, and a pass whose status word is not good retires nothing.
+Where the flag is set, the sequencer reports status 5, band read out of
 step, in place of 4. Status 5 is new, and no other status changes.
 
 .. list-table:: What the fix gives, by case

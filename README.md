@@ -64,20 +64,13 @@ read by the whole sign-off runs with `--record` of
 PASS, 31 checks each), by `make release-1-8-checks` and `make
 release-1-8-133-checks`, by `make release-1-8-repairs` and its failure runs,
 and by `make views` against those runs (run record Port repairs of release
-1.8). A clean build of commit `fbf427a` rebuilt release 1.7 and both grades
-of release 1.8 to their recorded checksums, and every step of its
-`make signoff` passed but one: the 120 MHz release run gave SIGNOFF PASS (32
-checks, its 13 bench faults and the record among them), and the 133 MHz
-release run passed 31 checks and failed its frozen check, whose start file,
-release 1.6's 133 MHz DEF, that build no longer makes. Commit `3abd867`
-freezes that grade against release 1.7's DEF (the check passes on the main
-build). A clean build of `3abd867` rebuilt every layout to its checksum, and
-its `make signoff` passed all 16 steps in one piece in 63 minutes: both
-release runs gave SIGNOFF PASS (32 checks each, the 13 bench faults of each
-failing their runs and the record matching), with both grades' checks, the
-reset check's failure run, the repairs' tests and their failure runs, the
-early-word cases, and both grades' views with their failure runs. The release
-note holds the tables of releases 1.7 and 1.6.
+1.8). A clean build of commit `3abd867` rebuilt every layout to its
+checksum, and its `make signoff` passed all 16 steps in one piece in 63
+minutes: both release runs gave SIGNOFF PASS (32 checks each, the 13 bench
+faults of each failing their runs and the record matching), with both grades'
+checks, the reset check's failure run, the repairs' tests and their failure
+runs, the early-word cases, and both grades' views with their failure runs.
+The release note holds the tables of releases 1.7 and 1.6.
 
 The block is one flat level, so the sign-off timing above is already flat
 timing across the whole design. The size check of the sign-off command is the
